@@ -1,0 +1,44 @@
+{
+  "top": "rpe_top",
+  "files": [
+    "rtl/rpe_pkg.sv",
+    "rtl/rst_sync.sv",
+    "rtl/clk_gate.sv",
+    "rtl/axi_slice.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/cfg_axil.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/cap_staging.sv",
+    "rtl/cap_packer.sv",
+    "rtl/idx_search.sv",
+    "rtl/edf_sched.sv",
+    "rtl/ra_engine.sv",
+    "rtl/ra_buffer.sv",
+    "rtl/pb_output.sv",
+    "rtl/rpe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "cfg_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rpe_tb",
+    "files": ["model/rpe_ref_model.sv", "tb/rpe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rpe_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rpe_top_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,35 @@
+include = "signoff/rpe_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/rpe_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rpe_top/base/6_final.odb"
+gds = "build/flow/results/asap7/rpe_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpe_top_shift.sdc"]
+
+# Project models: the kit's 256-word models OR each write into the old word, and the 128x64 has none
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
