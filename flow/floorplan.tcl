@@ -1,0 +1,311 @@
+# rpe_top floorplan: outline from the synthesized area, macros by data flow, pins by interface
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Synthesized area
+# Flops are counted at the size of their scan twins, because the scan swap
+# follows this step and the outline must hold the netlist that is placed.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_} [$master getName] -> drive]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+set utilization 0.56
+set aspect 1.4
+set margin 2.16
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+
+# The die height h solves (1.4 h - 2 m) (h - 2 m) = core area for the margin m.
+# It is then rounded to whole rows and the width to whole sites.
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set height_guess [expr {(4.8 * $margin + sqrt(23.04 * $margin * $margin - 5.6 * (4.0 * $margin * $margin - $core_target))) / 2.8}]
+set rows [expr {round(($height_guess - 2.0 * $margin) / $row_height)}]
+set die_height [expr {2.0 * $margin + $rows * $row_height}]
+set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
+set die_width [expr {2.0 * $margin + $sites * $site_width}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Macro groups
+proc find_macros_by {master_name pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 901 "Expected $count $master_name under $pattern, found [llength $found]"
+  }
+  return $found
+}
+
+proc sort_by_name {insts} {
+  set names {}
+  foreach inst $insts {
+    lappend names [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $names] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+set read_ahead [sort_by_name [find_macros_by fakeram_256x128 u_ra_buffer* 8]]
+set staging [sort_by_name [find_macros_by fakeram_256x128 u_cap_packer* 4]]
+set index [sort_by_name [find_macros_by fakeram_256x64 u_idx_search* 4]]
+set queues [sort_by_name [find_macros_by fakeram7_128x64 u_edf_sched* 4]]
+
+# Bank mux partners
+# Each read-ahead macro faces the macro of the other group that holds the same
+# slice of the pair word, so the bank mux between them sits in the channel at
+# their height. Partners share the net on wd_in[0] or a load of rd_out[0].
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+proc net_loads {net} {
+  set loads {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $loads
+}
+
+proc partners {a b} {
+  set write_net [pin_net $a {wd_in[0]}]
+  if {$write_net ne "NULL" && $write_net eq [pin_net $b {wd_in[0]}]} {
+    return 1
+  }
+  foreach load [net_loads [pin_net $a {rd_out[0]}]] {
+    if {$load in [net_loads [pin_net $b {rd_out[0]}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set read_ahead_pairs {}
+set unpaired $read_ahead
+while {[llength $unpaired] > 0} {
+  set first [lindex $unpaired 0]
+  set unpaired [lrange $unpaired 1 end]
+  set mate ""
+  foreach candidate $unpaired {
+    if {[partners $first $candidate]} {
+      set mate $candidate
+      break
+    }
+  }
+  if {$mate eq ""} {
+    break
+  }
+  lappend read_ahead_pairs [list $first $mate]
+  set unpaired [lsearch -all -inline -not -exact $unpaired $mate]
+}
+if {[llength $read_ahead_pairs] != 4} {
+  # No connectivity to go by: the names give group-major order
+  puts "Floorplan: read-ahead partners taken from name order"
+  set read_ahead_pairs {}
+  foreach k {0 1 2 3} {
+    lappend read_ahead_pairs [list [lindex $read_ahead $k] [lindex $read_ahead [expr {$k + 4}]]]
+  }
+}
+
+# Column positions
+# West strip, then three mirrored pairs of 256x128 columns, each pair facing
+# its own channel, backs abutted. The index and queue pairs stand on the north
+# edge of the east region, against the back of the last staging column.
+set west_strip 30.24
+set channel 12.096
+set index_channel 8.1
+set macro_width 16.72
+set core_x [expr {$margin}]
+set core_y [expr {$margin}]
+set core_top [expr {$margin + $core_height}]
+set track_y 0.048
+
+proc column_x {left} {
+  return [expr {ceil($left / 0.054 - 1e-6) * 0.054}]
+}
+
+set x [column_x [expr {$core_x + $west_strip}]]
+set columns {}
+foreach pair {0 1 2} {
+  set left_column $x
+  set right_column [column_x [expr {$left_column + $macro_width + $channel}]]
+  lappend columns $left_column $right_column
+  set x [column_x [expr {$right_column + $macro_width}]]
+}
+set east_region $x
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Read-ahead array, columns 0 to 3
+set lower_y [expr {ceil($core_y / $track_y - 1e-6) * $track_y}]
+set upper_y [expr {$lower_y + 84.0}]
+foreach pair $read_ahead_pairs k {0 1 2 3} {
+  set channel_index [expr {$k / 2}]
+  set y [expr {$k % 2 ? $upper_y : $lower_y}]
+  place_at [lindex $pair 0] [lindex $columns [expr {2 * $channel_index}]] $y MY
+  place_at [lindex $pair 1] [lindex $columns [expr {2 * $channel_index + 1}]] $y R0
+}
+
+# Capture staging, columns 4 and 5
+# Slices 0 and 2 hold the two halves of beat 0 of a pair word, so they face each other.
+foreach inst $staging k {0 1 2 3} {
+  set y [expr {$k % 2 ? $upper_y : $lower_y}]
+  place_at $inst [lindex $columns [expr {4 + $k / 2}]] $y [expr {$k < 2 ? "MY" : "R0"}]
+}
+
+# Index pairs on the north edge, queue pairs below them
+set index_y [expr {floor(($core_top - 42.0) / $track_y + 1e-6) * $track_y}]
+set queue_y [expr {$index_y - 21.6}]
+set pair_x [list $east_region \
+  [column_x [expr {$east_region + $macro_width + $index_channel}]] \
+  [column_x [expr {$east_region + 2 * $macro_width + $index_channel}]] \
+  [column_x [expr {$east_region + 3 * $macro_width + 2 * $index_channel}]]]
+foreach inst $index k {0 1 2 3} {
+  place_at $inst [lindex $pair_x $k] $index_y [expr {$k % 2 ? "R0" : "MY"}]
+}
+foreach inst $queues k {0 1 2 3} {
+  place_at $inst [lindex $pair_x $k] $queue_y [expr {$k % 2 ? "R0" : "MY"}]
+}
+
+# Keep-outs
+# The tap step cuts rows around every macro, but global placement does not see
+# row gaps, so the same ring is also a placement blockage.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [concat $read_ahead $staging $index $queues] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+}
+
+foreach inst [concat $read_ahead $staging $index $queues] {
+  set box [$inst getBBox]
+  puts [format "Macro %-60s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Pins
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+suppress_message PPL 70
+
+proc spread_pins {names edge from to} {
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [um [$die xMax]]
+  set die_height [um [$die yMax]]
+  set count [llength $names]
+  if {$count == 0} {
+    utl::error FLW 902 "No ports to place on the $edge edge between $from and $to"
+  }
+  set step [expr {($to - $from) / double($count)}]
+  for {set i 0} {$i < $count} {incr i} {
+    set name [lindex $names $i]
+    set position [expr {$from + ($i + 0.5) * $step}]
+    switch $edge {
+      west  { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+      east  { place_pin -pin_name $name -layer M4 -location [list $die_width $position] -pin_size {0.192 0.024} -force_to_die_boundary }
+      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.192} -force_to_die_boundary }
+    }
+  }
+}
+
+# West edge: playback below capture
+set west_split [expr {$die_height * 0.5}]
+spread_pins [ports_matching {pb_*}] west [expr {$margin + 2.0}] $west_split
+spread_pins [ports_matching {cap_*}] west $west_split [expr {$die_height - $margin - 2.0}]
+
+# East edge: read data low, write data in the middle, addresses and responses on top
+set east_low [expr {$margin + 2.0}]
+set east_high [expr {$die_height - $margin - 2.0}]
+set east_step [expr {($east_high - $east_low) / 3.0}]
+spread_pins [ports_matching {m_axi_r*}] east $east_low [expr {$east_low + $east_step}]
+spread_pins [ports_matching {m_axi_w*}] east [expr {$east_low + $east_step}] [expr {$east_low + 2 * $east_step}]
+spread_pins [ports_matching {m_axi_ar* m_axi_aw* m_axi_b*}] east [expr {$east_low + 2 * $east_step}] $east_high
+
+# North edge: configuration and NVMe over the east region
+set north_end [expr {$die_width - $margin - 2.0}]
+set north_split [expr {$east_region + 0.4 * ($north_end - $east_region)}]
+spread_pins [ports_matching {s_axil_*}] north $east_region $north_split
+spread_pins [ports_matching {nvme_*}] north $north_split $north_end
+
+# North edge: clocks and resets at the middle, scan pairs spread west of the east region
+set centre [expr {$die_width / 2.0}]
+spread_pins {clk cfg_clk rst_n cfg_rst_n scan_mode scan_en} north [expr {$centre - 3.0}] [expr {$centre + 3.0}]
+set scan_step [expr {($east_region - $margin - 4.0) / 8.0}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] offset {0.25 0.75} {
+    set position [expr {$margin + 2.0 + ($chain + $offset) * $scan_step}]
+    if {abs($position - $centre) < 4.0} {
+      set position [expr {$centre + 4.0}]
+    }
+    place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+  }
+}
+
+# Every port must have been placed by the groups above
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 903 "Ports without a side: $unplaced"
+}

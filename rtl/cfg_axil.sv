@@ -1,0 +1,170 @@
+// AXI4-Lite slave on cfg_clk that passes one access at a time to the register file.
+// The readies are registered and rise only once the whole access is presented, so
+// a write takes AW and W at the same edge, and a write goes ahead of a read that
+// arrives with it. The access then crosses to clk on a four-phase request and done
+// handshake. This is safe without synchronizers because cfg_clk is clk divided by
+// two with aligned rising edges, so every path between the two sides is timed.
+module cfg_axil (
+  input  logic        cfg_clk,
+  input  logic        cfg_reset,
+  input  logic        cfg_reset_now,
+  input  logic        clk_reset,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [11:0] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [11:0] req_addr,
+  output logic [31:0] req_wdata,
+  output logic        req_full_strobe,
+  input  logic        req_done,
+  input  logic [31:0] req_rdata,
+  input  logic [1:0]  req_resp
+);
+
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCEPT,
+    WAIT,
+    RESPOND
+  } state_t;
+
+  state_t state;
+
+  logic aw_ready_reg;
+  logic w_ready_reg;
+  logic ar_ready_reg;
+  logic b_valid_reg;
+  logic r_valid_reg;
+  logic [1:0] resp_reg;
+  logic [31:0] rdata_reg;
+
+  // Port handshakes, closed at once by the front end's own reset
+  logic write_accept;
+  logic read_accept;
+  logic write_respond;
+  logic read_respond;
+
+  assign s_axil_awready = aw_ready_reg && !cfg_reset_now;
+  assign s_axil_wready = w_ready_reg && !cfg_reset_now;
+  assign s_axil_arready = ar_ready_reg && !cfg_reset_now;
+  assign s_axil_bvalid = b_valid_reg && !cfg_reset_now;
+  assign s_axil_rvalid = r_valid_reg && !cfg_reset_now;
+  assign s_axil_bresp = resp_reg;
+  assign s_axil_rresp = resp_reg;
+  assign s_axil_rdata = rdata_reg;
+
+  assign write_accept = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+  assign read_accept = s_axil_arvalid && s_axil_arready;
+  assign write_respond = s_axil_bvalid && s_axil_bready;
+  assign read_respond = s_axil_rvalid && s_axil_rready;
+
+  // Access choice
+  logic write_presented;
+  logic read_presented;
+
+  assign write_presented = s_axil_awvalid && s_axil_wvalid;
+  assign read_presented = s_axil_arvalid && !s_axil_awvalid && !s_axil_wvalid;
+
+  // Access sequence
+  // The port stays closed while the clk domain is in reset. An access whose
+  // request is on the clk side when that reset is seen, including one accepted at
+  // the edge where it is first seen, is answered SLVERR because its clk-side work
+  // is lost. The clk reset lasts far longer than one cfg_clk cycle, so it is still
+  // seen in the cycle after such an acceptance.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      state <= IDLE;
+      aw_ready_reg <= 1'b0;
+      w_ready_reg <= 1'b0;
+      ar_ready_reg <= 1'b0;
+      req_valid <= 1'b0;
+      b_valid_reg <= 1'b0;
+      r_valid_reg <= 1'b0;
+    end else begin
+      aw_ready_reg <= 1'b0;
+      w_ready_reg <= 1'b0;
+      ar_ready_reg <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (!clk_reset && write_presented) begin
+            state <= ACCEPT;
+            aw_ready_reg <= 1'b1;
+            w_ready_reg <= 1'b1;
+          end else if (!clk_reset && read_presented) begin
+            state <= ACCEPT;
+            ar_ready_reg <= 1'b1;
+          end
+        end
+        ACCEPT: begin
+          if (write_accept || read_accept) begin
+            state <= WAIT;
+            req_valid <= 1'b1;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        WAIT: begin
+          if (clk_reset || req_done) begin
+            state <= RESPOND;
+            req_valid <= 1'b0;
+            b_valid_reg <= req_write;
+            r_valid_reg <= !req_write;
+          end
+        end
+        RESPOND: begin
+          if (write_respond || read_respond) begin
+            state <= IDLE;
+            b_valid_reg <= 1'b0;
+            r_valid_reg <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Request held for the clk side
+  always_ff @(posedge cfg_clk) begin
+    if (write_accept) begin
+      req_write <= 1'b1;
+      req_addr <= s_axil_awaddr;
+      req_wdata <= s_axil_wdata;
+      req_full_strobe <= s_axil_wstrb == 4'hF;
+    end else if (read_accept) begin
+      req_write <= 1'b0;
+      req_addr <= s_axil_araddr;
+      req_full_strobe <= 1'b1;
+    end
+  end
+
+  // Response
+  always_ff @(posedge cfg_clk) begin
+    if (state == WAIT && clk_reset) begin
+      resp_reg <= RESP_SLVERR;
+      rdata_reg <= '0;
+    end else if (state == WAIT && req_done) begin
+      resp_reg <= req_resp;
+      rdata_reg <= req_rdata;
+    end
+  end
+
+endmodule
