@@ -12,6 +12,7 @@
     "rtl/burst_queue.sv",
     "rtl/earliest_deadline.sv",
     "rtl/deadline_queue.sv",
+    "rtl/gated_register.sv",
     "rtl/cfg_axil.sv",
     "rtl/cfg_regs.sv",
     "rtl/cap_staging.sv",

@@ -135,9 +135,6 @@ module cfg_axil (
             r_valid_reg <= 1'b0;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -109,25 +109,15 @@ module cfg_regs
   phase_t phase;
 
   // Request taken from the front end
-  // Address and data are copied because a withdrawn SEEK can still be waiting
-  // here when the front end has already taken its next access.
-  logic        take;
-  logic        orphan;
-  logic        op_write;
-  logic [11:0] op_addr;
-  logic [31:0] op_wdata;
-  logic        op_full_strobe;
+  // The request fields are used straight from the front end's registers in the
+  // decode and access steps. They change only when the front end accepts another
+  // access, which is never before this request is done, and after a front-end
+  // reset not before the reset's minimum length has passed. A SEEK that waits
+  // longer keeps its own copy in the seek request registers.
+  logic take;
+  logic orphan;
 
   assign take = phase == IDLE && req_valid && !req_done;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      op_write <= req_write;
-      op_addr <= req_addr;
-      op_wdata <= req_wdata;
-      op_full_strobe <= req_full_strobe;
-    end
-  end
 
   // Decode
   logic [1:0] decode_kind;
@@ -143,7 +133,7 @@ module cfg_regs
   logic [6:0] capture_number;
   logic [6:0] playback_number;
 
-  assign block_number = op_addr[11:5];
+  assign block_number = req_addr[11:5];
   assign capture_number = block_number - 7'd8;
   assign playback_number = block_number - 7'd32;
 
@@ -151,10 +141,10 @@ module cfg_regs
     next_kind = KIND_NONE;
     next_group = GROUP_GLOBAL;
     next_stream = '0;
-    if (op_addr[1:0] != 2'b00) begin
+    if (req_addr[1:0] != 2'b00) begin
       next_kind = KIND_NONE;
-    end else if (op_addr[11:8] == 4'h0) begin
-      case (op_addr[7:2])
+    end else if (req_addr[11:8] == 4'h0) begin
+      case (req_addr[7:2])
         INDEX_ID: next_kind = KIND_RO;
         INDEX_PARAMS: next_kind = KIND_RO;
         INDEX_CAP_ENABLE: next_kind = KIND_RW;
@@ -179,11 +169,11 @@ module cfg_regs
     end else if (block_number >= 7'd8 && capture_number < 7'(STREAMS)) begin
       next_group = GROUP_CAPTURE;
       next_stream = capture_number[3:0];
-      next_kind = (op_addr[4:2] < 3'd5) ? KIND_RW : KIND_RO;
+      next_kind = (req_addr[4:2] < 3'd5) ? KIND_RW : KIND_RO;
     end else if (block_number >= 7'd32 && playback_number < 7'(STREAMS)) begin
       next_group = GROUP_PLAYBACK;
       next_stream = playback_number[3:0];
-      case (op_addr[4:2])
+      case (req_addr[4:2])
         3'd0: next_kind = KIND_RW;
         3'd1: next_kind = KIND_RW;
         3'd2: next_kind = KIND_RO;
@@ -198,8 +188,8 @@ module cfg_regs
       decode_kind <= next_kind;
       decode_group <= next_group;
       decode_stream <= next_stream;
-      decode_offset <= op_addr[4:2];
-      decode_index <= op_addr[7:2];
+      decode_offset <= req_addr[4:2];
+      decode_index <= req_addr[7:2];
     end
   end
 
@@ -211,8 +201,8 @@ module cfg_regs
   logic config_write;
   logic [1:0] write_resp;
 
-  assign start_mask_empty = op_wdata[STREAMS-1:0] == '0;
-  assign seek_stream_bad = op_wdata[3:0] >= 4'(STREAMS) || op_wdata[11:8] >= 4'(STREAMS);
+  assign start_mask_empty = req_wdata[STREAMS-1:0] == '0;
+  assign seek_stream_bad = req_wdata[3:0] >= 4'(STREAMS) || req_wdata[11:8] >= 4'(STREAMS);
 
   always_comb begin
     write_refused = 1'b0;
@@ -226,14 +216,14 @@ module cfg_regs
   always_comb begin
     if (decode_kind == KIND_NONE) begin
       write_resp = RESP_DECERR;
-    end else if (!op_full_strobe || decode_kind == KIND_RO || write_refused) begin
+    end else if (!req_full_strobe || decode_kind == KIND_RO || write_refused) begin
       write_resp = RESP_SLVERR;
     end else begin
       write_resp = RESP_OKAY;
     end
   end
 
-  assign write_applied = phase == ACCESS && op_write && write_resp == RESP_OKAY;
+  assign write_applied = phase == ACCESS && req_write && write_resp == RESP_OKAY;
   assign config_write = write_applied && decode_kind == KIND_RW;
 
   // Global configuration
@@ -241,91 +231,152 @@ module cfg_regs
 
   assign global_write = config_write && decode_group == GROUP_GLOBAL;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cap_enable <= '0;
-      seek_time <= '0;
-      rd_deadline <= 32'd4096;
-      wr_deadline <= 32'd8192;
-    end else if (global_write) begin
-      case (decode_index)
-        INDEX_CAP_ENABLE: cap_enable <= op_wdata[STREAMS-1:0];
-        INDEX_SEEK_TIME_LO: seek_time[31:0] <= op_wdata;
-        INDEX_SEEK_TIME_HI: seek_time[63:32] <= op_wdata;
-        INDEX_RD_DEADLINE: rd_deadline <= op_wdata;
-        INDEX_WR_DEADLINE: wr_deadline <= op_wdata;
-        default: begin
-        end
-      endcase
-    end
-  end
+  gated_register #(
+    .WIDTH (STREAMS)
+  ) u_cap_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .write   (global_write && decode_index == INDEX_CAP_ENABLE),
+    .wdata   (req_wdata[STREAMS-1:0]),
+    .value   (cap_enable)
+  );
 
-  // Capture stream configuration, one gated group per stream
+  gated_register #(
+    .WIDTH (32)
+  ) u_seek_time_low (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .write   (global_write && decode_index == INDEX_SEEK_TIME_LO),
+    .wdata   (req_wdata),
+    .value   (seek_time[31:0])
+  );
+
+  gated_register #(
+    .WIDTH (32)
+  ) u_seek_time_high (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .write   (global_write && decode_index == INDEX_SEEK_TIME_HI),
+    .wdata   (req_wdata),
+    .value   (seek_time[63:32])
+  );
+
+  gated_register #(
+    .WIDTH       (32),
+    .RESET_VALUE (32'd4096)
+  ) u_rd_deadline (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .write   (global_write && decode_index == INDEX_RD_DEADLINE),
+    .wdata   (req_wdata),
+    .value   (rd_deadline)
+  );
+
+  gated_register #(
+    .WIDTH       (32),
+    .RESET_VALUE (32'd8192)
+  ) u_wr_deadline (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .write   (global_write && decode_index == INDEX_WR_DEADLINE),
+    .wdata   (req_wdata),
+    .value   (wr_deadline)
+  );
+
+  // Capture stream configuration, one gated word per register
   for (genvar s = 0; s < STREAMS; s++) begin : g_capture
-    logic        write_here;
-    logic        gated_clk;
-    logic [27:0] ring_base;
-    logic [47:0] lba_base;
-    logic [15:0] region_extents;
+    logic write_here;
 
     assign write_here = config_write && decode_group == GROUP_CAPTURE && decode_stream == 4'(s);
 
-    clk_gate u_clk_gate (
-      .clk         (clk),
-      .enable      (write_here || reset),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+    gated_register #(
+      .WIDTH (20)
+    ) u_ring_base_low (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd0),
+      .wdata   (req_wdata[31:12]),
+      .value   (cap_ring_base[s][19:0])
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (reset) begin
-        ring_base <= '0;
-        lba_base <= '0;
-        region_extents <= '0;
-      end else if (write_here) begin
-        case (decode_offset)
-          3'd0: ring_base[19:0] <= op_wdata[31:12];
-          3'd1: ring_base[27:20] <= op_wdata[7:0];
-          3'd2: lba_base[31:0] <= op_wdata;
-          3'd3: lba_base[47:32] <= op_wdata[15:0];
-          3'd4: region_extents <= op_wdata[15:0];
-          default: begin
-          end
-        endcase
-      end
-    end
+    gated_register #(
+      .WIDTH (8)
+    ) u_ring_base_high (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd1),
+      .wdata   (req_wdata[7:0]),
+      .value   (cap_ring_base[s][27:20])
+    );
 
-    assign cap_ring_base[s] = ring_base;
-    assign cap_lba_base[s] = lba_base;
-    assign cap_region_extents[s] = region_extents;
+    gated_register #(
+      .WIDTH (32)
+    ) u_lba_base_low (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd2),
+      .wdata   (req_wdata),
+      .value   (cap_lba_base[s][31:0])
+    );
+
+    gated_register #(
+      .WIDTH (16)
+    ) u_lba_base_high (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd3),
+      .wdata   (req_wdata[15:0]),
+      .value   (cap_lba_base[s][47:32])
+    );
+
+    gated_register #(
+      .WIDTH (16)
+    ) u_region (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd4),
+      .wdata   (req_wdata[15:0]),
+      .value   (cap_region_extents[s])
+    );
   end
 
-  // Playback stream configuration, one gated group per stream
+  // Playback stream configuration, one gated word per register
   for (genvar s = 0; s < STREAMS; s++) begin : g_playback
-    logic        write_here;
-    logic        gated_clk;
-    logic [27:0] ring_base;
+    logic write_here;
 
     assign write_here = config_write && decode_group == GROUP_PLAYBACK && decode_stream == 4'(s);
 
-    clk_gate u_clk_gate (
-      .clk         (clk),
-      .enable      (write_here || reset),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+    gated_register #(
+      .WIDTH (20)
+    ) u_ring_base_low (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd0),
+      .wdata   (req_wdata[31:12]),
+      .value   (pb_ring_base[s][19:0])
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (reset) begin
-        ring_base <= '0;
-      end else if (write_here && decode_offset == 3'd0) begin
-        ring_base[19:0] <= op_wdata[31:12];
-      end else if (write_here) begin
-        ring_base[27:20] <= op_wdata[7:0];
-      end
-    end
-
-    assign pb_ring_base[s] = ring_base;
+    gated_register #(
+      .WIDTH (8)
+    ) u_ring_base_high (
+      .clk     (clk),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .write   (write_here && decode_offset == 3'd1),
+      .wdata   (req_wdata[7:0]),
+      .value   (pb_ring_base[s][27:20])
+    );
   end
 
   // Playback start and stop
@@ -345,10 +396,10 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (command_write && decode_index == INDEX_PB_START) begin
-      pb_start_mask <= op_wdata[STREAMS-1:0];
+      pb_start_mask <= req_wdata[STREAMS-1:0];
     end
     if (command_write && decode_index == INDEX_PB_STOP) begin
-      pb_stop_mask <= op_wdata[STREAMS-1:0];
+      pb_stop_mask <= req_wdata[STREAMS-1:0];
     end
   end
 
@@ -371,8 +422,8 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (seek_start) begin
-      seek_pb_stream <= op_wdata[3:0];
-      seek_src_stream <= op_wdata[11:8];
+      seek_pb_stream <= req_wdata[3:0];
+      seek_src_stream <= req_wdata[11:8];
     end
   end
 
@@ -450,16 +501,26 @@ module cfg_regs
     endcase
   end
 
+  logic [27:0] capture_ring;
+  logic [47:0] capture_lba;
+  logic [27:0] playback_ring;
+
   always_comb begin
     stream_word = '0;
+    capture_ring = '0;
+    capture_lba = '0;
+    playback_ring = '0;
     for (int s = 0; s < STREAMS; s++) begin
       if (decode_stream == 4'(s)) begin
+        capture_ring = cap_ring_base[s];
+        capture_lba = cap_lba_base[s];
+        playback_ring = pb_ring_base[s];
         if (decode_group == GROUP_CAPTURE) begin
           case (decode_offset)
-            3'd0: stream_word = {cap_ring_base[s][19:0], 12'h000};
-            3'd1: stream_word = {24'h000000, cap_ring_base[s][27:20]};
-            3'd2: stream_word = cap_lba_base[s][31:0];
-            3'd3: stream_word = {16'h0000, cap_lba_base[s][47:32]};
+            3'd0: stream_word = {capture_ring[19:0], 12'h000};
+            3'd1: stream_word = {24'h000000, capture_ring[27:20]};
+            3'd2: stream_word = capture_lba[31:0];
+            3'd3: stream_word = {16'h0000, capture_lba[47:32]};
             3'd4: stream_word = {16'h0000, cap_region_extents[s]};
             3'd5: stream_word = cap_ts_mismatch_count[s];
             3'd6: stream_word = cap_extent_count[s];
@@ -467,8 +528,8 @@ module cfg_regs
           endcase
         end else begin
           case (decode_offset)
-            3'd0: stream_word = {pb_ring_base[s][19:0], 12'h000};
-            3'd1: stream_word = {24'h000000, pb_ring_base[s][27:20]};
+            3'd0: stream_word = {playback_ring[19:0], 12'h000};
+            3'd1: stream_word = {24'h000000, playback_ring[27:20]};
             3'd2: stream_word = pb_extent[s];
             default: stream_word = {29'h00000000, pb_at_end[s], pb_silent[s], pb_playing[s]};
           endcase
@@ -478,10 +539,8 @@ module cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (phase == ACCESS) begin
-      global_read <= global_word;
-      stream_read <= stream_word;
-    end
+    global_read <= global_word;
+    stream_read <= stream_word;
   end
 
   // Response
@@ -489,7 +548,7 @@ module cfg_regs
 
   always_ff @(posedge clk) begin
     if (phase == ACCESS) begin
-      if (op_write) begin
+      if (req_write) begin
         access_resp <= write_resp;
       end else if (decode_kind == KIND_NONE) begin
         access_resp <= RESP_DECERR;
@@ -543,7 +602,11 @@ module cfg_regs
           phase <= ACCESS;
         end
         ACCESS: begin
-          phase <= seek_start ? SEEK_WAIT : FINISH;
+          if (seek_start) begin
+            phase <= SEEK_WAIT;
+          end else begin
+            phase <= FINISH;
+          end
         end
         SEEK_WAIT: begin
           if (seek_ready) begin

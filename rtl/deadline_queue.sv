@@ -21,11 +21,14 @@ module deadline_queue #(
 
   logic [POINTER_BITS:0] count;
   logic                  empty;
+  logic                  head_load;
   logic                  gated_clk;
+  logic                  head_clk;
 
   assign empty = count == '0;
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
   assign more = count > (POINTER_BITS + 1)'(1);
+  assign head_load = load || (push && empty);
 
   clk_gate u_clk_gate (
     .clk         (clk),
@@ -57,21 +60,27 @@ module deadline_queue #(
 
   // Head deadline
   // A push into an empty queue becomes the head at once. Any later head is
-  // loaded from the queue memory after the pop that exposes it.
+  // loaded from the queue memory after the pop that exposes it. The deadline is
+  // pure data on its own gate, so it needs neither reset nor hold multiplexer.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       head_valid <= 1'b0;
     end else if (pop) begin
       head_valid <= 1'b0;
-    end else if (load || (push && empty)) begin
+    end else if (head_load) begin
       head_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (load || (push && empty)) begin
-      head_deadline <= next_deadline;
-    end
+  clk_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_deadline <= next_deadline;
   end
 
 endmodule

@@ -8,33 +8,24 @@ module earliest_deadline #(
 );
 
   // Every pair is compared at once so that a stage holds a single subtractor.
-  // Deadlines wrap, so b is ahead of a when the signed difference b - a is negative.
-  logic [COUNT-1:0][COUNT-1:0] ahead;
-  logic [31:0] difference;
+  // Deadlines wrap, so b is ahead of a when the signed difference b - a is
+  // negative. A level pair goes to the lower index a.
+  logic [COUNT-1:0][COUNT-1:0] beaten;
 
-  always_comb begin
-    ahead = '0;
-    difference = '0;
-    for (int a = 0; a < COUNT; a++) begin
-      for (int b = a + 1; b < COUNT; b++) begin
-        difference = deadline[b] - deadline[a];
-        ahead[a][b] = difference[31];
-      end
+  for (genvar a = 0; a < COUNT; a++) begin : g_first
+    assign beaten[a][a] = 1'b0;
+
+    for (genvar b = a + 1; b < COUNT; b++) begin : g_second
+      logic second_ahead;
+
+      assign second_ahead = signed'(deadline[b] - deadline[a]) < 0;
+      assign beaten[a][b] = valid[b] && second_ahead;
+      assign beaten[b][a] = valid[a] && !second_ahead;
     end
   end
 
-  // An entry wins when it is valid and no other valid entry is strictly ahead of it
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      winner[i] = valid[i];
-      for (int j = 0; j < COUNT; j++) begin
-        if (j > i) begin
-          winner[i] = winner[i] && !(valid[j] && ahead[i][j]);
-        end else if (j < i) begin
-          winner[i] = winner[i] && !(valid[j] && !ahead[j][i]);
-        end
-      end
-    end
+  for (genvar i = 0; i < COUNT; i++) begin : g_entry
+    assign winner[i] = valid[i] && !(|beaten[i]);
   end
 
 endmodule

@@ -168,7 +168,6 @@ module edf_sched
   logic [ENTRIES-1:0][31:0]    entry_deadline;
   logic [ENTRIES-1:0]          entry_dir;
   logic [ENTRIES-1:0][3:0]     entry_stream;
-  logic [GROUPS-1:0][3:0]      group_winner;
   logic [GROUPS-1:0]           group_next_valid;
   logic [GROUPS-1:0][31:0]     group_next_deadline;
   logic [GROUPS-1:0]           group_next_dir;
@@ -194,30 +193,36 @@ module edf_sched
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [3:0]  winner;
+    logic [31:0] best_deadline;
+    logic        best_dir;
+    logic [3:0]  best_stream;
+
     earliest_deadline #(
       .COUNT (4)
     ) u_group_earliest (
       .valid    (entry_valid[4*g +: 4]),
       .deadline (entry_deadline[4*g +: 4]),
-      .winner   (group_winner[g])
+      .winner   (winner)
     );
-  end
 
-  always_comb begin
-    group_next_valid = '0;
-    group_next_deadline = '0;
-    group_next_dir = '0;
-    group_next_stream = '0;
-    for (int g = 0; g < GROUPS; g++) begin
+    always_comb begin
+      best_deadline = '0;
+      best_dir = 1'b0;
+      best_stream = '0;
       for (int i = 0; i < 4; i++) begin
-        if (group_winner[g][i]) begin
-          group_next_valid[g] = 1'b1;
-          group_next_deadline[g] = group_next_deadline[g] | entry_deadline[4*g + i];
-          group_next_dir[g] = group_next_dir[g] | entry_dir[4*g + i];
-          group_next_stream[g] = group_next_stream[g] | entry_stream[4*g + i];
+        if (winner[i]) begin
+          best_deadline = best_deadline | entry_deadline[4*g + i];
+          best_dir = best_dir | entry_dir[4*g + i];
+          best_stream = best_stream | entry_stream[4*g + i];
         end
       end
     end
+
+    assign group_next_valid[g] = |winner;
+    assign group_next_deadline[g] = best_deadline;
+    assign group_next_dir[g] = best_dir;
+    assign group_next_stream[g] = best_stream;
   end
 
   always_ff @(posedge clk) begin
@@ -347,6 +352,7 @@ module edf_sched
       end
     end
 
+    // The word is taken every cycle and written only in the cycle after a push
     always_ff @(posedge clk) begin
       memory_wdata[d] <= {(128 - WORD_BITS)'(0), push_slot[d], push_lba[d], due[d]};
     end
@@ -390,6 +396,7 @@ module edf_sched
   );
 
   // Read word: the issued entry in cycle 3, the new head in cycle 4
+  // The macro output holds between reads, so the word needs no enable.
   always_ff @(posedge clk) begin
     read_word <= issue_dir ? memory_rdata[WRITE][WORD_BITS-1:0] : memory_rdata[READ][WORD_BITS-1:0];
   end

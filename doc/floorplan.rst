@@ -1,0 +1,216 @@
+Floorplan, power grid and scan
+==============================
+
+``rpe_top`` is one flat block with twenty SRAM macros. The floorplan follows the
+data: capture enters on the west edge, crosses the read-ahead array to the
+capture staging columns and leaves to DRAM on the east edge. Playback data comes
+back from DRAM on the east edge, is written into the read-ahead array and leaves
+again on the west edge. The macros stand in columns between these two edges, and
+the logic that talks to them sits in the channels their pins face.
+
+The scripts are ``flow/floorplan.tcl`` (outline, macros and pins),
+``flow/pdn.tcl`` (power grid), ``flow/scan_swap.tcl`` and
+``flow/scan_stitch.tcl`` (scan). ``flow/floorplan.mk`` hands them to the flow.
+``scripts/check_floorplan.py`` holds the placed database to the figures below.
+
+Outline
+-------
+
+The outline is a rectangle of 1.4 to 1 and the core starts at 56% utilization,
+counting standard cells and macros. ``floorplan.tcl`` measures the synthesized
+netlist when the floorplan step runs and sizes the die from it, so the outline
+follows the RTL. Flops are counted at the size of their scan twins (SDFHx1 is
+1.35 um wide against 1.08 um for DFFHQNx1), because the scan swap comes right
+after and the core must hold the netlist that is actually placed. The core has a
+margin of 2.16 um on every side, which is eight rows and a whole number of sites
+and M4 tracks.
+
+For the RTL as last run (with a stand-in for ``idx_search``, which did not yet
+elaborate, so the figures will move a little):
+
+=========================================  ==================
+Macros (12 + 4 + 4)                        21,107 um2
+Standard cells as synthesized              11,398 um2
+Standard cells with scan flops             13,155 um2
+Core at 56%                                293.544 x 208.440 um
+Die (width to height 1.4000)               297.864 x 212.760 um
+Utilization at the floorplan               56.00%
+Utilization after global placement         56.27%
+=========================================  ==================
+
+The core height is rounded to whole rows (0.27 um) and the width to whole sites
+(0.054 um), which is why the utilization is not exactly 56.00%.
+
+Macro columns
+-------------
+
+Every fakeram has its 267 signal pins on its left edge, on M4. A macro placed MY
+has them on its right edge, so an MY column and an R0 column face one shared
+channel. Pairs stand back to back with no gap, which leaves no short rows
+between them. Only R0 and MY are used.
+
+The twelve 256x128 macros stand in six columns of two (168 um tall), flush with
+the south edge of the core. From west to east:
+
+====================  ===========  =============================================
+Region                x (um)       Contents
+====================  ===========  =============================================
+West strip            2.2 - 32.4   capture and playback port slices, playback output
+Read-ahead pair 1     32.4 - 78.0  columns 0 (MY) and 1 (R0), channel 49.1 - 61.2
+Read-ahead pair 2     78.0 - 123.5 columns 2 (MY) and 3 (R0), channel 94.7 - 106.8
+Staging pair          123.6 - 169.1  columns 4 (MY) and 5 (R0), channel 140.3 - 152.4
+East region           169.1 - 295.7  AXI slices, read-ahead and packer control, scheduler, registers
+====================  ===========  =============================================
+
+A read-ahead pair word is 512 bits in four 128-bit slices, and the bank mux
+picks one of two groups of four macros. The two macros that hold the same slice
+in the two groups share their write data and feed the same mux, so
+``floorplan.tcl`` finds them by that connection (the net on ``wd_in[0]`` or a
+common load of ``rd_out[0]``) and places them face to face at the same height.
+The mux and the holding register then sit between their pins. In the staging
+pair, banks 0 and 2 hold the two halves of a beat's low slice and face each
+other in the same way.
+
+The four 256x64 index macros stand in two mirrored pairs flush with the north
+edge of the east region (83.1 um wide, 42 um tall), and the four 128x64 queue
+macros in two pairs directly south of them (21.6 um tall). The index search and
+the queue logic sit beside them, under the ``nvme_`` and ``s_axil_`` pins. The
+block abuts the back of staging column 5.
+
+Every macro lies on the manufacturing grid with its lower edge on a multiple of
+0.048 um, so its M4 pins fall on M4 tracks. The macros are FIRM, so the flow's
+macro placer skips them.
+
+Channels
+--------
+
+Each 256x128 channel faces four macros, 1,068 signal pins along 168 um, and is
+12.1 um wide. Over the macros only M5 to M7 are free, so the channels carry the
+vertical wiring. A 12.1 um channel has about 340 M3, 250 M5 and 190 M7 tracks.
+The power straps take about 6% of M5 and 22% of M7 there, which leaves about
+720 tracks against at most 534 nets that could run the length of the channel if
+the placer put every cell at the wrong end. In practice the mux, holding and
+pairing registers sit beside their own pins and most nets are short.
+
+The keep-out around every macro is 1.08 um (``MACRO_ROWS_HALO_X`` and ``_Y``).
+The tap step cuts the rows there, and ``floorplan.tcl`` also puts a placement
+blockage over the same ring, because global placement does not see row gaps.
+Without the blockages, the flow's timing-driven global placement left 1,414 of
+115,636 cells centred in a keep-out (440 of them over a macro). With them, a
+plain global placement of the same netlist left 313, but the timing-driven one
+of the next netlist still left 1,165 of 110,303, so the ring is only kept clear
+by legalization. Rows in a channel are
+9.9 um wide. Every row segment gets a tap cell at each
+end, well inside the 30 um tap rule. About 2,244 macro inputs will need hold
+buffers at the fast corner, up to five each. A read-ahead channel has 552
+inputs, which comes to about 200 um2 of BUFx2, or 12% of its 1,670 um2 of rows.
+This is room that the placer must leave free in the channels.
+
+Pins
+----
+
+Pins are placed by ``floorplan.tcl`` from the port names, spread evenly along
+their segment in bit order. West and east pins are on M4 and north pins on M5,
+the layers the platform gives the pin placer.
+
+============================================  =======  ===============================
+Ports                                          Edge     Segment
+============================================  =======  ===============================
+``pb_*``                                       west     lower half
+``cap_*``                                      west     upper half
+``m_axi_r*``                                   east     lowest third
+``m_axi_w*``                                   east     middle third
+``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``     east     upper third
+``s_axil_*``                                   north    over the east region, west part
+``nvme_*``                                     north    over the east region, east part
+``clk``, ``cfg_clk``, resets, scan mode/enable north    6 um at the middle of the die
+``scan_in[i]``, ``scan_out[i]``                north    spread west of the east region
+============================================  =======  ===============================
+
+``clk`` and ``cfg_clk`` stand side by side, so that both trees start from the
+same place.
+
+Power grid
+----------
+
+==========  ==========  ==========  ===================================================
+Layer       Width (um)  Pitch (um)  Where
+==========  ==========  ==========  ===================================================
+M1, M2      0.018       0.54        rails on every row
+M5          0.12        5.4         everywhere, with vias to the macros' M4 pins
+M6          0.288       5.4         over the height of the 256x128 array, 10.8 above it
+M7          0.544       5.4         over the width of the array, 10.8 elsewhere
+M8          1.6 / 0.8   10.8        1.6 over the height of the array, 0.8 above it
+M9          1.6 / 0.8   10.8        1.6 over the width of the array, 0.8 elsewhere
+==========  ==========  ==========  ===================================================
+
+M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and M8 to M9 vias 0.114 um,
+because pdngen's default arrays break the V6 and V8 spacing rules.
+
+The drop is worst under the array. The twelve 256x128 macros draw 60 mW in about
+137 x 168 um, 2.6 W/mm2, before any cell power. Fed at one point per bump on a
+50 um grid, a mesh to M9 was measured on this kit at 2.7% for 1.6 W/mm2, and at
+1.3% when each bump was fed over its 16 um pad. Scaled to 2.6 W/mm2 that is
+about 4.4% and 2.1% against the specification's 3% per rail. So the grid is fed
+over each pad, and the array gets dense M6 and M7 and the widest M8 and M9 to
+spread the macros' current to more than one bump. These figures are estimates
+from scaling. The drop has not been analysed on this grid yet.
+
+The bumps of each rail are modelled on a 50 um grid, VSS offset from VDD by
+25 um in both directions. ``scripts/check_floorplan.py --sources FILE`` writes
+the feed points for the sign-off configuration: three points along every M9
+strap of the bump's net under its 16 um pad, or on the nearest strap where the
+pad reaches past the last one at the core edge. On the current outline that is
+120 points for VDD and 96 for VSS.
+
+Scan
+----
+
+``scan_swap.tcl`` runs after the floorplan and replaces every DFFHQN flop by the
+LVT SDFH of the same drive, with SE on ``scan_en``. The four reset synchronizer
+flops with asynchronous set stay as they are. ``scan_stitch.tcl`` runs after
+global placement and builds eight chains:
+
+* Each chain takes one eighth of the flops in x order, a vertical strip. It runs
+  down the west half of its strip and up the east half, crossing 5.4 um bands
+  in alternate directions, so both ends are near its pins on the north edge.
+* Lengths differ by at most one flop before the synchronizer rule below, which
+  can move one flop between chains.
+* Within a chain the smaller clock domain comes first. Where the chain passes
+  from one domain to the other, a DLLx1 lockup latch on the leaving domain's
+  clock is inserted.
+* A synchronizer's first stage (a flop within three gates of a flop with an
+  asynchronous set or reset) is followed by its own second stage, so that it
+  still feeds one flop only, and it never ends a chain.
+* SDFHx1 has only QN, so each stage inverts. Flop k of a chain (from 1) holds the
+  bit shifted in at ``scan_in`` inverted k - 1 times. A chain of odd length ends
+  in an inverter and one of even length in a buffer, so ``scan_out[i]`` gives
+  the bit taken in at ``scan_in[i]`` as many cycles earlier as the chain is long.
+
+The chain order is written to ``scan_chains.txt`` in the flow's results folder,
+one line per flop, for the shift simulation.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed database and the flow's settings
+(through ``make print-VAR`` on ``flow/config.mk``). It fails on:
+
+* an outline that is not 1.4 to 1, or a utilization more than 2 points from 56%,
+* a macro of the wrong count, orientation other than R0 or MY, off the
+  manufacturing grid, off the M4 track grid, outside the core, not fixed or
+  overlapping another,
+* a row inside a macro keep-out, a keep-out under 1 um, or cells centred in a
+  keep-out (none on a legal placement, at most 0.5% of cells after global
+  placement),
+* a port on the wrong edge or layer, or a port with no side,
+* a signal on M8 or M9, a signal layer above M7, or VDD or VSS without straps on
+  M8 and M9,
+* a chain that is broken, branches, ends on the wrong port or on a synchronizer's
+  first stage, inverts, changes clock domain without a lockup latch, a scan flop
+  on no chain, a plain flop left, or chain lengths more than 5% apart.
+
+A check that cannot read its database or settings fails. The bad inputs in
+``tests/cases/`` (``floorplan_bad_settings.txt`` and ``floorplan_bad_edit.py``,
+which turns a macro to R180, moves a capture pin to the south edge and cuts
+chain 3) must make it fail.
