@@ -33,7 +33,10 @@ RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.j
 
 # Approved cells
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and the scan swap makes them SDFH.
-DONT_USE = $(shell grep -v '^\#' $(CELLLIST)/dont_use.txt) DFFHQx4_ASAP7_75t_*
+# Flops, latches and clock gates stay LVT, as the Vt plan gives, so repair may not
+# resize them to RVT either.
+LVT_ONLY = *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R
+DONT_USE = $(shell grep -v '^\#' $(CELLLIST)/dont_use.txt) DFFHQx4_ASAP7_75t_* $(LVT_ONLY)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK) FLOW_VARIANT=base \
@@ -171,6 +174,20 @@ ci: audit-selftest
 	AUDIT_INPUT=$(RESULTS)/3_place.odb AUDIT_REPORT=$(CI)/cell_audit_place.txt $(AUDIT)
 	$(SIGNOFF) run signoff/rpe_top.toml --early $(RESULTS)/3_place.odb --out $(CI)/early
 	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG)
+	status=0; $(PYTHON) scripts/check_floorplan.py $(PLACED) --settings tests/cases/floorplan_bad_settings.txt \
+	  > $(CI)/floorplan_bad_settings.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "floorplan check: bad settings gave status $$status, not 1"; exit 1; fi
+	for expected in "signals route up to M7" "macro keep-out MACRO_ROWS_HALO_X"; do \
+	  grep -q "FAIL  settings: $$expected" $(CI)/floorplan_bad_settings.log || \
+	    { echo "floorplan check: no failure for '$$expected'"; exit 1; }; \
+	done
+	status=0; $(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG) --edit tests/cases/floorplan_bad_edit.py \
+	  > $(CI)/floorplan_bad_edit.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "floorplan check: bad edit gave status $$status, not 1"; exit 1; fi
+	for expected in "orientation R180" "cells centred inside a macro keep-out" "1 misplaced" "chain 3 branches"; do \
+	  grep -q "FAIL  .*$$expected" $(CI)/floorplan_bad_edit.log || \
+	    { echo "floorplan check: no failure for '$$expected'"; exit 1; }; \
+	done
 
 # Sign-off from a clean build
 signoff: finish audit

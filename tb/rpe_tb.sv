@@ -1,0 +1,1311 @@
+// Missouri-RPE top-level testbench
+`timescale 1ns / 1ps
+module rpe_tb;
+  import rpe_ref_pkg::*;
+  import rpe_tb_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_CAP_ENABLE = 12'h010;
+  localparam logic [11:0] REG_PB_START = 12'h014;
+  localparam logic [11:0] REG_PB_STOP = 12'h018;
+  localparam logic [11:0] REG_PB_STATUS = 12'h01C;
+  localparam logic [11:0] REG_SEEK_TIME_LO = 12'h020;
+  localparam logic [11:0] REG_SEEK_TIME_HI = 12'h024;
+  localparam logic [11:0] REG_SEEK = 12'h028;
+  localparam logic [11:0] REG_SEEK_STATUS = 12'h02C;
+  localparam logic [11:0] REG_SEEK_EXTENT = 12'h030;
+  localparam logic [11:0] REG_RD_DEADLINE = 12'h040;
+  localparam logic [11:0] REG_WR_DEADLINE = 12'h044;
+  localparam logic [11:0] REG_CAP_OVERFLOW = 12'h080;
+  localparam logic [11:0] REG_CAP_PROTOCOL_ERRORS = 12'h084;
+  localparam logic [11:0] REG_CAP_WRITE_ERRORS = 12'h088;
+  localparam logic [11:0] REG_PB_UNDERRUNS = 12'h08C;
+  localparam logic [11:0] REG_RD_ERRORS = 12'h090;
+  localparam logic [11:0] REG_UNEXPECTED = 12'h094;
+  localparam logic [11:0] CAP_RING_LO = 12'h000;
+  localparam logic [11:0] CAP_RING_HI = 12'h004;
+  localparam logic [11:0] CAP_LBA_LO = 12'h008;
+  localparam logic [11:0] CAP_LBA_HI = 12'h00C;
+  localparam logic [11:0] CAP_REGION = 12'h010;
+  localparam logic [11:0] CAP_TS_MISMATCH = 12'h014;
+  localparam logic [11:0] CAP_EXTENTS = 12'h018;
+  localparam logic [11:0] CAP_SHORT_LENGTH = 12'h01C;
+  localparam logic [11:0] PB_RING_LO = 12'h000;
+  localparam logic [11:0] PB_RING_HI = 12'h004;
+  localparam logic [11:0] PB_EXTENT = 12'h008;
+  localparam logic [11:0] PB_STREAM_STATUS = 12'h00C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  function automatic logic [11:0] cap_reg(int s, logic [11:0] offset);
+    return 12'h100 + 12'(s * 32) + offset;
+  endfunction
+
+  function automatic logic [11:0] pb_reg(int p, logic [11:0] offset);
+    return 12'h400 + 12'(p * 32) + offset;
+  endfunction
+
+  function automatic logic [39:0] cap_ring_address(int s);
+    return 40'h12_0010_0000 + 40'(s) * 40'h1_0000;
+  endfunction
+
+  function automatic logic [39:0] pb_ring_address(int p);
+    return 40'h34_0080_0000 + 40'(p) * 40'h1_0000;
+  endfunction
+
+  function automatic logic [47:0] cap_lba_address(int s);
+    return {16'h0A00 + 16'(s), 32'h0010_0000 * 32'(s + 1)};
+  endfunction
+
+  // Clocks and resets
+  real period_ns;
+  logic clk;
+  logic cfg_clk;
+  logic rst_n;
+  logic cfg_rst_n;
+
+  initial begin
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Ports
+  logic         cap_tvalid;
+  logic         cap_tready;
+  logic [255:0] cap_tdata;
+  logic [63:0]  cap_tuser;
+  logic [3:0]   cap_tid;
+  logic         cap_tlast;
+  logic         pb_tvalid;
+  logic         pb_tready;
+  logic [255:0] pb_tdata;
+  logic [63:0]  pb_tuser;
+  logic [3:0]   pb_tid;
+  logic         pb_tlast;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [39:0]  m_axi_awaddr;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         nvme_cmd_valid;
+  logic         nvme_cmd_ready;
+  logic [127:0] nvme_cmd_data;
+  logic         nvme_cpl_valid;
+  logic         nvme_cpl_ready;
+  logic [63:0]  nvme_cpl_data;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic [7:0]   scan_out;
+
+  rpe_top dut (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .cap_tvalid     (cap_tvalid),
+    .cap_tready     (cap_tready),
+    .cap_tdata      (cap_tdata),
+    .cap_tuser      (cap_tuser),
+    .cap_tid        (cap_tid),
+    .cap_tlast      (cap_tlast),
+    .pb_tvalid      (pb_tvalid),
+    .pb_tready      (pb_tready),
+    .pb_tdata       (pb_tdata),
+    .pb_tuser       (pb_tuser),
+    .pb_tid         (pb_tid),
+    .pb_tlast       (pb_tlast),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bresp    (m_axi_bresp),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .nvme_cmd_valid (nvme_cmd_valid),
+    .nvme_cmd_ready (nvme_cmd_ready),
+    .nvme_cmd_data  (nvme_cmd_data),
+    .nvme_cpl_valid (nvme_cpl_valid),
+    .nvme_cpl_ready (nvme_cpl_ready),
+    .nvme_cpl_data  (nvme_cpl_data),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  // Models
+  cap_source u_cap_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (cap_tvalid),
+    .tready (cap_tready),
+    .tdata  (cap_tdata),
+    .tuser  (cap_tuser),
+    .tid    (cap_tid),
+    .tlast  (cap_tlast)
+  );
+
+  pb_sink u_pb_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tvalid (pb_tvalid),
+    .tready (pb_tready),
+    .tdata  (pb_tdata),
+    .tuser  (pb_tuser),
+    .tid    (pb_tid),
+    .tlast  (pb_tlast)
+  );
+
+  dram_model u_dram (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bresp   (m_axi_bresp),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  ssd_model u_ssd (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cmd_valid (nvme_cmd_valid),
+    .cmd_ready (nvme_cmd_ready),
+    .cmd_data  (nvme_cmd_data),
+    .cpl_valid (nvme_cpl_valid),
+    .cpl_ready (nvme_cpl_ready),
+    .cpl_data  (nvme_cpl_data)
+  );
+
+  axil_driver u_axil (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .rst_n     (rst_n),
+    .awvalid   (s_axil_awvalid),
+    .awready   (s_axil_awready),
+    .awaddr    (s_axil_awaddr),
+    .wvalid    (s_axil_wvalid),
+    .wready    (s_axil_wready),
+    .wdata     (s_axil_wdata),
+    .wstrb     (s_axil_wstrb),
+    .bvalid    (s_axil_bvalid),
+    .bready    (s_axil_bready),
+    .bresp     (s_axil_bresp),
+    .arvalid   (s_axil_arvalid),
+    .arready   (s_axil_arready),
+    .araddr    (s_axil_araddr),
+    .rvalid    (s_axil_rvalid),
+    .rready    (s_axil_rready),
+    .rdata     (s_axil_rdata),
+    .rresp     (s_axil_rresp)
+  );
+
+  // Channel rules
+  handshake_check #(.WIDTH(325), .NAME("cap")) u_check_cap (
+    .clk (clk), .in_reset (!rst_n), .valid (cap_tvalid), .ready (cap_tready),
+    .payload ({cap_tlast, cap_tid, cap_tuser, cap_tdata}));
+  handshake_check #(.WIDTH(325), .NAME("pb")) u_check_pb (
+    .clk (clk), .in_reset (!rst_n), .valid (pb_tvalid), .ready (pb_tready),
+    .payload ({pb_tlast, pb_tid, pb_tuser, pb_tdata}));
+  handshake_check #(.WIDTH(40), .NAME("m_axi_aw")) u_check_aw (
+    .clk (clk), .in_reset (!rst_n), .valid (m_axi_awvalid), .ready (m_axi_awready), .payload (m_axi_awaddr));
+  handshake_check #(.WIDTH(257), .NAME("m_axi_w")) u_check_w (
+    .clk (clk), .in_reset (!rst_n), .valid (m_axi_wvalid), .ready (m_axi_wready), .payload ({m_axi_wlast, m_axi_wdata}));
+  handshake_check #(.WIDTH(2), .NAME("m_axi_b")) u_check_b (
+    .clk (clk), .in_reset (!rst_n), .valid (m_axi_bvalid), .ready (m_axi_bready), .payload (m_axi_bresp));
+  handshake_check #(.WIDTH(40), .NAME("m_axi_ar")) u_check_ar (
+    .clk (clk), .in_reset (!rst_n), .valid (m_axi_arvalid), .ready (m_axi_arready), .payload (m_axi_araddr));
+  handshake_check #(.WIDTH(259), .NAME("m_axi_r")) u_check_r (
+    .clk (clk), .in_reset (!rst_n), .valid (m_axi_rvalid), .ready (m_axi_rready),
+    .payload ({m_axi_rlast, m_axi_rresp, m_axi_rdata}));
+  handshake_check #(.WIDTH(128), .NAME("nvme_cmd")) u_check_cmd (
+    .clk (clk), .in_reset (!rst_n), .valid (nvme_cmd_valid), .ready (nvme_cmd_ready), .payload (nvme_cmd_data));
+  handshake_check #(.WIDTH(64), .NAME("nvme_cpl")) u_check_cpl (
+    .clk (clk), .in_reset (!rst_n), .valid (nvme_cpl_valid), .ready (nvme_cpl_ready), .payload (nvme_cpl_data));
+  handshake_check #(.WIDTH(12), .NAME("s_axil_aw")) u_check_axil_aw (
+    .clk (cfg_clk), .in_reset (!cfg_rst_n), .valid (s_axil_awvalid), .ready (s_axil_awready), .payload (s_axil_awaddr));
+  handshake_check #(.WIDTH(36), .NAME("s_axil_w")) u_check_axil_w (
+    .clk (cfg_clk), .in_reset (!cfg_rst_n), .valid (s_axil_wvalid), .ready (s_axil_wready),
+    .payload ({s_axil_wstrb, s_axil_wdata}));
+  handshake_check #(.WIDTH(2), .NAME("s_axil_b")) u_check_axil_b (
+    .clk (cfg_clk), .in_reset (!cfg_rst_n), .valid (s_axil_bvalid), .ready (s_axil_bready), .payload (s_axil_bresp));
+  handshake_check #(.WIDTH(12), .NAME("s_axil_ar")) u_check_axil_ar (
+    .clk (cfg_clk), .in_reset (!cfg_rst_n), .valid (s_axil_arvalid), .ready (s_axil_arready), .payload (s_axil_araddr));
+  handshake_check #(.WIDTH(34), .NAME("s_axil_r")) u_check_axil_r (
+    .clk (cfg_clk), .in_reset (!cfg_rst_n), .valid (s_axil_rvalid), .ready (s_axil_rready),
+    .payload ({s_axil_rresp, s_axil_rdata}));
+
+  // Port gating in reset and readies that never fall outside it
+  int out_of_reset;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      out_of_reset <= 0;
+      if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || pb_tvalid || nvme_cmd_valid) begin
+        fail("a valid output of the clk domain is high while rst_n is low");
+      end
+      if (cap_tready || m_axi_bready || m_axi_rready || nvme_cpl_ready) begin
+        fail("a ready output of the clk domain is high while rst_n is low");
+      end
+    end else begin
+      out_of_reset <= out_of_reset + 1;
+      if (out_of_reset > 8 && !(cap_tready && m_axi_bready && m_axi_rready && nvme_cpl_ready)) begin
+        fail($sformatf("ready low out of reset (cap_tready %0d bready %0d rready %0d cpl_ready %0d)",
+                       cap_tready, m_axi_bready, m_axi_rready, nvme_cpl_ready));
+      end
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+      fail("an AXI4-Lite ready is high while cfg_rst_n is low");
+    end
+  end
+
+  // Read-ahead level as R beats taken minus playback beats sent
+  longint unsigned level_base_r[STREAMS];
+  longint unsigned level_base_pb[STREAMS];
+
+  always @(posedge clk) begin
+    if (level_on) begin
+      for (int p = 0; p < STREAMS; p++) begin
+        if (level_mask[p]) begin
+          longint level;
+          level = longint'(r_beats[p] - level_base_r[p]) - longint'(pb_beats[p] - level_base_pb[p]);
+          if (level < level_min) level_min = level;
+        end
+      end
+    end
+  end
+
+  // Watchdog
+  longint unsigned watchdog_cycles = 200000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL: %0d failures", fail_count);
+      $finish;
+    end
+  end
+
+  // Register access
+  function automatic axil_request post_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                             int aw_delay = 0, int w_delay = 0);
+    axil_request request;
+    request = new;
+    request.write = 1;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.aw_delay = aw_delay;
+    request.w_delay = w_delay;
+    if (axil_skew > 0) begin
+      request.aw_delay += random_range(0, axil_skew);
+      request.w_delay += random_range(0, axil_skew);
+    end
+    axil_write_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic axil_request post_read(logic [11:0] address, int delay = 0);
+    axil_request request;
+    request = new;
+    request.write = 0;
+    request.address = address;
+    request.aw_delay = delay;
+    if (axil_skew > 0) request.aw_delay += random_range(0, axil_skew);
+    axil_read_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic wait_done(axil_request request);
+    while (!request.done) @(posedge clk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY, logic [3:0] strobe = 4'hF);
+    axil_request request;
+    request = post_write(address, data, strobe);
+    wait_done(request);
+    if (request.aborted) fail($sformatf("write of 0x%03h aborted", address));
+    else if (request.resp != expected) fail($sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d", data, address, request.resp, expected));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    axil_request request;
+    request = post_read(address);
+    wait_done(request);
+    data = request.read_data;
+    if (request.aborted) fail($sformatf("read of 0x%03h aborted", address));
+    else if (request.resp != expected) fail($sformatf("read of 0x%03h answered %0d, expected %0d", address, request.resp, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+  endtask
+
+  task automatic reg_expect_masked(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== expected) fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", name, address, value, expected, mask));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Configuration
+  task automatic configure(int region);
+    axil_request requests[$];
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [39:0] ring;
+      logic [47:0] lba;
+      logic [39:0] pb_ring;
+      ring = cap_ring_address(s);
+      lba = cap_lba_address(s);
+      pb_ring = pb_ring_address(s);
+      requests.push_back(post_write(cap_reg(s, CAP_RING_LO), ring[31:0]));
+      requests.push_back(post_write(cap_reg(s, CAP_RING_HI), {24'd0, ring[39:32]}));
+      requests.push_back(post_write(cap_reg(s, CAP_LBA_LO), lba[31:0]));
+      requests.push_back(post_write(cap_reg(s, CAP_LBA_HI), {16'd0, lba[47:32]}));
+      requests.push_back(post_write(cap_reg(s, CAP_REGION), 32'(region)));
+      requests.push_back(post_write(pb_reg(s, PB_RING_LO), pb_ring[31:0]));
+      requests.push_back(post_write(pb_reg(s, PB_RING_HI), {24'd0, pb_ring[39:32]}));
+      scoreboard.cap_ring_base[s] = ring;
+      scoreboard.cap_lba_base[s] = lba;
+      scoreboard.cap_region[s] = region;
+      scoreboard.pb_ring_base[s] = pb_ring;
+    end
+    foreach (requests[i]) begin
+      wait_done(requests[i]);
+      if (requests[i].aborted || requests[i].resp != OKAY) begin
+        fail($sformatf("configuration write to 0x%03h answered %0d", requests[i].address, requests[i].resp));
+      end
+    end
+  endtask
+
+  task automatic set_region(int s, int region);
+    reg_write(cap_reg(s, CAP_REGION), 32'(region));
+    scoreboard.cap_region[s] = region;
+  endtask
+
+  // Enable changes are made while the streams concerned send nothing, so the
+  // order of the write against their packets is known.
+  logic [STREAMS-1:0] enable_mask = '0;
+
+  task automatic set_capture(logic [STREAMS-1:0] mask);
+    logic [STREAMS-1:0] changed;
+    logic [STREAMS-1:0] keep;
+    changed = mask ^ enable_mask;
+    keep = cap_auto_mask & ~changed;
+    cap_auto_mask = keep;
+    while (cap_busy_stream >= 0 && changed[cap_busy_stream]) @(posedge clk);
+    wait_cycles(8);
+    reg_write(REG_CAP_ENABLE, 32'(mask));
+    scoreboard.enable_changed(mask);
+    enable_mask = mask;
+    cap_auto_mask = keep | (mask & changed);
+  endtask
+
+  task automatic start_capture(logic [STREAMS-1:0] mask, logic [63:0] first_user);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (mask[s] && !enable_mask[s]) cap_next_user[s] = first_user;
+    end
+    set_capture(enable_mask | mask);
+  endtask
+
+  // Seeks
+  int seek_cycles_max = 0;
+  bit stale_case = 0;
+
+  task automatic seek(int p, int source, logic [63:0] target, bit playing_stream = 0);
+    axil_request request;
+    axil_request status_read;
+    logic [31:0] status;
+    logic [31:0] extent_value;
+    bit out_of_range;
+    int unsigned extent;
+    int block;
+    int tries;
+    int latency;
+    reg_write(REG_SEEK_TIME_LO, target[31:0]);
+    reg_write(REG_SEEK_TIME_HI, target[63:32]);
+    request = post_write(REG_SEEK, {20'd0, 4'(source), 4'd0, 4'(p)});
+    wait_done(request);
+    if (request.aborted || request.resp != OKAY) begin
+      fail($sformatf("SEEK write for stream %0d answered %0d", p, request.resp));
+      return;
+    end
+    scoreboard.seek_accepted(p, source, target, out_of_range, extent, block);
+    if (playing_stream && stale_case) ssd_delay_request = p;
+    tries = 0;
+    do begin
+      status_read = post_read(REG_SEEK_STATUS);
+      wait_done(status_read);
+      tries++;
+    end while (!status_read.read_data[0] && tries < 40);
+    status = status_read.read_data;
+    latency = int'(status_read.accept_cycle - request.response_cycle);
+    if (!status[0]) begin
+      fail($sformatf("seek of stream %0d never reported done", p));
+      return;
+    end
+    if (latency > seek_cycles_max) seek_cycles_max = latency;
+    if (status[1] != out_of_range || status[7:4] != 4'(p) || status[11:8] != 4'(source)
+        || status[23:16] != 8'(block)) begin
+      fail($sformatf("seek of stream %0d to source %0d at %016h: SEEK_STATUS 0x%08h, expected out of range %0d block %0d",
+                     p, source, target, status, out_of_range, block));
+    end
+    $display("seek of stream %0d to source %0d: out of range %0d, extent %0d, block %0d, %0d cycles",
+             p, source, out_of_range, extent, block, latency);
+    reg_read(REG_SEEK_EXTENT, extent_value);
+    if (extent_value != extent) begin
+      fail($sformatf("seek of stream %0d: SEEK_EXTENT %0d, expected %0d", p, extent_value, extent));
+    end
+  endtask
+
+  // Playback control
+  task automatic playback_start(logic [STREAMS-1:0] mask);
+    reg_write(REG_PB_START, 32'(mask));
+    scoreboard.playback_started(mask);
+    for (int p = 0; p < STREAMS; p++) begin
+      level_base_r[p] = r_beats[p];
+      level_base_pb[p] = pb_beats[p];
+    end
+  endtask
+
+  task automatic playback_stop(logic [STREAMS-1:0] mask);
+    reg_write(REG_PB_STOP, 32'(mask));
+    scoreboard.playback_stopped(mask);
+  endtask
+
+  task automatic wait_playing(logic [STREAMS-1:0] mask, int limit = 30000);
+    longint unsigned start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1;
+      for (int p = 0; p < STREAMS; p++) begin
+        if (mask[p] && scoreboard.playback[p].current.beats == 0) all = 0;
+      end
+    end while (!all && cycle < start + limit);
+    if (!all) begin
+      fail($sformatf("playback streams 0x%02h did not leave preroll within %0d cycles", mask, limit));
+      dump_state();
+    end
+  endtask
+
+  task automatic dump_state();
+    logic [31:0] value;
+    $display("state: %0d NVMe commands, %0d capture beats, %0d playback beats", ssd_commands, cap_beats_total, pb_beats_total);
+    for (int p = 0; p < STREAMS; p++) begin
+      $display("  stream %0d: R beats %0d, playback beats %0d, written end %0d, bursts waiting %0d, blocks waiting %0d",
+               p, r_beats[p], pb_beats[p], scoreboard.written_end(p), scoreboard.capture[p].bursts.size(),
+               scoreboard.capture[p].waiting_command.size());
+    end
+    reg_read(REG_PB_STATUS, value);
+    $display("  PB_STATUS 0x%08h", value);
+    reg_read(REG_PB_UNDERRUNS, value);
+    $display("  PB_UNDERRUNS %0d", value);
+    for (int p = 0; p < STREAMS; p++) begin
+      reg_read(pb_reg(p, PB_STREAM_STATUS), value);
+      $display("  PB_STREAM_STATUS(%0d) 0x%08h", p, value);
+    end
+  endtask
+
+  task automatic level_start(logic [STREAMS-1:0] mask);
+    level_mask = mask;
+    level_min = 1 << 30;
+    level_on = 1;
+  endtask
+
+  function automatic real level_pct();
+    if (scoreboard.share_beats == 0) return 0.0;
+    return 100.0 * real'(level_min) / real'(scoreboard.share_beats);
+  endfunction
+
+  // Resets
+  // Each pulse lasts the specification's minimum: 32 clk cycles for rst_n and
+  // 16 cfg_clk cycles for cfg_rst_n, which are the same 40 ns at 800 MHz.
+  task automatic clk_domain_reset_effects();
+    @(posedge clk);
+    #(period_ns / 10.0);
+    scoreboard.reset();
+    configure_mirror();
+    for (int p = 0; p < STREAMS; p++) begin
+      r_beats[p] = 0;
+      pb_beats[p] = 0;
+      level_base_r[p] = 0;
+      level_base_pb[p] = 0;
+    end
+    enable_mask = '0;
+    cap_auto_mask = '0;
+    level_on = 0;
+  endtask
+
+  function automatic void configure_mirror();
+    scoreboard.check_write_order = 1;
+  endfunction
+
+  task automatic pulse_reset(bit clk_domain, bit cfg_domain, real phase);
+    if (clk_domain) rst_n = 1'b0;
+    if (cfg_domain) cfg_rst_n = 1'b0;
+    if (clk_domain) clk_domain_reset_effects();
+    #(32.0 * period_ns - (clk_domain ? period_ns / 10.0 + phase : 0.0));
+    if (clk_domain) rst_n = 1'b1;
+    if (cfg_domain) cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_at_random_phase(bit clk_domain, bit cfg_domain);
+    real phase;
+    @(posedge clk);
+    phase = period_ns * real'(random_range(5, 95)) / 100.0;
+    #(phase);
+    pulse_reset(clk_domain, cfg_domain, period_ns - phase);
+  endtask
+
+  // Resets at power-up: both low for the minimum length
+  task automatic power_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scoreboard.reset();
+    wait_cycles(40);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // Counters against the scoreboard
+  task automatic check_counters(int write_errors, int read_errors, int unexpected);
+    reg_expect(REG_CAP_PROTOCOL_ERRORS, scoreboard.protocol_errors, "CAP_PROTOCOL_ERRORS");
+    reg_expect(REG_CAP_OVERFLOW, scoreboard.overflow_drops, "CAP_OVERFLOW");
+    reg_expect(REG_CAP_WRITE_ERRORS, 32'(write_errors), "CAP_WRITE_ERRORS");
+    reg_expect(REG_RD_ERRORS, 32'(read_errors), "RD_ERRORS");
+    reg_expect(REG_UNEXPECTED, 32'(unexpected), "UNEXPECTED_COMPLETIONS");
+    for (int s = 0; s < STREAMS; s++) begin
+      reg_expect(cap_reg(s, CAP_TS_MISMATCH), scoreboard.capture[s].ts_mismatch, $sformatf("CAP_TS_MISMATCH(%0d)", s));
+      reg_expect(cap_reg(s, CAP_EXTENTS), scoreboard.capture[s].extent_count, $sformatf("CAP_EXTENTS(%0d)", s));
+      reg_expect(cap_reg(s, CAP_SHORT_LENGTH), scoreboard.capture[s].short_length, $sformatf("CAP_SHORT_LENGTH(%0d)", s));
+    end
+  endtask
+
+  task automatic check_playback_status(logic [STREAMS-1:0] playing, int active);
+    reg_expect(REG_PB_STATUS, {4'd0, 4'(active), 12'd0, 12'(playing)}, "PB_STATUS");
+  endtask
+
+  task automatic finish_run();
+    $display("run ended at cycle %0d, %0d NVMe commands, %0d capture beats, %0d playback beats",
+             cycle, ssd_commands, cap_beats_total, pb_beats_total);
+    $display("checked since the last reset: %0d write bursts, %0d NVMe writes (%0d with data), %0d NVMe reads (%0d not against the written end), %0d playback beats, %0d write order comparisons",
+             scoreboard.bursts_checked, scoreboard.writes_checked, scoreboard.write_data_checked, scoreboard.reads_checked,
+             scoreboard.unchecked_reads, scoreboard.beats_checked, scoreboard.order_checks);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", fail_count);
+    end
+    $finish;
+  endtask
+
+  // Common start: record every stream, then seek and play
+  logic [63:0] first_user;
+
+  task automatic record_and_play(logic [STREAMS-1:0] capture_mask, logic [STREAMS-1:0] play_mask,
+                                 int record_cycles, int block_offset);
+    start_capture(capture_mask, first_user);
+    wait_cycles(record_cycles);
+    for (int p = 0; p < STREAMS; p++) begin
+      if (play_mask[p]) seek(p, p, first_user + 64'((p % 2 + block_offset) * 128 + p * 3));
+    end
+    playback_start(play_mask);
+    wait_playing(play_mask);
+  endtask
+
+  // Run: workload
+  task automatic run_workload();
+    longint unsigned window_start;
+    longint unsigned capture_start;
+    longint unsigned playback_start_beats;
+    logic [31:0] underruns_before;
+    logic [31:0] underruns_after;
+    real capture_gbps;
+    real playback_gbps;
+    int window;
+    window = 40000;
+    watchdog_cycles = 70000;
+    power_up();
+    configure(64);
+    record_and_play('1, '1, 3500, 0);
+    wait_cycles(256);
+    reg_read(REG_PB_UNDERRUNS, underruns_before);
+    level_start('1);
+    window_gaps = 0;
+    @(posedge clk);
+    capture_start = cap_beats_total;
+    playback_start_beats = pb_beats_total;
+    window_start = cycle;
+    window_on = 1;
+    wait_cycles(window);
+    window_on = 0;
+    level_on = 0;
+    capture_gbps = real'(cap_beats_total - capture_start) * 32.0 / (real'(window) * period_ns);
+    playback_gbps = real'(pb_beats_total - playback_start_beats) * 32.0 / (real'(window) * period_ns);
+    reg_read(REG_PB_UNDERRUNS, underruns_after);
+    $display("window of %0d cycles from cycle %0d; PB_UNDERRUNS %0d before, %0d after", window, window_start,
+             underruns_before, underruns_after);
+    $display("FIGURE capture_gbps %.3f", capture_gbps);
+    $display("FIGURE playback_gbps %.3f", playback_gbps);
+    $display("FIGURE underruns %0d", (window_gaps + 1) / 2);
+    $display("FIGURE readahead_min_level_pct %.1f", level_pct());
+    $display("FIGURE seek_cycles_max %0d", seek_cycles_max);
+    check_playback_status('1, STREAMS);
+    for (int p = 0; p < STREAMS; p++) begin
+      // At the recorded end (bit 2) depends on how far the NVMe reads have run ahead
+      reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h1, 32'h3, $sformatf("PB_STREAM_STATUS(%0d)", p));
+    end
+    check_counters(0, 0, 0);
+    scoreboard.final_check(0);
+  endtask
+
+  // Run: seeks
+  task automatic run_seeks();
+    axil_request requests[$];
+    logic [31:0] status;
+    longint unsigned hold_start;
+    int between_max;
+    watchdog_cycles = 60000;
+    first_user = 64'h7FFF_FBFF_FFFF_F800;
+    power_up();
+    configure(64);
+    start_capture('1, first_user);
+    wait_cycles(3500);
+
+    // Out of range and rejected seeks
+    seek(6, 6, first_user - 64'd1);
+    seek(6, 6, 64'd0);
+    seek(6, 6, first_user ^ 64'h0000_0400_0000_0000);
+    seek(6, 6, first_user + 64'd300);
+    reg_write(REG_SEEK, {20'd0, 4'd2, 4'd0, 4'd9}, SLVERR);
+    reg_write(REG_SEEK, {20'd0, 4'd12, 4'd0, 4'd2}, SLVERR);
+    reg_expect(REG_SEEK_STATUS, {8'd0, 8'd2, 4'd0, 4'd6, 4'd6, 4'b0001}, "SEEK_STATUS after rejected seeks");
+
+    // Eight seeks written back to back, 4 to 6 cycles apart
+    reg_write(REG_SEEK_TIME_LO, (first_user + 64'd200) & 32'hFFFF_FFFF);
+    reg_write(REG_SEEK_TIME_HI, (first_user + 64'd200) >> 32);
+    for (int p = 0; p < STREAMS; p++) begin
+      requests.push_back(post_write(REG_SEEK, {20'd0, 4'(p), 4'd0, 4'(p)}, 4'hF, random_range(2, 3), random_range(2, 3)));
+    end
+    between_max = 0;
+    foreach (requests[i]) begin
+      bit out_of_range;
+      int unsigned extent;
+      int block;
+      wait_done(requests[i]);
+      if (requests[i].aborted || requests[i].resp != OKAY) fail($sformatf("back-to-back SEEK %0d answered %0d", i, requests[i].resp));
+      scoreboard.seek_accepted(i, i, first_user + 64'd200, out_of_range, extent, block);
+      if (i > 0 && int'(requests[i].response_cycle - requests[i - 1].response_cycle) > between_max) begin
+        between_max = int'(requests[i].response_cycle - requests[i - 1].response_cycle);
+      end
+    end
+    do begin
+      reg_read(REG_SEEK_STATUS, status);
+    end while (!status[0]);
+    if (status[23:0] != {8'd1, 4'd0, 4'd7, 4'd7, 4'b0001}) fail($sformatf("SEEK_STATUS 0x%08h after the back-to-back seeks", status));
+    $display("back-to-back seeks: longest interval between SEEK write responses %0d cycles", between_max);
+    if (between_max > 26) fail($sformatf("back-to-back seeks %0d cycles apart at the port", between_max));
+
+    // Every stream plays from its own result
+    playback_start('1);
+    wait_playing('1);
+    level_start('1);
+    wait_cycles(2000);
+
+    // Seeks under full traffic. A read of stream 3 is held in the SSD so that one is
+    // outstanding at its seek, and old reads are then made to land late.
+    ssd_hold_stream = 3;
+    hold_start = cycle;
+    while (ssd_held_reads == 0 && cycle < hold_start + 4000) @(posedge clk);
+    ssd_hold_stream = -1;
+    if (ssd_held_reads == 0) fail("stream 3 issued no NVMe read to hold before its seek");
+    stale_case = 1;
+    ssd_delay_old_reads = 1;
+    $display("read-ahead level before the seeks under traffic: %.1f%% of the share", level_pct());
+    level_start(8'b1101_0111);
+    seek(3, 3, first_user + 64'd40, 1);
+    seek(5, 0, first_user + 64'd300, 1);
+    ssd_exec_min = 40;
+    ssd_exec_max = 400;
+    wait_playing(8'b0010_1000);
+    wait_cycles(3000);
+    level_on = 0;
+    $display("seeks under traffic: lowest level of the other streams %.1f%% of the share, %0d old reads held back",
+             level_pct(), ssd_old_reads_delayed);
+    if (ssd_old_reads_delayed == 0) fail("no old-epoch NVMe read was outstanding at the seeks under traffic");
+    if (level_pct() < 25.0) fail($sformatf("read-ahead level fell to %.1f%% of the share during seeks", level_pct()));
+    reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS");
+    $display("seek_cycles_max %0d", seek_cycles_max);
+    if (seek_cycles_max > 24) fail($sformatf("a seek took %0d cycles", seek_cycles_max));
+    check_counters(0, 0, 0);
+    scoreboard.final_check(0);
+  endtask
+
+  // Run: back-pressure on every port
+  task automatic run_backpressure();
+    watchdog_cycles = 60000;
+    power_up();
+    configure(64);
+    cap_gap_pct = 30;
+    pb_ready_pct = 70;
+    dram_aw_ready_pct = 75;
+    dram_w_ready_pct = 88;
+    dram_ar_ready_pct = 75;
+    dram_b_valid_pct = 70;
+    dram_r_valid_pct = 92;
+    ssd_cmd_ready_pct = 70;
+    axil_bready_pct = 50;
+    axil_rready_pct = 50;
+    axil_skew = 3;
+    record_and_play('1, '1, 4500, 0);
+    wait_cycles(2000);
+
+    // Command port held off for 2,000 cycles
+    ssd_holdoff_until = cycle + 2000;
+    wait_cycles(4500);
+
+    // Two separate write stalls at the capture rate
+    dram_write_stall_until = cycle + 150;
+    wait_cycles(1500);
+    dram_write_stall_until = cycle + 150;
+    wait_cycles(2000);
+
+    // Quiet capture, then count
+    cap_auto_mask = '0;
+    wait_cycles(3000);
+    scoreboard.resolve_all_dropped();
+    $display("back-pressure: %0d packets dropped for overflow", scoreboard.overflow_drops);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
+  endtask
+
+  // Run: protocol errors
+  task automatic register_map_checks();
+    logic [31:0] value;
+    axil_request write_request;
+    axil_request read_request;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    logic [11:0] read_write[$];
+    logic [31:0] field_mask[$];
+
+    // Identity and reset values
+    reg_expect(REG_ID, 32'h5250_4501, "ID");
+    reg_expect(REG_PARAMS, {8'd0, 8'(QUEUE_ENTRIES), 8'(INDEX_ENTRIES), 4'd0, 4'(STREAMS)}, "PARAMS");
+    reg_expect(REG_CAP_ENABLE, 0, "CAP_ENABLE");
+    reg_expect(REG_RD_DEADLINE, 4096, "RD_DEADLINE");
+    reg_expect(REG_WR_DEADLINE, 8192, "WR_DEADLINE");
+    reg_expect(REG_PB_STATUS, 0, "PB_STATUS");
+    reg_expect(REG_SEEK_STATUS, 0, "SEEK_STATUS");
+
+    // Field widths of the read-write registers
+    reg_write(REG_RD_DEADLINE, 32'hFFFF_FFFF);
+    reg_expect(REG_RD_DEADLINE, 32'hFFFF_FFFF, "RD_DEADLINE");
+    reg_write(REG_RD_DEADLINE, 4096);
+    reg_write(REG_SEEK_TIME_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_SEEK_TIME_HI, 32'hFFFF_FFFF, "SEEK_TIME_HI");
+    reg_write(cap_reg(7, CAP_RING_LO), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(7, CAP_RING_LO), 32'hFFFF_F000, "CAP_RING_BASE_LO(7)");
+    reg_write(cap_reg(7, CAP_RING_HI), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(7, CAP_RING_HI), 32'h0000_00FF, "CAP_RING_BASE_HI(7)");
+    reg_write(cap_reg(7, CAP_LBA_HI), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(7, CAP_LBA_HI), 32'h0000_FFFF, "CAP_LBA_BASE_HI(7)");
+    reg_write(cap_reg(7, CAP_REGION), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(7, CAP_REGION), 32'h0000_FFFF, "CAP_REGION(7)");
+    reg_write(pb_reg(7, PB_RING_LO), 32'hFFFF_FFFF);
+    reg_expect(pb_reg(7, PB_RING_LO), 32'hFFFF_F000, "PB_RING_BASE_LO(7)");
+    reg_write(pb_reg(7, PB_RING_HI), 32'hFFFF_FFFF);
+    reg_expect(pb_reg(7, PB_RING_HI), 32'h0000_00FF, "PB_RING_BASE_HI(7)");
+
+    // Alternating patterns through every read-write field
+    read_write = '{REG_CAP_ENABLE, REG_SEEK_TIME_LO, REG_SEEK_TIME_HI, REG_RD_DEADLINE, REG_WR_DEADLINE,
+                   cap_reg(2, CAP_RING_LO), cap_reg(2, CAP_RING_HI), cap_reg(2, CAP_LBA_LO), cap_reg(2, CAP_LBA_HI),
+                   cap_reg(2, CAP_REGION), pb_reg(5, PB_RING_LO), pb_reg(5, PB_RING_HI)};
+    field_mask = '{32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                   32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF,
+                   32'h0000_FFFF, 32'hFFFF_F000, 32'h0000_00FF};
+    foreach (read_write[i]) begin
+      reg_write(read_write[i], 32'h5555_5555);
+      reg_expect(read_write[i], 32'h5555_5555 & field_mask[i], $sformatf("register 0x%03h", read_write[i]));
+      reg_write(read_write[i], 32'hAAAA_AAAA);
+      reg_expect(read_write[i], 32'hAAAA_AAAA & field_mask[i], $sformatf("register 0x%03h", read_write[i]));
+      reg_write(read_write[i], 32'h0);
+      reg_expect(read_write[i], 32'h0, $sformatf("register 0x%03h", read_write[i]));
+    end
+    reg_write(REG_RD_DEADLINE, 4096);
+    reg_write(REG_WR_DEADLINE, 8192);
+    scoreboard.enable_changed('0);
+
+    // Unmapped addresses
+    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h048, 12'h098, 12'h0FC, 12'h200, 12'h3E0, 12'h410, 12'h500, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value, DECERR);
+      if (value != 0) fail($sformatf("unmapped read of 0x%03h returned 0x%08h", unmapped[i], value));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, DECERR);
+    end
+
+    // Partial strobes are ignored
+    reg_write(REG_WR_DEADLINE, 32'h0000_1234, SLVERR, 4'h1);
+    reg_write(REG_WR_DEADLINE, 32'h0000_1234, SLVERR, 4'h7);
+    reg_expect(REG_WR_DEADLINE, 8192, "WR_DEADLINE after partial writes");
+
+    // Read-only registers refuse writes
+    read_only = '{REG_ID, REG_PARAMS, REG_PB_STATUS, REG_SEEK_STATUS, REG_SEEK_EXTENT, REG_CAP_OVERFLOW,
+                  REG_CAP_PROTOCOL_ERRORS, REG_CAP_WRITE_ERRORS, REG_PB_UNDERRUNS, REG_RD_ERRORS, REG_UNEXPECTED,
+                  cap_reg(3, CAP_TS_MISMATCH), cap_reg(3, CAP_EXTENTS), cap_reg(3, CAP_SHORT_LENGTH),
+                  pb_reg(3, PB_EXTENT), pb_reg(3, PB_STREAM_STATUS)};
+    foreach (read_only[i]) reg_write(read_only[i], 32'h0000_0055, SLVERR);
+    reg_expect(REG_ID, 32'h5250_4501, "ID after a write");
+    reg_expect(REG_CAP_OVERFLOW, 0, "CAP_OVERFLOW after a write");
+
+    // Write-only registers read as zero
+    reg_expect(REG_PB_START, 0, "PB_START");
+    reg_expect(REG_PB_STOP, 0, "PB_STOP");
+    reg_expect(REG_SEEK, 0, "SEEK");
+
+    // An empty start mask is refused
+    reg_write(REG_PB_START, 0, SLVERR);
+
+    // A read and a write of one register on one edge: the write goes first
+    reg_write(REG_SEEK_TIME_LO, 32'h1111_1111);
+    wait_cycles(4);
+    @(posedge cfg_clk);
+    write_request = post_write(REG_SEEK_TIME_LO, 32'h2222_2222);
+    read_request = post_read(REG_SEEK_TIME_LO);
+    wait_done(write_request);
+    wait_done(read_request);
+    if (read_request.read_data != 32'h2222_2222 || read_request.resp != OKAY) begin
+      fail($sformatf("read beside a write of SEEK_TIME_LO returned 0x%08h, expected the new value", read_request.read_data));
+    end
+  endtask
+
+  task automatic run_errors();
+    logic [63:0] user;
+    watchdog_cycles = 60000;
+    first_user = 64'h0000_0000_0010_0000;
+    power_up();
+    register_map_checks();
+    configure(64);
+
+    // Stream 7 stays disabled and does not play
+    record_and_play(8'h7F, 8'h7F, 3500, 0);
+    wait_cycles(500);
+
+    // Malformed capture packets between good ones
+    cap_queue.push_back(new_packet(PACKET_BAD_TID, 9, 64'h0));
+    cap_queue.push_back(new_packet(PACKET_BAD_TID, 15, 64'h0));
+    cap_queue.push_back(new_packet(PACKET_SHORT, 2, cap_next_user[2]));
+    cap_queue.push_back(new_packet(PACKET_NO_TLAST, 3, cap_next_user[3]));
+    cap_queue.push_back(new_packet(PACKET_TID_CHANGE, 4, cap_next_user[4]));
+    cap_queue.push_back(new_packet(PACKET_GOOD, 7, 64'h0));
+    wait_cycles(1000);
+
+    // Completions the engine did not ask for, and error status
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h4103});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b1, 16'h0902});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h0703});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h8702});
+    ssd_write_status_errors = 2;
+    ssd_read_status_errors = 2;
+    dram_bresp_errors = 2;
+    dram_rresp_errors = 3;
+    wait_cycles(2500);
+
+    // Staging overflow behind a long write stall
+    cap_may_drop = 1;
+    dram_write_stall_until = cycle + 1200;
+    wait_cycles(2700);
+    cap_may_drop = 0;
+    wait_cycles(2000);
+
+    // Quiet capture, then count
+    cap_auto_mask = '0;
+    wait_cycles(3000);
+    scoreboard.resolve_all_dropped();
+    if (scoreboard.overflow_drops == 0) fail("the write stall caused no overflow");
+    if (ssd_write_status_errors != 0 || ssd_read_status_errors != 0 || dram_bresp_errors != 0 || dram_rresp_errors != 0) begin
+      fail("not every injected error was delivered");
+    end
+    check_counters(2 + 2 + 1, 3 + 2, 2 + 1);
+    reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS");
+    scoreboard.final_check(1);
+  endtask
+
+  // Run: resets
+  int sweep_outcome[3][3];
+
+  task automatic reset_sweep_step(int kind, int offset, bit write_access);
+    axil_request request;
+    axil_request first;
+    logic [31:0] previous_value;
+    logic [31:0] value;
+    bit clk_domain;
+    bit cfg_domain;
+    real phase;
+    clk_domain = (kind != 1);
+    cfg_domain = (kind != 0);
+    reg_read(REG_RD_DEADLINE, previous_value);
+    @(posedge cfg_clk);
+    if (write_access) request = post_write(REG_RD_DEADLINE, 32'h0000_3000 + 32'(offset));
+    else request = post_read(REG_RD_DEADLINE);
+    wait_cycles(offset);
+    phase = period_ns * real'(random_range(5, 95)) / 100.0;
+    #(phase);
+    pulse_reset(clk_domain, cfg_domain, period_ns - phase);
+
+    // Access in the first cycle after the reset ends
+    first = post_read(REG_RD_DEADLINE);
+    wait_done(first);
+    wait_done(request);
+    sweep_outcome[kind][request.aborted ? 2 : (request.resp == OKAY ? 0 : 1)]++;
+    if (clk_domain && !cfg_domain && request.aborted) fail($sformatf("access at offset %0d lost across rst_n", offset));
+    if (!cfg_domain && !request.aborted && request.resp != OKAY && request.resp != SLVERR) begin
+      fail($sformatf("access at offset %0d across a reset answered %0d", offset, request.resp));
+    end
+    if (first.aborted || first.resp != OKAY) begin
+      fail($sformatf("first access after reset kind %0d offset %0d answered %0d", kind, offset, first.resp));
+    end else if (clk_domain) begin
+      if (first.read_data != 4096) fail($sformatf("RD_DEADLINE 0x%08h after rst_n (kind %0d offset %0d)", first.read_data, kind, offset));
+    end else if (write_access) begin
+      if (first.read_data != previous_value && first.read_data != 32'h0000_3000 + 32'(offset)) begin
+        fail($sformatf("RD_DEADLINE 0x%08h after cfg_rst_n during its write (offset %0d)", first.read_data, offset));
+      end
+    end else if (first.read_data != previous_value) begin
+      fail($sformatf("RD_DEADLINE 0x%08h after cfg_rst_n during a read (offset %0d)", first.read_data, offset));
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic run_resets();
+    axil_request request;
+    axil_request first;
+    logic [31:0] value;
+    watchdog_cycles = 90000;
+    first_user = 64'h3333_3333_3333_3000;
+    sweep_outcome = '{default: '{default: 0}};
+    power_up();
+    configure(64);
+    reg_write(REG_RD_DEADLINE, 5000);
+    record_and_play('1, '1, 3500, 0);
+    wait_cycles(1500);
+
+    // cfg_rst_n alone in mid-traffic with a read in flight
+    request = post_read(REG_PB_STATUS);
+    wait_cycles(random_range(1, 6));
+    reset_at_random_phase(0, 1);
+    first = post_read(REG_RD_DEADLINE);
+    wait_done(first);
+    if (first.aborted || first.resp != OKAY || first.read_data != 5000) begin
+      fail($sformatf("first access after cfg_rst_n: resp %0d RD_DEADLINE %0d", first.resp, first.read_data));
+    end
+    check_playback_status('1, STREAMS);
+    wait_cycles(1500);
+    reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS after cfg_rst_n");
+    check_counters(0, 0, 0);
+
+    // rst_n alone in mid-traffic with a write in flight and a capture packet on the first cycle after
+    request = post_write(REG_WR_DEADLINE, 9000);
+    wait_cycles(random_range(0, 8));
+    reset_at_random_phase(1, 0);
+    first = post_read(REG_RD_DEADLINE);
+    cap_queue.push_back(new_packet(PACKET_GOOD, 1, 64'h77));
+    wait_done(first);
+    wait_done(request);
+    if (request.aborted) fail("write in flight lost across rst_n");
+    if (first.aborted || first.resp != OKAY || first.read_data != 4096) begin
+      fail($sformatf("first access after rst_n: resp %0d RD_DEADLINE %0d", first.resp, first.read_data));
+    end
+    reg_expect(REG_WR_DEADLINE, 8192, "WR_DEADLINE after rst_n");
+    reg_expect(REG_CAP_ENABLE, 0, "CAP_ENABLE after rst_n");
+    check_playback_status('0, 0);
+    reg_expect(REG_SEEK_STATUS, 0, "SEEK_STATUS after rst_n");
+    wait_cycles(50);
+    check_counters(0, 0, 0);
+
+    // Both resets, overlapping, in mid-traffic
+    configure(64);
+    record_and_play('1, '1, 3500, 0);
+    wait_cycles(800);
+    fork
+      reset_at_random_phase(0, 1);
+      begin
+        wait_cycles(random_range(0, 3));
+        reset_at_random_phase(1, 0);
+      end
+    join
+    first = post_read(REG_ID);
+    wait_done(first);
+    if (first.aborted || first.resp != OKAY || first.read_data != 32'h5250_4501) fail("first access after both resets");
+    reg_expect(cap_reg(0, CAP_EXTENTS), 0, "CAP_EXTENTS(0) after both resets");
+
+    // Sweep the reset over every cycle of one access
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        reset_sweep_step(kind, offset, 1);
+        reset_sweep_step(kind, offset, 0);
+      end
+    end
+
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("reset sweep, %s: %0d accesses answered OKAY, %0d SLVERR, %0d dropped by cfg_rst_n",
+               kind == 0 ? "rst_n" : (kind == 1 ? "cfg_rst_n" : "both"),
+               sweep_outcome[kind][0], sweep_outcome[kind][1], sweep_outcome[kind][2]);
+    end
+
+    // The engine works after all of it
+    configure(64);
+    record_and_play('1, '1, 3500, 1);
+    wait_cycles(1500);
+    reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS after the resets");
+    check_counters(0, 0, 0);
+    scoreboard.final_check(0);
+  endtask
+
+  // Run: fewer playing streams than STREAMS
+  task automatic fewer_session(logic [STREAMS-1:0] mask, int block, int source_offset, int share, int cycles_count,
+                               logic [STREAMS-1:0] stop_mask);
+    logic [31:0] underruns;
+    int count;
+    count = $countones(mask);
+    for (int p = 0; p < STREAMS; p++) begin
+      if (mask[p]) seek(p, (p + source_offset) % STREAMS, first_user + 64'(block * 128 + p * 5));
+    end
+    playback_start(mask);
+    wait_playing(mask);
+    check_playback_status(mask, count);
+    if (scoreboard.share_beats != share) fail($sformatf("share of %0d beats at %0d streams", scoreboard.share_beats, count));
+    level_start(mask);
+    wait_cycles(cycles_count);
+    if (stop_mask != 0) begin
+      playback_stop(stop_mask);
+      level_mask = mask & ~stop_mask;
+      wait_cycles(cycles_count / 2);
+      check_playback_status(mask & ~stop_mask, count);
+      for (int p = 0; p < STREAMS; p++) begin
+        if (stop_mask[p]) reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 0, 32'h1, $sformatf("PB_STREAM_STATUS(%0d) after its stop", p));
+      end
+    end
+    level_on = 0;
+    $display("%0d streams: lowest level %0d beats, %.1f%% of the %0d-beat share", count, level_min, level_pct(), scoreboard.share_beats);
+    if (level_pct() < 25.0) fail($sformatf("read-ahead level fell to %.1f%% of the share at %0d streams", level_pct(), count));
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    if (underruns != 0) fail($sformatf("%0d underruns with %0d streams playing", underruns, count));
+
+    // The next start follows the stop closely, so data still in flight for the
+    // stopped streams must be dropped and never land in the new regions.
+    playback_stop(mask & ~stop_mask);
+    wait_cycles(20);
+    check_playback_status('0, 0);
+  endtask
+
+  task automatic run_fewer();
+    watchdog_cycles = 80000;
+    first_user = 64'h0000_0400_FFFF_FF00;
+    power_up();
+    configure(64);
+    start_capture('1, first_user);
+    wait_cycles(4500);
+    fewer_session(8'h3F, 0, 2, 168, 5000, 8'h00);
+    fewer_session(8'hDF, 2, 0, 144, 4000, 8'h80);
+    fewer_session(8'h6E, 3, 1, 204, 4000, 8'h00);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(0);
+  endtask
+
+  // Run: capture gaps, timestamp jumps, a stop in mid-extent and the index window
+  task automatic run_gaps();
+    logic [63:0] user;
+    int unsigned count;
+    watchdog_cycles = 90000;
+    first_user = 64'hFEDC_BA98_7654_0000;
+    power_up();
+    configure(64);
+    set_region(5, 3);
+    dram_b_latency_min = 20;
+    dram_b_latency_max = 160;
+    ssd_exec_min = 20;
+    ssd_exec_max = 80;
+    ssd_cpl_min = 5;
+    ssd_cpl_max = 40;
+    cap_gap_pct = 12;
+    start_capture(8'h3F, first_user);
+    wait_cycles(2500);
+
+    // Timestamp jump on stream 2, stop and restart of stream 3
+    cap_next_user[2] += 64'd5000;
+    wait_cycles(1500);
+    set_capture(8'h37);
+    wait_cycles(800);
+    cap_next_user[3] += 64'd3000;
+    set_capture(8'h3F);
+    wait_cycles(1500);
+
+    // Stream 5 alone opens 300 one-packet extents
+    cap_auto_mask = '0;
+    wait_cycles(300);
+    user = cap_next_user[5];
+    for (int i = 0; i < 300; i++) begin
+      user += 64'd48 + 64'(i % 5) * 16;
+      cap_queue.push_back(new_packet(PACKET_GOOD, 5, user));
+    end
+    while (cap_queue.size() > 0) @(posedge clk);
+    cap_next_user[5] = user + 64'd16;
+    wait_cycles(1500);
+    cap_auto_mask = 8'h1F;
+    set_capture(8'h1F);
+    wait_cycles(1000);
+
+    // Seeks against the index
+    count = scoreboard.capture[5].extent_count;
+    $display("stream 5 opened %0d extents", count);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 140}]);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 129}] + 64'd3);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 128}] - 64'd1);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 128}]);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 100}] + 64'd20);
+    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 1}] + 64'd5);
+    seek(6, 5, 64'hFFFF_FFFF_0000_0000);
+    seek(6, 7, first_user);
+    seek(6, 2, first_user + 64'd5000 - 64'd1);
+    seek(6, 2, scoreboard.extent_ts[{32'd2, 32'd1}] + 64'd700);
+    seek(7, 3, scoreboard.extent_ts[{32'd3, 32'd1}] - 64'd200);
+    seek(7, 4, first_user + 64'd100000);
+
+    // Play across the short extents of streams 2 and 3
+    seek(0, 2, scoreboard.extent_ts[{32'd2, 32'd1}] - 64'd300);
+    seek(1, 3, scoreboard.extent_ts[{32'd3, 32'd1}] - 64'd3300);
+    playback_start(8'h03);
+    wait_playing(8'h03);
+    wait_cycles(4000);
+    cap_auto_mask = '0;
+    wait_cycles(1500);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
+  endtask
+
+  // Test selection
+  string test_name;
+  int seed;
+
+  initial begin
+    scoreboard = new;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    first_user = 64'h0123_4567_FFFF_F000 + 64'($urandom % 4096);
+    for (int s = 0; s < STREAMS; s++) begin
+      r_beats[s] = 0;
+      pb_beats[s] = 0;
+      cap_next_user[s] = first_user;
+    end
+    case (test_name)
+      "workload": run_workload();
+      "seeks": run_seeks();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "resets": run_resets();
+      "fewer": run_fewer();
+      "gaps": run_gaps();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
