@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-STREAMS ?= 8
+STREAMS ?= 6
 PYTHON ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff

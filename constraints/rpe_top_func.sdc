@@ -27,11 +27,11 @@ if {![info exists ::env(RPE_SCAN_EN_FREE)]} {
   # Shift is off in functional use.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en only toggles in shift mode, whose period is four clk periods, so the flow
-  # times it that way. Without this, setup repair builds the 18,000-pin enable tree
-  # for 1.25 ns. Sign-off never takes this branch.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  # scan_en only toggles in shift mode, where sign-off times its setup at 5 ns, so the
+  # flow drops its setup check at 1.25 ns and keeps hold for repair. Without this,
+  # setup repair builds the 18,000-pin enable tree for 1.25 ns. Sign-off never takes
+  # this branch.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drive and load

@@ -7,7 +7,7 @@ export DESIGN_NAME = rpe_top
 export DESIGN_NICKNAME = rpe_top
 export PLATFORM = asap7
 
-STREAMS ?= 8
+STREAMS ?= 6
 RPE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
 RPE_RTL := $(shell cd $(RPE_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_FILES = $(addprefix $(RPE_ROOT)/,$(RPE_RTL))

@@ -6,7 +6,7 @@
 module cap_packer
   import rpe_pkg::*;
 #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic                      clk,
   input  logic                      reset,

@@ -8,7 +8,7 @@
 module edf_sched
   import rpe_pkg::*;
 #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic                     clk,
   input  logic                     reset,

@@ -7,7 +7,7 @@
 module idx_search
   import rpe_pkg::*;
 #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic        clk,
   input  logic        reset,

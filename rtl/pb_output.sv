@@ -4,7 +4,7 @@
 // entries, which feed the output register a beat at a time with the timestamp and tlast rebuilt from per-stream
 // counters. The rotation only moves when a pair entry is sure to be free, so a stalled port holds it without loss.
 module pb_output #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic                     clk,
   input  logic                     reset,

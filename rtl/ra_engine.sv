@@ -5,7 +5,7 @@
 // in its region. A seek or stop turns the stream's outstanding bursts and busy ring slots stale, which takes the place
 // of an epoch number and never wraps.
 module ra_engine #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic                     clk,
   input  logic                     reset,

@@ -3,7 +3,7 @@
 // rings to and from the SSDs, and the playback path (ra_engine, ra_buffer, pb_output)
 // refills the read-ahead buffer from DRAM and sends the streams out.
 module rpe_top #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic         clk,
   input  logic         cfg_clk,
