@@ -1,5 +1,5 @@
-Floorplan, power grid and scan
-==============================
+Floorplan, power grid, scan and clock tree
+==========================================
 
 ``rpe_top`` is one flat block with twenty SRAM macros. The floorplan follows the
 data: capture enters on the west edge, crosses the read-ahead array to the
@@ -10,7 +10,8 @@ the logic that talks to them sits in the channels their pins face.
 
 The scripts are ``flow/floorplan.tcl`` (outline, macros and pins),
 ``flow/pdn.tcl`` (power grid), ``flow/scan_swap.tcl`` and
-``flow/scan_stitch.tcl`` (scan). ``flow/floorplan.mk`` hands them to the flow.
+``flow/scan_stitch.tcl`` (scan), ``flow/cts.tcl`` and ``flow/cts_repair.tcl``
+(clock tree). ``flow/floorplan.mk`` and ``flow/config.mk`` hand them to the flow.
 ``scripts/check_floorplan.py`` holds the placed database to the figures below.
 
 Outline
@@ -95,16 +96,15 @@ pairing registers sit beside their own pins and most nets are short.
 The keep-out around every macro is 1.08 um (``MACRO_ROWS_HALO_X`` and ``_Y``).
 The tap step cuts the rows there, and ``floorplan.tcl`` also puts a placement
 blockage over the same ring, because global placement does not see row gaps.
-Without the blockages, the flow's timing-driven global placement left 1,414 of
-115,636 cells centred in a keep-out (440 of them over a macro). With them, a
-plain global placement of the same netlist left 313, but the timing-driven one
-of the next netlist still left 1,165 of 110,303, so the ring is only kept clear
-by legalization. Rows in a channel are
-9.9 um wide. Every row segment gets a tap cell at each
-end, well inside the 30 um tap rule. About 2,244 macro inputs will need hold
-buffers at the fast corner, up to five each. A read-ahead channel has 552
-inputs, which comes to about 200 um2 of BUFx2, or 12% of its 1,670 um2 of rows.
-This is room that the placer must leave free in the channels.
+Global placement still leaves cells in the ring (1,174 of 114,395 cells centred
+there on the timing-driven global placement of the current netlist), and
+legalization moves every one of them out (none on ``3_place.odb``). The rule is
+therefore checked on the legalized database. Rows in a channel are 9.9 um wide.
+Every row segment gets a tap cell at each end, well inside the 30 um tap rule.
+About 2,244 macro inputs will need hold buffers at the fast corner, up to five
+each. A read-ahead channel has 552 inputs, which comes to about 200 um2 of
+BUFx2, or 12% of its 1,670 um2 of rows. This is room that the placer must leave
+free in the channels.
 
 Pins
 ----
@@ -146,6 +146,16 @@ M9          1.6 / 0.8   10.8        1.6 over the width of the array, 0.8 elsewhe
 
 M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and M8 to M9 vias 0.114 um,
 because pdngen's default arrays break the V6 and V8 spacing rules.
+
+Every macro has 28 VDD and 28 VSS pins on M4 that run across its full width, so
+mirroring does not move them off the M5 straps. Each 128x64 queue macro has three
+straps over it and 84 M4 to M5 vias per net, in MY as in R0. The two high queue
+macros (``u_edf_sched`` write and read queue, both MY) have 44 write data inputs
+each tied low. ``repair_tie_fanout`` puts a TIELO cell on each of these pins, half
+over the macro and off the rows, where the cell's rails reach no strap, and
+``check_power_grid`` failed on VDD and VSS for these 88 cells. ``pdn.tcl``
+therefore hands every tie cell back to the placer before the grid is built, and
+``check_power_grid`` passes on both nets of ``2_floorplan.odb``.
 
 The drop is worst under the array. The twelve 256x128 macros draw 60 mW in about
 137 x 168 um, 2.6 W/mm2, before any cell power. Fed at one point per bump on a
@@ -190,6 +200,56 @@ global placement and builds eight chains:
 The chain order is written to ``scan_chains.txt`` in the flow's results folder,
 one line per flop, for the shift simulation.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` sets up the tree step and ``flow/cts_repair.tcl`` finishes the
+tree before timing repair. The tree is built from LVT BUFx12 only, with clock
+wires estimated as M5 (19 ohm/um) instead of the platform's 51 ohm/um, since
+clock nets are routed on M4 to M7. The tree builder also hangs dummy loads on
+leaf nets to balance them. These are inverters of any flavor and pass no clock on.
+
+The tree builder would put the twenty macros on a tree of their own. Their clock
+pins are therefore disconnected before the tree is built, and afterwards each
+macro gets a BUFx12 of its own, driven from the same net as the leaf buffer of
+the ungated ``clk`` tree nearest to its pin. A fakeram clock pin is 25 fF, so it
+is never put directly on a leaf net.
+
+The per-stream clock gates (68 ICGx1 in the current netlist) are sinks of the
+``clk`` tree, and the tree builder balances the branches below them against the
+free registers by adding delay buffers. ``cfg_clk`` has about a hundred
+registers, so its own tree is much shorter than the ``clk`` tree. Every path
+between the two clocks is timed, so ``cts_repair.tcl`` adds BUFx4 stages at the
+``cfg_clk`` root until its mean register latency is within half a stage of the
+``clk`` mean at the slow corner.
+
+``scripts/clock_report.tcl`` runs at the end of the tree step and gives the
+latency of every clock at its registers (free, gated, at the ports) and at the
+macros. It also lists the slew at every clock tree pin once the SDC sets a
+clock-path slew limit, which it does not yet. On the placed database of the
+current netlist, at the end of the tree step (timing repair included), it gave
+(ps, slow corner, late):
+
+==========================  =======  ======  ======  ======
+Sinks                       Count    Min     Mean    Max
+==========================  =======  ======  ======  ======
+``clk`` free registers      11,415   416.6   445.6   503.6
+``clk`` gated registers     7,656    350.7   436.1   491.5
+``clk`` port registers      2,232    395.8   444.0   473.3
+Macros                      20       442.6   460.1   516.0
+``cfg_clk`` registers       96       423.1   430.1   442.1
+==========================  =======  ======  ======  ======
+
+The ``cfg_clk`` root took 12 BUFx4 stages, which moved its mean from 121.9 to
+430.1 ps against 441.8 ps for ``clk``. The tree holds 2,186 BUFx12, 24 delay
+buffers from the balancing of the gated branches, 1,387 dummy loads, 20 macro
+buffers and the 12 ``cfg_clk`` stages.
+
+Note that balancing the gated branches at the registers puts the clock gates
+themselves about 240 ps ahead of the registers that drive their enables. Those
+enable paths are the worst setup paths after the tree (-391 ps before repair),
+and repair closed them by sizing (+10 ps).
+
 Checks
 ------
 
@@ -200,9 +260,9 @@ Checks
 * a macro of the wrong count, orientation other than R0 or MY, off the
   manufacturing grid, off the M4 track grid, outside the core, not fixed or
   overlapping another,
-* a row inside a macro keep-out, a keep-out under 1 um, or cells centred in a
-  keep-out (none on a legal placement, at most 0.5% of cells after global
-  placement),
+* a row inside a macro keep-out, a keep-out under 1 um, a cell centred in a
+  keep-out, or a placement that is not legal yet (the check is meant for
+  ``3_place.odb``),
 * a port on the wrong edge or layer, or a port with no side,
 * a signal on M8 or M9, a signal layer above M7, or VDD or VSS without straps on
   M8 and M9,
@@ -211,6 +271,8 @@ Checks
   on no chain, a plain flop left, or chain lengths more than 5% apart.
 
 A check that cannot read its database or settings fails. The bad inputs in
-``tests/cases/`` (``floorplan_bad_settings.txt`` and ``floorplan_bad_edit.py``,
-which turns a macro to R180, moves a capture pin to the south edge and cuts
-chain 3) must make it fail.
+``tests/cases/`` must make it fail, and the ``ci`` target runs them on the placed
+database. ``floorplan_bad_settings.txt`` raises the top signal layer to M9 and
+drops the x keep-out. ``floorplan_bad_edit.py`` turns a macro to R180, gives a
+capture pin a shape on the south edge, cuts chain 3 and moves a cell into a macro
+keep-out.

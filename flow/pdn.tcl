@@ -8,6 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Tie cells
+# repair_tie_fanout puts each tie on its load pin. On the unused write data bits of
+# the two high queue macros that is half over the macro and off the rows, where the
+# tie's rails reach no strap and check_power_grid fails on both nets. The ties are
+# handed back to the placer, which places them with the other cells.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Array outline from the 256x128 macros
 set array_left 1e9
 set array_right -1e9

@@ -14,7 +14,6 @@ ASPECT = 1.4
 CHAIN_COUNT = 8
 CHAIN_SPREAD = 0.05
 KEEP_OUT_UM = 1.0
-GLOBAL_SPILL = 0.005
 MACROS = {"fakeram_256x128": 12, "fakeram_256x64": 4, "fakeram7_128x64": 4}
 ORIENTATIONS = {"R0", "MY"}
 TRACK_Y_UM = 0.048
@@ -181,8 +180,9 @@ def check_keep_outs(report, block, settings):
                 rows_in += 1
                 break
     report.check(rows_in == 0, f"keep-outs: {rows_in} rows inside a macro keep-out")
-    # Global placement is not legal yet and lets a few cells spill into the
-    # ring, which legalization clears: up to 0.5% of cells there, none after.
+    # The rule holds once cells are legal: rows are cut in the ring and a placement
+    # blockage covers it. Global placement still spills cells into it, so a database
+    # that is not legal yet fails here rather than passing with an allowance.
     sites = {}
     for row in block.getRows():
         sites[row.getOrigin()[1]] = (row.getOrigin()[0], row.getSite().getWidth())
@@ -210,11 +210,9 @@ def check_keep_outs(report, block, settings):
                 cells_in += 1
                 break
     report.check(placed, "keep-outs: every cell placed")
-    legal = off_site == 0
-    allowed = 0 if legal else int(GLOBAL_SPILL * cells)
-    stage = "legal placement" if legal else "global placement"
-    report.check(cells_in <= allowed,
-                 f"keep-outs: {cells_in} of {cells} cells centred inside a macro keep-out ({stage}, at most {allowed})")
+    report.check(off_site == 0, f"keep-outs: placement legal, {off_site} of {cells} cells off the row sites "
+                 "(the rule is judged after detailed placement, on 3_place.odb)")
+    report.check(cells_in == 0, f"keep-outs: {cells_in} of {cells} cells centred inside a macro keep-out")
 
 
 def side_of(block, box):
