@@ -4,8 +4,14 @@ Missouri-RPE design review
 The architecture plan was reviewed before design work by working concrete
 cases through it, and each fault below was shown with a failing case.
 DR-1 to DR-17 come from the review of the first plan, and SR-1 to SR-6 from
-the review of the fixed plan. The testbench and the flow have not been run
-yet, so every entry in the last column is planned and none is a result.
+the review of the fixed plan.
+
+The last column names the testbench run (``test=NAME``) or the flow check
+that covers each case. The bench was run under sign-off at
+``STREAMS`` = 8, before the default moved to six, and has not yet been run
+at six. The reference model and the SSD, DRAM and handshake
+checkers of the testbench are active in every run. A check marked not yet
+run has no result, and a case marked not covered has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +29,17 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - Index pairs on the north edge of the east region, descriptor pairs
        directly south of them (about 80 x 65 um).
-     - Floorplan script with ``check_placement``, floorplan check in CI
+     - ``make check-place`` and the CI floorplan check
+       ``scripts/check_floorplan.py`` on the placed database
    * - DR-2
      - A registered ready or valid completes one transfer at the first edge
        after a reset asserts, and the slice that took it is then cleared.
      - serious
      - Every ``clk`` port handshake output is ANDed after its register with
        the immediate reset. The AXI4-Lite port is treated in SR-5.
-     - ``test=reset``, assertion that no handshake completes while a reset
-       input is low, resets at random phases under traffic
+     - ``test=resets``, with the bench's checker failing any handshake
+       while its reset is asserted, and resets at a random phase in
+       mid-traffic
    * - DR-3
      - ``rst_n`` alone after 7 of 16 W beats leaves the interconnect waiting
        for 9 beats and 660 old read beats are taken as new, and
@@ -40,17 +48,18 @@ yet, so every entry in the last column is planned and none is a result.
      - Each reset also resets the far side of its interfaces, as stated in
        the specification and the integration notes. The testbench resets its
        models with the block.
-     - ``test=reset``, each reset alone in each beat of a W burst with reads
-       and NVMe commands outstanding, and an access in the first cycle after
-       each reset
+     - ``test=resets``, each reset alone and both together in mid-traffic
+       with reads and NVMe commands outstanding, and an access in the first
+       cycle after each reset. The reset is not swept over the beats of a W
+       burst.
    * - DR-4
      - With shares fixed at 1024 / ``STREAMS`` and 7 of 8 streams playing,
        the lowest level is 28.7 beats (22%), and at ``STREAMS`` = 12 with
        eight playing it falls below zero.
      - serious
      - Shares and pacing follow P, the streams started together.
-     - ``test=streams`` with P below ``STREAMS`` and a stream stopped
-       mid-run, ``test=workload``
+     - ``test=fewer`` (P = 5, 4 and 3, a stream stopped mid-run) and
+       ``test=workload``
    * - DR-5
      - After a seek the empty stream asked for its whole share at once and
        every other stream lost 13 to 16 beats of level for good (40 fell to
@@ -58,32 +67,38 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - Silent preroll until the share has landed, refills paced at the
        stream's drain rate, and the workload starts from a full preroll.
-     - ``test=seek`` under full traffic, reading the other streams' lowest
-       level
+     - ``test=seeks``, seeks of playing streams under traffic, with the
+       other streams' lowest level held to 25%
    * - DR-6
      - An old NVMe read still in flight after a seek lands in a ring slot
        after the new read of that slot, so old data plays with new
        timestamps.
      - serious
      - Busy flag per ring slot, set at issue and cleared by that read's
-       completion in any epoch. New reads and read-ahead wait for it.
-     - ``test=seek`` with the SSD model holding an old read past a new one
-       to the same slot, data checked, and ``make model``
+       completion whatever the stream has done since. A seek marks busy
+       slots stale, and a stale completion fills nothing. New reads wait for
+       a busy slot.
+     - ``test=seeks``, stale-slot case with old reads held back by the SSD
+       model and the played data checked, and ``make model``
    * - DR-7
      - Eight seeks written 4 to 6 cycles apart, with about 16 cycles per
        search, so the second result comes 26 cycles after its write.
      - serious
      - One seek at a time. The ``SEEK`` write waits on the AXI4-Lite port and
        latency counts from acceptance by the search unit.
-     - ``test=seek``, eight back-to-back seeks, ``FIGURE seek_cycles_max``
+     - ``test=seeks``, one ``SEEK`` per stream written back to back (at
+       eight streams the longest gap between responses was 22 cycles), and
+       ``FIGURE seek_cycles_max`` of ``test=workload`` (20 cycles at eight
+       streams)
    * - DR-8
      - The kit's 256x128 and 256x64 models OR each write into the old word,
        so an address rewritten 39 times reads back a mix.
      - serious
      - Plain models of all three macros, named in the sign-off
        configuration.
-     - ``test=workload`` data compare. The wrapper test with two writes to
-       one address is not built yet.
+     - Played data compared in every run. The wrapper test with two writes
+       to one address is not built, so the case is not covered on its
+       own.
    * - DR-9
      - The twelve 256x128 macros put 60 mW into about 0.022 mm2. Scaled from
        the kit's 2.7% at 1.6 W/mm2 the drop under the array is about 4.6%
@@ -91,45 +106,50 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - Dense M6 and M7 and widest M8 and M9 straps over the array, each bump
        fed across its pad.
-     - signoff ir (not yet run), with bump sources and workload activity
+     - Sign-off IR drop with bump sources and workload activity, not yet
+       run
    * - DR-10
      - The 2,244 macro inputs need 3 to 5 hold buffers each at FF, so a
        synthesized 50,000 cells places at 60,000 to 65,000.
      - serious
-     - ``STREAMS`` set from the synthesized count plus tree, repair and hold
-       buffers and rechecked after the first full pass. Macro clock pins
+     - ``STREAMS`` set from placed counts, which are about 10% above the
+       synthesized ones, and the default lowered to six. Macro clock pins
        hang on the register tree after CTS.
-     - Cell count after hold repair in the run records (not yet run)
+     - Trial placement at ``STREAMS`` = 8 (105,053 cells synthesized,
+       116,222 placed) and placement at ``STREAMS`` = 6 (93,285 and
+       102,385). Hold buffer counts after CTS not yet measured.
    * - DR-11
      - ``nvme_cmd_ready`` low for 2,000 cycles then high, and the two-stage
        tree still names the queue just popped, so a head goes out twice or
        ahead of an earlier deadline.
      - serious
-     - The popped queue is masked in both stages until its new head is
-       loaded.
-     - ``test=backpressure`` on the command port, with the SSD model
-       rejecting duplicate CIDs and the reference model checking each issue
+     - After an issue both tree stages are held invalid until the popped
+       queue's new head has loaded (7 cycles, against one issue needed every
+       64).
+     - ``test=backpressure``, 2,000-cycle hold-off on ``nvme_cmd_ready``,
+       with the SSD model failing a CID issued twice. Issue order across
+       streams and the equal-deadline tie are not checked at the ports.
    * - DR-12
      - A per-stream gate opened only on a state change, so from a random or
        all-ones start a disabled stream kept its pointers after reset.
      - serious
      - Every per-stream gate is enabled while its domain is in reset.
-     - ``test=reset`` on the netlist from random and all-ones starts, and the
-       four-state reset simulation (neither run yet)
+     - ``test=resets`` on RTL. Gate-level runs from random and all-ones
+       starts and the four-state reset simulation not yet run.
    * - DR-13
      - Rounding the index ring up to a power of two gives 256 entries at six
        streams, 1,536 in a 1,024-entry memory.
      - minor
      - Rounded down, 128 entries at six to eight streams and 64 at nine to
        twelve.
-     - Elaboration at ``STREAMS`` = 6, 9 and 12 with an assertion on the
-       last ring (not built yet)
+     - ``scripts/lint.sh``, which elaborates ``rpe_top`` at ``STREAMS`` = 6,
+       8 and 12. No assertion on the last ring is built.
    * - DR-14
      - With writes on even cycles only, a one-cycle gap between packets
        completes a pair in a read cycle while the next beat arrives.
      - minor
      - 256-bit spill register on the write side.
-     - ``test=capture`` with random gaps
+     - ``test=gaps`` and ``test=backpressure``, capture with random gaps
    * - DR-15
      - The index holds only the newest 128 extents, a lost packet shifts
        every rebuilt timestamp after it, and a stop mid-extent lost up to
@@ -137,16 +157,18 @@ yet, so every entry in the last column is planned and none is a result.
      - minor
      - Out-of-range seek status, a count of ``tuser`` mismatches, and a
        short NVMe write and index entry for the last partial extent.
-     - ``test=seek`` beyond the window, ``test=capture`` with a ``tuser`` gap
-       and a stop mid-extent
+     - ``test=gaps``, seeks beyond the window checked against the index,
+       timestamp jumps, stops and restarts in mid-extent, and
+       ``test=seeks`` out of range
    * - DR-16
      - Staging and the AXI write channel both run at one beat per cycle, so
        staging absorbs about 500 stall cycles per session in all, and read
        stalls also cost margin for good.
      - minor
      - Both budgets are stated as session totals, with an overflow counter.
-     - ``test=backpressure``, two separated ``m_axi_wready`` stalls at full
-       capture rate
+     - ``test=backpressure``, two separate write stalls at full capture
+       rate, and ``test=errors``, staging overflow behind a long write
+       stall
    * - DR-17
      - Each channel faces four macros (1,068 pins, not 530), the port needs
        a command every 64 cycles, and the latency leaves 108 beats of
@@ -161,8 +183,8 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - Shares rounded down to whole 4-beat bursts (168, 144, 128, 112, 100,
        92 and 84 beats at P = 6 to 12). The 25% margin holds at every P.
-     - ``test=streams``, start and seek at every P up to ``STREAMS``, and
-       at ``STREAMS`` = 12 for P above 8
+     - ``test=fewer`` (P = 3, 4 and 5) and ``test=workload`` (P =
+       ``STREAMS``). P = 6, 7 and 9 to 12 not yet run.
    * - SR-2
      - A playback stream on the newest extent drains faster than capture
        records, overtakes it and reads unwritten SSD blocks, which return
@@ -170,16 +192,19 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - Written end per capture stream. Playback reads only below it and
        waits silently there.
-     - ``test=seek`` with P = 1 on the newest extent under full capture,
-       and ``make model``
+     - Every run, with the reference model failing an NVMe read at or past
+       the written end, ``test=workload``, which plays close behind capture,
+       and ``make model``. The case of P = 1 on the newest extent and the
+       ``at recorded end`` status bit are not covered.
    * - SR-3
      - The NVMe write of a slot could issue after its last W beat but before
        its B, so the SSD may fetch old bytes.
      - serious
      - The NVMe write is queued only after the B of every burst of the
        block.
-     - ``test=capture`` with a DRAM model whose data is visible only at B,
-       and ``make model``
+     - Every run, with a DRAM model whose data is visible only at B and an
+       SSD model failing an NVMe write issued before the B responses of its
+       slot. ``test=gaps`` delays B by 20 to 160 cycles. ``make model``.
    * - SR-4
      - A stop 100 KiB into an extent leaves a short extent, and replay sends
        its stale 924 KiB with timestamps counted on. A lost packet shifted
@@ -191,8 +216,8 @@ yet, so every entry in the last column is planned and none is a result.
        64-bit entry has no room and a length table does not fit, so replay
        still sends the stale remainder. Open, listed in the specification's
        known limits.
-     - ``test=capture`` covers closing at a gap and at a stop. Replay across
-       a short extent is open and has no test.
+     - ``test=gaps`` covers closing at a gap and at a stop. Replay across a
+       short extent is open and has no test of the fix.
    * - SR-5
      - With ``s_axil_bvalid`` waiting, ``rst_n`` alone dropped it before its
        handshake, lost accepted accesses with no answer, and its
@@ -202,8 +227,9 @@ yet, so every entry in the last column is planned and none is a result.
        ``cfg_clk`` edge while ``clk`` is in reset. Every accepted access is
        answered, with SLVERR if its ``clk`` side was lost. Response valids
        are not gated by ``rst_n``.
-     - ``test=reset``, ``rst_n`` alone with a B waiting, with a ``SEEK``
-       waiting, and in each cycle of a transfer between the clocks
+     - ``test=resets``, ``rst_n`` alone in mid-traffic with a write in
+       flight, and the sweep of the reset over 14 offsets of a write and a
+       read. A ``SEEK`` waiting across the reset is not covered.
    * - SR-6
      - ``cfg_rst_n`` falling near a ``cfg_clk`` edge reaches the synchronous
        resets at different times, so ``clk`` can apply a request with a
@@ -211,6 +237,6 @@ yet, so every entry in the last column is planned and none is a result.
      - serious
      - The logic resets are synchronized on assertion as well as release.
        The immediate reset only gates ports.
-     - ``test=reset``, ``cfg_rst_n`` alone in each cycle of a transfer with
-       the configuration read back, and setup and hold on the reset paths
-       in sign-off (not yet run)
+     - ``test=resets``, ``cfg_rst_n`` alone swept over 14 offsets of a
+       write and a read with the register read back. Setup and hold on the
+       reset paths in sign-off not yet run.

@@ -2,7 +2,8 @@ Missouri-RPE
 ============
 
 Missouri-RPE is the record and playback engine of the radar recorder chip,
-closed flat on ASAP7 at 800 MHz.
+implemented flat on ASAP7 at 800 MHz with six capture and six playback
+streams by default.
 
 .. toctree::
    :maxdepth: 2

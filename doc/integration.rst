@@ -4,7 +4,9 @@ Missouri-RPE integration notes
 ``rpe_top`` sits between the capture link and the playback link on the west,
 a DRAM system port on the east, and the NVMe queues and the configuration bus
 on the north. It is a flat block on ASAP7 with signals on M1 to M7 and power
-on M8 and M9. These notes cover what the chip around it has to provide.
+on M8 and M9. The default build has six capture and six playback streams
+(``STREAMS`` = 6), and software reads the count from ``PARAMS``. These notes
+cover what the chip around it has to provide.
 
 AXI4 master tie-offs
 --------------------
@@ -52,11 +54,12 @@ Writes must be non-bufferable because the engine queues the NVMe write of a
 slot as soon as the last B of that slot returns. The SSD then reads the slot
 through another port, so B must only come once the data is visible there.
 Writes are 512-byte aligned and reads 128-byte aligned, so no burst crosses
-a 4 KiB boundary. The engine keeps at most 192 read bursts outstanding and
-accepts B and R in every cycle out of reset.
+a 4 KiB boundary. The engine keeps at most 64 write bursts waiting for B and
+192 read bursts waiting for R, and accepts B and R in every cycle out of
+reset. A B with no burst outstanding is ignored.
 
-Reset of the far side
----------------------
+Resets
+------
 
 Each reset is also the reset of the interfaces its domain owns, as the AXI
 reset rule requires, so the far side must be reset with it and for at least
@@ -89,11 +92,31 @@ as long.
      - ``cfg_rst_n``
      - The configuration master
 
-``rst_n`` alone clears every configuration register, so software must
-program the engine again afterwards. ``cfg_rst_n`` alone leaves the engine
-running. Minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 16
-``cfg_clk`` cycles for ``cfg_rst_n``, both 40 ns with the clocks running.
-Both inputs are asynchronous and are synchronized inside the block.
+Minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 16 ``cfg_clk``
+cycles for ``cfg_rst_n``, both 40 ns with the clocks running. Both inputs
+are asynchronous and are synchronized inside the block, and they may overlap
+in any way.
+
+``rst_n`` alone clears every configuration register and stops every stream,
+so software must program the engine again afterwards. The AXI4-Lite port
+stays up, because its master is not reset, and it behaves as follows while
+the ``clk`` domain is in reset:
+
+* It accepts no new access, except at most one at the ``cfg_clk`` edge in
+  which it first sees the reset, and answers that one with SLVERR.
+* An access still waiting for the engine is answered with SLVERR (read data
+  0). An answer given before the reset stands.
+* A B or R response that is already valid stays valid until the master
+  takes it.
+
+The configuration master must therefore expect SLVERR around an ``rst_n``
+and repeat the access once the engine is out of reset.
+
+``cfg_rst_n`` alone leaves the engine running with its configuration. An
+access that has already reached the engine still completes there (a write
+is applied, a ``SEEK`` starts) but gets no response, and the master, which
+is reset with the port, must not wait for one. The readies and response
+valids fall at once.
 
 Clocking of ``cfg_clk``
 -----------------------
@@ -116,9 +139,10 @@ because lost bandwidth is never made up while every stream runs at full
 rate:
 
 * Read stalls, counting every cycle by which read data comes later than
-  640 cycles after its request, under 36 cycles in total at P = 12 and 68
-  at P = 8 to hold 25% of the share. Underruns start at about 290 cycles.
-  The specification's section Read stalls gives the figure for every P.
+  640 cycles after its request, under 66 cycles in total with six streams
+  playing and 36 with twelve, to hold 25% of the share. Underruns start at
+  about 318 and 288 cycles. The specification's section Read stalls gives
+  the figure for every P.
 * Write stalls, counting every cycle in which W is not accepted while the
   engine has a beat to send, under about 480 cycles in total at full
   capture rate. Beyond that, capture packets are dropped and counted.
@@ -127,9 +151,9 @@ The SSD system sees one 4 KiB command every 64 cycles at full rate in both
 directions. It must:
 
 * complete each write within about 15 x 128C cycles of the command for C
-  capture streams at full rate (15,360 at eight), or capture stalls behind
+  capture streams at full rate (11,520 at six), or capture stalls behind
   the ring slot;
-* complete each read within about 14 x 128P cycles (14,336 at P = 8);
+* complete each read within about 14 x 128P cycles (10,752 at P = 6);
 * make the data of a read visible in DRAM to the engine's AXI reads before
   it returns the completion;
 * echo the CID unchanged. Completions may come in any order.
@@ -140,15 +164,31 @@ Programming
 A typical start looks like this:
 
 1. Write the ring base and LBA base registers of each stream, and
-   ``CAP_REGION(s)`` of at least E extents (``PARAMS`` [15:8]).
-2. Set ``CAP_ENABLE``.
-3. For each playback stream, write ``SEEK_TIME_LO`` and ``SEEK_TIME_HI``,
-   then ``SEEK``, and poll ``SEEK_STATUS`` until done is set and out of
-   range is clear.
-4. Write ``PB_START`` with the mask of streams to play.
+   ``CAP_REGION(s)`` of at least E extents (``PARAMS`` [15:8]). Set the
+   region before the stream first captures and leave it until the next
+   ``rst_n``, because the engine advances the region slot one extent at a
+   time from reset.
+2. Lower ``WR_DEADLINE`` and ``RD_DEADLINE`` if fewer streams share the
+   link than the reset values suit (see the specification's SSD service
+   times).
+3. Set ``CAP_ENABLE``.
+4. For each playback stream, write ``SEEK_TIME_LO`` and ``SEEK_TIME_HI``,
+   then ``SEEK``, and poll ``SEEK_STATUS`` until done is set. Check that
+   out of range is clear and that the playback stream field names this
+   stream, since done belongs to the last result.
+5. Write ``PB_START`` with the mask of streams to play. Each stream then
+   stays silent until its share of the read-ahead buffer has landed, about
+   1,700 cycles.
 
-Change ring, LBA and region registers only while the stream concerned is
-stopped.
+Every stream of the mask needs a position from an in-range seek, made
+before the start. A stream without one is ranked and takes its share, but
+does not play. A seek of a playing stream moves it at once, and it goes
+silent until its share has landed again.
+
+To stop, write ``PB_STOP`` with a mask. Stopping a playing stream clears its
+position, so it must be sought again before the next ``PB_START``. A new
+``PB_START`` is refused with SLVERR until every stream has stopped. Change
+ring and LBA registers only while the stream concerned is stopped.
 
 Scan
 ----

@@ -4,8 +4,8 @@ Missouri-RPE interface
 ``rpe_top`` has two stream ports on the west edge, a DRAM master on the
 east, and the NVMe and configuration ports on the north. Every port is
 registered at the boundary by a two-entry slice with a registered ready.
-Widths and reset values below are those of the default build
-(``STREAMS`` = 8).
+Port widths do not depend on ``STREAMS``. Register addresses and reset
+values below are those of the default build (``STREAMS`` = 6).
 
 Ports
 -----
@@ -270,9 +270,12 @@ DRAM AXI4 master
      - Fourth beat of the burst
 
 The ID, length, size, burst, strobe, cache and protection signals are not
-ports. Their fixed values are in the Integration notes. One ID is used for
+ports. Their fixed values are in AXI4 master tie-offs of the Missouri-RPE
+integration notes. One ID is used for
 reads and one for writes, so read data and write responses return in order.
-Data with an error response is used anyway.
+Data with an error response is used anyway. A BRESP error counts once per
+response and an RRESP error once per beat. A B with no burst outstanding is
+ignored. At most 64 write bursts wait for B and 192 read bursts for R.
 
 NVMe command and completion ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,8 +409,8 @@ in these cases:
      - ``CAP_PROTOCOL_ERRORS``
      - up to and including the next ``cap_tlast``
    * - No free staging slot at the first beat
-     - ``CAP_OVERFLOW``
-     - the packet
+     - ``CAP_OVERFLOW``, once
+     - up to and including the packet's ``cap_tlast``
 
 A playback packet is 16 beats of one ``pb_tid`` with ``pb_tlast`` on beat
 16. Streams are interleaved a pair (two beats) at a time, so beats of
@@ -482,18 +485,23 @@ Every command moves one 4 KiB block between the SSD and a DRAM ring slot.
 
 Completions may return in any order. A nonzero status is counted
 (``CAP_WRITE_ERRORS`` for writes, ``RD_ERRORS`` for reads) and the command
-is treated as done. A CID with nonzero reserved bits or a stream at or above
-``STREAMS`` is dropped and counted in ``UNEXPECTED_COMPLETIONS``. A
-completion for a slot with no command outstanding is dropped and counted,
-in ``CAP_WRITE_ERRORS`` for a write and ``UNEXPECTED_COMPLETIONS`` for a
-read.
+is treated as done, so the data of a failed read is played. A CID with
+nonzero reserved bits or a stream at or above ``STREAMS`` is dropped and
+counted in ``UNEXPECTED_COMPLETIONS``. A completion for a slot with no
+command outstanding is dropped and counted once, in ``CAP_WRITE_ERRORS`` for
+a write and in ``UNEXPECTED_COMPLETIONS`` for a read, whatever its status.
 
 AXI4-Lite access
 ----------------
 
-Registers are 32 bits at 4-byte aligned byte addresses. AW and W may come
-in either order or together. The front end holds one access at a time, a
-write or a read.
+Registers are 32 bits at 4-byte aligned byte addresses. The front end holds
+one access at a time. It waits until both AW and W are valid, raises both
+readies at the next ``cfg_clk`` edge and takes AW and W together on the edge
+after. A read is taken only while neither AW nor W is valid, so a write
+presented on the same edge as a read goes first. The access is then served
+on ``clk`` and answered on B or R.
+
+The response is the first row of this table that applies.
 
 .. list-table::
    :header-rows: 1
@@ -501,36 +509,39 @@ write or a read.
    * - Access
      - Effect
      - Response
-   * - Read or write of a mapped register
-     - As in the register table
-     - OKAY
+   * - Unmapped address, whatever the strobe. An address with bits [1:0]
+       nonzero, offsets 0x10 to 0x1C of a playback stream block and the
+       blocks of streams at or above ``STREAMS`` are unmapped.
+     - A read returns 0, a write is ignored
+     - DECERR
    * - Write with ``s_axil_wstrb`` other than 4'hF
      - Ignored
      - SLVERR
-   * - Read of an unmapped address
-     - Returns 0
-     - DECERR
-   * - Write to an unmapped address
-     - Ignored
-     - DECERR
    * - Write to a read-only register
      - Ignored
+     - SLVERR
+   * - Write refused by a register rule (``PB_START``, ``SEEK``)
+     - Ignored
+     - SLVERR
+   * - Access still waiting for the ``clk`` side when the front end sees the
+       ``clk`` reset, including one whose result arrives in that cycle
+     - Nothing of it survives the reset. A read returns 0
      - SLVERR
    * - Read of a write-only register
      - Returns 0
      - OKAY
-   * - Write refused by a register rule (``PB_START``, ``SEEK``)
-     - Ignored
-     - SLVERR
+   * - Any other read or write
+     - As in the register table
+     - OKAY
 
 Registers
 ---------
 
 Registers sit on ``clk`` and are reset by ``rst_n``. Bits not listed read 0
-and ignore writes. Registers of streams at or above ``STREAMS`` are
-unmapped. A configuration register takes effect at the next address or LBA
-that the engine computes, and software changes a stream's ring and LBA
-registers only while that stream is stopped.
+and ignore writes. A configuration register takes effect at the next address
+or LBA that the engine computes, and software changes a stream's ring and
+LBA registers only while that stream is stopped. ``CAP_REGION(s)`` is set
+before the stream's capture starts and left alone until the next ``rst_n``.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -548,7 +559,7 @@ registers only while that stream is stopped.
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x00108008
+     - 0x00108006
      - [3:0] ``STREAMS``, [15:8] index entries per stream (E), [23:16]
        queue entries per stream (Q)
    * - 0x010
@@ -560,18 +571,18 @@ registers only while that stream is stopped.
      - ``PB_START``
      - WO
      - 
-     - [STREAMS-1:0] start mask. SLVERR and ignored while any stream plays,
-       or when the mask is 0
+     - [STREAMS-1:0] start mask, higher bits ignored. SLVERR and ignored
+       while any stream plays, or when no bit below ``STREAMS`` is set
    * - 0x018
      - ``PB_STOP``
      - WO
      - 
-     - [STREAMS-1:0] stop mask
+     - [STREAMS-1:0] stop mask, higher bits ignored
    * - 0x01C
      - ``PB_STATUS``
      - RO
      - 0
-     - [11:0] playing mask, [27:24] P
+     - [STREAMS-1:0] playing mask, [27:24] P
    * - 0x020
      - ``SEEK_TIME_LO``
      - RW
@@ -586,15 +597,18 @@ registers only while that stream is stopped.
      - ``SEEK``
      - WO
      - 
-     - [3:0] playback stream, [11:8] source capture stream. Starts a seek.
-       The B response waits until the search unit accepts it. A stream at
-       or above ``STREAMS`` gives SLVERR and is ignored
+     - [3:0] playback stream, [11:8] source capture stream. Starts a seek
+       with the target in ``SEEK_TIME_LO`` and ``SEEK_TIME_HI``. The B
+       response waits until the search unit accepts it. Either stream at or
+       above ``STREAMS`` gives SLVERR and the write is ignored
    * - 0x02C
      - ``SEEK_STATUS``
      - RO
      - 0
-     - [0] done (cleared by a ``SEEK`` write, set by the result), [1] out of
-       range, [7:4] playback stream, [11:8] source stream, [23:16] block
+     - [0] done, [1] out of range, [7:4] playback stream, [11:8] source
+       stream, [23:16] block. Done clears when the search unit accepts a
+       ``SEEK`` (before its B response) and sets with the result. The other
+       fields are those of the last result
    * - 0x030
      - ``SEEK_EXTENT``
      - RO
@@ -603,12 +617,12 @@ registers only while that stream is stopped.
    * - 0x040
      - ``RD_DEADLINE``
      - RW
-     - 4096
+     - 0x00001000 (4,096)
      - NVMe read deadline in ``clk`` cycles
    * - 0x044
      - ``WR_DEADLINE``
      - RW
-     - 8192
+     - 0x00002000 (8,192)
      - NVMe write deadline in ``clk`` cycles
    * - 0x080
      - ``CAP_OVERFLOW``
@@ -635,17 +649,17 @@ registers only while that stream is stopped.
      - ``RD_ERRORS``
      - RO
      - 0
-     - RRESP errors and NVMe read errors
+     - RRESP error beats and NVMe read errors
    * - 0x094
      - ``UNEXPECTED_COMPLETIONS``
      - RO
      - 0
      - Read completions with no read outstanding, and bad CIDs
 
-At other sizes ``PARAMS`` reads, for example, 0x00108006 at six streams and
-0x0008400C at twelve. Counters are 32 bits and wrap.
+``PARAMS`` reads 0x00108008 at eight streams and 0x0008400C at twelve.
+Counters are 32 bits and wrap.
 
-.. list-table:: Capture stream registers, base 0x100 + 0x20 x s
+.. list-table:: Capture stream registers, base 0x100 + 0x20 x s (0x100 to 0x1BC at six streams)
    :header-rows: 1
 
    * - Offset
@@ -694,7 +708,7 @@ At other sizes ``PARAMS`` reads, for example, 0x00108006 at six streams and
      - 0
      - [11:0] packets in the last extent closed short
 
-.. list-table:: Playback stream registers, base 0x400 + 0x20 x p
+.. list-table:: Playback stream registers, base 0x400 + 0x20 x p (0x400 to 0x4BC at six streams)
    :header-rows: 1
 
    * - Offset
@@ -716,18 +730,26 @@ At other sizes ``PARAMS`` reads, for example, 0x00108006 at six streams and
      - ``PB_EXTENT(p)``
      - RO
      - 0
-     - Current playback extent
+     - Extent of the stream's position (its next NVMe read)
    * - 0x0C
      - ``PB_STREAM_STATUS(p)``
      - RO
      - 0
-     - [0] playing, [1] silent, [2] at recorded end
+     - [0] playing, [1] silent, [2] at recorded end (while playing)
+   * - 0x10 to 0x1C
+     - 
+     - 
+     - 
+     - Unmapped
 
-A ring is 16 slots of 4 KiB, 64 KiB from its base. The mask bits of
-``PB_START`` and ``PB_STOP`` above ``STREAMS`` - 1 are ignored. P is the
-number of streams in the ``PB_START`` mask, and it and the shares stay until
-every stream has stopped. A stream of the mask with no valid seek result is
-not started, but it keeps its rank, so its turns on the port pass empty.
+A ring is 16 slots of 4 KiB, 64 KiB from its base. P is the number of
+streams in the ``PB_START`` mask. A stream of the mask that holds no
+position from an in-range seek result is ranked but not started, so its
+turns on the port pass empty. If no stream of the mask holds a position,
+nothing starts, although the write is answered OKAY. P, the ranks and the
+shares stay until every stream has stopped, and P then reads 0. Stopping a
+playing stream clears its position, so it must be sought again before the
+next ``PB_START``. A stop of a stream that does not play changes nothing.
 
 Reset at the ports
 ------------------
@@ -735,21 +757,24 @@ Reset at the ports
 While ``rst_n`` is low, or its logic reset has not yet released, no
 ``clk`` port completes a transfer. Counting the ``clk`` edges that sample
 ``rst_n`` high, the slice readies rise at edge 5 and the first transfer can
-complete at edge 6. Valids out of the block stay low until the engine has
-something to send.
+complete at edge 6. ``m_axi_bready``, ``m_axi_rready``, ``nvme_cpl_ready``
+and ``cap_tready`` are then high whenever the ``clk`` domain is out of reset.
+Valids out of the block stay low until the engine has something to send.
 
-The AXI4-Lite readies are closed at once by ``cfg_rst_n``, and on a
-``cfg_clk`` edge while the ``clk`` domain is in reset. They reopen at the
-first or second ``cfg_clk`` edge after both logic resets have released.
-``s_axil_bvalid`` and ``s_axil_rvalid`` fall at once with ``cfg_rst_n`` and
-are not affected by ``rst_n``.
+The AXI4-Lite readies are closed at once by ``cfg_rst_n``, and stay closed
+while the front end sees the ``clk`` reset. They reopen at the first
+``cfg_clk`` edge that sees both logic resets released and an access
+presented. ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at once with
+``cfg_rst_n`` and are not affected by ``rst_n``.
 
 Outcomes where requests meet
 ----------------------------
 
 The table gives the outcome wherever two requests can meet on one address
 or resource. Where it says the order is free, the testbench must accept
-either order.
+either order. Here a stream's drop event is a start, a stop or an in-range
+seek result of a playing stream (see the specification's Read-ahead and
+playback section).
 
 .. list-table::
    :header-rows: 1
@@ -758,37 +783,50 @@ either order.
      - Outcome
    * - Two queue heads with equal deadlines
      - The lower queue index goes first, and the write queues (0 to
-       ``STREAMS`` - 1) come before the read queues. Write queue 7 goes
-       ahead of read queue 0.
+       ``STREAMS`` - 1) come before the read queues. At six streams write
+       queue 5 goes ahead of read queue 0.
+   * - A seek result and a ``PB_START`` that includes the same stream, in
+       one cycle
+     - The result is applied first. The stream starts at the new position,
+       even if it held none before.
    * - A seek result and a stop of the same playback stream in one cycle
      - The stop is applied first. The stream stays stopped and holds the
-       new position for a later ``PB_START``. The stop and the result in
-       either order end the same way.
-   * - A seek result that is out of range
-     - The playback stream keeps its state and position. Only
-       ``SEEK_STATUS`` reports it.
-   * - An NVMe read completion of an old epoch
-     - It clears the slot's busy flag. The slot is not marked filled and its
-       data is never read.
-   * - A DRAM read beat of an old epoch or a stopped stream
-     - Dropped before the read-ahead buffer.
-   * - A new NVMe read or read-ahead burst for a busy ring slot
-     - It waits until the old read's completion clears the flag.
+       new position for a later ``PB_START``.
+   * - A seek result that is out of range, for a playing or a stopped stream
+     - Nothing changes in the stream. Only ``SEEK_STATUS`` reports it.
+   * - A ``PB_STOP`` of a playing stream, then ``PB_START`` without a seek
+     - The stop cleared the position, so the stream is ranked but does not
+       play.
+   * - An NVMe read completion for a slot made stale by a drop event
+     - It clears the slot's busy flag. The slot is not filled and its data
+       is never read.
+   * - An NVMe read completion for a slot that is not busy
+     - Dropped and counted in ``UNEXPECTED_COMPLETIONS``.
+   * - A DRAM read burst issued before its stream's last drop event
+     - Its beats are dropped before the read-ahead buffer.
+   * - A new NVMe read for a busy ring slot
+     - It waits until the old read's completion clears the flag. After a
+       drop event, new reads also wait at the stream's old landing slot
+       until the dropped bursts have all arrived.
    * - Playback reaches the written end of its source stream
-     - No read is issued at or past it. The stream waits silently and
-       prerolls again when new blocks are written.
+     - No read is issued at or past it. The stream shows ``at recorded
+       end``, reads as silent once its level falls below 2, and plays
+       again when its level reaches its share.
    * - Capture overflow
-     - ``cap_tready`` stays high. The packet is dropped whole and counted in
-       ``CAP_OVERFLOW``. The stream's next packet does not match the
-       expected timestamp, so it is counted in ``CAP_TS_MISMATCH(s)`` and
-       closes the extent short.
+     - ``cap_tready`` stays high. The packet is discarded up to its
+       ``cap_tlast`` and counted once in ``CAP_OVERFLOW``. The stream's next
+       packet does not match the expected timestamp, so it is counted in
+       ``CAP_TS_MISMATCH(s)`` and closes the extent short.
+   * - A timestamp mismatch on a packet that opens an extent anyway
+     - Counted in ``CAP_TS_MISMATCH(s)``. No extent is closed short.
    * - The next capture ring slot still waits for its NVMe write completion
      - The AW stage waits at the head of staging, and staging fills.
    * - ``CAP_ENABLE`` bit cleared during a packet of that stream
-     - The packet completes. The extent closes short at its end.
-   * - AXI4-Lite read and write of one register presented on one
-       ``cfg_clk`` edge
-     - The write goes first and the read returns the new value.
+     - The falling edge is latched. The packet completes, and the extent
+       closes short at its end.
+   * - AXI4-Lite read and write presented on one ``cfg_clk`` edge
+     - The write goes first, and a read of the same register returns the
+       new value.
    * - A ``SEEK`` write while the search unit is busy
      - The write waits on the AXI4-Lite port, with no B response, until the
        unit accepts it. Other accesses wait behind it.
@@ -796,22 +834,25 @@ either order.
        one cycle
      - The probe goes first and the write waits. A write to another index
        macro can proceed in the same cycle.
-   * - A seek while the index write of the newest extent is still waiting
+   * - A seek while an index write of the same capture stream is waiting
      - The order is free. The seek may or may not see the new extent.
-   * - ``PB_START`` while a stream plays, or with a zero mask
+   * - ``PB_START`` while a stream plays, or with no mask bit below
+       ``STREAMS``
      - SLVERR, ignored.
    * - ``rst_n`` alone while an access passes between ``cfg_clk`` and
        ``clk``
-     - The access is answered normally if its ``clk`` side finished before
-       the front end saw the reset, else with SLVERR (read data 0). At most
-       one access is accepted at the ``cfg_clk`` edge in which the reset is
-       first seen, and it gets SLVERR. A waiting response stays valid. Every
-       register then holds its reset value.
+     - The access is answered normally if its result reached the front end
+       before the front end saw the reset, else with SLVERR (read data 0).
+       At most one access is accepted at the ``cfg_clk`` edge in which the
+       reset is first seen, and it gets SLVERR. A waiting response stays
+       valid. Every register then holds its reset value.
    * - ``cfg_rst_n`` alone while an access passes between ``cfg_clk`` and
        ``clk``
-     - A write that has reached ``clk`` is applied whole and gets no
-       response. A write that has not is lost whole. No register other than
-       the one written changes. A read is dropped.
+     - A request that has reached ``clk`` is withdrawn but still finishes
+       there. A write is applied whole and a ``SEEK`` still starts, with no
+       response. A write that has not reached ``clk`` is lost whole. No
+       register other than the one written changes. A read gets no
+       response.
    * - An access in the first cycle after a reset
      - Accepted as soon as the ready rises (see Reset at the ports) and
        handled like any later access. Registers read their reset values.

@@ -16,18 +16,40 @@ time, 25.6 GB/s each at 800 MHz.
 
 The block is implemented flat on ASAP7 as one level, ``rpe_top``, with the
 approved cell list. The number of streams per direction is the parameter
-``STREAMS`` (6 to 12, default 8). It sizes the per-stream state only, so
-memories, data widths and throughput do not change with it. ``STREAMS`` is
-chosen from the placed cell count after the first full pass, because clock
-tree, repair and hold buffers add several thousand cells to the synthesized
-count (see Cell list and Vt plan).
+``STREAMS`` (6 to 12, default 6). It sizes the per-stream state only, so
+memories, data widths and throughput do not change with it.
 
-A short example of the data flow at the default size: capture stream 3
-records continuously at one eighth of the link, so it fills one 4 KiB ring
-slot every 1,024 cycles and one 1 MiB extent every 262,144 cycles. The
-index gets one entry per extent. Later, software writes a target time to
-the seek registers, the index search returns the extent and block that hold
-it, and playback stream 0 starts reading from that block.
+We chose the default from trial runs of the flow, because the customer
+plans about 50,000 placed cells. The specification's planned size in the
+sign-off limits is 100,000 cells.
+
+.. list-table:: Cell counts by ``STREAMS``
+   :header-rows: 1
+
+   * - Run
+     - Cells after synthesis
+     - Placed instances
+     - WNS at placement
+   * - Trial placement at ``STREAMS`` = 8
+     - 105,053
+     - 116,222
+     - -12.2 ps
+   * - Placement at ``STREAMS`` = 6
+     - 93,285
+     - 102,385
+     - +22 ps
+
+Six is the smallest legal count and comes nearest the plan, although both
+counts are about twice the customer's figure. At six streams each capture
+stream has E = 128 index entries and each queue Q = 16 entries, and with all
+six playing each stream owns 168 beats of the read-ahead buffer.
+
+An example of the data flow at the default size: capture stream 3 records
+continuously at one sixth of the link, so it fills one 4 KiB ring slot every
+768 cycles and one 1 MiB extent every 196,608 cycles. The index gets one
+entry per extent. Later, software writes a target time to the seek
+registers, the index search returns the extent and block that hold it, and
+playback stream 0 starts reading from that block.
 
 Clocks and resets
 -----------------
@@ -49,9 +71,9 @@ The chip clock controller divides ``clk`` by two to make ``cfg_clk``, so
 every rising edge of ``cfg_clk`` lines up with a rising edge of ``clk`` at
 the ports. The clocks are related, every path between them is timed, and no
 synchronizer sits between them. The ``cfg_clk`` tree is built to the
-insertion delay of the ``clk`` tree to keep the skew between them small.
-Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Setup
-uncertainty is 30 ps and hold uncertainty 10 ps.
+insertion delay of the ``clk`` tree. Timing closes at SS, 0.63 V, 100 C
+with 5% OCV, and hold also at FF. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. Both are asynchronous at the port. Each goes through an ``rst_sync``
@@ -63,18 +85,34 @@ wrapper with two outputs:
   releases on clock edges. Every register uses it as a synchronous reset, or
   has no reset if it holds only data.
 
-Because the logic reset is synchronous on assertion too, a register-to-register
-transfer between ``cfg_clk`` and ``clk`` is either cleared whole or not at
-all. No ASAP7 scan flop has an asynchronous reset, which is the other reason
-for synchronous resets. Per-stream clock gates are enabled while their
-domain is in reset, so the gated registers see their reset.
+Because the logic reset is synchronous on assertion too, a transfer between
+``cfg_clk`` and ``clk`` is either cleared whole or not at all. No ASAP7 scan
+flop has an asynchronous reset, which is the other reason for synchronous
+resets.
 
 Every handshake output of the ``clk`` ports is ANDed after its register with
 ``reset_now`` inside the port slice. A registered ready or valid would
 otherwise complete one transfer at the first edge after the reset asserts.
-The AXI4-Lite readies are gated by the ``cfg_clk`` reset only. While the
-``clk`` domain is in reset, the front end closes them itself on a
-``cfg_clk`` edge and answers every access it has already accepted.
+The AXI4-Lite readies and response valids are gated by the ``cfg_clk``
+reset only.
+
+Clock gates
+~~~~~~~~~~~
+
+Per-stream state sits behind ``clk_gate`` wrappers whose enable is the
+state change or the domain's reset, and whose test enable is ``scan_en``.
+Every gate is enabled while its domain is in reset, so the gated registers
+see their reset. The gates are:
+
+* two per capture stream in the packer (stream context and ring state)
+* one per playback stream in the read-ahead engine and one in the playback
+  output
+* one per configuration word in the register file, and one per queue-head
+  deadline in the scheduler, each enabled by a write or by reset.
+
+The wide data registers of capture staging (pairing, spill, holding and
+extra beat registers) have gates of their own, enabled by their load. The
+index search has no clock gates.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -93,18 +131,20 @@ Minimum reset lengths
      - 3 ``cfg_clk`` edges
 
 Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, ``reset``
-asserts after edge 2, the per-stream gates open, and edge 3 clears every
-register. The AXI4-Lite front end sees the ``clk`` reset at its next
-``cfg_clk`` edge, which is edge 3 or 4. The ``cfg_clk`` domain is clear at
-its third edge in the same way. The specified minimums leave a wide margin
-over this, and both come to 40 ns, so one pulse of that length may drive
-both resets. The two resets may overlap in any way.
+asserts after edge 2, the gates open, and edge 3 clears every register. The
+AXI4-Lite front end sees the ``clk`` reset at its next ``cfg_clk`` edge,
+which is edge 3 or 4. The ``cfg_clk`` domain is clear at its third edge in
+the same way. The register file also relies on the ``cfg_rst_n`` minimum,
+because it finishes a withdrawn write from the front end's request
+registers, which must not change before the write is applied. Both minimums
+come to 40 ns, so one pulse of that length may drive both resets, and the
+two resets may overlap in any way.
 
 After ``rst_n`` rises, ``reset_now`` releases at the second ``clk`` edge
 that samples it high and ``reset`` at the fourth. The port slices raise
 their ready at the fifth edge, so the first transfer can complete at the
-sixth. The AXI4-Lite readies rise at the first or second ``cfg_clk`` edge
-after both logic resets have released.
+sixth. The AXI4-Lite readies rise at the first ``cfg_clk`` edge that sees
+both logic resets released and an access presented.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,19 +156,23 @@ system, the SSD queues and both stream endpoints are reset with ``rst_n``.
 While the ``clk`` domain is in reset, no port accepts a transfer. The
 AXI4-Lite port stays in the ``cfg_clk`` domain and behaves as follows:
 
-* It can accept at most one access at the ``cfg_clk`` edge in which the
-  ``clk`` reset is first seen, and answers it with SLVERR.
-* An access accepted earlier is answered normally if its ``clk`` side work
-  finished before the reset, and with SLVERR (read data 0) if that work was
-  lost.
+* It raises no ready while it sees the ``clk`` reset. It can accept at most
+  one access, at the ``cfg_clk`` edge in which that reset is first seen,
+  because its readies were raised one edge earlier. That access is answered
+  with SLVERR.
+* An access waiting for the ``clk`` side when the reset is seen is answered
+  with SLVERR (read data 0). This includes an access whose result arrives in
+  the same ``cfg_clk`` cycle as the reset. An access answered earlier keeps
+  its answer.
 * ``s_axil_bvalid`` and ``s_axil_rvalid`` are not gated by ``rst_n``, so a
   response already waiting stays valid until the master takes it.
 
 ``cfg_rst_n`` alone resets the AXI4-Lite front end together with its master.
-The engine keeps running with its configuration. A write that has already
-reached ``clk`` is applied whole and gets no response. A read in flight is
-dropped. The AXI4-Lite readies and response valids fall at once with
-``cfg_rst_n``.
+The engine keeps running with its configuration. The front end withdraws a
+request that has reached ``clk``, and the register file still finishes it
+(a write is applied whole, a ``SEEK`` still starts) but raises no done, so
+it gets no response. A request that has not reached ``clk`` is lost whole.
+The AXI4-Lite readies and response valids fall at once with ``cfg_rst_n``.
 
 Modes
 -----
@@ -150,9 +194,11 @@ In ``shift`` the clock gates pass the clock because ``scan_en`` drives their
 test enable, and ``scan_mode`` bypasses the reset synchronizers so that
 ``rst_n`` and ``cfg_rst_n`` drive the logic resets directly. Scan flops are
 swapped in and stitched into eight chains after placement, with lengths
-within 5% of one another. Scan ports have 40% of the 5 ns period as input and output
-delay. Every other port keeps its budget from the Interface document in both
-modes.
+within 5% of one another. Scan ports have 40% of the 5 ns period as input
+and output delay. Every other port keeps its budget from Ports in the
+Missouri-RPE interface in both modes. During repair the flow leaves ``scan_en``
+free in ``func`` so that hold on the shift paths is repaired, and drops only
+its 1.25 ns setup check, which sign-off times at 5 ns in ``shift``.
 
 Units and pipeline
 ------------------
@@ -161,7 +207,7 @@ Units and pipeline
    :header-rows: 1
 
    * - Unit
-     - Module
+     - Modules
      - Job
    * - Capture packer and index builder
      - ``cap_packer``, ``cap_staging``
@@ -172,18 +218,18 @@ Units and pipeline
      - ``idx_search``
      - Binary search of one capture stream's index for a seek
    * - Deadline scheduler
-     - ``edf_sched``
+     - ``edf_sched``, ``deadline_queue``, ``earliest_deadline``
      - Per-stream write and read descriptor queues, earliest-deadline issue
        on the NVMe port, completion routing
    * - Read-ahead engine
-     - ``ra_engine``, ``ra_buffer``
+     - ``ra_engine``, ``ra_buffer``, ``burst_queue``, ``serial_remainder``
      - Playback positions, NVMe reads into the playback rings, 4-beat AXI
        reads into the read-ahead buffer
    * - Playback output
      - ``pb_output``
-     - Rotation over the playing streams, bank read, timestamps and packets
+     - Rotation over the playing streams, pair reads, timestamps and packets
    * - Configuration
-     - ``cfg_axil``, ``cfg_regs``
+     - ``cfg_axil``, ``cfg_regs``, ``gated_register``
      - AXI4-Lite front end on ``cfg_clk``, register file on ``clk``
 
 Every port has an ``axi_slice`` register slice (two entries, registered
@@ -197,28 +243,40 @@ Capture
 A capture packet is 16 beats (512 bytes) of one stream. ``cap_tready`` is
 high whenever the ``clk`` domain is out of reset, so the capture link never
 stalls. A packet claims one of the 32 staging slots at its first beat and
-commits at its sixteenth. A packet that finds no free slot, or breaks the
-packet rules in the Interface document, is dropped whole and counted.
+commits at its sixteenth. A packet that finds no free slot is discarded up
+to its ``cap_tlast`` and counted once in ``CAP_OVERFLOW``. A packet that
+breaks the rules in Stream packets of the Missouri-RPE interface is dropped and
+counted in ``CAP_PROTOCOL_ERRORS``.
 
-The packer sends each committed packet as one 16-beat AW/W burst. Stream
-``s`` has a ring of 16 slots of 4 KiB at ``CAP_RING_BASE(s) + slot * 4096``,
-and packet ``p`` of a block goes to ``slot address + p * 512``. Eight packets
-make a block, 256 blocks make a 1 MiB extent, so an extent holds 2,048
-packets. The first packet of an extent writes an index entry holding the
-timestamp of its first beat. Block ``b`` of extent ``n`` is stored at
+The packer sends each committed packet as one 16-beat AW/W burst, with the
+W beats after their AW and at most 64 bursts waiting for B. A B with no
+burst outstanding is ignored. Stream ``s`` has a ring of 16 slots of 4 KiB
+at ``CAP_RING_BASE(s) + slot * 4096``, and packet ``p`` of a block goes to
+``slot address + p * 512``. Eight packets make a block, 256 blocks make a
+1 MiB extent, so an extent holds 2,048 packets. The first packet of an
+extent writes an index entry holding the timestamp of its first beat.
+Block ``b`` of extent ``n`` is stored at
 
 ``LBA = CAP_LBA_BASE(s) + (n mod CAP_REGION(s)) * 256 + b``
 
-where a region of 0 counts as 1. Only the first beat's ``tuser`` of a packet
-is read, and beat ``i`` of the packet has timestamp ``tuser + i``. The
-expected first timestamp of the next packet is this one plus 16. A packet
-that differs is counted in ``CAP_TS_MISMATCH(s)`` (except the first after an
-enable) and closes the current extent short before itself. The partial last
-block is written out as a block, ``CAP_SHORT_LENGTH(s)`` takes the number
-of packets that the closed extent holds, and the packet opens a new extent
-with its own index entry. Clearing a stream's enable bit closes its extent
-short in the same way at the next packet boundary, after any packet already
-started.
+where a region of 0 counts as 1. The packer advances its region slot one
+extent at a time and wraps it at ``CAP_REGION(s)``, so the formula holds
+only while ``CAP_REGION(s)`` is unchanged since reset.
+
+Only the first beat's ``tuser`` of a packet is read, and beat ``i`` of the
+packet has timestamp ``tuser + i``. Timestamps of one stream are assumed not
+to decrease. The expected first timestamp of the next packet is this one
+plus 16. A packet that differs is counted in ``CAP_TS_MISMATCH(s)`` (except
+the first after an enable) and closes the current extent short before
+itself. The partial last block is written out as a block,
+``CAP_SHORT_LENGTH(s)`` takes the number of packets that the closed extent
+holds, and the packet opens a new extent with its own index entry. A
+mismatch on a packet that would open an extent anyway is counted and closes
+nothing.
+
+The falling edge of a ``CAP_ENABLE`` bit is latched. A packet of that stream
+already started completes, and the extent then closes short in the same
+way.
 
 Index search
 ~~~~~~~~~~~~
@@ -236,31 +294,33 @@ A target older than the oldest valid entry, or a stream with no extent yet,
 gives an out-of-range result with extent, block and timestamp 0.
 
 The search takes one seek at a time and probes once every two cycles. In the
-first cycle the macro reads, and in the second the registered entry is
-compared with the target and the next address goes straight to the macro
-address pins. The latency budget from acceptance to the result is:
+first cycle the macro output is registered, and in the second the entry is
+compared with the target and one of two addresses prepared beforehand goes
+straight to the macro address pins. Eight probes resolve the 129 outcomes
+of 128 entries (seven at 64 entries).
 
-.. list-table::
+.. list-table:: Seek latency at 128 entries
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Request register
-     - 1
-   * - Read of the oldest valid entry (range check)
+   * - Acceptance and setup of the valid window
      - 2
-   * - Seven probes over 128 entries (six over 64)
-     - 14
-   * - Block offset and clamp
+   * - Eight probes
+     - 16
+   * - Last compare
      - 1
+   * - Block offset and clamp
+     - 2
    * - Result register
      - 1
    * - Total, against the 24 allowed
-     - 19
+     - 22
 
-The compare and next-address path cannot be pipelined, so the search logic
-is placed beside the index macros. A seek write waits on the AXI4-Lite port
-until the unit is free, and the latency counts from acceptance by the unit.
+A ``SEEK`` write waits on the AXI4-Lite port until the unit accepts it, and
+the latency counts from acceptance. Index writes from the packer use the
+macro cycles that the search leaves free. Whether a seek sees an extent
+whose index write is still waiting is free.
 
 Deadline scheduler
 ~~~~~~~~~~~~~~~~~~
@@ -269,52 +329,108 @@ Each stream has a write queue and a read queue of ``Q`` entries (16 at six
 to eight streams, 8 at nine to twelve) in the descriptor memories. A pushed
 entry gets the deadline ``cycle counter + WR_DEADLINE`` or
 ``cycle counter + RD_DEADLINE``. The counter is 32 bits and free running,
-and deadlines are compared as signed differences modulo 2^32.
+and deadlines are compared as signed differences modulo 2^32, so deadlines
+in the queues must stay within 2^31 cycles of each other.
 
 The 2 x ``STREAMS`` head deadlines sit in registers and a two-stage
 registered minimum tree picks the earliest. Ties go to the lower index, with
-the write queues (index 0 to ``STREAMS`` - 1) ahead of the read queues. The
-queue just popped is masked in both stages until its new head is loaded, so
-a head held back by ``nvme_cmd_ready`` is not issued twice and a stale head
-never goes ahead of an earlier deadline. The descriptor is built at issue
-from the stored word and the ring base registers. Completions are decoded
-and routed to the packer or the read-ahead engine in one cycle.
+the write queues (index 0 to ``STREAMS`` - 1) ahead of the read queues.
+After an issue, both tree stages are held invalid until the popped queue's
+new head has loaded, so a head held back by ``nvme_cmd_ready`` is never
+issued twice and a stale head never goes ahead of an earlier deadline. This
+costs 7 cycles per issue, against one issue needed every 64 cycles. A push
+into an empty queue first competes 3 cycles later. A push into a direction
+is refused in the first and fourth cycle after an issue on that direction.
+
+The descriptor is built at issue from the stored word and the ring base
+registers. Completions are decoded and routed to the packer or the
+read-ahead engine in one cycle. The packer holds its push until the queue
+takes it, so at nine to twelve streams (queue depth 8) a full write queue of
+one stream delays the writes of the others.
 
 Read-ahead and playback
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``PB_START`` starts the streams of its mask. P is the number of streams in
-the mask, and each gets a rank in index order and a share of the read-ahead
-buffer (see Buffer and throughput budgets). A started stream must hold a
-valid position from an earlier seek result. A stream of the mask without
-one is not started, but its rank and share stay reserved.
+``PB_START`` starts the streams of its mask that hold a position from an
+earlier in-range seek result. P is the number of streams in the mask, and
+each gets a rank in index order and a share of the read-ahead buffer (see
+Playback shares). A stream of the mask without a position is ranked but
+does not play, and its turns pass with nothing sent. P, the ranks and the
+shares stay until no stream plays, and P and the ranks then go back to 0.
 
 A playing stream issues NVMe reads block by block from its position into a
 16-slot playback ring at ``PB_RING_BASE(p) + slot * 4096``. Block 255 of an
-extent is followed by block 0 of the next. When a slot is filled, the
-engine copies it with 4-beat AXI reads into the stream's region of the
-buffer. A read goes out when landed plus outstanding beats are at most the
-share less 4, and at most once every 4P cycles for each stream, which is its
-drain rate. Eligible streams are served round-robin, one AR per cycle. A
-FIFO of 192 outstanding bursts records stream, epoch and buffer address, and
-all reads use one ID, so data returns in order.
+extent is followed by block 0 of the next. The region slot of the position
+(extent mod ``CAP_REGION``) is computed by a serial remainder unit, about 33
+cycles per stream after each seek, and the stream's NVMe reads wait for it.
 
-The output rotates over the ranks 0 to P - 1, giving each odd (read) cycle
-to the next rank. If that stream has a pair ready, the pair is read through
-the bank mux into the holding register and sent as two beats. If the stream
-is playing, has finished its preroll and has no pair, ``PB_UNDERRUNS``
-counts one missed pair. The turn of a stream that is stopped, silent or not
-started passes with nothing sent. Back-pressure on ``pb_tready`` holds the
-rotation and never counts an underrun. Each beat's ``tuser`` is the stream's
+When a slot is filled, the engine copies it with 4-beat AXI reads into the
+stream's region of the buffer. Read-ahead is paced by time slots. A rank
+counter advances every 4 cycles through 0 to P - 1, and the stream of rank
+r may request only while the counter equals r, so each stream gets one
+request opportunity every 4P cycles, which is its drain rate. It requests
+when the ring slot at its read pointer is filled and landed plus outstanding
+beats are at most its share less 4. The engine offers one AR at a time.
+
+All reads use one ID, so data returns in order. The 192-entry
+outstanding-burst queue therefore holds only the stream of each burst. Each
+stream lands its bursts at its own landing pointer, which runs through its
+region in order, and a slot is released once all 32 of its bursts have
+landed. ``m_axi_rready`` is high whenever the ``clk`` domain is out of
+reset, because the engine has room reserved for every burst it requested.
+
+Stopping, seeking and starting
+  A start, or a stop or in-range seek result of a playing stream, drops
+  everything that stream has in flight. Its filled slots are freed, its busy
+  slots are marked stale, and its outstanding burst count becomes its count
+  of bursts to drop. Arriving bursts of a stream with a nonzero drop count
+  are dropped and decrement it. Because data returns in order, the dropped
+  bursts are exactly the ones issued before the event, and the count cannot
+  wrap, so the scheme does the work of an epoch number without one. The
+  stream's pointers restart at its NVMe request slot, and its new NVMe reads
+  stop at its oldest landing slot until the drop count reaches 0, so no NVMe
+  read goes into a slot that an old burst may still be reading. This adds
+  about 640 cycles to a seek's preroll when the DRAM ring was full.
+
+Stop
+  ``PB_STOP`` stops the streams of its mask at once. Stopping a playing
+  stream also clears its position, so it must be sought again before the
+  next start.
+
+Seek
+  An in-range seek result of a playing stream moves it to the new position,
+  flushes its read pointer and packet counter in the playback output, and
+  makes it silent. A result for a stream that does not play just sets its
+  position. An out-of-range result changes nothing. A seek result and a
+  ``PB_START`` in one cycle apply the result first, and a stop and a seek
+  result in one cycle apply the stop first, so the stream stays stopped with
+  the new position.
+
+The level of a stream is its landed beats less its popped beats. A stream
+is silent after a start or seek until its level first equals its share. A
+stream at the recorded end (see Written end) whose level falls below 2
+reads as silent in that cycle, so the drain at the end never counts an
+underrun, and it stays silent until its level equals its share again. A pair
+is available when the stream plays, is not silent and has a level of at
+least 2.
+
+The output rotates over the ranked streams, giving each odd (read) cycle to
+the next rank. If that stream has a pair available, the pair is read through
+the bank mux and sent as two beats. If the stream plays, is not silent and
+has no pair, ``PB_UNDERRUNS`` counts one missed pair. The turn of a stream
+that is stopped, silent or not started passes with nothing sent, as does a
+stream whose seek result arrives in that cycle. The rotation moves only when
+the output has room for the pair, so back-pressure on ``pb_tready`` holds it
+and never counts an underrun. Each beat's ``tuser`` is the stream's
 timestamp, loaded from the seek result and incremented by one per beat.
 ``pb_tlast`` marks the sixteenth beat of each stream's packet.
 
 Known long paths are answered in the pipeline as follows:
 
-* Read-ahead macro output through the bank mux into the 512-bit holding
-  register takes one cycle, with the holding register placed between the
-  bank columns. The playback register and the ``pb_`` output slice follow in
-  later cycles.
+* Read-ahead macro output through one 2:1 group mux into the 512-bit holding
+  register takes one cycle, with the holding register between the bank
+  columns. The playback pair entries, the output register and the ``pb_``
+  slice follow in later cycles.
 * ``m_axi_rdata`` is registered at the east edge and again beside the
   read-ahead array before the pairing register writes the macros.
 * The index probe path is the one that cannot be pipelined (see Index
@@ -352,16 +468,17 @@ take one beat and give one beat in every cycle. Both use the same scheme.
 Two consecutive beats of one stream form a 512-bit pair word
 ``{beat 2k+1, beat 2k}`` across four macros. A phase bit toggles every cycle
 from reset (reset value even). Even cycles write a pair and odd cycles read
-a pair, so a write and a read never meet on a macro, and each side moves two
-beats every two cycles.
+a pair, so a write and a read never meet on a macro.
 
 On the write side a pairing register collects the two beats of a pair. A
 256-bit spill register keeps one beat per cycle when a pair completes in a
 read cycle, which happens after a one-cycle gap in the input. On the read
-side the 512-bit holding register loads in the cycle after the macro read
-and gives the pair out over two cycles. In the read-ahead buffer a read
-request accepted at cycle t has its data in the holding register at t + 2.
-Pair address bit 8 selects the group, bits 7 to 0 the word.
+side the 512-bit holding register loads in the cycle after the macro read.
+In the read-ahead buffer it reloads every cycle, so a pair read accepted in
+cycle t is valid only in cycle t + 2, when ``br_data_valid`` is high. The
+staging read side has one more 256-bit beat register and a credit count,
+which keep the W channel at one beat per cycle. Pair address bit 8 selects
+the group, bits 7 to 0 the word.
 
 The kit's models of the 256x128 and 256x64 macros OR each write into the old
 word, and the 128x64 has no model, so the project keeps plain models of all
@@ -378,13 +495,13 @@ Throughput and command rate
 One 256-bit beat per cycle is 32 bytes at 800 MHz, 25.6 GB/s, in each
 direction. Every NVMe command moves one 4 KiB block, which is 128 beats, so
 each direction needs one command every 128 cycles and the port carries one
-every 64 cycles at full rate in both directions. The scheduler's two-stage
-tree can issue one every few cycles.
+every 64 cycles at full rate in both directions. The scheduler can issue
+one every 7 cycles.
 
 Playback shares
 ~~~~~~~~~~~~~~~
 
-Shares and pacing follow P, not ``STREAMS``. Each playing stream owns
+Shares and pacing follow P, not ``STREAMS``. Each stream owns
 ``floor(1024 / P)`` beats of the buffer rounded down to whole 4-beat bursts,
 and sends one pair every 2P cycles, so the port runs at one beat per cycle
 for any P. Rounding to bursts matters because the last refill of a share
@@ -398,6 +515,9 @@ request waits for a whole burst of space, and the stream drains two beats at
 a time. The lowest level is then
 
 ``share - 660 / P - 3 - 2``
+
+At the default P = 6 that is 168 - 110 - 5 = 53 beats, 31.5% of the share,
+against 42 beats for 25%.
 
 .. list-table::
    :header-rows: 1
@@ -451,18 +571,17 @@ a time. The lowest level is then
      - 28.6
      - 21
 
-Every P holds the 25% margin. Seen over the whole buffer, holding 25% leaves
-768 beats, and the latency takes 660 of them, so 108 beats of slack are
-shared by the per-stream overheads (5 beats each) and the rounding loss. At
-P = 12 that is 108 - 60 - 0.75 x 16 = 36 beats, which is the 3 beats per
-stream in the table. The margin shrinks as P grows, and P = 12 is the
-tightest case.
+Every P holds the 25% margin, and P = 12 is the tightest case. Seen over
+the whole buffer, holding 25% leaves 768 beats and the latency takes 660 of
+them, so 108 beats of slack are shared by the per-stream overheads and the
+rounding loss.
 
-A stream that starts or seeks stays silent with an empty region until its
-whole share has landed. Its requests are paced like any other, so the
-preroll takes about share / 4 x 4P = 1,024 cycles of requests plus 660 of
-latency, about 1,700 cycles at every P, counted from its first filled ring
-slot. The figures above exclude a stream during its preroll.
+A stream that starts or seeks stays silent until its whole share has landed.
+Its requests are paced like any other, so the preroll takes about
+share / 4 x 4P = 1,024 cycles of requests plus 660 of latency, about 1,700
+cycles at every P, counted from its first filled ring slot. A seek adds the
+remainder computation and, when old bursts were in flight, their drain. The
+figures above exclude a stream during its preroll.
 
 Read stalls
 ~~~~~~~~~~~
@@ -504,9 +623,9 @@ under a session total:
      - 36
      - 288
 
-Each column is P times the beats above the limit (for example
-8 x (40.5 - 32) = 68 at P = 8). About 165 read bursts are in flight at
-once, within the 192-entry FIFO.
+Each figure is P times the beats above the limit, for example
+6 x (53 - 42) = 66 and 6 x 53 = 318 at P = 6. About 165 read bursts are in
+flight at once, within the 192-entry queue.
 
 Staging and write stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,21 +645,24 @@ SSD service times
 A capture ring slot is reused 15 slots after it was closed. With C capture
 streams sharing the link at full rate a slot fills in 128C cycles, so each
 NVMe write must complete within about 15 x 128C cycles of its slot closing
-(15,360 cycles at C = 8, 1,920 at C = 1). A later completion holds the AW
+(11,520 cycles at C = 6, 1,920 at C = 1). A later completion holds the AW
 stage at the head of staging and spends the write stall budget. On the
 playback side, 16 slots of 128 beats drained at 1/P per cycle give the SSD
-about 14 x 128P cycles (14,336 at P = 8) to complete a read before the
+about 14 x 128P cycles (10,752 at P = 6) to complete a read before the
 stream runs out of filled slots. The reset value of ``RD_DEADLINE`` (4,096
-cycles) sits inside the read figure for P of 3 and above. The reset value of
-``WR_DEADLINE`` (8,192 cycles) suits eight capture streams, and software
-should set it below the slot reuse time when fewer streams share the link.
+cycles) sits inside the read figure for P of 3 and above, and that of
+``WR_DEADLINE`` (8,192 cycles) inside the write figure for C of 5 and above.
+Software should lower them when fewer streams share the link.
 
 Ownership and ordering rules
 ----------------------------
 
 These rules keep data, order and ownership right between the DRAM rings, the
-SSDs and the read-ahead buffer. The Protocol model document describes the
-Murphi models of these rules and what they leave out.
+SSDs and the read-ahead buffer. The Murphi models of the Protocol models
+document forced several of them, and that document lists what the models
+leave out. The models use an epoch number where the design uses the
+stale-slot and drop-count scheme above, so their rule on epoch wrap needs no
+counterpart here.
 
 Capture ring
   A capture slot is owned by the packer from its first burst until its NVMe
@@ -553,7 +675,8 @@ NVMe write only after every B
   burst written into that slot. B responses return in order. A short block
   is queued after the B of its last written burst. A DRAM system may make
   write data visible only at B, so an earlier command could let the SSD
-  fetch old bytes.
+  fetch old bytes. NVMe writes of one stream leave in block order and may
+  complete in any order.
 
 Slot release on completion
   A capture slot is free for reuse only after its NVMe write completion
@@ -564,36 +687,47 @@ Written end
   ``written_end(s)`` is the position ``{extent, block}`` of the first block
   of capture stream ``s`` whose NVMe write has not completed, in capture
   order. Completions arrive out of order, and the written end advances only
-  over a contiguous run of completed blocks. The blocks that a short extent
-  did not write are skipped once its short block completes. Playback never
-  reads a block at or past the written end of its source stream. A stream
-  that reaches it waits silently, shows ``at recorded end`` in its status,
-  and prerolls again once the buffer has emptied and new blocks are written.
+  over a contiguous run of completed blocks. When an extent closed at a
+  block boundary completes its last full block, the written end moves at
+  once to block 0 of the next extent. Playback never reads a block at or
+  past the written end of its source stream. A stream that reaches it waits
+  and shows ``at recorded end`` in its status.
 
-Epochs and busy flags
-  Each playback stream carries an epoch that increments on every start,
-  stop and seek result. Each playback ring slot has a busy flag, set when an
-  NVMe read is issued into it and cleared by that read's completion in any
-  epoch. New NVMe reads and read-ahead bursts wait for a busy slot, because
-  an old read can still be writing DRAM after the seek. A completion sets
-  the slot filled only if its epoch is current. A read beat of an old epoch,
-  or of a stopped stream, is dropped before the buffer. An epoch value must
-  not come round again while a read or burst of that epoch is outstanding.
+Busy and filled playback slots
+  A playback ring slot is busy from the issue of an NVMe read into it until
+  that read's completion, whatever has happened to the stream since. New
+  NVMe reads fill the ring in order and wait at a busy slot rather than
+  skip it, because an old read can still be writing DRAM after a seek. A
+  completion fills a slot only if the slot is still waiting for it, meaning
+  busy and not stale. A completion for a slot that is not busy is counted in
+  ``UNEXPECTED_COMPLETIONS`` and dropped.
 
-Silent preroll
-  A started or seeking stream sends nothing until its whole share has
-  landed, and its refills are paced at its own drain rate, so a refill never
-  takes bandwidth from the other streams.
+Dropping on stop, seek and start
+  The event frees the stream's filled, reading and copying slots at once and
+  keeps their busy flags (as stale). The busy clear of a completion in the
+  same cycle is kept, because each slot flag has its own write enable.
+
+One decision per stream
+  The NVMe read and read-ahead request paths each hold at most one decision
+  in flight, and a decision for a stream is dropped in any cycle in which
+  that stream starts, stops or gets a seek result.
+
+Silent preroll and start
+  A started or seeking stream sends nothing until its share has landed, and
+  its refills are paced at its own drain rate, so a refill never takes
+  bandwidth from the other streams. The models also require a stream to
+  start when its recording has stopped and every block up to its end has
+  landed. The RTL does not yet do this (see Known limits).
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.4:1 at 56% starting utilization, counting
 standard cells and macros over the core. The macros cover 21,107 um2
-(12 x 16.72 x 84 um, 4 x 16.72 x 42 um, 4 x 16.72 x 21.6 um). With about
-8,000 um2 of standard cells at 50,000 cells the core is
-(21,107 + 8,000) / 0.56 = 51,980 um2, about 270 x 193 um. The outline is
-fixed from the measured area at RTL freeze.
+(12 x 16.72 x 84 um, 4 x 16.72 x 42 um, 4 x 16.72 x 21.6 um). The floorplan
+step measures the synthesized netlist, with flops at the size of their scan
+twins, and sizes the core from it. The Floorplan, power grid, scan and clock
+tree document gives the coordinates and the figures of its last run.
 
 Capture data flows west to east and playback east to west, so the 256x128
 macros stand in columns of two (168 um tall) flush with the south edge of
@@ -602,22 +736,19 @@ of 1,068 signal pins (four macros of 138 inputs and 128 outputs, and their
 clocks). From west to east:
 
 * A strip of about 30 um for the capture and playback slices and the
-  playback output register.
+  playback output.
 * The read-ahead array, four columns, with the bank mux and holding
   register in the channels between them.
 * Capture staging, two columns, with its pairing register in the channel.
-* The east region, about 110 um wide, with the AXI master slices along the
-  east edge, the read-ahead and packer control, the scheduler and the
-  register file. The two index pairs stand on its north edge (about 80 x
-  42 um) and the two descriptor pairs directly south of them (21.6 um
-  tall). The search and queue logic sit beside them under the ``nvme_`` and
-  ``s_axil_`` pins.
+* The east region with the AXI master slices along the east edge, the
+  read-ahead and packer control, the scheduler and the register file. The
+  two index pairs stand on its north edge and the two descriptor pairs
+  directly south of them. The search and queue logic sit beside them under
+  the ``nvme_`` and ``s_axil_`` pins.
 
-The six big columns take 100.3 um, leaving 139.7 um for three channels and
-the east region. Macros keep orientation R0 or MY. Capture and playback pins
-are on the west edge, the AXI4 master on the east, and the NVMe, AXI4-Lite,
-clock, reset and scan pins on the north. The Floorplan document gives the
-coordinates and the scripts that place them.
+Macros keep orientation R0 or MY. Capture and playback pins are on the west
+edge, the AXI4 master on the east, and the NVMe, AXI4-Lite, clock, reset and
+scan pins on the north.
 
 Power grid
 ----------
@@ -633,31 +764,45 @@ The limit is 3% static IR drop per rail, with 5 mW per 256x128, 3 mW per
 256x64 and 2 mW per 128x64 macro, 80 mW of macros in all. The twelve 256x128
 macros put 60 mW into about 0.022 mm2, 2.7 W/mm2, so the worst drop is
 expected under the array. The design is flat, so the whole 3% belongs to
-this level.
+this level. The IR drop analysis has not been run yet.
 
-Cell list and Vt plan
----------------------
+Cell list, Vt and clock tree
+----------------------------
 
-The approved list is written by a script from the installed Liberty files
-and used by the flow as its dont-use list. It removes:
+The approved list is written by a script from the installed Liberty files.
+From 835 cells in 88 Liberty files it keeps 669 and removes 166, counting a
+cell once where several rules apply:
 
-* every xp33 cell, in every Vt;
+* every xp33 cell, in every Vt (120)
 * every AND-OR-invert and OR-AND-invert cell with six or more inputs,
-  counted from Liberty;
-* every SLVT sequential cell (flops, latches and clock gates).
+  counted from Liberty (56)
+* every SLVT flop, latch and clock gate (42)
 
-Every routed instance must be on the list, clock, repair, hold and tie cells
-included. Flops, clock gates and the clock tree use LVT. SLVT is used for
-logic only and stays at or below 32% of instances, not counting fill, decap
-and tap cells. An audit script checks both rules on the routed database.
+The flow's dont-use list adds ``DFFHQx4``, which has no scan twin, and the
+RVT flops, latches and clock gates, so flops stay LVT through repair. Every
+routed instance must be on the list, clock, repair, hold and tie cells
+included. SLVT is used for logic only and stays at or below 32% of
+instances, not counting fill, decap and tap cells. An audit script checks
+both rules on the routed database.
 
-The 50,000 cells of the target are placed cells. The 2,244 macro inputs
-(12 x 138, 4 x 74, 4 x 73) each need at least 30 ps of hold cover at FF,
-because macro hold of 50 ps plus 10 ps of uncertainty stands against about
-28 ps of clock-to-Q. At three to five buffers each, a synthesized count of
-50,000 would place at 60,000 to 65,000. Hanging the macro clock pins on the
-register tree after CTS keeps this to a few buffers each, and ``STREAMS`` is
-rechecked after the first full pass.
+The clock tree is built of LVT ``BUFx12``. The macro clock pins are hung on
+the register tree after CTS, so that the 2,244 macro inputs need few hold
+buffers. Each needs at least 30 ps of hold cover at FF, because macro hold
+of 50 ps plus 10 ps of uncertainty stands against about 28 ps of
+clock-to-Q. The ``cfg_clk`` tree is balanced with ``BUFx4`` stages to the
+mean latency of ``clk``.
+
+.. list-table:: Clock tree trial on the trial placement at ``STREAMS`` = 8, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``cfg_clk`` mean latency against ``clk``
+     - 430 ps against 442 ps
+   * - Port registers against the ``clk`` mean
+     - -46 to +32 ps
+
+The hold buffer count after CTS has not been measured yet.
 
 Known limits
 ------------
@@ -669,44 +814,97 @@ Known limits
   timestamps count on from the start of the extent through the next extent
   and later ones until the next seek. Software can find short extents from
   ``CAP_SHORT_LENGTH(s)`` and ``CAP_TS_MISMATCH(s)`` and seek past them.
+* A silent stream leaves its preroll only when its level equals its share.
+  A stream sought to less than one share before the end of a stopped
+  recording therefore stays silent until capture writes more of that
+  stream.
 * The index keeps the newest 128 extents per stream at six to eight streams
-  (64 at nine to twelve). At eight streams sharing the link that is about
-  42 ms of recording, and an older seek returns out of range.
-* ``CAP_REGION(s)`` must be at least ``E`` extents. A smaller region lets a
-  later lap overwrite SSD blocks that the index still lists. Playback that
-  falls a whole region behind capture reads the newer lap, and nothing
-  checks this.
+  (64 at nine to twelve). At six streams sharing the link that is about
+  31 ms of recording, and an older seek returns out of range.
+* ``CAP_REGION(s)`` must be at least ``E`` extents and must not change after
+  capture has started. A smaller region lets a later lap overwrite SSD
+  blocks that the index still lists. Playback that falls a whole region
+  behind capture reads the newer lap, and nothing checks this.
 * The write and read stall budgets above are totals per session, not per
   stall.
-* Only the first beat's ``tuser`` of a capture packet is read.
 
-Workload figures
-----------------
+Verification
+------------
 
-The workload run of the testbench (``test=workload``) records and plays
-every stream at full rate for 40,000 cycles with 640 cycles of DRAM read
-latency, from a full preroll and with no seek after playback starts. It
-prints these figures over its steady window. The run has not been made yet,
-so no figure is measured.
+The self-checking testbench has seven runs, selected by ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
 
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - Every stream records and plays at full rate for a 40,000-cycle window
+       with 640 cycles of DRAM read latency, from a full preroll and with no
+       seek after the start, and prints the figures below
+   * - ``test=seeks``
+     - Out-of-range and rejected seeks, one ``SEEK`` per stream written back
+       to back, seeks of playing streams under traffic, and the stale-slot
+       case with old reads held back by the SSD model
+   * - ``test=backpressure``
+     - Random gaps on every ready and valid, a 2,000-cycle hold-off on
+       ``nvme_cmd_ready``, two separate write stalls, AXI4-Lite ready gaps
+       and AW/W skew
+   * - ``test=errors``
+     - Register map, reset values and error responses, a read and a write on
+       one edge, malformed packets, bad CIDs, error completions, BRESP and
+       RRESP errors, staging overflow
+   * - ``test=resets``
+     - Each reset alone and both together in mid-traffic at minimum length,
+       then an access in the first cycle, and a sweep of 14 offsets, three
+       reset kinds, and a write and a read
+   * - ``test=fewer``
+     - Fewer playing streams than ``STREAMS`` (P = 5, 4 and 3), streams
+       stopped mid-run, restart after a stop
+   * - ``test=gaps``
+     - Capture gaps, timestamp jumps, stops and restarts in mid-extent,
+       one-packet extents, seeks checked against the index, playback across
+       short extents
+
+Only the ports and the AXI4-Lite side are visible to the testbench. An
+underrun is a pair slot in which ``pb_tready`` is high and ``pb_tvalid`` low
+while a stream is due. The read-ahead level of a stream is the R beats taken
+for it less the playback beats sent, as a percent of its share. Seek latency
+is measured from the B handshake of the ``SEEK`` write to the
+``SEEK_STATUS`` read that returns done.
+
+The testbench does not yet check the read order across streams, the tie
+between equal deadlines at the ports, the ``at recorded end`` status bit, a
+stop and a seek result in the same cycle, or an out-of-range seek of a
+playing stream.
+
+.. list-table:: Workload figures
+   :header-rows: 1
+
    * - Figure line
-     - Meaning
      - Target
+     - ``STREAMS`` = 8
+     - ``STREAMS`` = 6
    * - ``FIGURE capture_gbps``
-     - Capture bytes accepted over the window, in GB/s at the bench period
      - at least 25.6
+     - 25.6
+     - not yet run
    * - ``FIGURE playback_gbps``
-     - Playback bytes delivered over the same window
      - at least 25.6
+     - 25.6
+     - not yet run
    * - ``FIGURE underruns``
-     - Pair slots in which a playing stream's pair was due and missing
      - 0
+     - 0
+     - not yet run
    * - ``FIGURE readahead_min_level_pct``
-     - Lowest read-ahead level of any playing stream, in % of its share
      - at least 25
+     - 32.8
+     - not yet run
    * - ``FIGURE seek_cycles_max``
-     - Longest seek, from acceptance by the search unit to the result
      - at most 24
+     - 20
+     - not yet run
+
+The figures at eight streams come from a run of the bench under sign-off
+before the default moved to six.

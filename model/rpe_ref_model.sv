@@ -1,9 +1,13 @@
 // Missouri-RPE reference model and scoreboard for the top-level testbench
 package rpe_ref_pkg;
 
-  localparam int STREAMS = 8;
-  localparam int INDEX_ENTRIES = 128;
-  localparam int QUEUE_ENTRIES = 16;
+  localparam int MAX_STREAMS = 12;
+
+  // Per-stream arrays cover every 4-bit stream id. With 12 entries Verilator
+  // 5.046 pops class queues through a bounds-checked copy and loses the update.
+  localparam int STREAM_IDS = 16;
+  localparam int INDEX_WORDS = 1024;
+  localparam int QUEUE_WORDS = 128;
   localparam int PACKET_BEATS = 16;
   localparam int BLOCK_PACKETS = 8;
   localparam int BLOCK_BEATS = 128;
@@ -11,6 +15,25 @@ package rpe_ref_pkg;
   localparam int EXTENT_PACKETS = 2048;
   localparam int RING_SLOTS = 16;
   localparam int RA_BEATS = 1024;
+
+  // Stream count of the build, from PARAMS
+  int streams = 6;
+  int index_entries = 128;
+  int queue_entries = 16;
+
+  // Index and queue memories are split evenly, a power of two per stream
+  function automatic int per_stream_words(int words, int count);
+    int entries;
+    entries = 1;
+    while (entries * 2 * count <= words) entries *= 2;
+    return entries;
+  endfunction
+
+  function automatic void set_streams(int count);
+    streams = count;
+    index_entries = per_stream_words(INDEX_WORDS, count);
+    queue_entries = per_stream_words(QUEUE_WORDS, count);
+  endfunction
 
   // Failure reporting
   int unsigned fail_count = 0;
@@ -170,20 +193,21 @@ package rpe_ref_pkg;
     longint unsigned read_old_next;
     bit slot_known;
     int last_slot;
+    longint unsigned seek_cycle;
   endclass
 
   class rpe_ref_model;
 
     // Configuration mirror
-    logic [39:0] cap_ring_base[STREAMS];
-    logic [47:0] cap_lba_base[STREAMS];
-    int unsigned cap_region[STREAMS];
-    logic [39:0] pb_ring_base[STREAMS];
+    logic [39:0] cap_ring_base[STREAM_IDS];
+    logic [47:0] cap_lba_base[STREAM_IDS];
+    int unsigned cap_region[STREAM_IDS];
+    logic [39:0] pb_ring_base[STREAM_IDS];
     int active_count;
     int share_beats;
 
-    capture_stream capture[STREAMS];
-    playback_stream playback[STREAMS];
+    capture_stream capture[STREAM_IDS];
+    playback_stream playback[STREAM_IDS];
 
     logic [63:0] extent_ts[longint unsigned];
     logic [63:0] dram_image[longint unsigned];
@@ -205,7 +229,7 @@ package rpe_ref_pkg;
     endfunction
 
     function void reset();
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < STREAM_IDS; s++) begin
         capture[s] = new;
         capture[s].expected_user = '0;
         playback[s] = new;
@@ -235,14 +259,14 @@ package rpe_ref_pkg;
 
     // Address and LBA helpers
     function automatic int capture_stream_of(logic [39:0] address);
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         if (address >= cap_ring_base[s] && address < cap_ring_base[s] + 40'h10000) return s;
       end
       return -1;
     endfunction
 
     function automatic int playback_stream_of(logic [39:0] address);
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         if (address >= pb_ring_base[s] && address < pb_ring_base[s] + 40'h10000) return s;
       end
       return -1;
@@ -271,8 +295,8 @@ package rpe_ref_pkg;
     endfunction
 
     // Capture input
-    function void enable_changed(logic [STREAMS-1:0] mask);
-      for (int s = 0; s < STREAMS; s++) begin
+    function void enable_changed(logic [MAX_STREAMS-1:0] mask);
+      for (int s = 0; s < streams; s++) begin
         if (mask[s] != capture[s].enabled_now) begin
           cap_event e;
           e = new;
@@ -290,7 +314,7 @@ package rpe_ref_pkg;
         protocol_errors++;
         return;
       end
-      if (packet.stream >= STREAMS || !capture[packet.stream].enabled_now) begin
+      if (packet.stream >= streams || !capture[packet.stream].enabled_now) begin
         protocol_errors++;
         return;
       end
@@ -330,7 +354,7 @@ package rpe_ref_pkg;
     endfunction
 
     function void resolve_all_dropped();
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         foreach (capture[s].events[i]) begin
           if (capture[s].events[i].kind == EVENT_PACKET && capture[s].events[i].packet.resolution == 0) begin
             capture[s].events[i].packet.resolution = 2;
@@ -492,7 +516,7 @@ package rpe_ref_pkg;
       if (d[31:24] != 0 || d[127:120] != 0) fail($sformatf("NVMe descriptor %032h has nonzero reserved bits", d));
       if (command.address[11:0] != 0) fail($sformatf("NVMe descriptor %032h DRAM address not 4 KiB aligned", d));
       if (command.cid[14:12] != 0 || command.cid[7:4] != 0) fail($sformatf("NVMe CID %04h has nonzero reserved bits", command.cid));
-      if (command.stream >= STREAMS) begin
+      if (command.stream >= streams) begin
         fail($sformatf("NVMe CID %04h names stream %0d", command.cid, command.stream));
         return;
       end
@@ -537,7 +561,7 @@ package rpe_ref_pkg;
     // their last B responses; a margin covers the scheduler's pipeline.
     function void write_order_check(block_record b);
       if (!b.full || !b.b_done) return;
-      for (int t = 0; t < STREAMS; t++) begin
+      for (int t = 0; t < streams; t++) begin
         block_record x;
         if (t == b.stream || capture[t].waiting_command.size() == 0) continue;
         x = capture[t].waiting_command[0];
@@ -589,8 +613,17 @@ package rpe_ref_pkg;
         fail($sformatf("stream %0d NVMe read slot %0d to 0x%010h, expected ring address 0x%010h",
                        command.stream, command.slot, command.address, pb_ring_base[command.stream] + 40'(command.slot * 4096)));
       end
+      // Shortly after a seek a read can only belong to the old position, which
+      // matters when the old position's next block is the new start block. The
+      // result comes within 24 cycles and the new position needs 32 more for
+      // its region slot.
       first = 0;
-      if (p.read_valid && command.lba == lba_of(p.read_source, p.read_next)) begin
+      if (p.read_old_valid && cycle < p.seek_cycle + 30 && command.lba == lba_of(p.read_old_source, p.read_old_next)) begin
+        position = p.read_old_next;
+        source = p.read_old_source;
+        p.read_old_next++;
+        command.old_epoch = 1;
+      end else if (p.read_valid && command.lba == lba_of(p.read_source, p.read_next)) begin
         position = p.read_next;
         source = p.read_source;
         first = !p.read_started;
@@ -633,10 +666,10 @@ package rpe_ref_pkg;
       extent = 0;
       block = 0;
       timestamp = '0;
-      if (source >= STREAMS) return;
+      if (source >= streams) return;
       count = capture[source].extent_count;
       if (count == 0) return;
-      oldest = (count > INDEX_ENTRIES) ? count - INDEX_ENTRIES : 0;
+      oldest = (count > index_entries) ? count - index_entries : 0;
       if (target < extent_ts[{32'(source), oldest}]) return;
       for (int n = int'(count) - 1; n >= int'(oldest); n--) begin
         if (extent_ts[{32'(source), 32'(n)}] <= target) begin
@@ -668,11 +701,12 @@ package rpe_ref_pkg;
       next.start_user = timestamp;
       next.beats = 0;
       ps.current = next;
-      if (ps.read_valid && ps.read_started) begin
+      if (ps.read_valid) begin
         ps.read_old_valid = 1;
         ps.read_old_source = ps.read_source;
         ps.read_old_next = ps.read_next;
       end
+      ps.seek_cycle = cycle;
       ps.read_valid = !out_of_range;
       ps.read_source = source;
       ps.read_next = next.start_block;
@@ -680,12 +714,12 @@ package rpe_ref_pkg;
       if (ps.playing && out_of_range) ps.playing = 0;
     endfunction
 
-    function void playback_started(logic [STREAMS-1:0] mask);
+    function void playback_started(logic [MAX_STREAMS-1:0] mask);
       int count;
       count = $countones(mask);
       active_count = count;
       share_beats = (RA_BEATS / count) & ~3;
-      for (int p = 0; p < STREAMS; p++) begin
+      for (int p = 0; p < streams; p++) begin
         if (mask[p] && playback[p].current.valid) begin
           playback[p].playing = 1;
           playback[p].current.beats = 0;
@@ -693,8 +727,8 @@ package rpe_ref_pkg;
       end
     endfunction
 
-    function void playback_stopped(logic [STREAMS-1:0] mask);
-      for (int p = 0; p < STREAMS; p++) begin
+    function void playback_stopped(logic [MAX_STREAMS-1:0] mask);
+      for (int p = 0; p < streams; p++) begin
         if (mask[p] && playback[p].playing) begin
           playback[p].playing = 0;
           playback[p].previous = playback[p].current;
@@ -713,7 +747,7 @@ package rpe_ref_pkg;
     function void playback_beat(int id, logic [255:0] data, logic [63:0] user, bit last);
       playback_stream ps;
       play_sequence q;
-      if (id >= STREAMS) begin
+      if (id >= streams) begin
         fail($sformatf("playback beat with tid %0d", id));
         return;
       end
@@ -749,7 +783,7 @@ package rpe_ref_pkg;
 
     // End of run: every closed block written, nothing left over
     function void final_check(bit expect_all_written);
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         if (capture[s].unmatched_command.size() > 0) begin
           fail($sformatf("stream %0d NVMe write slot %0d LBA 0x%012h matches no closed block",
                          s, capture[s].unmatched_command[0].slot, capture[s].unmatched_command[0].lba));

@@ -10,6 +10,7 @@ module ra_engine #(
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     scan_en,
+  input  logic [STREAMS-1:0]       cap_enable,
   input  logic [STREAMS-1:0][27:0] pb_ring_base,
   input  logic [STREAMS-1:0][47:0] cap_lba_base,
   input  logic [STREAMS-1:0][15:0] cap_region_extents,
@@ -644,10 +645,32 @@ module ra_engine #(
   logic [STREAMS-1:0] silent_next;
   logic [STREAMS-1:0] pop_now;
 
+  // A stream whose source recording has stopped also leaves silence once everything up
+  // to the recorded end has landed, since its share may never fill.
+  logic [STREAMS-1:0] source_stopped;
+  logic [STREAMS-1:0] end_landed;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      source_stopped[s] = 1'b1;
+      for (int c = 0; c < STREAMS; c++) begin
+        if (state[s].source == 4'(c)) begin
+          source_stopped[s] = !cap_enable[c];
+        end
+      end
+      end_landed[s] = source_stopped[s]
+                      && state[s].at_end
+                      && (state[s].outstanding == 8'd0)
+                      && ((state[s].busy & ~state[s].stale) == 16'd0)
+                      && (state[s].filled == 16'd0)
+                      && (state[s].level >= 11'd2);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       silent_now[s] = state[s].silent || (state[s].playing && state[s].at_end && (state[s].level < 11'd2));
-      silent_next[s] = silent_now[s] && !((state[s].level == share_beats) && (layout_step == 2'd0));
+      silent_next[s] = silent_now[s] && !(((state[s].level == share_beats) || end_landed[s]) && (layout_step == 2'd0));
       pop_now[s] = pop_valid && (pop_stream == 4'(s)) && state[s].playing;
     end
   end

@@ -542,6 +542,7 @@ module rpe_top #(
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
+    .cap_enable          (cap_enable),
     .pb_ring_base        (pb_ring_base),
     .cap_lba_base        (cap_lba_base),
     .cap_region_extents  (cap_region_extents),

@@ -21,10 +21,10 @@ module cap_source (
     if (cap_queue.size() > 0) begin
       packet = cap_queue.pop_front();
     end else if (cap_auto_mask != 0) begin
-      while (!cap_auto_mask[next_stream]) next_stream = (next_stream + 1) % STREAMS;
+      while (!cap_auto_mask[next_stream]) next_stream = (next_stream + 1) % streams;
       packet = new_packet(PACKET_GOOD, next_stream, cap_next_user[next_stream]);
       cap_next_user[next_stream] += 64'd16;
-      next_stream = (next_stream + 1) % STREAMS;
+      next_stream = (next_stream + 1) % streams;
     end else begin
       return null;
     end

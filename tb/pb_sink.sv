@@ -18,7 +18,7 @@ module pb_sink (
     end else begin
       if (tvalid && tready) begin
         scoreboard.playback_beat(int'(tid), tdata, tuser, tlast);
-        if (int'(tid) < STREAMS) pb_beats[tid]++;
+        if (int'(tid) < streams) pb_beats[tid]++;
         pb_beats_total++;
       end
       if (window_on && tready && !tvalid) window_gaps++;

@@ -61,6 +61,11 @@ module rpe_tb;
     return {16'h0A00 + 16'(s), 32'h0010_0000 * 32'(s + 1)};
   endfunction
 
+  // Stream count of the default build. The fewer run's masks and shares are
+  // written for six streams, so +streams=N for another build needs them redone.
+  localparam int DEFAULT_STREAMS = 6;
+  logic [MAX_STREAMS-1:0] every_stream;
+
   // Clocks and resets
   real period_ns;
   logic clk;
@@ -347,12 +352,12 @@ module rpe_tb;
   end
 
   // Read-ahead level as R beats taken minus playback beats sent
-  longint unsigned level_base_r[STREAMS];
-  longint unsigned level_base_pb[STREAMS];
+  longint unsigned level_base_r[STREAM_IDS];
+  longint unsigned level_base_pb[STREAM_IDS];
 
   always @(posedge clk) begin
     if (level_on) begin
-      for (int p = 0; p < STREAMS; p++) begin
+      for (int p = 0; p < streams; p++) begin
         if (level_mask[p]) begin
           longint level;
           level = longint'(r_beats[p] - level_base_r[p]) - longint'(pb_beats[p] - level_base_pb[p]);
@@ -443,7 +448,7 @@ module rpe_tb;
   // Configuration
   task automatic configure(int region);
     axil_request requests[$];
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < streams; s++) begin
       logic [39:0] ring;
       logic [47:0] lba;
       logic [39:0] pb_ring;
@@ -477,11 +482,11 @@ module rpe_tb;
 
   // Enable changes are made while the streams concerned send nothing, so the
   // order of the write against their packets is known.
-  logic [STREAMS-1:0] enable_mask = '0;
+  logic [MAX_STREAMS-1:0] enable_mask = '0;
 
-  task automatic set_capture(logic [STREAMS-1:0] mask);
-    logic [STREAMS-1:0] changed;
-    logic [STREAMS-1:0] keep;
+  task automatic set_capture(logic [MAX_STREAMS-1:0] mask);
+    logic [MAX_STREAMS-1:0] changed;
+    logic [MAX_STREAMS-1:0] keep;
     changed = mask ^ enable_mask;
     keep = cap_auto_mask & ~changed;
     cap_auto_mask = keep;
@@ -493,8 +498,8 @@ module rpe_tb;
     cap_auto_mask = keep | (mask & changed);
   endtask
 
-  task automatic start_capture(logic [STREAMS-1:0] mask, logic [63:0] first_user);
-    for (int s = 0; s < STREAMS; s++) begin
+  task automatic start_capture(logic [MAX_STREAMS-1:0] mask, logic [63:0] first_user);
+    for (int s = 0; s < streams; s++) begin
       if (mask[s] && !enable_mask[s]) cap_next_user[s] = first_user;
     end
     set_capture(enable_mask | mask);
@@ -551,28 +556,28 @@ module rpe_tb;
   endtask
 
   // Playback control
-  task automatic playback_start(logic [STREAMS-1:0] mask);
+  task automatic playback_start(logic [MAX_STREAMS-1:0] mask);
     reg_write(REG_PB_START, 32'(mask));
     scoreboard.playback_started(mask);
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       level_base_r[p] = r_beats[p];
       level_base_pb[p] = pb_beats[p];
     end
   endtask
 
-  task automatic playback_stop(logic [STREAMS-1:0] mask);
+  task automatic playback_stop(logic [MAX_STREAMS-1:0] mask);
     reg_write(REG_PB_STOP, 32'(mask));
     scoreboard.playback_stopped(mask);
   endtask
 
-  task automatic wait_playing(logic [STREAMS-1:0] mask, int limit = 30000);
+  task automatic wait_playing(logic [MAX_STREAMS-1:0] mask, int limit = 30000);
     longint unsigned start;
     bit all;
     start = cycle;
     do begin
       @(posedge clk);
       all = 1;
-      for (int p = 0; p < STREAMS; p++) begin
+      for (int p = 0; p < streams; p++) begin
         if (mask[p] && scoreboard.playback[p].current.beats == 0) all = 0;
       end
     end while (!all && cycle < start + limit);
@@ -585,7 +590,7 @@ module rpe_tb;
   task automatic dump_state();
     logic [31:0] value;
     $display("state: %0d NVMe commands, %0d capture beats, %0d playback beats", ssd_commands, cap_beats_total, pb_beats_total);
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       $display("  stream %0d: R beats %0d, playback beats %0d, written end %0d, bursts waiting %0d, blocks waiting %0d",
                p, r_beats[p], pb_beats[p], scoreboard.written_end(p), scoreboard.capture[p].bursts.size(),
                scoreboard.capture[p].waiting_command.size());
@@ -594,13 +599,13 @@ module rpe_tb;
     $display("  PB_STATUS 0x%08h", value);
     reg_read(REG_PB_UNDERRUNS, value);
     $display("  PB_UNDERRUNS %0d", value);
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       reg_read(pb_reg(p, PB_STREAM_STATUS), value);
       $display("  PB_STREAM_STATUS(%0d) 0x%08h", p, value);
     end
   endtask
 
-  task automatic level_start(logic [STREAMS-1:0] mask);
+  task automatic level_start(logic [MAX_STREAMS-1:0] mask);
     level_mask = mask;
     level_min = 1 << 30;
     level_on = 1;
@@ -619,7 +624,7 @@ module rpe_tb;
     #(period_ns / 10.0);
     scoreboard.reset();
     configure_mirror();
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       r_beats[p] = 0;
       pb_beats[p] = 0;
       level_base_r[p] = 0;
@@ -661,6 +666,21 @@ module rpe_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     wait_cycles(8);
+    check_build();
+  endtask
+
+  // The runs are written for the stream count of the default build. A build
+  // with another count stops the run at once, because every mask and share
+  // below would be wrong for it.
+  task automatic check_build();
+    logic [31:0] params;
+    reg_read(REG_PARAMS, params);
+    if (params[3:0] != 4'(streams) || params[15:8] != 8'(index_entries) || params[23:16] != 8'(queue_entries)) begin
+      fail($sformatf("PARAMS 0x%08h, the bench expects %0d streams, %0d index and %0d queue entries per stream",
+                     params, streams, index_entries, queue_entries));
+      $display("BENCH FAIL: %0d failures", fail_count);
+      $finish;
+    end
   endtask
 
   // Counters against the scoreboard
@@ -670,14 +690,14 @@ module rpe_tb;
     reg_expect(REG_CAP_WRITE_ERRORS, 32'(write_errors), "CAP_WRITE_ERRORS");
     reg_expect(REG_RD_ERRORS, 32'(read_errors), "RD_ERRORS");
     reg_expect(REG_UNEXPECTED, 32'(unexpected), "UNEXPECTED_COMPLETIONS");
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < streams; s++) begin
       reg_expect(cap_reg(s, CAP_TS_MISMATCH), scoreboard.capture[s].ts_mismatch, $sformatf("CAP_TS_MISMATCH(%0d)", s));
       reg_expect(cap_reg(s, CAP_EXTENTS), scoreboard.capture[s].extent_count, $sformatf("CAP_EXTENTS(%0d)", s));
       reg_expect(cap_reg(s, CAP_SHORT_LENGTH), scoreboard.capture[s].short_length, $sformatf("CAP_SHORT_LENGTH(%0d)", s));
     end
   endtask
 
-  task automatic check_playback_status(logic [STREAMS-1:0] playing, int active);
+  task automatic check_playback_status(logic [MAX_STREAMS-1:0] playing, int active);
     reg_expect(REG_PB_STATUS, {4'd0, 4'(active), 12'd0, 12'(playing)}, "PB_STATUS");
   endtask
 
@@ -698,11 +718,11 @@ module rpe_tb;
   // Common start: record every stream, then seek and play
   logic [63:0] first_user;
 
-  task automatic record_and_play(logic [STREAMS-1:0] capture_mask, logic [STREAMS-1:0] play_mask,
+  task automatic record_and_play(logic [MAX_STREAMS-1:0] capture_mask, logic [MAX_STREAMS-1:0] play_mask,
                                  int record_cycles, int block_offset);
     start_capture(capture_mask, first_user);
     wait_cycles(record_cycles);
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       if (play_mask[p]) seek(p, p, first_user + 64'((p % 2 + block_offset) * 128 + p * 3));
     end
     playback_start(play_mask);
@@ -723,10 +743,10 @@ module rpe_tb;
     watchdog_cycles = 70000;
     power_up();
     configure(64);
-    record_and_play('1, '1, 3500, 0);
+    record_and_play(every_stream, every_stream, 3500, 0);
     wait_cycles(256);
     reg_read(REG_PB_UNDERRUNS, underruns_before);
-    level_start('1);
+    level_start(every_stream);
     window_gaps = 0;
     @(posedge clk);
     capture_start = cap_beats_total;
@@ -746,8 +766,8 @@ module rpe_tb;
     $display("FIGURE underruns %0d", (window_gaps + 1) / 2);
     $display("FIGURE readahead_min_level_pct %.1f", level_pct());
     $display("FIGURE seek_cycles_max %0d", seek_cycles_max);
-    check_playback_status('1, STREAMS);
-    for (int p = 0; p < STREAMS; p++) begin
+    check_playback_status(every_stream, streams);
+    for (int p = 0; p < streams; p++) begin
       // At the recorded end (bit 2) depends on how far the NVMe reads have run ahead
       reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h1, 32'h3, $sformatf("PB_STREAM_STATUS(%0d)", p));
     end
@@ -761,26 +781,29 @@ module rpe_tb;
     logic [31:0] status;
     longint unsigned hold_start;
     int between_max;
+    int last;
     watchdog_cycles = 60000;
     first_user = 64'h7FFF_FBFF_FFFF_F800;
     power_up();
     configure(64);
-    start_capture('1, first_user);
+    start_capture(every_stream, first_user);
     wait_cycles(3500);
 
     // Out of range and rejected seeks
-    seek(6, 6, first_user - 64'd1);
-    seek(6, 6, 64'd0);
-    seek(6, 6, first_user ^ 64'h0000_0400_0000_0000);
-    seek(6, 6, first_user + 64'd300);
-    reg_write(REG_SEEK, {20'd0, 4'd2, 4'd0, 4'd9}, SLVERR);
-    reg_write(REG_SEEK, {20'd0, 4'd12, 4'd0, 4'd2}, SLVERR);
-    reg_expect(REG_SEEK_STATUS, {8'd0, 8'd2, 4'd0, 4'd6, 4'd6, 4'b0001}, "SEEK_STATUS after rejected seeks");
+    last = streams - 1;
+    seek(last, last, first_user - 64'd1);
+    seek(last, last, 64'd0);
+    seek(last, last, first_user ^ 64'h0000_0400_0000_0000);
+    seek(last, last, first_user + 64'd300);
+    reg_write(REG_SEEK, {20'd0, 4'd2, 4'd0, 4'(streams)}, SLVERR);
+    reg_write(REG_SEEK, {20'd0, 4'(streams), 4'd0, 4'd2}, SLVERR);
+    reg_write(REG_SEEK, {20'd0, 4'd2, 4'd0, 4'd15}, SLVERR);
+    reg_expect(REG_SEEK_STATUS, {8'd0, 8'd2, 4'd0, 4'(last), 4'(last), 4'b0001}, "SEEK_STATUS after rejected seeks");
 
-    // Eight seeks written back to back, 4 to 6 cycles apart
+    // One seek per stream written back to back, 4 to 6 cycles apart
     reg_write(REG_SEEK_TIME_LO, (first_user + 64'd200) & 32'hFFFF_FFFF);
     reg_write(REG_SEEK_TIME_HI, (first_user + 64'd200) >> 32);
-    for (int p = 0; p < STREAMS; p++) begin
+    for (int p = 0; p < streams; p++) begin
       requests.push_back(post_write(REG_SEEK, {20'd0, 4'(p), 4'd0, 4'(p)}, 4'hF, random_range(2, 3), random_range(2, 3)));
     end
     between_max = 0;
@@ -798,14 +821,14 @@ module rpe_tb;
     do begin
       reg_read(REG_SEEK_STATUS, status);
     end while (!status[0]);
-    if (status[23:0] != {8'd1, 4'd0, 4'd7, 4'd7, 4'b0001}) fail($sformatf("SEEK_STATUS 0x%08h after the back-to-back seeks", status));
+    if (status[23:0] != {8'd1, 4'd0, 4'(last), 4'(last), 4'b0001}) fail($sformatf("SEEK_STATUS 0x%08h after the back-to-back seeks", status));
     $display("back-to-back seeks: longest interval between SEEK write responses %0d cycles", between_max);
     if (between_max > 26) fail($sformatf("back-to-back seeks %0d cycles apart at the port", between_max));
 
     // Every stream plays from its own result
-    playback_start('1);
-    wait_playing('1);
-    level_start('1);
+    playback_start(every_stream);
+    wait_playing(every_stream);
+    level_start(every_stream);
     wait_cycles(2000);
 
     // Seeks under full traffic. A read of stream 3 is held in the SSD so that one is
@@ -818,13 +841,16 @@ module rpe_tb;
     stale_case = 1;
     ssd_delay_old_reads = 1;
     $display("read-ahead level before the seeks under traffic: %.1f%% of the share", level_pct());
-    level_start(8'b1101_0111);
+    level_start(every_stream & ~MAX_STREAMS'('b10_1000));
     seek(3, 3, first_user + 64'd40, 1);
     seek(5, 0, first_user + 64'd300, 1);
-    ssd_exec_min = 40;
-    ssd_exec_max = 400;
-    wait_playing(8'b0010_1000);
-    wait_cycles(3000);
+    wait_playing(MAX_STREAMS'('b10_1000));
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(random_range(100, 700));
+      seek(5, 5, first_user + 64'(random_range(0, 400)), 1);
+    end
+    wait_playing(MAX_STREAMS'('b10_0000));
+    wait_cycles(2500);
     level_on = 0;
     $display("seeks under traffic: lowest level of the other streams %.1f%% of the share, %0d old reads held back",
              level_pct(), ssd_old_reads_delayed);
@@ -842,6 +868,11 @@ module rpe_tb;
     watchdog_cycles = 60000;
     power_up();
     configure(64);
+
+    // Deadlines 2^23 cycles out, keeping the usual 4096-cycle spacing, so that
+    // the high deadline bits take part in the ordering of the backlog below
+    reg_write(REG_RD_DEADLINE, 32'h0080_1000);
+    reg_write(REG_WR_DEADLINE, 32'h0080_2000);
     cap_gap_pct = 30;
     pb_ready_pct = 70;
     dram_aw_ready_pct = 75;
@@ -853,7 +884,7 @@ module rpe_tb;
     axil_bready_pct = 50;
     axil_rready_pct = 50;
     axil_skew = 3;
-    record_and_play('1, '1, 4500, 0);
+    record_and_play(every_stream, every_stream, 4500, 0);
     wait_cycles(2000);
 
     // Command port held off for 2,000 cycles
@@ -887,7 +918,7 @@ module rpe_tb;
 
     // Identity and reset values
     reg_expect(REG_ID, 32'h5250_4501, "ID");
-    reg_expect(REG_PARAMS, {8'd0, 8'(QUEUE_ENTRIES), 8'(INDEX_ENTRIES), 4'd0, 4'(STREAMS)}, "PARAMS");
+    reg_expect(REG_PARAMS, {8'd0, 8'(queue_entries), 8'(index_entries), 4'd0, 4'(streams)}, "PARAMS");
     reg_expect(REG_CAP_ENABLE, 0, "CAP_ENABLE");
     reg_expect(REG_RD_DEADLINE, 4096, "RD_DEADLINE");
     reg_expect(REG_WR_DEADLINE, 8192, "WR_DEADLINE");
@@ -900,24 +931,24 @@ module rpe_tb;
     reg_write(REG_RD_DEADLINE, 4096);
     reg_write(REG_SEEK_TIME_HI, 32'hFFFF_FFFF);
     reg_expect(REG_SEEK_TIME_HI, 32'hFFFF_FFFF, "SEEK_TIME_HI");
-    reg_write(cap_reg(7, CAP_RING_LO), 32'hFFFF_FFFF);
-    reg_expect(cap_reg(7, CAP_RING_LO), 32'hFFFF_F000, "CAP_RING_BASE_LO(7)");
-    reg_write(cap_reg(7, CAP_RING_HI), 32'hFFFF_FFFF);
-    reg_expect(cap_reg(7, CAP_RING_HI), 32'h0000_00FF, "CAP_RING_BASE_HI(7)");
-    reg_write(cap_reg(7, CAP_LBA_HI), 32'hFFFF_FFFF);
-    reg_expect(cap_reg(7, CAP_LBA_HI), 32'h0000_FFFF, "CAP_LBA_BASE_HI(7)");
-    reg_write(cap_reg(7, CAP_REGION), 32'hFFFF_FFFF);
-    reg_expect(cap_reg(7, CAP_REGION), 32'h0000_FFFF, "CAP_REGION(7)");
-    reg_write(pb_reg(7, PB_RING_LO), 32'hFFFF_FFFF);
-    reg_expect(pb_reg(7, PB_RING_LO), 32'hFFFF_F000, "PB_RING_BASE_LO(7)");
-    reg_write(pb_reg(7, PB_RING_HI), 32'hFFFF_FFFF);
-    reg_expect(pb_reg(7, PB_RING_HI), 32'h0000_00FF, "PB_RING_BASE_HI(7)");
+    reg_write(cap_reg(streams - 1, CAP_RING_LO), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(streams - 1, CAP_RING_LO), 32'hFFFF_F000, "CAP_RING_BASE_LO of the last stream");
+    reg_write(cap_reg(streams - 1, CAP_RING_HI), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(streams - 1, CAP_RING_HI), 32'h0000_00FF, "CAP_RING_BASE_HI of the last stream");
+    reg_write(cap_reg(streams - 1, CAP_LBA_HI), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(streams - 1, CAP_LBA_HI), 32'h0000_FFFF, "CAP_LBA_BASE_HI of the last stream");
+    reg_write(cap_reg(streams - 1, CAP_REGION), 32'hFFFF_FFFF);
+    reg_expect(cap_reg(streams - 1, CAP_REGION), 32'h0000_FFFF, "CAP_REGION of the last stream");
+    reg_write(pb_reg(streams - 1, PB_RING_LO), 32'hFFFF_FFFF);
+    reg_expect(pb_reg(streams - 1, PB_RING_LO), 32'hFFFF_F000, "PB_RING_BASE_LO of the last stream");
+    reg_write(pb_reg(streams - 1, PB_RING_HI), 32'hFFFF_FFFF);
+    reg_expect(pb_reg(streams - 1, PB_RING_HI), 32'h0000_00FF, "PB_RING_BASE_HI of the last stream");
 
     // Alternating patterns through every read-write field
     read_write = '{REG_CAP_ENABLE, REG_SEEK_TIME_LO, REG_SEEK_TIME_HI, REG_RD_DEADLINE, REG_WR_DEADLINE,
                    cap_reg(2, CAP_RING_LO), cap_reg(2, CAP_RING_HI), cap_reg(2, CAP_LBA_LO), cap_reg(2, CAP_LBA_HI),
                    cap_reg(2, CAP_REGION), pb_reg(5, PB_RING_LO), pb_reg(5, PB_RING_HI)};
-    field_mask = '{32'h0000_00FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+    field_mask = '{32'(every_stream), 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                    32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF,
                    32'h0000_FFFF, 32'hFFFF_F000, 32'h0000_00FF};
     foreach (read_write[i]) begin
@@ -934,6 +965,12 @@ module rpe_tb;
 
     // Unmapped addresses
     unmapped = '{12'h008, 12'h00C, 12'h034, 12'h048, 12'h098, 12'h0FC, 12'h200, 12'h3E0, 12'h410, 12'h500, 12'h7FC, 12'hFFC};
+    if (streams < MAX_STREAMS) begin
+      unmapped.push_back(cap_reg(streams, CAP_RING_LO));
+      unmapped.push_back(cap_reg(streams, CAP_EXTENTS));
+      unmapped.push_back(pb_reg(streams, PB_RING_LO));
+      unmapped.push_back(pb_reg(streams, PB_STREAM_STATUS));
+    end
     foreach (unmapped[i]) begin
       reg_read(unmapped[i], value, DECERR);
       if (value != 0) fail($sformatf("unmapped read of 0x%03h returned 0x%08h", unmapped[i], value));
@@ -977,14 +1014,16 @@ module rpe_tb;
 
   task automatic run_errors();
     logic [63:0] user;
+    int last;
     watchdog_cycles = 60000;
     first_user = 64'h0000_0000_0010_0000;
     power_up();
     register_map_checks();
     configure(64);
 
-    // Stream 7 stays disabled and does not play
-    record_and_play(8'h7F, 8'h7F, 3500, 0);
+    // The last stream stays disabled and does not play
+    last = streams - 1;
+    record_and_play(every_stream >> 1, every_stream >> 1, 3500, 0);
     wait_cycles(500);
 
     // Malformed capture packets between good ones
@@ -993,14 +1032,17 @@ module rpe_tb;
     cap_queue.push_back(new_packet(PACKET_SHORT, 2, cap_next_user[2]));
     cap_queue.push_back(new_packet(PACKET_NO_TLAST, 3, cap_next_user[3]));
     cap_queue.push_back(new_packet(PACKET_TID_CHANGE, 4, cap_next_user[4]));
-    cap_queue.push_back(new_packet(PACKET_GOOD, 7, 64'h0));
+    cap_queue.push_back(new_packet(PACKET_GOOD, last, 64'h0));
+    cap_queue.push_back(new_packet(PACKET_GOOD, streams, 64'h0));
     wait_cycles(1000);
 
     // Completions the engine did not ask for, and error status
+    // Reserved CID bit, a stream past the last, a read and a write for the idle last stream
     ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h4103});
     ssd_spurious.push_back({32'h0, 15'h0, 1'b1, 16'h0902});
-    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h0703});
-    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 16'h8702});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 4'h0, 4'(streams), 8'h01});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 4'h0, 4'(last), 8'h03});
+    ssd_spurious.push_back({32'h0, 15'h0, 1'b0, 4'h8, 4'(last), 8'h02});
     ssd_write_status_errors = 2;
     ssd_read_status_errors = 2;
     dram_bresp_errors = 2;
@@ -1022,7 +1064,7 @@ module rpe_tb;
     if (ssd_write_status_errors != 0 || ssd_read_status_errors != 0 || dram_bresp_errors != 0 || dram_rresp_errors != 0) begin
       fail("not every injected error was delivered");
     end
-    check_counters(2 + 2 + 1, 3 + 2, 2 + 1);
+    check_counters(2 + 2 + 1, 3 + 2, 3 + 1);
     reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS");
     scoreboard.final_check(1);
   endtask
@@ -1082,7 +1124,7 @@ module rpe_tb;
     power_up();
     configure(64);
     reg_write(REG_RD_DEADLINE, 5000);
-    record_and_play('1, '1, 3500, 0);
+    record_and_play(every_stream, every_stream, 3500, 0);
     wait_cycles(1500);
 
     // cfg_rst_n alone in mid-traffic with a read in flight
@@ -1094,7 +1136,7 @@ module rpe_tb;
     if (first.aborted || first.resp != OKAY || first.read_data != 5000) begin
       fail($sformatf("first access after cfg_rst_n: resp %0d RD_DEADLINE %0d", first.resp, first.read_data));
     end
-    check_playback_status('1, STREAMS);
+    check_playback_status(every_stream, streams);
     wait_cycles(1500);
     reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS after cfg_rst_n");
     check_counters(0, 0, 0);
@@ -1112,6 +1154,17 @@ module rpe_tb;
       fail($sformatf("first access after rst_n: resp %0d RD_DEADLINE %0d", first.resp, first.read_data));
     end
     reg_expect(REG_WR_DEADLINE, 8192, "WR_DEADLINE after rst_n");
+    for (int s = 0; s < streams; s++) begin
+      reg_expect(cap_reg(s, CAP_RING_LO), 0, $sformatf("CAP_RING_BASE_LO(%0d) after rst_n", s));
+      reg_expect(cap_reg(s, CAP_RING_HI), 0, $sformatf("CAP_RING_BASE_HI(%0d) after rst_n", s));
+      reg_expect(cap_reg(s, CAP_LBA_LO), 0, $sformatf("CAP_LBA_BASE_LO(%0d) after rst_n", s));
+      reg_expect(cap_reg(s, CAP_LBA_HI), 0, $sformatf("CAP_LBA_BASE_HI(%0d) after rst_n", s));
+      reg_expect(cap_reg(s, CAP_REGION), 0, $sformatf("CAP_REGION(%0d) after rst_n", s));
+      reg_expect(pb_reg(s, PB_RING_LO), 0, $sformatf("PB_RING_BASE_LO(%0d) after rst_n", s));
+      reg_expect(pb_reg(s, PB_RING_HI), 0, $sformatf("PB_RING_BASE_HI(%0d) after rst_n", s));
+    end
+    reg_expect(REG_SEEK_TIME_LO, 0, "SEEK_TIME_LO after rst_n");
+    reg_expect(REG_SEEK_TIME_HI, 0, "SEEK_TIME_HI after rst_n");
     reg_expect(REG_CAP_ENABLE, 0, "CAP_ENABLE after rst_n");
     check_playback_status('0, 0);
     reg_expect(REG_SEEK_STATUS, 0, "SEEK_STATUS after rst_n");
@@ -1120,7 +1173,7 @@ module rpe_tb;
 
     // Both resets, overlapping, in mid-traffic
     configure(64);
-    record_and_play('1, '1, 3500, 0);
+    record_and_play(every_stream, every_stream, 3500, 0);
     wait_cycles(800);
     fork
       reset_at_random_phase(0, 1);
@@ -1150,7 +1203,7 @@ module rpe_tb;
 
     // The engine works after all of it
     configure(64);
-    record_and_play('1, '1, 3500, 1);
+    record_and_play(every_stream, every_stream, 3500, 1);
     wait_cycles(1500);
     reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS after the resets");
     check_counters(0, 0, 0);
@@ -1158,13 +1211,13 @@ module rpe_tb;
   endtask
 
   // Run: fewer playing streams than STREAMS
-  task automatic fewer_session(logic [STREAMS-1:0] mask, int block, int source_offset, int share, int cycles_count,
-                               logic [STREAMS-1:0] stop_mask);
+  task automatic fewer_session(logic [MAX_STREAMS-1:0] mask, int block, int source_offset, int share, int cycles_count,
+                               logic [MAX_STREAMS-1:0] stop_mask);
     logic [31:0] underruns;
     int count;
     count = $countones(mask);
-    for (int p = 0; p < STREAMS; p++) begin
-      if (mask[p]) seek(p, (p + source_offset) % STREAMS, first_user + 64'(block * 128 + p * 5));
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) seek(p, (p + source_offset) % streams, first_user + 64'(block * 128 + p * 5));
     end
     playback_start(mask);
     wait_playing(mask);
@@ -1177,7 +1230,7 @@ module rpe_tb;
       level_mask = mask & ~stop_mask;
       wait_cycles(cycles_count / 2);
       check_playback_status(mask & ~stop_mask, count);
-      for (int p = 0; p < STREAMS; p++) begin
+      for (int p = 0; p < streams; p++) begin
         if (stop_mask[p]) reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 0, 32'h1, $sformatf("PB_STREAM_STATUS(%0d) after its stop", p));
       end
     end
@@ -1194,16 +1247,48 @@ module rpe_tb;
     check_playback_status('0, 0);
   endtask
 
+  // A stop written just behind a seek of the same playing stream. Over the
+  // delays the stop lands before, with and after the seek result, and the stream
+  // must end stopped and not silent in every case.
+  task automatic stop_beside_seek(int p, int delay);
+    axil_request seek_request;
+    axil_request stop_request;
+    logic [MAX_STREAMS-1:0] mask;
+    logic [63:0] target;
+    bit out_of_range;
+    int unsigned extent;
+    int block;
+    mask = MAX_STREAMS'(1) << p;
+    seek(p, p, first_user + 64'd256);
+    playback_start(mask);
+    target = first_user + 64'(128 * (delay % 3) + 7);
+    reg_write(REG_SEEK_TIME_LO, target[31:0]);
+    reg_write(REG_SEEK_TIME_HI, target[63:32]);
+    seek_request = post_write(REG_SEEK, {20'd0, 4'(p), 4'd0, 4'(p)});
+    stop_request = post_write(REG_PB_STOP, 32'(mask), 4'hF, delay, delay);
+    wait_done(seek_request);
+    scoreboard.seek_accepted(p, p, target, out_of_range, extent, block);
+    wait_done(stop_request);
+    scoreboard.playback_stopped(mask);
+    if (seek_request.resp != OKAY || stop_request.resp != OKAY) fail($sformatf("SEEK and PB_STOP answered %0d and %0d", seek_request.resp, stop_request.resp));
+    wait_cycles(40);
+    reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 0, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) after a stop beside a seek, delay %0d", p, delay));
+    check_playback_status('0, 0);
+  endtask
+
   task automatic run_fewer();
     watchdog_cycles = 80000;
     first_user = 64'h0000_0400_FFFF_FF00;
     power_up();
     configure(64);
-    start_capture('1, first_user);
+    start_capture(every_stream, first_user);
     wait_cycles(4500);
-    fewer_session(8'h3F, 0, 2, 168, 5000, 8'h00);
-    fewer_session(8'hDF, 2, 0, 144, 4000, 8'h80);
-    fewer_session(8'h6E, 3, 1, 204, 4000, 8'h00);
+    fewer_session(MAX_STREAMS'('b11_1110), 0, 2, 204, 5000, '0);
+    fewer_session(MAX_STREAMS'('b10_1101), 2, 0, 256, 4000, MAX_STREAMS'('b10_0001));
+    fewer_session(MAX_STREAMS'('b01_0110), 3, 1, 340, 4000, '0);
+    for (int p = 0; p < streams; p++) begin
+      for (int delay = 2; delay < 12; delay++) stop_beside_seek(p, delay);
+    end
     check_counters(0, 0, 0);
     scoreboard.final_check(0);
   endtask
@@ -1224,16 +1309,23 @@ module rpe_tb;
     ssd_cpl_min = 5;
     ssd_cpl_max = 40;
     cap_gap_pct = 12;
-    start_capture(8'h3F, first_user);
+    seek(4, 5, first_user);
+    start_capture(MAX_STREAMS'('h3F), first_user);
     wait_cycles(2500);
 
-    // Timestamp jump on stream 2, stop and restart of stream 3
+    // Timestamp jumps on streams 0 and 2, stop and restart of streams 0 and 3
     cap_next_user[2] += 64'd5000;
+    cap_next_user[0] += 64'd2000;
     wait_cycles(1500);
-    set_capture(8'h37);
+    set_capture(MAX_STREAMS'('h37));
     wait_cycles(800);
     cap_next_user[3] += 64'd3000;
-    set_capture(8'h3F);
+    set_capture(MAX_STREAMS'('h3F));
+    wait_cycles(600);
+    set_capture(MAX_STREAMS'('h3E));
+    wait_cycles(300);
+    cap_next_user[0] += 64'd1000;
+    set_capture(MAX_STREAMS'('h3F));
     wait_cycles(1500);
 
     // Stream 5 alone opens 300 one-packet extents
@@ -1247,31 +1339,31 @@ module rpe_tb;
     while (cap_queue.size() > 0) @(posedge clk);
     cap_next_user[5] = user + 64'd16;
     wait_cycles(1500);
-    cap_auto_mask = 8'h1F;
-    set_capture(8'h1F);
+    cap_auto_mask = MAX_STREAMS'('h1F);
+    set_capture(MAX_STREAMS'('h1F));
     wait_cycles(1000);
 
     // Seeks against the index
     count = scoreboard.capture[5].extent_count;
     $display("stream 5 opened %0d extents", count);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 140}]);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 129}] + 64'd3);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 128}] - 64'd1);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 128}]);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 100}] + 64'd20);
-    seek(6, 5, scoreboard.extent_ts[{32'd5, count - 1}] + 64'd5);
-    seek(6, 5, 64'hFFFF_FFFF_0000_0000);
-    seek(6, 7, first_user);
-    seek(6, 2, first_user + 64'd5000 - 64'd1);
-    seek(6, 2, scoreboard.extent_ts[{32'd2, 32'd1}] + 64'd700);
-    seek(7, 3, scoreboard.extent_ts[{32'd3, 32'd1}] - 64'd200);
-    seek(7, 4, first_user + 64'd100000);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - index_entries - 12}]);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - index_entries - 1}] + 64'd3);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - index_entries}] - 64'd1);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - index_entries}]);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - 100}] + 64'd20);
+    seek(4, 5, scoreboard.extent_ts[{32'd5, count - 1}] + 64'd5);
+    seek(4, 5, 64'hFFFF_FFFF_0000_0000);
+    seek(4, 2, first_user + 64'd5000 - 64'd1);
+    seek(4, 2, scoreboard.extent_ts[{32'd2, 32'd1}] + 64'd700);
+    seek(5, 3, scoreboard.extent_ts[{32'd3, 32'd1}] - 64'd200);
+    seek(5, 4, first_user + 64'd100000);
 
     // Play across the short extents of streams 2 and 3
     seek(0, 2, scoreboard.extent_ts[{32'd2, 32'd1}] - 64'd300);
     seek(1, 3, scoreboard.extent_ts[{32'd3, 32'd1}] - 64'd3300);
-    playback_start(8'h03);
-    wait_playing(8'h03);
+    seek(2, 0, scoreboard.extent_ts[{32'd0, 32'd1}] - 64'd400);
+    playback_start(MAX_STREAMS'('h07));
+    wait_playing(MAX_STREAMS'('h07));
     wait_cycles(4000);
     cap_auto_mask = '0;
     wait_cycles(1500);
@@ -1284,13 +1376,17 @@ module rpe_tb;
   int seed;
 
   initial begin
+    int count;
+    if (!$value$plusargs("streams=%d", count)) count = DEFAULT_STREAMS;
+    set_streams(count);
+    every_stream = MAX_STREAMS'((1 << count) - 1);
     scoreboard = new;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     first_user = 64'h0123_4567_FFFF_F000 + 64'($urandom % 4096);
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < streams; s++) begin
       r_beats[s] = 0;
       pb_beats[s] = 0;
       cap_next_user[s] = first_user;

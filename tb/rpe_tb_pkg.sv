@@ -30,8 +30,8 @@ package rpe_tb_pkg;
 
   // Capture source
   cap_packet cap_queue[$];
-  logic [STREAMS-1:0] cap_auto_mask = '0;
-  logic [63:0] cap_next_user[STREAMS];
+  logic [MAX_STREAMS-1:0] cap_auto_mask = '0;
+  logic [63:0] cap_next_user[STREAM_IDS];
   int cap_gap_pct = 0;
   bit cap_may_drop = 0;
   longint unsigned cap_serial = 0;
@@ -77,14 +77,14 @@ package rpe_tb_pkg;
   int ssd_commands = 0;
 
   // Measurement
-  longint unsigned r_beats[STREAMS];
-  longint unsigned pb_beats[STREAMS];
+  longint unsigned r_beats[STREAM_IDS];
+  longint unsigned pb_beats[STREAM_IDS];
   longint unsigned cap_beats_total = 0;
   longint unsigned pb_beats_total = 0;
   bit window_on = 0;
   longint unsigned window_gaps = 0;
   bit level_on = 0;
-  logic [STREAMS-1:0] level_mask = '0;
+  logic [MAX_STREAMS-1:0] level_mask = '0;
   longint level_min = 1 << 30;
 
   // Packets are built with their tags so that the scoreboard knows every beat sent
@@ -109,7 +109,7 @@ package rpe_tb_pkg;
       end
       PACKET_TID_CHANGE: begin
         packet.change_beat = 8;
-        packet.change_stream = (stream + 1) % STREAMS;
+        packet.change_stream = (stream + 1) % streams;
       end
       default: ;
     endcase
