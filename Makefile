@@ -168,7 +168,7 @@ place-selftest: place
 # Continuous integration
 ci: audit-selftest
 	mkdir -p $(CI)
-	$(SIGNOFF) run signoff/rpe_top.toml --only lock,design,bench --out $(CI)/signoff
+	$(SIGNOFF) run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-place place-selftest
 	AUDIT_INPUT=$(RESULTS)/3_place.odb AUDIT_REPORT=$(CI)/cell_audit_place.txt $(AUDIT)
