@@ -70,7 +70,7 @@ synth: celllist
 
 floorplan: synth
 	$(STAGE) floorplan $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb \
-	  $(STAMPS)/synth $(CONFIG) flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl -- \
+	  $(STAMPS)/synth $(CONFIG) flow/floorplan.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-floorplan
 
 place: floorplan
@@ -80,7 +80,7 @@ place: floorplan
 
 cts: place
 	$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl -- \
+	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/keep_lvt.tcl scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts
 
 route: cts

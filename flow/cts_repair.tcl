@@ -132,6 +132,7 @@ read_sdc $::env(RPE_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -63,3 +63,5 @@ puts "Scan swap: $swapped flops now SDFH LVT, [llength $kept] sequential cells l
 foreach line $kept {
   puts "  $line"
 }
+
+source [file join [file dirname [info script]] keep_lvt.tcl]
