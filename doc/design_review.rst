@@ -8,8 +8,8 @@ the review of the fixed plan.
 
 The last column names the testbench run (``test=NAME``) or the flow check
 that covers each case. The bench was run under sign-off at
-``STREAMS`` = 8, before the default moved to six, and has not yet been run
-at six. The reference model and the SSD, DRAM and handshake
+``STREAMS`` = 8 (commit 6e93664) and again at the default of six (commit
+a3f63dc), where every run passed. The reference model and the SSD, DRAM and handshake
 checkers of the testbench are active in every run. A check marked not yet
 run has no result, and a case marked not covered has no test yet.
 
@@ -184,7 +184,8 @@ run has no result, and a case marked not covered has no test yet.
      - Shares rounded down to whole 4-beat bursts (168, 144, 128, 112, 100,
        92 and 84 beats at P = 6 to 12). The 25% margin holds at every P.
      - ``test=fewer`` (P = 3, 4 and 5) and ``test=workload`` (P =
-       ``STREAMS``). P = 6, 7 and 9 to 12 not yet run.
+       ``STREAMS``). P = 6 and 7 ran in ``test=fewer`` at the ``STREAMS`` = 8
+       build (commit 6e93664). P = 9 to 12 not yet run.
    * - SR-2
      - A playback stream on the newest extent drains faster than capture
        records, overtakes it and reads unwritten SSD blocks, which return

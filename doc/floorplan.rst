@@ -26,17 +26,16 @@ after and the core must hold the netlist that is actually placed. The core has a
 margin of 2.16 um on every side, which is eight rows and a whole number of sites
 and M4 tracks.
 
-For the RTL as last run (with a stand-in for ``idx_search``, which did not yet
-elaborate, so the figures will move a little):
+For the RTL of run ``place-main`` (commit 78ed92a, six streams):
 
 =========================================  ==================
 Macros (12 + 4 + 4)                        21,107 um2
-Standard cells as synthesized              11,398 um2
-Standard cells with scan flops             13,155 um2
-Core at 56%                                293.544 x 208.440 um
-Die (width to height 1.4000)               297.864 x 212.760 um
-Utilization at the floorplan               56.00%
-Utilization after global placement         56.27%
+Standard cells as synthesized              10,368 um2
+Standard cells with scan flops             12,061 um2
+Core at 56%                                289.008 x 205.200 um
+Die (width to height 1.4000)               293.328 x 209.520 um
+Utilization at the floorplan               55.93%
+Utilization after placement                56.9%
 =========================================  ==================
 
 The core height is rounded to whole rows (0.27 um) and the width to whole sites
@@ -53,15 +52,15 @@ between them. Only R0 and MY are used.
 The twelve 256x128 macros stand in six columns of two (168 um tall), flush with
 the south edge of the core. From west to east:
 
-====================  ===========  =============================================
-Region                x (um)       Contents
-====================  ===========  =============================================
-West strip            2.2 - 32.4   capture and playback port slices, playback output
-Read-ahead pair 1     32.4 - 78.0  columns 0 (MY) and 1 (R0), channel 49.1 - 61.2
-Read-ahead pair 2     78.0 - 123.5 columns 2 (MY) and 3 (R0), channel 94.7 - 106.8
+====================  =============  =================================================================
+Region                x (um)         Contents
+====================  =============  =================================================================
+West strip            2.2 - 32.4     capture and playback port slices, playback output
+Read-ahead pair 1     32.4 - 78.0    columns 0 (MY) and 1 (R0), channel 49.1 - 61.2
+Read-ahead pair 2     78.0 - 123.5   columns 2 (MY) and 3 (R0), channel 94.7 - 106.8
 Staging pair          123.6 - 169.1  columns 4 (MY) and 5 (R0), channel 140.3 - 152.4
-East region           169.1 - 295.7  AXI slices, read-ahead and packer control, scheduler, registers
-====================  ===========  =============================================
+East region           169.1 - 291.2  AXI slices, read-ahead and packer control, scheduler, registers
+====================  =============  =================================================================
 
 A read-ahead pair word is 512 bits in four 128-bit slices, and the bank mux
 picks one of two groups of four macros. The two macros that hold the same slice
@@ -113,19 +112,19 @@ Pins are placed by ``floorplan.tcl`` from the port names, spread evenly along
 their segment in bit order. West and east pins are on M4 and north pins on M5,
 the layers the platform gives the pin placer.
 
-============================================  =======  ===============================
-Ports                                          Edge     Segment
-============================================  =======  ===============================
-``pb_*``                                       west     lower half
-``cap_*``                                      west     upper half
-``m_axi_r*``                                   east     lowest third
-``m_axi_w*``                                   east     middle third
-``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``     east     upper third
-``s_axil_*``                                   north    over the east region, west part
-``nvme_*``                                     north    over the east region, east part
-``clk``, ``cfg_clk``, resets, scan mode/enable north    6 um at the middle of the die
-``scan_in[i]``, ``scan_out[i]``                north    spread west of the east region
-============================================  =======  ===============================
+===============================================  =======  ===============================
+Ports                                            Edge     Segment
+===============================================  =======  ===============================
+``pb_*``                                         west     lower half
+``cap_*``                                        west     upper half
+``m_axi_r*``                                     east     lowest third
+``m_axi_w*``                                     east     middle third
+``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``       east     upper third
+``s_axil_*``                                     north    over the east region, west part
+``nvme_*``                                       north    over the east region, east part
+``clk``, ``cfg_clk``, resets, scan mode/enable   north    6 um at the middle of the die
+``scan_in[i]``, ``scan_out[i]``                  north    spread west of the east region
+===============================================  =======  ===============================
 
 ``clk`` and ``cfg_clk`` stand side by side, so that both trees start from the
 same place.

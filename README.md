@@ -58,4 +58,13 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (one
 
 ## Open items
 
-FILL
+Every miss stands in `signoff/pending` with its reason. In short:
+
+- The block is placed, not routed. A trial clock tree and routing on the placement of `place-main` are under way (`runs/`), and the complete sign-off run, GDS, hand-off views and `make signoff` from a clean checkout have not been run. Every layout, timing and deck check of `signoff` is therefore open.
+- Gate-level simulation, equivalence, crossings and the four-state reset simulation need the final netlist and have not been run.
+- Static IR drop has not been analysed. The grid of the plan is built (`doc/floorplan.rst`), and the bump sources are not yet in the sign-off configuration.
+- The cell count is about twice the customer's planned 50,000 (102,307 placed instances at six streams).
+- Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
+- The bench catches 26 of 30 drawn mutants, exactly the bar. The survivors and what the bench does not check are listed in `doc/design_review.rst` and `doc/specification.rst`.
+
+The RTL is not frozen yet.
