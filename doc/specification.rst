@@ -864,7 +864,9 @@ The self-checking testbench has seven runs, selected by ``test=NAME``.
    * - ``test=gaps``
      - Capture gaps, timestamp jumps, stops and restarts in mid-extent,
        one-packet extents, seeks checked against the index, playback across
-       short extents
+       short extents, the last recorded block of each extent, playback at the
+       end of an idle and of a stopped recording, stops at a block boundary
+       against the NVMe write completion
 
 Only the ports and the AXI4-Lite side are visible to the testbench. An
 underrun is a pair slot in which ``pb_tready`` is high and ``pb_tvalid`` low
@@ -874,9 +876,8 @@ is measured from the B handshake of the ``SEEK`` write to the
 ``SEEK_STATUS`` read that returns done.
 
 The testbench does not yet check the read order across streams, the tie
-between equal deadlines at the ports, the ``at recorded end`` status bit, a
-stop and a seek result in the same cycle, or an out-of-range seek of a
-playing stream.
+between equal deadlines at the ports, a stop and a seek result in the same
+cycle, or an out-of-range seek of a playing stream.
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -908,7 +909,7 @@ playing stream.
 
 The figures at eight streams come from a run of the bench under sign-off
 at commit 6e93664, before the default moved to six, and those at six from
-the run at commit a3f63dc (``signoff run --only
-lock,design,bench,coverage,mutants``), which also gave 99.3% of lines and
-98.2% of branches covered and 26 of 30 mutants caught (19 of 20 in control
-logic).
+``signoff run --only lock,design,bench,coverage,mutants`` on the bench of
+the commit that added the end-of-recording checks, which also gave 99.5% of
+lines and 98.5% of branches covered and 28 of 30 mutants caught (20 of 20 in
+control logic).

@@ -210,6 +210,7 @@ package rpe_ref_pkg;
     playback_stream playback[STREAM_IDS];
 
     logic [63:0] extent_ts[longint unsigned];
+    int extent_last_block[longint unsigned];
     logic [63:0] dram_image[longint unsigned];
     logic [63:0] ssd_image[longint unsigned];
 
@@ -241,6 +242,7 @@ package rpe_ref_pkg;
         pb_ring_base[s] = '0;
       end
       extent_ts.delete();
+      extent_last_block.delete();
       dram_image.delete();
       ssd_image.delete();
       protocol_errors = 0;
@@ -429,6 +431,7 @@ package rpe_ref_pkg;
         ssd_image[{9'd0, b.lba, 7'(i)}] = b.content[i];
       end
       if (b.bursts_done == b.packets) b.b_done = 1;
+      extent_last_block[{32'(s), 32'(b.extent)}] = b.block;
       c.waiting_command.push_back(b);
       c.written_order.push_back(b);
       c.packet_in_block = 0;
@@ -601,6 +604,13 @@ package rpe_ref_pkg;
       if (c.written_order.size() > 0) return longint'(c.written_order[0].extent) * EXTENT_BLOCKS + c.written_order[0].block;
       if (c.open) return longint'(c.current_extent) * EXTENT_BLOCKS + c.packet_in_extent / BLOCK_PACKETS;
       return longint'(c.extent_count) * EXTENT_BLOCKS;
+    endfunction
+
+    // Every closed block has its NVMe write completed and nothing is open
+    function bit all_written(int s);
+      void'(written_end(s));
+      return !capture[s].open && capture[s].waiting_command.size() == 0 && capture[s].written_order.size() == 0
+             && capture[s].bursts.size() == 0;
     endfunction
 
     function void read_seen(nvme_command command);

@@ -1297,7 +1297,7 @@ module rpe_tb;
   task automatic run_gaps();
     logic [63:0] user;
     int unsigned count;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 260000;
     first_user = 64'hFEDC_BA98_7654_0000;
     power_up();
     configure(64);
@@ -1367,8 +1367,242 @@ module rpe_tb;
     wait_cycles(4000);
     cap_auto_mask = '0;
     wait_cycles(1500);
+
+    // End of each recording, stopped and still enabled
+    recording_ends();
     check_counters(0, 0, 0);
     scoreboard.final_check(1);
+  endtask
+
+  // End of recording
+  task automatic wait_all_written(int limit = 8000);
+    longint unsigned start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1;
+      for (int s = 0; s < streams; s++) begin
+        if (!scoreboard.all_written(s)) all = 0;
+      end
+    end while (!all && cycle < start + limit);
+    if (!all) fail($sformatf("the stopped recording was not all written to the SSD within %0d cycles", limit));
+  endtask
+
+  // The target is checked against the bench's own search first, so a block
+  // that no seek can reach fails here and is not skipped.
+  task automatic seek_block(int p, int source, longint unsigned position);
+    logic [63:0] target;
+    logic [63:0] timestamp;
+    bit out_of_range;
+    int unsigned extent;
+    int block;
+    target = scoreboard.extent_ts[{32'(source), 32'(position / EXTENT_BLOCKS)}] + 64'((position % EXTENT_BLOCKS) * 128 + 3);
+    scoreboard.predict_seek(source, target, out_of_range, extent, block, timestamp);
+    if (out_of_range || extent != position / EXTENT_BLOCKS || block != position % EXTENT_BLOCKS) begin
+      fail($sformatf("no seek reaches source %0d extent %0d block %0d", source, position / EXTENT_BLOCKS, position % EXTENT_BLOCKS));
+    end
+    seek(p, source, target);
+  endtask
+
+  task automatic wait_beats(logic [MAX_STREAMS-1:0] mask, int wanted, int limit, string what);
+    longint unsigned start;
+    bit all;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all = 1;
+      for (int p = 0; p < streams; p++) begin
+        if (mask[p] && scoreboard.playback[p].current.beats < wanted) all = 0;
+      end
+    end while (!all && cycle < start + limit);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p] && scoreboard.playback[p].current.beats < wanted) begin
+        fail($sformatf("%s: stream %0d played %0d of %0d beats within %0d cycles", what, p,
+                       scoreboard.playback[p].current.beats, wanted, limit));
+      end
+    end
+  endtask
+
+  // A seek less than one share before the end of a stopped recording plays out
+  // to the written end and then stays silent at the recorded end.
+  task automatic stopped_end_session(logic [MAX_STREAMS-1:0] mask, int source_offset, int blocks);
+    logic [31:0] underruns;
+    longint unsigned position;
+    int wanted;
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) begin
+        position = scoreboard.written_end((p + source_offset) % streams);
+        seek_block(p, (p + source_offset) % streams, position - longint'(blocks));
+      end
+    end
+    playback_start(mask);
+    wanted = blocks * BLOCK_BEATS;
+    if (wanted >= scoreboard.share_beats) fail($sformatf("%0d beats before the end is not less than the %0d-beat share", wanted, scoreboard.share_beats));
+    wait_beats(mask, wanted, 6000, "end of a stopped recording");
+    wait_cycles(800);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) begin
+        if (scoreboard.playback[p].current.beats != wanted) begin
+          fail($sformatf("stream %0d played %0d beats from %0d blocks before the written end of source %0d",
+                         p, scoreboard.playback[p].current.beats, blocks, (p + source_offset) % streams));
+        end
+        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) at the end of a stopped recording", p));
+      end
+    end
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after playing to the end of a stopped recording");
+    playback_stop(mask);
+    wait_cycles(20);
+  endtask
+
+  // Recordings that are still enabled keep their readers silent until the share fills
+  task automatic idle_end_check();
+    logic [31:0] underruns;
+    longint unsigned start;
+    longint unsigned beats[STREAM_IDS];
+    bit pending;
+    set_capture(every_stream);
+    cap_auto_mask = every_stream;
+    wait_cycles(2000);
+    cap_auto_mask = '0;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      pending = 0;
+      for (int s = 0; s < streams; s++) begin
+        void'(scoreboard.written_end(s));
+        if (scoreboard.capture[s].written_order.size() > 0) pending = 1;
+      end
+    end while (pending && cycle < start + 5000);
+    if (pending) fail("closed blocks of the idle recordings not written to the SSD within 5000 cycles");
+    reg_read(REG_PB_UNDERRUNS, underruns);
+
+    // Every reader against every source, the last round against its own
+    for (int rotation = 1; rotation <= streams; rotation++) begin
+      for (int p = 0; p < streams; p++) begin
+        seek_block(p, (p + rotation) % streams, scoreboard.written_end((p + rotation) % streams) - 1);
+      end
+      playback_start(every_stream);
+      for (int p = 0; p < streams; p++) beats[p] = pb_beats[p];
+      wait_cycles(2200);
+      for (int p = 0; p < streams; p++) begin
+        if (pb_beats[p] != beats[p]) begin
+          fail($sformatf("stream %0d played %0d beats of the enabled recording of source %0d before its share filled",
+                         p, pb_beats[p] - beats[p], (p + rotation) % streams));
+        end
+        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) at the end of an enabled recording", p));
+      end
+      if (rotation < streams) begin
+        playback_stop(every_stream);
+        wait_cycles(20);
+      end
+    end
+
+    // More recording fills the shares
+    cap_auto_mask = every_stream;
+    wait_playing(every_stream, 8000);
+    wait_cycles(200);
+    cap_auto_mask = '0;
+    playback_stop(every_stream);
+    wait_cycles(20);
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after the end of an enabled recording");
+  endtask
+
+  // Every extent's last recorded block plays, partial blocks included
+  task automatic last_block_sessions(int newest);
+    longint unsigned positions[$];
+    int sources[$];
+    logic [31:0] underruns;
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    for (int s = 0; s < streams; s++) begin
+      int unsigned count;
+      int unsigned first;
+      count = scoreboard.capture[s].extent_count;
+      first = (count > index_entries) ? count - index_entries : 0;
+      if (count > newest && count - newest > first) first = count - newest;
+      for (int unsigned n = first; n < count; n++) begin
+        if (!scoreboard.extent_last_block.exists({32'(s), 32'(n)})) begin
+          fail($sformatf("source %0d extent %0d has no recorded block", s, n));
+          continue;
+        end
+        sources.push_back(s);
+        positions.push_back(longint'(n) * EXTENT_BLOCKS + scoreboard.extent_last_block[{32'(s), 32'(n)}]);
+      end
+    end
+    $display("last recorded block of %0d extents", positions.size());
+    while (positions.size() > 0) begin
+      logic [MAX_STREAMS-1:0] mask;
+      mask = '0;
+      for (int p = 0; p < streams && positions.size() > 0; p++) begin
+        seek_block(p, sources.pop_front(), positions.pop_front());
+        mask[p] = 1'b1;
+      end
+      playback_start(mask);
+      wait_beats(mask, BLOCK_BEATS, 8000, "last recorded block");
+      playback_stop(mask);
+      wait_cycles(20);
+    end
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after the last recorded blocks");
+  endtask
+
+  // Stops at a block boundary, with the last block's NVMe write completion held
+  // and released one cycle later in each step than in the one before. The swept
+  // block is kept in ring slots 0 to 7.
+  task automatic record_blocks(int source, int blocks);
+    set_capture(enable_mask | (MAX_STREAMS'(1) << source));
+    cap_auto_mask = '0;
+    for (int i = 0; i < blocks * BLOCK_PACKETS; i++) begin
+      cap_queue.push_back(new_packet(PACKET_GOOD, source, cap_next_user[source]));
+      cap_next_user[source] += 64'd16;
+    end
+    while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
+  endtask
+
+  task automatic boundary_stop_sweep(int source, int steps);
+    logic [MAX_STREAMS-1:0] stopped;
+    axil_request request;
+    longint unsigned start;
+    for (int step = 0; step < steps; step++) begin
+      if (scoreboard.capture[source].slot >= 8) begin
+        record_blocks(source, RING_SLOTS - scoreboard.capture[source].slot);
+        set_capture(enable_mask & ~(MAX_STREAMS'(1) << source));
+        cap_auto_mask = '0;
+      end
+      cap_next_user[source] += 64'd1000;
+      ssd_hold_write_stream = source;
+      record_blocks(source, 1);
+      start = cycle;
+      while (ssd_held_writes == 0 && cycle < start + 3000) @(posedge clk);
+      ssd_hold_write_stream = -1;
+      if (ssd_held_writes == 0) fail($sformatf("no NVMe write of stream %0d to hold at sweep step %0d", source, step));
+      wait_cycles(ssd_exec_max + 4);
+      stopped = enable_mask & ~(MAX_STREAMS'(1) << source);
+      @(posedge cfg_clk);
+      ssd_write_release = cycle + 64'(step);
+      request = post_write(REG_CAP_ENABLE, 32'(stopped));
+      wait_done(request);
+      if (request.aborted || request.resp != OKAY) fail($sformatf("CAP_ENABLE write at sweep step %0d answered %0d", step, request.resp));
+      scoreboard.enable_changed(stopped);
+      enable_mask = stopped;
+      start = cycle;
+      while (ssd_held_writes > 0 && cycle < start + 1000) @(posedge clk);
+      ssd_write_release = 0;
+      wait_cycles(30);
+    end
+  endtask
+
+  task automatic recording_ends();
+    playback_stop(MAX_STREAMS'('h07));
+    wait_cycles(20);
+    idle_end_check();
+    set_capture('0);
+    wait_all_written();
+    last_block_sessions(8);
+    stopped_end_session(every_stream, 0, 1);
+    boundary_stop_sweep(2, 80);
+    wait_all_written();
+    stopped_end_session(MAX_STREAMS'('b00_0101), 2, 3);
   endtask
 
   // Test selection

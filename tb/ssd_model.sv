@@ -17,6 +17,7 @@ module ssd_model (
     longint unsigned execute_at;
     longint unsigned complete_at;
     bit executed;
+    bit held;
     logic [14:0] status;
   endclass
 
@@ -55,6 +56,7 @@ module ssd_model (
       jobs.delete();
       completions.delete();
       cid_outstanding.delete();
+      ssd_held_writes = 0;
       ssd_mem.delete();
       ssd_write_outstanding.delete();
       ssd_read_outstanding.delete();
@@ -92,6 +94,10 @@ module ssd_model (
           if (ssd_write_status_errors > 0) begin
             job.status = 15'h0002;
             ssd_write_status_errors--;
+          end
+          if (command.stream == ssd_hold_write_stream) begin
+            job.held = 1;
+            ssd_held_writes++;
           end
         end else begin
           if (ssd_read_outstanding.exists(key)) ssd_read_outstanding[key]++;
@@ -136,8 +142,10 @@ module ssd_model (
         if (!jobs[i].executed && jobs[i].execute_at <= cycle) execute(jobs[i]);
       end
       for (int i = 0; i < jobs.size(); i++) begin
-        if (jobs[i].executed && jobs[i].complete_at <= cycle) begin
+        if (jobs[i].executed && (jobs[i].held ? (ssd_write_release != 0 && ssd_write_release <= cycle)
+                                              : jobs[i].complete_at <= cycle)) begin
           ssd_completion completion;
+          if (jobs[i].held) ssd_held_writes--;
           completion = new;
           completion.job = jobs[i];
           completion.data = {$urandom, jobs[i].status, 1'($urandom), jobs[i].command.cid};
