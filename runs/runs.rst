@@ -12,7 +12,8 @@ Run           Commit   Stage        WNS (ps)  TNS (ps)   Hold (ps)   Overflow  D
 trial-s8      c1efee3  placement    -12.2     -47.7      -13.6       n/a       n/a    64,342      57.1%       116,222
 place-s6      b3cb713  placement    +22.1     0          -3,702      n/a       n/a    61,458      57.0%       102,385
 place-main    78ed92a  placement    +63.5     0          -19.2       n/a       n/a    61,458      56.9%       102,307
+ci-place      ae6554a  placement    -15.9     -19.9      -13.7       n/a       n/a    61,458      57.0%       102,359
 ============  =======  ===========  ========  =========  ==========  ========  =====  ==========  ==========  ==========
 
-Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``. The layout picture
+Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``. The layout picture
 of each placed run is in its folder, drawn by ``scripts/layout_picture.py``.

@@ -12,16 +12,16 @@ The RTL, testbench and reference model are complete at full size, and the block 
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload`, commit a3f63dc |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload`, commit b6478dc |
 | Playback throughput 25.6 GB/s | 25.6 GB/s | `test=workload` |
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | WNS +63.5 ps after placement (ideal clocks, placement parasitics) | `place-main`, commit 78ed92a |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | WNS -15.9 ps, TNS -19.9 ps after placement (ideal clocks, placement parasitics), +63.5 ps at commit 78ed92a | CI placement at commit ae6554a, `place-main` |
 | Hold at FF | not yet measured (no clock tree) | |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.0% at the floorplan, 56.9% placed | `place-main`, `scripts/check_floorplan.py` |
-| Every instance on the approved cell list, SLVT at most 32% | FILL | `place-main`, `scripts/audit_cells.tcl` |
-| Eight scan chains within 5% | FILL | `place-main`, `scripts/check_floorplan.py` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 19.8% of 92,693 instances (placed, before the tree) | CI placement at commit ae6554a, `scripts/audit_cells.tcl` |
+| Eight scan chains within 5% | 2,174 to 2,175 flops, 0.05% apart | CI placement at commit ae6554a, `scripts/check_floorplan.py` |
 | Signals on M1 to M7, power on M8 and M9 | settings only (not routed) | `scripts/check_floorplan.py` |
 | Static IR drop at most 3% per rail | not run | |
 | About 50,000 cells | 102,307 placed instances (see below) | `place-main` |
@@ -52,7 +52,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench` (the seven bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. FILL measured time.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the seven bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 8 threads (`NUM_CORES=8 .ci/run`, commit ae6554a) it took 52 minutes, of which placement took 30; the target is 20 and the limit 180.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (one database each, rerun only when the content of their inputs changes), `make views` (hand-off views), `make signoff` (every stage to GDS, then the complete sign-off run), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
@@ -65,6 +65,6 @@ Every miss stands in `signoff/pending` with its reason. In short:
 - Static IR drop has not been analysed. The grid of the plan is built (`doc/floorplan.rst`), and the bump sources are not yet in the sign-off configuration.
 - The cell count is about twice the customer's planned 50,000 (102,307 placed instances at six streams).
 - Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
-- The bench catches 26 of 30 drawn mutants, exactly the bar. The survivors and what the bench does not check are listed in `doc/design_review.rst` and `doc/specification.rst`.
+- The bench catches 28 of 30 drawn mutants and 20 of 20 in control logic (bars 26 and 14). The two survivors and what the bench does not check are listed in `doc/design_review.rst` and `doc/specification.rst`.
 
 The RTL is not frozen yet.
