@@ -38,5 +38,10 @@ The report also lists 3,410 maximum-slew violations (up to 3.8 ns against
 320 ps) on nets of the capture port slice that fan out to about 326 loads,
 for example ``u_cap_slice/_2498_``. No timed path runs through them (OpenSTA
 finds none), so placement repair leaves them alone. The earlier runs had the
-same (3,003 to 3,381). The cause is not found yet, and sign-off's electrical
-check will fail on them until it is.
+same (3,003 to 3,381). The likely cause is the slice's skid register: the
+packer's ``in_ready`` is tied high, so the skid load enable
+(``s_fire && !main_load``) can never be true and the skid data path is dead
+logic that synthesis kept. This is not confirmed yet. A plain register stage
+for the channels whose receiver is always ready (capture, R, B, completions)
+would remove it. Sign-off's electrical check will fail on these nets until
+then.

@@ -2,18 +2,24 @@ Runs
 ====
 
 Every run that decided something, in order. Figures are from the flow's own reports
-at the last stage reached (slow corner for setup, fast for hold, ideal clocks before
-the clock tree). Overflow and DRC count need global and detailed routing, which no
-run has reached yet.
+at the last stage reached: setup at the slow corner, hold at the fast corner, with
+ideal clocks before the clock tree. Overflow needs global routing and the DRC count
+detailed routing, which no run has finished yet.
 
-============  =======  ===========  ========  =========  ==========  ========  =====  ==========  ==========  ==========
-Run           Commit   Stage        WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Die (um2)   Util.       Instances
-============  =======  ===========  ========  =========  ==========  ========  =====  ==========  ==========  ==========
-trial-s8      c1efee3  placement    -12.2     -47.7      -13.6       n/a       n/a    64,342      57.1%       116,222
-place-s6      b3cb713  placement    +22.1     0          -3,702      n/a       n/a    61,458      57.0%       102,385
-place-main    78ed92a  placement    +63.5     0          -19.2       n/a       n/a    61,458      56.9%       102,307
-ci-place      ae6554a  placement    -15.9     -19.9      -13.7       n/a       n/a    61,458      57.0%       102,359
-============  =======  ===========  ========  =========  ==========  ========  =====  ==========  ==========  ==========
+=============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
+Run            Commit   Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Die (um2)  Util.  Instances
+=============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
+trial-s8       c1efee3  placement     -12.2     -47.7     -13.6      n/a       n/a   64,342     57.1%  116,222
+place-s6       b3cb713  placement     +22.1     0         -3,702     n/a       n/a   61,458     57.0%  102,385
+place-main     78ed92a  placement     +63.5     0         -19.2      n/a       n/a   61,458     56.9%  102,307
+ci-place       ae6554a  placement     -15.9     -19.9     -13.7      n/a       n/a   61,458     57.0%  102,359
+route-trial    78ed92a  global route  +11.8     0         -36.3      464       n/a   61,458     57.9%  105,709
+=============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
-Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``. The layout picture
-of each placed run is in its folder, drawn by ``scripts/layout_picture.py``.
+The route trial was stopped in global routing. Its overflow is the number of
+congested regions at the 25th extra iteration, and its setup and hold figures are
+after the tree and repair (``route-trial.rst``).
+
+Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst`` and
+``route-trial.rst``. The layout picture of the main placement is in
+``place-main/``, drawn by ``scripts/layout_picture.py``.

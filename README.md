@@ -18,7 +18,7 @@ The RTL, testbench and reference model are complete at full size, and the block 
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
 | Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | WNS -15.9 ps, TNS -19.9 ps after placement (ideal clocks, placement parasitics), +63.5 ps at commit 78ed92a | CI placement at commit ae6554a, `place-main` |
-| Hold at FF | not yet measured (no clock tree) | |
+| Hold at FF | -36.3 ps after the trial tree and hold repair (scan shift paths) | `route-trial`, commit 78ed92a |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.0% at the floorplan, 56.9% placed | `place-main`, `scripts/check_floorplan.py` |
 | Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 19.8% of 92,693 instances (placed, before the tree) | CI placement at commit ae6554a, `scripts/audit_cells.tcl` |
 | Eight scan chains within 5% | 2,174 to 2,175 flops, 0.05% apart | CI placement at commit ae6554a, `scripts/check_floorplan.py` |
@@ -60,7 +60,8 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` (one
 
 Every miss stands in `signoff/pending` with its reason. In short:
 
-- The block is placed, not routed. A trial clock tree and routing on the placement of `place-main` are under way (`runs/`), and the complete sign-off run, GDS, hand-off views and `make signoff` from a clean checkout have not been run. Every layout, timing and deck check of `signoff` is therefore open.
+- The block is placed, not routed. A trial clock tree on the placement of `place-main` met setup (+11.8 ps) but left hold at -36 ps on scan shift paths and port registers up to +68 ps from the clock mean, and its global routing did not converge: the west strip and the macro channels overflow (`runs/route-trial.rst`). The floorplan must give them more room before routing. The complete sign-off run, GDS, hand-off views and `make signoff` from a clean checkout have not been run, so every layout, timing and deck check of `signoff` is open.
+- 3,410 maximum-slew violations on untimed nets of the capture port slice, and two 32-bit error counters 16 ps short at placement (`runs/ci-place.rst`).
 - Gate-level simulation, equivalence, crossings and the four-state reset simulation need the final netlist and have not been run.
 - Static IR drop has not been analysed. The grid of the plan is built (`doc/floorplan.rst`), and the bump sources are not yet in the sign-off configuration.
 - The cell count is about twice the customer's planned 50,000 (102,307 placed instances at six streams).
