@@ -18,7 +18,8 @@ export TMPDIR := /tmp/rpe_flow
 $(shell mkdir -p $(TMPDIR))
 
 BUILD := build
-WORK := $(CURDIR)/$(BUILD)/flow
+FLOW_DIR ?= flow
+WORK := $(CURDIR)/$(BUILD)/$(FLOW_DIR)
 RESULTS := $(WORK)/results/asap7/rpe_top/base
 REPORTS := $(WORK)/reports/asap7/rpe_top/base
 STAMPS := $(WORK)/stamps
@@ -47,8 +48,8 @@ TOOLS = $(shell yosys -V 2>/dev/null | head -1; $(OPENROAD) -version 2>/dev/null
 SETTINGS = FLOW_HOME=$(FLOW_HOME) STREAMS=$(STREAMS) DONT_USE=$(DONT_USE) TOOLS=$(TOOLS)
 STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
-.PHONY: rtl-lint celllist synth floorplan place cts route finish views signoff \
-  audit audit-selftest check-place place-selftest ci clean
+.PHONY: rtl-lint celllist synth floorplan place cts grt route finish views signoff \
+  audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest ci clean
 
 rtl-lint:
 	scripts/lint.sh
@@ -83,35 +84,76 @@ cts: place
 	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/keep_lvt.tcl scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts
 
-route: cts
-	$(STAGE) route $(STAMPS)/route $(RESULTS)/5_route.odb \
+grt: cts
+	$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
 	  $(STAMPS)/cts $(CONFIG) -- \
-	  $(ORFS) do-route
+	  $(ORFS) do-5_1_grt
+
+route: grt
+	$(STAGE) route $(STAMPS)/route $(RESULTS)/5_route.odb \
+	  $(STAMPS)/grt $(CONFIG) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
 	$(STAGE) finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
 	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl -- \
 	  $(ORFS) do-finish do-gds
 
-# Hand-off views, one session a corner so that each view keeps its own corner's timing
-VIEWS := $(BUILD)/flow/views
-views: finish
-	$(STAGE) views $(STAMPS)/views $(VIEWS)/fast/rpe_top.lib \
-	  $(STAMPS)/finish $(CONFIG) -- \
-	  $(MAKE) --no-print-directory views-corners
+# Hand-off views
+# Each corner is written in a session of its own. With both corners loaded, the fast
+# model was seen to take the slow clock-to-output (322 ps), which hides hold at the top.
+VIEWS := $(WORK)/views
+VIEW_FILES := rpe_top.gds rpe_top.lef rpe_top.v rpe_top_pg.v rpe_top.sdc \
+  rpe_top_slow.lib rpe_top_slow.spef rpe_top_fast.lib rpe_top_fast.spef
 
-.PHONY: views-corners
+# extract for hand-off, placement only to try the recipe on an unrouted database
+VIEWS_PARASITICS ?= extract
+
+views: finish
+	STAGE_SETTINGS="$(SETTINGS) VIEWS_PARASITICS=$(VIEWS_PARASITICS)" scripts/run_stage.sh views \
+	  $(STAMPS)/views $(VIEWS)/rpe_top.gds \
+	  $(STAMPS)/finish $(CONFIG) $(FUNC_SDC) flow/views.tcl -- \
+	  $(MAKE) --no-print-directory views-corners
+	$(MAKE) --no-print-directory views-check
+
+# write_timing_model counts the driving cell of the clk port into every arc of the
+# model, so the models are written from a copy of the functional SDC without
+# set_driving_cell. OpenSTA has no command to take a driving cell off again.
+VIEWS_SDC := $(WORK)/objects/asap7/rpe_top/base/rpe_top_views.sdc
+VIEWS_RUN = VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS) \
+  VIEWS_PARASITICS=$(VIEWS_PARASITICS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+.PHONY: views-corners views-check
 views-corners:
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract; \
-	  mkdir -p $(VIEWS)/$$corner; \
-	  cp $(RESULTS)/rpe_top.lef $(RESULTS)/rpe_top_$$corner.lib $(VIEWS)/$$corner/; \
-	  mv $(VIEWS)/$$corner/rpe_top_$$corner.lib $(VIEWS)/$$corner/rpe_top.lib; \
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(dir $(VIEWS_SDC))
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
+	VIEWS_CORNER=slow VIEWS_COMMON=1 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
+	VIEWS_CORNER=fast VIEWS_COMMON=0 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rpe_top.gds
+
+# Each model must name its corner's library, be at the nominal voltage of that
+# corner's cell libraries (SS 0.63 V, FF 0.77 V) and have the clk pin.
+VIEWS_VOLTAGES := slow:0.63 fast:0.77
+
+views-check:
+	for view in $(VIEW_FILES); do \
+	  [ -s $(VIEWS)/$$view ] || { echo "views: $(VIEWS)/$$view is missing or empty" >&2; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || \
-	  { echo "views: no SPEF in $(RESULTS)" >&2; exit 1; }
+	for entry in $(VIEWS_VOLTAGES); do \
+	  corner=$${entry%:*}; voltage=$${entry#*:}; lib=$(VIEWS)/rpe_top_$$corner.lib; \
+	  grep -q "^library (rpe_top_$$corner)" $$lib || \
+	    { echo "views: $$lib does not name library rpe_top_$$corner" >&2; exit 1; }; \
+	  grep -Eq "^ *nom_voltage *: *$$voltage;" $$lib || \
+	    { echo "views: $$lib is not at $$voltage V" >&2; exit 1; }; \
+	  grep -q 'pin("clk")' $$lib || { echo "views: $$lib has no clk pin" >&2; exit 1; }; \
+	  grep -q '^\*D_NET' $(VIEWS)/rpe_top_$$corner.spef || \
+	    { echo "views: rpe_top_$$corner.spef has no nets" >&2; exit 1; }; \
+	done
+	if grep -q set_driving_cell $(VIEWS)/rpe_top.sdc; then \
+	  echo "views: rpe_top.sdc has a driving cell, which the models must not include" >&2; exit 1; \
+	fi
+	@echo "views: PASS"
 
 # Cell audit
 AUDIT = AUDIT_APPROVED=$(CELLLIST)/approved.txt AUDIT_MACROS="$(MACROS)" \
@@ -164,6 +206,21 @@ place-selftest: place
 	    { echo "place-selftest: no failure for '$$expected'"; exit 1; }; \
 	done
 	@echo "place-selftest: PASS"
+
+# Four-state reset simulation of the final netlist
+reset-sim: finish
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/reset_4state/run.py $(RESULTS)/6_final.v --work $(BUILD)/reset_sim/final
+
+# A netlist whose AXI4-Lite write response flop holds its unknown start value must fail.
+reset-sim-selftest: finish
+	mkdir -p $(BUILD)/reset_sim/selftest
+	$(PYTHON) tests/cases/reset_4state_held_bvalid.py $(RESULTS)/6_final.v $(BUILD)/reset_sim/selftest/held_bvalid.v
+	status=0; FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/reset_4state/run.py $(BUILD)/reset_sim/selftest/held_bvalid.v \
+	  --work $(BUILD)/reset_sim/selftest/run > $(BUILD)/reset_sim/selftest/run.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "reset-sim-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	grep -q "^reset_4state_tb: unknown s_axil_bvalid" $(BUILD)/reset_sim/selftest/run.log || \
+	  { echo "reset-sim-selftest: s_axil_bvalid not reported unknown"; exit 1; }
+	@echo "reset-sim-selftest: PASS"
 
 # Continuous integration
 ci: audit-selftest

@@ -127,11 +127,90 @@ while {$added < 40} {
 puts [format "Clock tree: cfg_clk mean latency %.1f ps, %.1f ps after %d x %s, clk %.1f ps" \
   $before $latency $added $delay_cell $target]
 
+# Port registers
+# Port budgets count from the mean register arrival, and every register on a port
+# path must be clocked within 62.5 ps of it. A port register whose leaf arrives
+# more than 45 ps late at the slow corner moves up to the net that feeds its leaf
+# buffer, one level at a time. Registers behind a clock gate stay where they are.
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en scan_mode rst_n cfg_rst_n}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+
+set late_limit 45.0
+set moved 0
+set stuck 0
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_register_latency clk]
+  set moves {}
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival - $mean <= $late_limit} {
+      continue
+    }
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+      incr stuck
+      continue
+    }
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      incr stuck
+      continue
+    }
+    lappend moves [list $clock_pin $parent]
+  }
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach move $moves {
+    lassign $move clock_pin parent
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+  }
+  estimate_parasitics -placement
+}
+set offsets {}
+set mean [mean_register_latency clk]
+foreach name [dict keys $port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin ne ""} {
+    lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+  }
+}
+puts [format "Clock tree: %d port registers, %d clock pin moves up the tree, %d late behind a gate, offsets %+.1f to %+.1f ps" \
+  [dict size $port_registers] $moved $stuck [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # Port budgets count from the mean clock arrival, which exists only now.
 read_sdc $::env(RPE_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Hold left over
+# repair_timing can stop with a few hold misses (RSZ-0064), so a second pass
+# takes only hold.
+if {[worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
 check_placement -verbose

@@ -154,8 +154,8 @@ if {[llength $read_ahead_pairs] != 4} {
 # West strip, then three mirrored pairs of 256x128 columns, each pair facing
 # its own channel, backs abutted. The index and queue pairs stand on the north
 # edge of the east region, against the back of the last staging column.
-set west_strip 30.24
-set channel 12.096
+set west_strip 43.2
+set channel 18.144
 set index_channel 8.1
 set macro_width 16.72
 set core_x [expr {$margin}]
@@ -206,6 +206,11 @@ set pair_x [list $east_region \
   [column_x [expr {$east_region + $macro_width + $index_channel}]] \
   [column_x [expr {$east_region + 2 * $macro_width + $index_channel}]] \
   [column_x [expr {$east_region + 3 * $macro_width + 2 * $index_channel}]]]
+set east_end [expr {[lindex $pair_x 3] + $macro_width}]
+if {$east_end > $margin + $core_width} {
+  utl::error FLW 904 [format "Index and queue pairs end at %.3f um, beyond the core edge at %.3f um" \
+    $east_end [expr {$margin + $core_width}]]
+}
 foreach inst $index k {0 1 2 3} {
   place_at $inst [lindex $pair_x $k] $index_y [expr {$k % 2 ? "R0" : "MY"}]
 }

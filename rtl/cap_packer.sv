@@ -206,15 +206,24 @@ module cap_packer
   end
 
   // Drop counters
+  // The drop events are registered first, so that the 32-bit increments get a
+  // cycle of their own. A count shows a drop one cycle after it.
+  logic overflow_event;
+  logic protocol_error_event;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      overflow_event <= 1'b0;
+      protocol_error_event <= 1'b0;
       overflow_count <= '0;
       protocol_error_count <= '0;
     end else begin
-      if (first_overflow) begin
+      overflow_event <= first_overflow;
+      protocol_error_event <= protocol_error;
+      if (overflow_event) begin
         overflow_count <= overflow_count + 32'd1;
       end
-      if (protocol_error) begin
+      if (protocol_error_event) begin
         protocol_error_count <= protocol_error_count + 32'd1;
       end
     end

@@ -175,7 +175,7 @@ module cap_staging (
       w_last = 1'b0;
     end else begin
       w_data = hold_data[511:256];
-      w_last = hold_last;
+      w_last = hold_last && (hold_count == 2'd1);
     end
   end
 

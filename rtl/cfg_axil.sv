@@ -36,6 +36,7 @@ module cfg_axil (
   input  logic [1:0]  req_resp
 );
 
+  localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   typedef enum logic [1:0] {
@@ -155,11 +156,19 @@ module cfg_axil (
 
   // Response
   always_ff @(posedge cfg_clk) begin
-    if (state == WAIT && clk_reset) begin
+    if (cfg_reset) begin
+      resp_reg <= RESP_OKAY;
+    end else if (state == WAIT && clk_reset) begin
       resp_reg <= RESP_SLVERR;
-      rdata_reg <= '0;
     end else if (state == WAIT && req_done) begin
       resp_reg <= req_resp;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (state == WAIT && clk_reset) begin
+      rdata_reg <= '0;
+    end else if (state == WAIT && req_done) begin
       rdata_reg <= req_rdata;
     end
   end

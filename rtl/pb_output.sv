@@ -215,11 +215,21 @@ module pb_output #(
     if (send_low) begin
       out_data <= bypass ? br_data[255:0] : entry_data[head_entry][255:0];
       out_user <= entry_timestamp[head_entry];
-      out_id <= 4'(entry_stream[head_entry]);
-      out_last <= 1'b0;
     end else if (send_high) begin
       out_data <= entry_data[head_entry][511:256];
       out_user <= out_user + 64'd1;
+    end
+  end
+
+  // Stream and last flags reset, so that pb_tid and pb_tlast are never unknown
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_id <= 4'd0;
+      out_last <= 1'b0;
+    end else if (send_low) begin
+      out_id <= 4'(entry_stream[head_entry]);
+      out_last <= 1'b0;
+    end else if (send_high) begin
       out_last <= entry_last[head_entry];
     end
   end

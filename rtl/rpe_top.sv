@@ -245,7 +245,8 @@ module rpe_top #(
   logic         cap_last;
 
   axi_slice #(
-    .WIDTH (325)
+    .WIDTH             (325),
+    .SINK_ALWAYS_READY (1'b1)
   ) u_cap_slice (
     .clk     (clk),
     .reset   (reset),
@@ -299,7 +300,8 @@ module rpe_top #(
   );
 
   axi_slice #(
-    .WIDTH (2)
+    .WIDTH             (2),
+    .SINK_ALWAYS_READY (1'b1)
   ) u_b_slice (
     .clk     (clk),
     .reset   (reset),
@@ -337,7 +339,8 @@ module rpe_top #(
   );
 
   axi_slice #(
-    .WIDTH (259)
+    .WIDTH             (259),
+    .SINK_ALWAYS_READY (1'b1)
   ) u_r_slice (
     .clk     (clk),
     .reset   (reset),
@@ -373,7 +376,8 @@ module rpe_top #(
   );
 
   axi_slice #(
-    .WIDTH (64)
+    .WIDTH             (64),
+    .SINK_ALWAYS_READY (1'b1)
   ) u_cpl_slice (
     .clk     (clk),
     .reset   (reset),

@@ -467,6 +467,7 @@ def power_sources(block):
 def write_sources(path, sources):
     with open(path, "w") as handle:
         handle.write("# Bump feed points on M9, written by scripts/check_floorplan.py --sources\n")
+        handle.write("[power]\n")
         for name, points in sources.items():
             rows = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
             handle.write(f"sources.{name} = [{rows}]\n")

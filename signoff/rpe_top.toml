@@ -2,10 +2,14 @@ include = "signoff/rpe_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work folder, as FLOW_DIR in the Makefile
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/results/asap7/rpe_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rpe_top/base/6_final.odb"
-gds = "build/flow/results/asap7/rpe_top/base/6_final.gds"
+synth = "build/$flow/results/asap7/rpe_top/base/1_2_yosys.v"
+odb = "build/$flow/results/asap7/rpe_top/base/6_final.odb"
+gds = "build/$flow/results/asap7/rpe_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
