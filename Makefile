@@ -49,7 +49,8 @@ SETTINGS = FLOW_HOME=$(FLOW_HOME) STREAMS=$(STREAMS) DONT_USE=$(DONT_USE) TOOLS=
 STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
 .PHONY: rtl-lint celllist synth floorplan place cts grt route finish views signoff \
-  audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest ci clean
+  audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
+  clock-report floorplan-final ci clean
 
 rtl-lint:
 	scripts/lint.sh
@@ -207,6 +208,27 @@ place-selftest: place
 	done
 	@echo "place-selftest: PASS"
 
+# Scan shift simulation of the final netlist, chain by chain
+scan-sim: finish
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt \
+	  --work $(BUILD)/scan_sim/final --threads 3
+
+# Chain 2 with two flops traded and chain 5 cut must fail, and only those two.
+scan-sim-selftest: finish
+	mkdir -p $(BUILD)/scan_sim/bad
+	CASE_SOURCE_DB=$(RESULTS)/6_final.odb CASE_CHAINS=$(RESULTS)/scan_chains.txt CASE_NETLIST=$(BUILD)/scan_sim/bad/netlist.v \
+	  $(OPENROAD) -exit -no_init -threads 1 tests/cases/scan_bad_edit.tcl > $(BUILD)/scan_sim/bad/case.log 2>&1
+	status=0; $(PYTHON) scripts/scan_shift.py $(BUILD)/scan_sim/bad/netlist.v $(RESULTS)/scan_chains.txt \
+	  --work $(BUILD)/scan_sim/bad --threads 3 > $(BUILD)/scan_sim/bad/scan_shift.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan-sim-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	grep -q "^chain 2 .*  2 flops out of place  FAIL$$" $(BUILD)/scan_sim/bad/scan_shift.log || \
+	  { echo "scan-sim-selftest: no order failure on chain 2"; exit 1; }
+	grep -q "^chain 5 .*  length [0-9]* (chain file [0-9]*)  .*FAIL$$" $(BUILD)/scan_sim/bad/scan_shift.log || \
+	  { echo "scan-sim-selftest: no length failure on chain 5"; exit 1; }
+	test "$$(grep -c '^chain [0-9]* .*  pass$$' $(BUILD)/scan_sim/bad/scan_shift.log)" -eq 6 || \
+	  { echo "scan-sim-selftest: other chains do not pass"; exit 1; }
+	@echo "scan-sim-selftest: PASS"
+
 # Four-state reset simulation of the final netlist
 reset-sim: finish
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/reset_4state/run.py $(RESULTS)/6_final.v --work $(BUILD)/reset_sim/final
@@ -247,8 +269,37 @@ ci: audit-selftest
 	done
 
 # Sign-off from a clean build
-signoff: finish audit
-	$(SIGNOFF) run signoff/rpe_top.toml
+# Sign-off from a clean build
+# The project's own checks run first and each one is kept going past a failure, so
+# that the sign-off command always runs. make signoff fails if any of them failed.
+OWN := $(WORK)/own
+OWN_CHECKS := audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
+  clock-report floorplan-final
+
+signoff: views
+	mkdir -p $(OWN)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then \
+	    echo "own check $$check: PASS"; \
+	  else \
+	    echo "own check $$check: FAIL (see $(OWN)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	$(SIGNOFF) run signoff/rpe_top.toml -D flow=$(FLOW_DIR) || status=1; \
+	exit $$status
+
+# Clock insertion delay, skew and slew on the routed layout with extracted parasitics
+clock-report: views
+	mkdir -p $(OWN)
+	CLOCK_DB=6_final.odb CLOCK_SDC=6_final.sdc CLOCK_SPEF=$(VIEWS)/rpe_top_slow.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report > $(OWN)/clock_report.txt 2>&1
+	sed -n '/late, slow corner/,$$p' $(OWN)/clock_report.txt
+
+# Outline, macros, keep-outs, pins, layers and chains of the placed database, which
+# carries the starting utilization, and the bump feed points for IR drop
+floorplan-final: finish
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG)
 
 # Protocol models
 MODEL_MK := model/murphi/model.mk

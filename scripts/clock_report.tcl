@@ -3,12 +3,23 @@
 # Design
 # Sourced by flow/cts_repair.tcl, or run on a database in the flow's environment with
 # make run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_DB=4_cts.odb CLOCK_SDC=4_cts.sdc
+# (CLOCK_SPEF=file.spef on a routed database)
+# On a routed database CLOCK_SPEF names the extracted parasitics, one file for
+# every corner, since the kit has one set of extraction rules.
 if {[ord::get_db_block] eq "NULL"} {
   source $::env(SCRIPTS_DIR)/load.tcl
+  set ::clock_tree_built 1
   load_design $::env(CLOCK_DB) $::env(CLOCK_SDC)
-  # Clock wires as the tree step estimates them (flow/cts.tcl)
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(CLOCK_SPEF)
+    }
+  } else {
+    # Clock wires as the tree step estimates them (flow/cts.tcl)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
 }
 
 # Clock tree walk
