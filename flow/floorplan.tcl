@@ -150,67 +150,76 @@ if {[llength $read_ahead_pairs] != 4} {
   }
 }
 
-# Column positions
-# West strip, then three mirrored pairs of 256x128 columns, each pair facing
-# its own channel, backs abutted. The index and queue pairs stand on the north
-# edge of the east region, against the back of the last staging column.
-set west_strip 43.2
-set channel 18.144
-set index_channel 8.1
+# Macro row
+# The twelve 256x128 macros stand in one row along the south edge of the core, in
+# six mirrored pairs, each pair facing its own channel, backs abutted. Over a macro
+# only M6 runs east to west, so a second row of macros above the first would leave
+# the wide read data, write data and control that cross the block too few tracks.
+# From west to east: the four read-ahead pairs, next to the playback output, then
+# the two staging pairs, next to the DRAM write port.
 set macro_width 16.72
+set index_channel 8.1
 set core_x [expr {$margin}]
 set core_y [expr {$margin}]
 set core_top [expr {$margin + $core_height}]
+set core_right [expr {$margin + $core_width}]
 set track_y 0.048
 
 proc column_x {left} {
   return [expr {ceil($left / 0.054 - 1e-6) * 0.054}]
 }
 
-set x [column_x [expr {$core_x + $west_strip}]]
+# Each column edge is rounded up to a whole site, which can cost a site a column.
+set channel [expr {floor(($core_width - 12 * ($macro_width + 0.054)) / 6.0 / 0.054) * 0.054}]
+set x [column_x $core_x]
 set columns {}
-foreach pair {0 1 2} {
+for {set pair 0} {$pair < 6} {incr pair} {
   set left_column $x
   set right_column [column_x [expr {$left_column + $macro_width + $channel}]]
   lappend columns $left_column $right_column
   set x [column_x [expr {$right_column + $macro_width}]]
 }
-set east_region $x
+if {$x > $core_right + 1e-6} {
+  utl::error FLW 904 [format "Macro row ends at %.3f um, beyond the core edge at %.3f um" $x $core_right]
+}
+puts [format "Floorplan: macro row of six pairs, channels %.3f um" $channel]
 
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
-# Read-ahead array, columns 0 to 3
 set lower_y [expr {ceil($core_y / $track_y - 1e-6) * $track_y}]
-set upper_y [expr {$lower_y + 84.0}]
+set array_top [expr {$lower_y + 84.0}]
+
+# Read-ahead pairs, columns 0 to 7
 foreach pair $read_ahead_pairs k {0 1 2 3} {
-  set channel_index [expr {$k / 2}]
-  set y [expr {$k % 2 ? $upper_y : $lower_y}]
-  place_at [lindex $pair 0] [lindex $columns [expr {2 * $channel_index}]] $y MY
-  place_at [lindex $pair 1] [lindex $columns [expr {2 * $channel_index + 1}]] $y R0
+  place_at [lindex $pair 0] [lindex $columns [expr {2 * $k}]] $lower_y MY
+  place_at [lindex $pair 1] [lindex $columns [expr {2 * $k + 1}]] $lower_y R0
 }
 
-# Capture staging, columns 4 and 5
-# Slices 0 and 2 hold the two halves of beat 0 of a pair word, so they face each other.
+# Capture staging pairs, columns 8 to 11
+# Banks 0 and 2 hold the two halves of beat 0 of a pair word, so they face each
+# other, and banks 1 and 3 likewise.
 foreach inst $staging k {0 1 2 3} {
-  set y [expr {$k % 2 ? $upper_y : $lower_y}]
-  place_at $inst [lindex $columns [expr {4 + $k / 2}]] $y [expr {$k < 2 ? "MY" : "R0"}]
+  set column [expr {8 + 2 * ($k % 2) + $k / 2}]
+  place_at $inst [lindex $columns $column] $lower_y [expr {$k < 2 ? "MY" : "R0"}]
 }
 
 # Index pairs on the north edge, queue pairs below them
+# The block stands 40 um in from the east edge, so that the DRAM port's pins keep
+# the whole east edge above the macro row and the NVMe and AXI4-Lite pins have the
+# north edge beside it.
+set north_margin 40.0
 set index_y [expr {floor(($core_top - 42.0) / $track_y + 1e-6) * $track_y}]
 set queue_y [expr {$index_y - 21.6}]
-set pair_x [list $east_region \
-  [column_x [expr {$east_region + $macro_width + $index_channel}]] \
-  [column_x [expr {$east_region + 2 * $macro_width + $index_channel}]] \
-  [column_x [expr {$east_region + 3 * $macro_width + 2 * $index_channel}]]]
-set east_end [expr {[lindex $pair_x 3] + $macro_width}]
-if {$east_end > $margin + $core_width} {
-  utl::error FLW 904 [format "Index and queue pairs end at %.3f um, beyond the core edge at %.3f um" \
-    $east_end [expr {$margin + $core_width}]]
-}
+set block_width [expr {4 * $macro_width + 2 * $index_channel}]
+set block_x [column_x [expr {$core_right - $north_margin - $block_width}]]
+set pair_x [list $block_x \
+  [column_x [expr {$block_x + $macro_width + $index_channel}]] \
+  [column_x [expr {$block_x + 2 * $macro_width + $index_channel}]] \
+  [column_x [expr {$block_x + 3 * $macro_width + 2 * $index_channel}]]]
+set block_end [expr {[lindex $pair_x 3] + $macro_width}]
 foreach inst $index k {0 1 2 3} {
   place_at $inst [lindex $pair_x $k] $index_y [expr {$k % 2 ? "R0" : "MY"}]
 }
@@ -271,29 +280,30 @@ proc spread_pins {names edge from to} {
   }
 }
 
-# West edge: playback below capture
-set west_split [expr {$die_height * 0.5}]
-spread_pins [ports_matching {pb_*}] west [expr {$margin + 2.0}] $west_split
-spread_pins [ports_matching {cap_*}] west $west_split [expr {$die_height - $margin - 2.0}]
+# West edge: playback below capture, above the macro row
+set edge_low [expr {$array_top + 2.0}]
+set edge_high [expr {$die_height - $margin - 2.0}]
+set west_split [expr {($edge_low + $edge_high) / 2.0}]
+spread_pins [ports_matching {pb_*}] west $edge_low $west_split
+spread_pins [ports_matching {cap_*}] west $west_split $edge_high
 
 # East edge: read data low, write data in the middle, addresses and responses on top
-set east_low [expr {$margin + 2.0}]
-set east_high [expr {$die_height - $margin - 2.0}]
-set east_step [expr {($east_high - $east_low) / 3.0}]
-spread_pins [ports_matching {m_axi_r*}] east $east_low [expr {$east_low + $east_step}]
-spread_pins [ports_matching {m_axi_w*}] east [expr {$east_low + $east_step}] [expr {$east_low + 2 * $east_step}]
-spread_pins [ports_matching {m_axi_ar* m_axi_aw* m_axi_b*}] east [expr {$east_low + 2 * $east_step}] $east_high
+set east_step [expr {($edge_high - $edge_low) / 3.0}]
+spread_pins [ports_matching {m_axi_r*}] east $edge_low [expr {$edge_low + $east_step}]
+spread_pins [ports_matching {m_axi_w*}] east [expr {$edge_low + $east_step}] [expr {$edge_low + 2 * $east_step}]
+spread_pins [ports_matching {m_axi_ar* m_axi_aw* m_axi_b*}] east [expr {$edge_low + 2 * $east_step}] $edge_high
 
-# North edge: configuration and NVMe over the east region
+# North edge: configuration and NVMe east of the index block
+set north_start [expr {$block_end + 2.0}]
 set north_end [expr {$die_width - $margin - 2.0}]
-set north_split [expr {$east_region + 0.4 * ($north_end - $east_region)}]
-spread_pins [ports_matching {s_axil_*}] north $east_region $north_split
+set north_split [expr {$north_start + 0.35 * ($north_end - $north_start)}]
+spread_pins [ports_matching {s_axil_*}] north $north_start $north_split
 spread_pins [ports_matching {nvme_*}] north $north_split $north_end
 
-# North edge: clocks and resets at the middle, scan pairs spread west of the east region
+# North edge: clocks and resets at the middle, scan pairs spread west of the index block
 set centre [expr {$die_width / 2.0}]
 spread_pins {clk cfg_clk rst_n cfg_rst_n scan_mode scan_en} north [expr {$centre - 3.0}] [expr {$centre + 3.0}]
-set scan_step [expr {($east_region - $margin - 4.0) / 8.0}]
+set scan_step [expr {($block_x - $margin - 4.0) / 8.0}]
 for {set chain 0} {$chain < 8} {incr chain} {
   foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] offset {0.25 0.75} {
     set position [expr {$margin + 2.0 + ($chain + $offset) * $scan_step}]
