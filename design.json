@@ -72,7 +72,8 @@
       "+test=errors",
       "+test=resets",
       "+test=fewer",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=queues"
     ]
   },
   "spec": "doc/specification.rst",

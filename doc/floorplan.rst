@@ -2,11 +2,12 @@ Floorplan, power grid, scan and clock tree
 ==========================================
 
 ``rpe_top`` is one flat block with twenty SRAM macros. The floorplan follows the
-data: capture enters on the west edge, crosses the read-ahead array to the
-capture staging columns and leaves to DRAM on the east edge. Playback data comes
-back from DRAM on the east edge, is written into the read-ahead array and leaves
-again on the west edge. The macros stand in columns between these two edges, and
-the logic that talks to them sits in the channels their pins face.
+data: capture enters on the west edge, crosses the block to the capture staging
+macros and leaves to DRAM on the east edge. Playback data comes back from DRAM
+on the east edge, is written into the read-ahead macros and leaves again on the
+west edge. The 256x128 macros stand in one row along the south edge, read-ahead
+to the west and staging to the east, and the logic that talks to them sits in
+the channels their pins face and in the open area above the row.
 
 The scripts are ``flow/floorplan.tcl`` (outline, macros and pins),
 ``flow/pdn.tcl`` (power grid), ``flow/scan_swap.tcl`` and
@@ -26,56 +27,62 @@ after and the core must hold the netlist that is actually placed. The core has a
 margin of 2.16 um on every side, which is eight rows and a whole number of sites
 and M4 tracks.
 
-For the RTL of run ``place-main`` (commit 78ed92a, six streams):
+For the RTL of commit ec75b20 (six streams), the floorplan step of run
+``place-row`` gave:
 
 =========================================  ==================
 Macros (12 + 4 + 4)                        21,107 um2
-Standard cells as synthesized              10,368 um2
-Standard cells with scan flops             12,061 um2
-Core at 56%                                289.008 x 205.200 um
-Die (width to height 1.4000)               293.328 x 209.520 um
-Utilization at the floorplan               55.93%
-Utilization after placement                56.9%
+Standard cells with scan flops             11,436 um2
+Core at 56%                                285.984 x 203.040 um
+Die (width to height 1.4000)               290.304 x 207.360 um
+Utilization at the floorplan               56.04%
 =========================================  ==================
 
 The core height is rounded to whole rows (0.27 um) and the width to whole sites
 (0.054 um), which is why the utilization is not exactly 56.00%.
 
-Macro columns
--------------
+Macro row
+---------
 
 Every fakeram has its 267 signal pins on its left edge, on M4. A macro placed MY
-has them on its right edge, so an MY column and an R0 column face one shared
-channel. Pairs stand back to back with no gap, which leaves no short rows
-between them. Only R0 and MY are used.
+has them on its right edge, so an MY macro and an R0 macro face one shared
+channel. The twelve 256x128 macros stand in one row along the south edge of the
+core, in six such pairs, backs abutted, from the west edge of the core to the
+east edge. Each channel is 14.1 um wide and 84 um tall. From west to east:
 
-The twelve 256x128 macros stand in six columns of two (168 um tall), flush with
-the south edge of the core. From west to east:
+====================  =============  ================================================
+Pair                  x (um)         Macros
+====================  =============  ================================================
+Read-ahead 0          2.2 - 49.7     group 0 and group 1 of slice 0
+Read-ahead 1          49.7 - 97.3    slice 1
+Read-ahead 2          97.3 - 144.9   slice 2
+Read-ahead 3          144.9 - 192.4  slice 3
+Staging A             192.5 - 240.0  banks 0 (MY) and 2 (R0)
+Staging B             240.0 - 287.6  banks 1 (MY) and 3 (R0)
+====================  =============  ================================================
 
-====================  =============  =================================================================
-Region                x (um)         Contents
-====================  =============  =================================================================
-West strip            2.2 - 32.4     capture and playback port slices, playback output
-Read-ahead pair 1     32.4 - 78.0    columns 0 (MY) and 1 (R0), channel 49.1 - 61.2
-Read-ahead pair 2     78.0 - 123.5   columns 2 (MY) and 3 (R0), channel 94.7 - 106.8
-Staging pair          123.6 - 169.1  columns 4 (MY) and 5 (R0), channel 140.3 - 152.4
-East region           169.1 - 291.2  AXI slices, read-ahead and packer control, scheduler, registers
-====================  =============  =================================================================
+Over a macro, M1 to M4 are blocked and M8 and M9 carry power, so only M6 runs
+east to west there. The first full runs had the macros in six columns of two,
+168 um tall, and their global routing overflowed over the columns, where the
+write data, the read data and the control of the east region all had to cross
+on M6 (``runs/grt-columns.rst``). With one row, the 119 um above it is open on
+M2, M4 and M6 across the whole width, and the macros block only vertical wiring
+from the south edge, where there is nothing to reach.
 
 A read-ahead pair word is 512 bits in four 128-bit slices, and the bank mux
 picks one of two groups of four macros. The two macros that hold the same slice
 in the two groups share their write data and feed the same mux, so
 ``floorplan.tcl`` finds them by that connection (the net on ``wd_in[0]`` or a
-common load of ``rd_out[0]``) and places them face to face at the same height.
-The mux and the holding register then sit between their pins. In the staging
-pair, banks 0 and 2 hold the two halves of a beat's low slice and face each
-other in the same way.
+common load of ``rd_out[0]``) and places them face to face. The mux and the
+holding register then sit between their pins. In staging, banks 0 and 2 hold
+the two halves of a beat's low slice and face each other, and banks 1 and 3
+likewise.
 
 The four 256x64 index macros stand in two mirrored pairs flush with the north
-edge of the east region (83.1 um wide, 42 um tall), and the four 128x64 queue
-macros in two pairs directly south of them (21.6 um tall). The index search and
-the queue logic sit beside them, under the ``nvme_`` and ``s_axil_`` pins. The
-block abuts the back of staging column 5.
+edge (83.1 um wide, 42 um tall), and the four 128x64 queue macros in two pairs
+directly south of them (21.6 um tall). The block stands 40 um in from the east
+edge, so that the DRAM port keeps the whole east edge above the macro row, and
+the NVMe and AXI4-Lite pins have the north edge east of it.
 
 Every macro lies on the manufacturing grid with its lower edge on a multiple of
 0.048 um, so its M4 pins fall on M4 tracks. The macros are FIRM, so the flow's
@@ -84,47 +91,36 @@ macro placer skips them.
 Channels
 --------
 
-Each 256x128 channel faces four macros, 1,068 signal pins along 168 um, and is
-12.1 um wide. Over the macros only M5 to M7 are free, so the channels carry the
-vertical wiring. A 12.1 um channel has about 340 M3, 250 M5 and 190 M7 tracks.
-The power straps take about 6% of M5 and 22% of M7 there, which leaves about
-720 tracks against at most 534 nets that could run the length of the channel if
-the placer put every cell at the wrong end. In practice the mux, holding and
-pairing registers sit beside their own pins and most nets are short.
-
-The keep-out around every macro is 1.08 um (``MACRO_ROWS_HALO_X`` and ``_Y``).
-The tap step cuts the rows there, and ``floorplan.tcl`` also puts a placement
-blockage over the same ring, because global placement does not see row gaps.
-Global placement still leaves cells in the ring (1,174 of 114,395 cells centred
-there on the timing-driven global placement of the current netlist), and
-legalization moves every one of them out (none on ``3_place.odb``). The rule is
-therefore checked on the legalized database. Rows in a channel are 9.9 um wide.
-Every row segment gets a tap cell at each end, well inside the 30 um tap rule.
-About 2,244 macro inputs will need hold buffers at the fast corner, up to five
-each. A read-ahead channel has 552 inputs, which comes to about 200 um2 of
-BUFx2, or 12% of its 1,670 um2 of rows. This is room that the placer must leave
-free in the channels.
+Each channel faces two macros, 534 signal pins along 84 um. The keep-out around
+every macro is 1.08 um (``MACRO_ROWS_HALO_X`` and ``_Y``), which leaves rows
+11.9 um wide in a channel. The tap step cuts the rows there, and
+``floorplan.tcl`` also puts a placement blockage over the same ring, because
+global placement does not see row gaps. Global placement still leaves cells in
+the ring, and legalization moves every one of them out, so the rule is checked
+on the legalized database. Every row segment gets a tap cell at each end, well
+inside the 30 um tap rule.
 
 Pins
 ----
 
 Pins are placed by ``floorplan.tcl`` from the port names, spread evenly along
 their segment in bit order. West and east pins are on M4 and north pins on M5,
-the layers the platform gives the pin placer.
+the layers the platform gives the pin placer. The west and east pins keep above
+the macro row, because a macro's M4 obstruction reaches the core edge there.
 
-===============================================  =======  ===============================
+===============================================  =======  ===================================
 Ports                                            Edge     Segment
-===============================================  =======  ===============================
-``pb_*``                                         west     lower half
+===============================================  =======  ===================================
+``pb_*``                                         west     lower half above the macro row
 ``cap_*``                                        west     upper half
-``m_axi_r*``                                     east     lowest third
+``m_axi_r*``                                     east     lowest third above the macro row
 ``m_axi_w*``                                     east     middle third
 ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``       east     upper third
-``s_axil_*``                                     north    over the east region, west part
-``nvme_*``                                       north    over the east region, east part
+``s_axil_*``                                     north    east of the index block, west part
+``nvme_*``                                       north    east of the index block, east part
 ``clk``, ``cfg_clk``, resets, scan mode/enable   north    6 um at the middle of the die
-``scan_in[i]``, ``scan_out[i]``                  north    spread west of the east region
-===============================================  =======  ===============================
+``scan_in[i]``, ``scan_out[i]``                  north    spread west of the index block
+===============================================  =======  ===================================
 
 ``clk`` and ``cfg_clk`` stand side by side, so that both trees start from the
 same place.
@@ -157,10 +153,10 @@ therefore hands every tie cell back to the placer before the grid is built, and
 ``check_power_grid`` passes on both nets of ``2_floorplan.odb``.
 
 The drop is worst under the array. The twelve 256x128 macros draw 60 mW in about
-137 x 168 um, 2.6 W/mm2, before any cell power. Fed at one point per bump on a
+286 x 84 um, 2.5 W/mm2, before any cell power. Fed at one point per bump on a
 50 um grid, a mesh to M9 was measured on this kit at 2.7% for 1.6 W/mm2, and at
 1.3% when each bump was fed over its 16 um pad. Scaled to 2.6 W/mm2 that is
-about 4.4% and 2.1% against the specification's 3% per rail. So the grid is fed
+about 4.2% and 2.0% against the specification's 3% per rail. So the grid is fed
 over each pad, and the array gets dense M6 and M7 and the widest M8 and M9 to
 spread the macros' current to more than one bump. These figures are estimates
 from scaling. The drop has not been analysed on this grid yet.

@@ -831,7 +831,7 @@ Known limits
 Verification
 ------------
 
-The self-checking testbench has seven runs, selected by ``test=NAME``.
+The self-checking testbench has eight runs, selected by ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -866,7 +866,13 @@ The self-checking testbench has seven runs, selected by ``test=NAME``.
        one-packet extents, seeks checked against the index, playback across
        short extents, the last recorded block of each extent, playback at the
        end of an idle and of a stopped recording, stops at a block boundary
-       against the NVMe write completion
+       against the NVMe write completion, and streams that have drained at
+       the end of a stopped recording and stay silent when a late write
+       completion moves the written end on
+   * - ``test=queues``
+     - Capture on every stream with the NVMe command port held off and the
+       B responses held back, so that pushes into the write queues meet the
+       cycles after an issue in which the scheduler refuses them
 
 Only the ports and the AXI4-Lite side are visible to the testbench. An
 underrun is a pair slot in which ``pb_tready`` is high and ``pb_tvalid`` low

@@ -906,6 +906,31 @@ module rpe_tb;
     scoreboard.final_check(1);
   endtask
 
+  // Run: write queue pushes beside write issues
+  // The command port is held off until each stream has several writes queued, and
+  // the B responses are held over the end of the hold-off, so blocks complete back
+  // to back while the queues drain and some pushes meet the refused cycles after an
+  // issue. The B release moves a little each round.
+  task automatic run_queues();
+    watchdog_cycles = 40000;
+    power_up();
+    configure(64);
+    start_capture(every_stream, first_user);
+    wait_cycles(1000);
+    for (int round = 0; round < 8; round++) begin
+      ssd_holdoff_until = cycle + 2500;
+      wait_cycles(2000);
+      dram_b_valid_pct = 0;
+      wait_cycles(460 + 10 * round);
+      dram_b_valid_pct = 100;
+      wait_cycles(1200);
+    end
+    cap_auto_mask = '0;
+    wait_cycles(2000);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
+  endtask
+
   // Run: protocol errors
   task automatic register_map_checks();
     logic [31:0] value;
@@ -1559,6 +1584,19 @@ module rpe_tb;
     while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
   endtask
 
+  task automatic wait_written(int source, int limit = 3000);
+    longint unsigned start;
+    start = cycle;
+    void'(scoreboard.written_end(source));
+    while (scoreboard.capture[source].written_order.size() > 0 && cycle < start + limit) begin
+      @(posedge clk);
+      void'(scoreboard.written_end(source));
+    end
+    if (scoreboard.capture[source].written_order.size() > 0) begin
+      fail($sformatf("closed blocks of stream %0d not written to the SSD within %0d cycles", source, limit));
+    end
+  endtask
+
   task automatic boundary_stop_sweep(int source, int steps);
     logic [MAX_STREAMS-1:0] stopped;
     axil_request request;
@@ -1570,12 +1608,21 @@ module rpe_tb;
         cap_auto_mask = '0;
       end
       cap_next_user[source] += 64'd1000;
+
+      // Earlier writes complete first, so that the write held is this step's block
+      // and not one whose B responses came late
+      wait_written(source);
       ssd_hold_write_stream = source;
       record_blocks(source, 1);
       start = cycle;
       while (ssd_held_writes == 0 && cycle < start + 3000) @(posedge clk);
       ssd_hold_write_stream = -1;
       if (ssd_held_writes == 0) fail($sformatf("no NVMe write of stream %0d to hold at sweep step %0d", source, step));
+      void'(scoreboard.written_end(source));
+      if (scoreboard.capture[source].written_order.size() != 1) begin
+        fail($sformatf("sweep step %0d stops with %0d blocks of stream %0d not yet written", step,
+                       scoreboard.capture[source].written_order.size(), source));
+      end
       wait_cycles(ssd_exec_max + 4);
       stopped = enable_mask & ~(MAX_STREAMS'(1) << source);
       @(posedge cfg_clk);
@@ -1592,6 +1639,57 @@ module rpe_tb;
     end
   endtask
 
+  // The streams drain at the end of a stopped recording whose last NVMe write is
+  // still held. When the write completes, the written end moves on and each
+  // stream must stay silent, with no underrun, until its share has landed again.
+  task automatic late_end_session(logic [MAX_STREAMS-1:0] mask, int source);
+    logic [31:0] underruns;
+    longint unsigned start;
+    int wanted;
+    reg_read(REG_PB_UNDERRUNS, underruns);
+
+    // Block 0 of a new extent written through, block 1 held in the SSD
+    record_blocks(source, 1);
+    wait_written(source);
+    ssd_hold_write_stream = source;
+    record_blocks(source, 1);
+    start = cycle;
+    while (ssd_held_writes == 0 && cycle < start + 3000) @(posedge clk);
+    ssd_hold_write_stream = -1;
+    if (ssd_held_writes == 0) fail($sformatf("no NVMe write of stream %0d to hold before the late end", source));
+    set_capture(enable_mask & ~(MAX_STREAMS'(1) << source));
+
+    // Every stream plays block 0 out and drains at the written end
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) seek_block(p, source, scoreboard.written_end(source) - 1);
+    end
+    playback_start(mask);
+    wanted = BLOCK_BEATS;
+    if (wanted >= scoreboard.share_beats) fail($sformatf("one block is not less than the %0d-beat share", scoreboard.share_beats));
+    wait_beats(mask, wanted, 6000, "block before a held write");
+    wait_cycles(800);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) begin
+        if (scoreboard.playback[p].current.beats != wanted) begin
+          fail($sformatf("stream %0d played %0d beats before the held write of source %0d, expected %0d",
+                         p, scoreboard.playback[p].current.beats, source, wanted));
+        end
+        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) before the held write completes", p));
+      end
+    end
+
+    // The held block and the rest of the extent follow after a new preroll
+    ssd_write_release = cycle;
+    start = cycle;
+    while (ssd_held_writes > 0 && cycle < start + 1000) @(posedge clk);
+    ssd_write_release = 0;
+    wanted += scoreboard.share_beats;
+    wait_beats(mask, wanted, 6000, "playback after a late write completion");
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after the written end moved under drained streams");
+    playback_stop(mask);
+    wait_cycles(20);
+  endtask
+
   task automatic recording_ends();
     playback_stop(MAX_STREAMS'('h07));
     wait_cycles(20);
@@ -1603,6 +1701,8 @@ module rpe_tb;
     boundary_stop_sweep(2, 80);
     wait_all_written();
     stopped_end_session(MAX_STREAMS'('b00_0101), 2, 3);
+    late_end_session(every_stream, 1);
+    wait_all_written();
   endtask
 
   // Test selection
@@ -1633,6 +1733,7 @@ module rpe_tb;
       "resets": run_resets();
       "fewer": run_fewer();
       "gaps": run_gaps();
+      "queues": run_queues();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
