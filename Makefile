@@ -50,7 +50,7 @@ STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
 .PHONY: rtl-lint celllist synth floorplan place cts grt route finish views signoff \
   audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  clock-report floorplan-final ci clean
+  clock-report floorplan-final sources ci clean
 
 rtl-lint:
 	scripts/lint.sh
@@ -269,6 +269,10 @@ ci: audit-selftest
 	done
 
 # Sign-off from a clean build
+# Bump feed points for IR drop, committed as signoff/rpe_top_sources.toml
+sources: place
+	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG) --sources signoff/rpe_top_sources.toml
+
 # Sign-off from a clean build
 # The project's own checks run first and each one is kept going past a failure, so
 # that the sign-off command always runs. make signoff fails if any of them failed.

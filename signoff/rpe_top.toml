@@ -1,4 +1,6 @@
-include = "signoff/rpe_top.limits.toml"
+# The bump feed points follow the power grid, so they are generated from the placed
+# database by scripts/check_floorplan.py --sources (make sources).
+include = ["signoff/rpe_top.limits.toml", "signoff/rpe_top_sources.toml"]
 design = "design.json"
 patience = 4
 
