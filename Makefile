@@ -87,7 +87,7 @@ cts: place
 
 grt: cts
 	$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/cts $(CONFIG) -- \
+	  $(STAMPS)/cts $(CONFIG) flow/grt_repair.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 route: grt

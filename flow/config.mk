@@ -72,6 +72,8 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RPE_ROOT)/flow/grt_repair.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(RPE_ROOT)/flow/layer_rc.tcl
