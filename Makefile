@@ -97,7 +97,7 @@ route: grt
 
 finish: route
 	$(STAGE) finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl -- \
+	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views

@@ -75,5 +75,7 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RPE_ROOT)/flow/grt_repair.tcl
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(RPE_ROOT)/flow/layer_rc.tcl
+# Timing ECO and final report
+# flow/eco.tcl repairs what the routed parasitics show, routes the change and then
+# hands the database to the final report.
+export PRE_FINAL_REPORT_TCL = $(RPE_ROOT)/flow/eco.tcl
