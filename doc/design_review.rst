@@ -27,10 +27,13 @@ run has no result, and a case marked not covered has no test yet.
        with channels, but the west strip and six 256x128 columns leave
        139.7 um for three channels and the east region.
      - serious
-     - Index pairs on the north edge of the east region, descriptor pairs
-       directly south of them (about 80 x 65 um).
+     - Index pairs on the north edge, descriptor pairs directly south of
+       them (about 83 x 64 um). The 256x128 macros later moved from six
+       columns of two to one row along the south edge, because global
+       routing overflowed over the columns (``runs/grt-columns.rst``).
      - ``make check-place`` and the CI floorplan check
-       ``scripts/check_floorplan.py`` on the placed database
+       ``scripts/check_floorplan.py`` on the placed database. Global routing
+       of the macro row ends with no overflow (``runs/place-row.rst``).
    * - DR-2
      - A registered ready or valid completes one transfer at the first edge
        after a reset asserts, and the slice that took it is then cleared.
@@ -117,7 +120,9 @@ run has no result, and a case marked not covered has no test yet.
        hang on the register tree after CTS.
      - Trial placement at ``STREAMS`` = 8 (105,053 cells synthesized,
        116,222 placed) and placement at ``STREAMS`` = 6 (93,285 and
-       102,385). Hold buffer counts after CTS not yet measured.
+       102,385). After the always-ready port slices lost their skid
+       registers, 86,439 synthesized and 95,874 placed, and the tree step
+       added 1,906 hold buffers (``runs/place-row.rst``).
    * - DR-11
      - ``nvme_cmd_ready`` low for 2,000 cycles then high, and the two-stage
        tree still names the queue just popped, so a head goes out twice or
@@ -134,8 +139,13 @@ run has no result, and a case marked not covered has no test yet.
        all-ones start a disabled stream kept its pointers after reset.
      - serious
      - Every per-stream gate is enabled while its domain is in reset.
-     - ``test=resets`` on RTL. Gate-level runs from random and all-ones
-       starts and the four-state reset simulation not yet run.
+     - ``test=resets`` on RTL, and the seven bench runs of the time on the
+       synthesized netlist from three random starts and from all ones
+       (sign-off gatesim, commit ec75b20). The four-state reset simulation
+       (``tb/reset_4state``) found ``pb_tlast``, ``pb_tid``,
+       ``m_axi_wlast`` and the AXI4-Lite response codes unknown after reset.
+       They were reset or gated (commit ec75b20), and the simulation of the
+       synthesized netlist then passed.
    * - DR-13
      - Rounding the index ring up to a power of two gives 256 entries at six
        streams, 1,536 in a 1,024-entry memory.
@@ -174,7 +184,8 @@ run has no result, and a case marked not covered has no test yet.
        a command every 64 cycles, and the latency leaves 108 beats of
        slack, not 128.
      - minor
-     - Figures corrected.
+     - Figures corrected. With the macro row a channel faces two macros,
+       534 pins along 84 um.
      - None needed beyond the runs above
    * - SR-1
      - With six, seven or ten streams playing, a share rounded to pairs
