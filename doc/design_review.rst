@@ -139,7 +139,7 @@ run has no result, and a case marked not covered has no test yet.
        all-ones start a disabled stream kept its pointers after reset.
      - serious
      - Every per-stream gate is enabled while its domain is in reset.
-     - ``test=resets`` on RTL, and the seven bench runs of the time on the
+     - ``test=resets`` on RTL, and the seven bench runs of that commit on the
        synthesized netlist from three random starts and from all ones
        (sign-off gatesim, commit ec75b20). The four-state reset simulation
        (``tb/reset_4state``) found ``pb_tlast``, ``pb_tid``,
