@@ -87,7 +87,7 @@ cts: place
 
 grt: cts
 	$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/cts $(CONFIG) flow/grt_repair.tcl flow/keep_lvt.tcl -- \
+	  $(STAMPS)/cts $(CONFIG) flow/grt_repair.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-5_1_grt
 
 route: grt
@@ -97,7 +97,7 @@ route: grt
 
 finish: route
 	$(STAGE) finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/keep_lvt.tcl -- \
+	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views

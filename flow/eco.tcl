@@ -46,50 +46,9 @@ if {[worst_slack -max] < 0.0} {
 }
 
 # Hold
-# repair_timing's hold pass does not end on the staging macros' write data (see
-# flow/grt_repair.tcl), so those nets are held out of it, and every endpoint still
-# short of hold afterwards gets delay cells on its own pin, where setup allows.
-set staging_write_data [get_nets -of_objects [get_pins -hierarchical u_cap_packer/u_staging/*/u_macro/wd_in*]]
-if {[worst_slack -min] < 0.0} {
-  set_dont_touch $staging_write_data
-  repair_timing -hold -hold_margin 3 -verbose
-  unset_dont_touch $staging_write_data
-}
-
-set hold_cell HB2xp67_ASAP7_75t_L
-set hold_added 0
-set hold_left {}
-for {set round 0} {$round < 4} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1] {
-    lappend short [get_property $path endpoint]
-  }
-  if {[llength $short] == 0} {
-    break
-  }
-  set index 0
-  foreach pin $short {
-    set name [get_full_name $pin]
-    if {[dict exists $hold_left $name]} {
-      continue
-    }
-    if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL" || [get_property $pin slack_max] < 60.0} {
-      dict set hold_left $name 1
-      continue
-    }
-    # insert_buffer was seen to crash with -location here, so the cell is
-    # placed by the legalizer below.
-    if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
-        -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index} message]} {
-      puts "ECO: no delay cell at $name: $message"
-      dict set hold_left $name 1
-      continue
-    }
-    incr index
-    incr hold_added
-  }
-}
-puts "ECO: $hold_added $hold_cell on hold endpoints, [dict size $hold_left] endpoints left (setup slack under 60 ps, or a port)"
+source [file join [file dirname [info script]] hold_fix.tcl]
+set ::hold_fix_tag eco
+fix_hold 4 3.0 60.0
 source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
 check_placement -verbose
