@@ -45,3 +45,31 @@ reason = "scan flops are swapped in and stitched into eight chains after placeme
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch joins the clk and cfg_clk parts of a scan chain; it is open only while its clock is low and passes the scan bit on to the next domain"
+
+# Completion bits that the engine ignores
+[[allow]]
+what = "unread_input"
+names = [
+  "nvme_cpl_data[16]", "nvme_cpl_data[32]", "nvme_cpl_data[33]", "nvme_cpl_data[34]", "nvme_cpl_data[35]", "nvme_cpl_data[36]",
+  "nvme_cpl_data[37]", "nvme_cpl_data[38]", "nvme_cpl_data[39]", "nvme_cpl_data[40]", "nvme_cpl_data[41]", "nvme_cpl_data[42]",
+  "nvme_cpl_data[43]", "nvme_cpl_data[44]", "nvme_cpl_data[45]", "nvme_cpl_data[46]", "nvme_cpl_data[47]", "nvme_cpl_data[48]",
+  "nvme_cpl_data[49]", "nvme_cpl_data[50]", "nvme_cpl_data[51]", "nvme_cpl_data[52]", "nvme_cpl_data[53]", "nvme_cpl_data[54]",
+  "nvme_cpl_data[55]", "nvme_cpl_data[56]", "nvme_cpl_data[57]", "nvme_cpl_data[58]", "nvme_cpl_data[59]", "nvme_cpl_data[60]",
+  "nvme_cpl_data[61]", "nvme_cpl_data[62]", "nvme_cpl_data[63]",
+]
+reason = "the NVMe completion's phase bit (16) and its upper word (63:32) carry nothing the engine uses, as the interface specification states"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.release_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous. rst_sync releases it through two flops on clk and asserts the logic reset through two more."
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.release_stage"]
+modes = ["func"]
+reason = "cfg_rst_n is asynchronous. rst_sync releases it through two flops on cfg_clk and asserts the logic reset through two more."
