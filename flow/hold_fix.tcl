@@ -13,7 +13,9 @@ proc fix_hold {rounds margin setup_reserve} {
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
       lappend short [get_property $path endpoint]
     }
-    set index 0
+    # Setup slack is read for every short endpoint before the first cell goes in,
+    # since each insertion makes the timer update again.
+    set targets {}
     foreach pin $short {
       set name [get_full_name $pin]
       if {[dict exists $left $name]} {
@@ -23,6 +25,10 @@ proc fix_hold {rounds margin setup_reserve} {
         dict set left $name 1
         continue
       }
+      lappend targets $name
+    }
+    set index 0
+    foreach name $targets {
       # insert_buffer was seen to crash with -location, so the legalizer places the cell.
       if {[catch {insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [get_pins $name] \
           -buffer_name hold_${::hold_fix_tag}_${round}_$index -net_name hold_net_${::hold_fix_tag}_${round}_$index} message]} {
