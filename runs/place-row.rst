@@ -65,9 +65,24 @@ buffers and setup to +10.5 ps, but its hold pass went from -53.1 ps on 1,660
 endpoints to -2.8 ps in 370 iterations and then kept adding and removing
 buffers on the write data of staging bank 1 (``wd_in[15]``, ``wd_in[112]``),
 where it stood at -10.9 ps after 1,370 iterations. The flow's hold pass has no
-iteration limit, so it was stopped. The repair after global routing now runs
-in ``flow/grt_repair.tcl`` with the hold pass limited to 400 iterations, and
-what remains is left to the routed database.
+iteration limit, so it was stopped. Two more attempts inside
+``flow/grt_repair.tcl`` ran into the same loop: ``-max_iterations 400`` did
+not end it (iteration 540 at -2.8 ps), and neither did holding the 512 write
+data nets of the staging macros ``dont_touch`` (iteration 530 at -2.8 ps). The
+hold pass after global routing is now ``flow/hold_fix.tcl``, which puts one
+HB2xp67 on the pin of each endpoint short of a 10 ps margin, round by round,
+where the endpoint has 60 ps of setup slack to give::
+
+    Hold fix: round 0, 850 delay cells, worst hold -32.6 ps
+    Hold fix: round 1, 167 delay cells, worst hold -15.0 ps
+    Hold fix: round 2, 51 delay cells, worst hold 2.5 ps
+    Hold fix: round 3, 10 delay cells, worst hold 4.5 ps
+    Hold fix: 1078 delay cells, 11 endpoints left short (setup slack under 60.0 ps, or a port)
+    worst slack max 10.48
+    worst slack min 4.47
+
+The eleven endpoints left below the margin are data bits of the W slice,
+whose setup slack is under 60 ps, and their hold slack is positive.
 
 The stages before global routing were not rerun for this change, although
 ``flow/config.mk`` changed: the new settings (``SKIP_INCREMENTAL_REPAIR`` and
