@@ -221,29 +221,29 @@ between the two clocks is timed, so ``cts_repair.tcl`` adds BUFx4 stages at the
 ``scripts/clock_report.tcl`` runs at the end of the tree step and gives the
 latency of every clock at its registers (free, gated, at the ports) and at the
 macros. It also lists the slew at every clock tree pin once the SDC sets a
-clock-path slew limit, which it does not yet. On the placed database of the
-current netlist, at the end of the tree step (timing repair included), it gave
-(ps, slow corner, late):
+clock-path slew limit, which it does not. At the end of the tree step of run
+``place-row`` (timing repair included, estimated parasitics), it gave (ps, slow
+corner, late):
 
 ==========================  =======  ======  ======  ======
 Sinks                       Count    Min     Mean    Max
 ==========================  =======  ======  ======  ======
-``clk`` free registers      11,415   416.6   445.6   503.6
-``clk`` gated registers     7,656    350.7   436.1   491.5
-``clk`` port registers      2,232    395.8   444.0   473.3
-Macros                      20       442.6   460.1   516.0
-``cfg_clk`` registers       96       423.1   430.1   442.1
+``clk`` free registers      10,495   414.6   429.2   467.1
+``clk`` gated registers     6,194    352.8   413.6   478.4
+``clk`` port registers      2,227    367.0   430.7   456.1
+Macros                      20       430.2   446.0   467.2
+``cfg_clk`` registers       95       426.4   434.9   450.1
 ==========================  =======  ======  ======  ======
 
-The ``cfg_clk`` root took 12 BUFx4 stages, which moved its mean from 121.9 to
-430.1 ps against 441.8 ps for ``clk``. The tree holds 2,186 BUFx12, 24 delay
-buffers from the balancing of the gated branches, 1,387 dummy loads, 20 macro
-buffers and the 12 ``cfg_clk`` stages.
+The ``cfg_clk`` root took 11 BUFx4 stages, which moved its mean from 151.4 to
+434.7 ps against 423.4 ps for ``clk``. The port registers lie from -56.4 to
++32.7 ps of the mean of all ``clk`` registers, inside the 62.5 ps that 5% of the
+period allows.
 
 Note that balancing the gated branches at the registers puts the clock gates
-themselves about 240 ps ahead of the registers that drive their enables. Those
-enable paths are the worst setup paths after the tree (-391 ps before repair),
-and repair closed them by sizing (+10 ps).
+themselves well ahead of the registers that drive their enables. Those enable
+paths are the worst setup paths after the tree, and repair closes them by
+sizing.
 
 Checks
 ------
