@@ -204,27 +204,46 @@ the period as input and output delay. In functional use ``scan_mode`` and
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database. None has been
-built yet.
+``make views`` builds the views below from the routed database into the
+flow's ``views`` folder. Each corner is written in an OpenROAD session of its
+own, because with both corners loaded the fast model takes the slow clock to
+output and hides hold at the level above.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``rpe_top.gds``
      - Routed layout of ``rpe_top``
    * - LEF
-     - Abstract with pins on the west, east and north edges, M1 to M7
-       obstructions and the M8 and M9 power straps
+     - ``rpe_top.lef``
+     - Abstract with signal pins on the west, east and north edges, the
+       ``VDD`` and ``VSS`` pins and obstructions on M1 to M9
    * - Liberty
-     - Timing model of the block at the slow and fast corners
+     - ``rpe_top_slow.lib``, ``rpe_top_fast.lib``
+     - Timing models at the slow and fast corners in functional mode
+       (``scan_en`` and ``scan_mode`` at 0), written from the functional SDC
+       without its driving cell, so that the port's own driver is not counted
+       twice
    * - Netlist
-     - Verilog of the routed design, with the fakeram macros as black boxes
+     - ``rpe_top.v``, ``rpe_top_pg.v``
+     - Verilog of the routed design without and with supply pins and
+       physical cells, the fakeram macros as black boxes
    * - SPEF
-     - Parasitics extracted from the routed design
+     - ``rpe_top_slow.spef``, ``rpe_top_fast.spef``
+     - Parasitics extracted from the routed design. The kit has one set of
+       extraction rules, so both files are the same.
    * - SDC
-     - Constraints for ``func`` and ``shift``
+     - ``rpe_top.sdc``
+     - The functional constraints as read in the slow session, with
+       propagated clocks and no driving cell
+
+The timing models do not carry the SDC's derates (``write_timing_model``
+leaves them out), so the level above must apply its own 5% OCV and the 10% on
+the fakeram macros. The shift-mode constraints are ``constraints/rpe_top_shift.sdc``.
 
 The fakeram macros have a single typical timing view, so timing in the
 Liberty and SDC views rests partly on an estimate.
