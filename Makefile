@@ -95,8 +95,11 @@ route: grt
 	  $(STAMPS)/grt $(CONFIG) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO = 0 runs flow/eco.tcl for its report only, with no edit of the routed database.
+ECO ?= 1
+
 finish: route
-	$(STAGE) finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
+	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" RPE_ECO=$(ECO) scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
 	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-finish do-gds
 

@@ -29,6 +29,10 @@ if {$eco_setup >= 0.0 && $eco_hold >= 0.0} {
   puts "ECO: nothing to repair"
   return
 }
+if {[info exists ::env(RPE_ECO)] && $::env(RPE_ECO) == 0} {
+  puts "ECO: report only (ECO = 0), the routed database is not edited"
+  return
+}
 
 # Cells before the edit
 set eco_places {}
