@@ -15,13 +15,20 @@ place-main     78ed92a  placement     +63.5     0         -19.2      n/a       n
 ci-place       ae6554a  placement     -15.9     -19.9     -13.7      n/a       n/a   61,458     57.0%  102,359
 route-trial    78ed92a  global route  +11.8     0         -36.3      464       n/a   61,458     57.9%  105,709
 grt-columns    ec75b20  global route  +11.5     0         +15.0      9,741     n/a   60,197     57.3%  98,438
+place-row      4c6fc38  global route  +10.5     0         +4.5       0         n/a   60,197     59.8%  108,945
+route-row      da6a640  detail route  n/a       n/a       n/a        0         10,359 60,197    59.8%  108,945
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
 is the number of congested gcells at the 25th and the 5th extra iteration, and
 their setup and hold figures are after the tree and repair (``route-trial.rst``,
-``grt-columns.rst``).
+``grt-columns.rst``). The figures of ``place-row`` are those at the end of its
+global routing stage, after repair and hold fixing (``place-row.rst``).
+``route-row`` is the detailed routing of that database, which was stopped
+unfinished, and its DRC figure is the router's count of violations after its
+third iteration (``route-row.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
-``route-trial.rst`` and ``grt-columns.rst``. The layout picture of the main placement is in
-``place-main/``, drawn by ``scripts/layout_picture.py``.
+``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst`` and ``route-row.rst``.
+The layout pictures of the column and row placements are in ``place-main/`` and
+``place-row/``, drawn by ``scripts/layout_picture.py``.

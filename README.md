@@ -8,7 +8,7 @@ The picture shows the placement of run `place-row` (macros blue with their pin e
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is not signed off. The status of the layout and of every sign-off check is given below and in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built and it is routed globally with no overflow, but detailed routing has not finished (run `route-row`: 10,359 router violations after its third iteration, mostly on M2 and M3), so there is no routed database, GDS or complete sign-off run yet. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -22,8 +22,8 @@ The RTL is frozen at commit ec75b20. The block is not signed off. The status of 
 | Registers on port paths within 5% of the period of the clock mean | -56.4 to +32.7 ps after the tree (estimated parasitics) | `place-row`, `scripts/clock_report.tcl` |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 57.0% placed | `place-row`, `scripts/check_floorplan.py` |
 | Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart | `place-row`, `scripts/check_floorplan.py` |
-| Signals on M1 to M7, power on M8 and M9 | global routing on M2 to M7, no overflow | `place-row` |
-| Every instance on the approved cell list, SLVT at most 32% | not yet measured on the routed database | |
+| Signals on M1 to M7, power on M8 and M9 | global routing on M2 to M7, no overflow; detailed routing unfinished | `place-row`, `route-row` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 19.8% of 92,693 instances on the placed database (commit ae6554a); not yet measured on a routed database | CI placement, `scripts/audit_cells.tcl` |
 | Static IR drop at most 3% per rail | not yet run | |
 | About 50,000 cells | 95,874 placed instances (see below) | `place-row` |
 
@@ -75,7 +75,7 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- The block is routed globally with no overflow; detailed routing, GDS and the complete sign-off run are in progress in run `place-row`.
+- Detailed routing of `place-row` did not finish: after three iterations 10,359 violations were left, three quarters of them end-of-line and spacing markers on M2 and M3, while global routing had no overflow. The placement packs the logic into a band above the macro row at the placer's target density and leaves the west of the die nearly empty, so the next run spreads it (`runs/route-row.rst`). GDS, the hand-off views, the own checks on the final netlist, `make signoff` from a clean checkout and the complete sign-off run in both modes have not been run, and every layout, timing, deck and netlist check of `signoff` is open.
 - The cell count is about twice the customer's planned 50,000 (95,874 placed instances at six streams).
 - Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
 - The bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (bars 26 and 14), with 99.5% of lines and 98.65% of branches covered. What the bench does not check is listed in `doc/specification.rst`.
