@@ -2,13 +2,13 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/place-row/layout.png)
+![rpe_top](runs/route-row/layout.png)
 
-The picture shows the placement of run `place-row` (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the routed database of run `route-row`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built and it is routed globally with no overflow, but detailed routing has not finished (run `route-row`: 10,359 router violations after its third iteration, mostly on M2 and M3), so there is no routed database, GDS or complete sign-off run yet. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The routed database misses setup by 29 ps on clock gate enables and hold by 6 ps with extracted parasitics, which the scripted ECO has not yet been run to repair. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -17,12 +17,12 @@ The RTL is frozen at commit ec75b20. The block is placed, its clock trees are bu
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +20.7 ps after the tree and repair (estimated parasitics) | `place-row`, commit 4c6fc38 |
-| Hold at FF, uncertainty 10 ps | +15.0 ps after the tree and repair (estimated parasitics) | `place-row` |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | -29.2 ps, TNS -293.6 ps on the routed database with extracted parasitics (clock gate enables); +10.5 ps after global routing | `route-row`, `flow/eco.tcl` report |
+| Hold at FF, uncertainty 10 ps | -6.1 ps on the routed database; +4.5 ps after global routing | `route-row` |
 | Registers on port paths within 5% of the period of the clock mean | -56.4 to +32.7 ps after the tree (estimated parasitics) | `place-row`, `scripts/clock_report.tcl` |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 57.0% placed | `place-row`, `scripts/check_floorplan.py` |
 | Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart | `place-row`, `scripts/check_floorplan.py` |
-| Signals on M1 to M7, power on M8 and M9 | global routing on M2 to M7, no overflow; detailed routing unfinished | `place-row`, `route-row` |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 1,499,460 um of wire, 5 router violations | `route-row` |
 | Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 19.8% of 92,693 instances on the placed database (commit ae6554a); not yet measured on a routed database | CI placement, `scripts/audit_cells.tcl` |
 | Static IR drop at most 3% per rail | not yet run | |
 | About 50,000 cells | 95,874 placed instances (see below) | `place-row` |
@@ -75,7 +75,7 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- Detailed routing of `place-row` did not finish: after three iterations 10,359 violations were left, three quarters of them end-of-line and spacing markers on M2 and M3, while global routing had no overflow. The placement packs the logic into a band above the macro row at the placer's target density and leaves the west of the die nearly empty, so the next run spreads it (`runs/route-row.rst`). GDS, the hand-off views, the own checks on the final netlist, `make signoff` from a clean checkout and the complete sign-off run in both modes have not been run, and every layout, timing, deck and netlist check of `signoff` is open.
+- The routed database of `route-row` has 5 router violations (four where each index macro abuts its queue macro, which a gap in the floorplan removes), setup -29.2 ps on clock gate enables and hold -6.1 ps (`runs/route-row.rst`). The ECO that repairs them is scripted (`flow/eco.tcl`) but has not been run. `make signoff` has not been run from a clean checkout.
 - The cell count is about twice the customer's planned 50,000 (95,874 placed instances at six streams).
 - Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
 - The bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (bars 26 and 14), with 99.5% of lines and 98.65% of branches covered. What the bench does not check is listed in `doc/specification.rst`.
