@@ -16,7 +16,7 @@ ci-place       ae6554a  placement     -15.9     -19.9     -13.7      n/a       n
 route-trial    78ed92a  global route  +11.8     0         -36.3      464       n/a   61,458     57.9%  105,709
 grt-columns    ec75b20  global route  +11.5     0         +15.0      9,741     n/a   60,197     57.3%  98,438
 place-row      4c6fc38  global route  +10.5     0         +4.5       0         n/a   60,197     59.8%  108,945
-route-row      da6a640  detail route  n/a       n/a       n/a        0         10,359 60,197    59.8%  108,945
+route-row      da6a640  detail route  -29.2     -293.6    -6.1       0         5     60,197     59.8%  108,945
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -24,9 +24,9 @@ is the number of congested gcells at the 25th and the 5th extra iteration, and
 their setup and hold figures are after the tree and repair (``route-trial.rst``,
 ``grt-columns.rst``). The figures of ``place-row`` are those at the end of its
 global routing stage, after repair and hold fixing (``place-row.rst``).
-``route-row`` is the detailed routing of that database, which was stopped
-unfinished, and its DRC figure is the router's count of violations after its
-third iteration (``route-row.rst``).
+``route-row`` is the detailed routing of that database. Its timing is the ECO
+hook's report with extracted parasitics, and its DRC figure the router's count
+of violations after its last iteration (``route-row.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst`` and ``route-row.rst``.
