@@ -8,7 +8,7 @@ The picture shows the routed database of run `route-row`, cells only (macros blu
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The routed database misses setup by 29 ps on clock gate enables and hold by 6 ps with extracted parasitics, which the scripted ECO has not yet been run to repair. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The sign-off groups were run on it side by side (`runs/signoff-route-row.rst`): the function, logic, placement, grid, macro, antenna and power checks pass, and setup (-29.2 ps), hold (-5.5 ps), slew, IR drop on VDD (3.29%), DRC, LVS and the RTL comparison miss. The scripted ECO has not yet been run to repair them. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -17,14 +17,14 @@ The RTL is frozen at commit ec75b20. The block is placed, its clock trees are bu
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | -29.2 ps, TNS -293.6 ps on the routed database with extracted parasitics (clock gate enables); +10.5 ps after global routing | `route-row`, `flow/eco.tcl` report |
-| Hold at FF, uncertainty 10 ps | -6.1 ps on the routed database; +4.5 ps after global routing | `route-row` |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | -29.2 ps in `func`, 106 endpoints (clock gate enables) | sign-off timing on `route-row` |
+| Hold at FF, uncertainty 10 ps | -5.5 ps in `func` and `shift`, 22 endpoints | sign-off timing on `route-row` |
 | Registers on port paths within 5% of the period of the clock mean | -56.4 to +32.7 ps after the tree (estimated parasitics) | `place-row`, `scripts/clock_report.tcl` |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 57.0% placed | `place-row`, `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart | `place-row`, `scripts/check_floorplan.py` |
+| Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart, every chain shifts intact on the final netlist | `route-row`, `scripts/scan_shift.py` |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 1,499,460 um of wire, 5 router violations | `route-row` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 19.8% of 92,693 instances on the placed database (commit ae6554a); not yet measured on a routed database | CI placement, `scripts/audit_cells.tcl` |
-| Static IR drop at most 3% per rail | not yet run | |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 17.11% of 102,698 instances | `route-row`, `scripts/audit_cells.tcl` |
+| Static IR drop at most 3% per rail | VDD 3.29%, VSS within the limit (bump feed points, macro power as specified) | sign-off ir on `route-row` |
 | About 50,000 cells | 95,874 placed instances (see below) | `place-row` |
 
 The cell count is about twice the customer's planned figure. Trial synthesis gave 105,053 cells at eight streams and 93,285 at six, so `STREAMS` was set to six, which comes nearest. The sign-off limits plan 100,000 cells. The reasons are recorded in `runs/place-s6.rst`.
