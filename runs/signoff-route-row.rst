@@ -77,6 +77,6 @@ difference lies between the RTL as sign-off reads it and synthesis. Its cause
 has not been found.
 
 Own checks on the same database: the cell audit passed (102,698 instances, all
-approved, SLVT 17.11%), and the scan shift simulation and its self-test
-passed. The four-state reset simulation and the clock report had not finished
-when this record was written.
+approved, SLVT 17.11%), and the scan shift simulation and the four-state reset
+simulation passed on the final netlist, each with its self-test failing as it
+must. The clock report had not finished when this record was written.
