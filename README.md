@@ -67,7 +67,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `clock-report` | insertion delay and skew, port registers | `scripts/clock_report.tcl` on the routed layout with extracted parasitics |
 | `floorplan-final` | outline, 56% starting utilization, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` and must see it fail. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew. `make signoff` fails if any own check fails. It has not yet been run from a clean checkout.
+Each self-test runs its check on a damaged copy from `tests/cases/` and must see it fail. On the routed database of run `route-row` the audit, the scan shift simulation and the four-state reset simulation passed, each with its self-test. The clock report and `floorplan-final` had not finished when this was written. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew. `make signoff` fails if any own check fails. It has not yet been run from a clean checkout.
 
 Other targets: `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
