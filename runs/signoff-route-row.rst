@@ -14,8 +14,8 @@ Result          Checks
 pass            design, bench, coverage, mutants, gatesim (RTL, synthesized
                 and final netlists), size, equiv, structure, crossings,
                 placement, macros, grid, antenna, power, parasitics, corners
-miss            slack, electrical, ir, drc, lvs, rtl
-not finished    routing, clocks, sdc, constrained, exceptions
+miss            slack, electrical, ir, routing, drc, lvs, rtl
+not finished    clocks, sdc, constrained, exceptions
 ==============  ===========================================================
 
 Timing, worst paths at each mode and corner::
@@ -60,7 +60,12 @@ DRC and LVS::
     rule/M2.S.6: 1170 of 'Min. corner-to-corner spacing between two M2 : 20nm'
     rule/V1.S.3: 202, rule/M2.S.2: 11, rule/M4.S.2: 2
 
-The router itself left 5 violations. The probable cause of the rest is in
+The router's checker in sign-off finds 16,579 corner-spacing markers on M1
+to M7 (9,218 on M3, 4,579 on M4, 2,366 on M2) and notes::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The router itself left 5 violations. The cause of the rest is in
 ``flow/eco.tcl``: it extracts parasitics before the final report writes the
 database and the DEF, and extraction drops the router's patches (small M2 and
 M3 shapes that widen via enclosures and fill notches). The hook must measure
@@ -79,4 +84,13 @@ has not been found.
 Own checks on the same database: the cell audit passed (102,698 instances, all
 approved, SLVT 17.11%), and the scan shift simulation and the four-state reset
 simulation passed on the final netlist, each with its self-test failing as it
-must. The clock report had not finished when this record was written.
+must. The clock report on the routed database with extracted parasitics gave::
+
+    clk  registers               16689    318.6   421.6   509.9  191.3     172.1   224.7   291.3  119.2
+         port registers           2227    346.3   421.1   453.9  107.6     181.7   226.0   250.4   68.7
+         macros                     20    417.2   447.1   521.0  103.7     221.4   243.2   297.1   75.7
+         port registers, late: -75.3 to +32.3 ps from the mean of all registers
+    cfg_clk registers               95    430.5   437.8   452.1   21.6     224.3   229.5   241.3   16.9
+
+so the earliest port registers lie 75 ps before the mean at the slow corner,
+beyond the 62.5 ps of the specification. Power on the workload is 162.7 mW.

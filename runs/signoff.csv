@@ -4,4 +4,9 @@ rpe_top,bench_playback_gbps,25.6
 rpe_top,bench_readahead_min_level_pct,32.1
 rpe_top,bench_seek_cycles_max,20
 rpe_top,bench_underruns,0
+rpe_top,cell_area_um2,13522.5
+rpe_top,core_area_um2,58066.2
+rpe_top,die_area_um2,60197.4
+rpe_top,power_mw,162.697
 rpe_top,synth_cells,86419
+rpe_top,wire_length_um,1.49946e+06
