@@ -5,17 +5,17 @@ Sign-off of the routed macro row
 ``route-row`` (RTL ec75b20, scripts of commit da6a640, ECO in report-only
 mode), as five runs side by side, one for each group (``--only timing``,
 ``layout``, ``decks``, ``function``, ``logic``, each with ``--record`` and a
-folder of its own). It is not a complete run of the command: the groups ran
-apart, and some checks had not finished when this record was written.
+folder of its own). It is not a complete run of the command, since the
+groups ran apart, but together they cover every check.
 
 ==============  ===========================================================
 Result          Checks
 ==============  ===========================================================
 pass            design, bench, coverage, mutants, gatesim (RTL, synthesized
                 and final netlists), size, equiv, structure, crossings,
-                placement, macros, grid, antenna, power, parasitics, corners
-miss            slack, electrical, ir, routing, drc, lvs, rtl
-not finished    clocks, sdc, constrained, exceptions
+                placement, macros, grid, antenna, power, parasitics, corners,
+                sdc, constrained, exceptions, record
+miss            slack, clocks, electrical, ir, routing, drc, lvs, rtl
 ==============  ===========================================================
 
 Timing, worst paths at each mode and corner::
@@ -31,6 +31,15 @@ The setup misses are enables of clock gates, which are clocked ahead of the
 registers that drive them. The hold misses are the same few capture slice and
 playback output registers that the ECO hook reported. Both are inside the
 reach of ``flow/eco.tcl``, which was run for its report only.
+
+Clocks::
+
+    port_skew/func/SS/clk: 0.072477 ns (at most 0.0625), u_cap_packer/u_staging/extra_data[140]$_DFF_P_/CLK
+      at 0.3228, mean 0.3953; 1 of 2231 port registers over
+    slew/func/TT: 118.98 ps (at most 60), u_cap_packer/u_staging/hold_last$_DFF_P_/CLK; 17 of 16784 pins over
+
+Both are on gated branches of the staging read side, where the tree builder
+balances the gated registers against the free ones only coarsely.
 
 Electrical::
 
