@@ -8,7 +8,7 @@ The picture shows the routed database of run `route-row`, cells only (macros blu
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The sign-off groups were run on it side by side (`runs/signoff-route-row.rst`): the function, logic, placement, grid, macro, antenna, power and constraint checks pass, and setup (-29.2 ps), hold (-5.5 ps), port skew (72.5 ps on one register) and clock slew, slew, IR drop on VDD (3.29%), routing, DRC, LVS and the RTL comparison miss. Most routing, DRC and LVS markers come from the router's patches, which the ECO hook's early extraction dropped. The scripted ECO has not yet been run to repair them. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The sign-off groups were run on it side by side (`runs/signoff-route-row.rst`): the function, logic, placement, grid, macro, antenna, power and constraint checks pass, and setup (-29.2 ps), hold (-5.5 ps), port skew (72.5 ps on one register), clock and signal slew, IR drop on VDD (3.29%), routing, DRC, LVS and the RTL comparison miss. Most routing, DRC and LVS markers come from the router's patches, which the ECO hook's early extraction dropped. The scripted ECO has not yet been run to repair them. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
