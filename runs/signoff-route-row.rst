@@ -90,7 +90,9 @@ RTL against the final netlist::
 difference lies between the RTL as sign-off reads it and synthesis. Its cause
 has not been found.
 
-Own checks on the same database: the cell audit passed (102,698 instances, all
+``make views`` built every hand-off view of the routed database (GDS, LEF,
+slow and fast Liberty, each in a session of its own, netlists, SPEF and SDC),
+and its check passed (``views: PASS``). Own checks on the same database: the cell audit passed (102,698 instances, all
 approved, SLVT 17.11%), and the scan shift simulation and the four-state reset
 simulation passed on the final netlist, each with its self-test failing as it
 must. The clock report on the routed database with extracted parasitics gave::
