@@ -100,7 +100,7 @@ ECO ?= 1
 
 finish: route
 	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" RPE_ECO=$(ECO) scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
+	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views
@@ -277,15 +277,25 @@ sources: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG) --sources signoff/rpe_top_sources.toml
 
 # Sign-off from a clean build
-# The project's own checks run first and each one is kept going past a failure, so
-# that the sign-off command always runs. make signoff fails if any of them failed.
+# The sign-off command reads the final database, GDS and netlists, not the hand-off
+# views, so it runs in the background while the views are written and the project's
+# own checks run. Each own check is kept going past a failure, so that every one
+# runs. make signoff fails if any of them failed or the command did not end in
+# SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
 OWN_CHECKS := audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
   clock-report floorplan-final
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
-signoff: views
+signoff: finish
 	mkdir -p $(OWN)
 	status=0; \
+	$(SIGNOFF) run signoff/rpe_top.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) > $(OWN)/signoff.log 2>&1 & signoff_pid=$$!; \
+	if $(MAKE) --no-print-directory views > $(OWN)/views.log 2>&1; then \
+	  echo "views: PASS"; \
+	else \
+	  echo "views: FAIL (see $(OWN)/views.log)"; status=1; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then \
 	    echo "own check $$check: PASS"; \
@@ -293,7 +303,8 @@ signoff: views
 	    echo "own check $$check: FAIL (see $(OWN)/$$check.log)"; status=1; \
 	  fi; \
 	done; \
-	$(SIGNOFF) run signoff/rpe_top.toml -D flow=$(FLOW_DIR) || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(OWN)/signoff.log; \
 	exit $$status
 
 # Clock insertion delay, skew and slew on the routed layout with extracted parasitics

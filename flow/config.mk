@@ -69,6 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
+# Slew and capacitance are repaired 20% inside Liberty's limits, because routed wires
+# came out longer than the estimates (run route-row: 2,095 pins over at the slow corner).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

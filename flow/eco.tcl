@@ -6,12 +6,27 @@ set eco_block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Routed parasitics
-# The kit has one set of extraction rules, so every corner reads the same SPEF.
+# extract_parasitics drops the detailed router's patches from the database it runs on,
+# and the final report writes this database after the hook. Run route-row extracted
+# here and lost every patch (minimum-area and corner-spacing markers, M2 wires missing
+# from the GDS). So the database is written to a copy, a session of its own extracts
+# the copy (flow/eco_extract.tcl), and this session reads only the SPEF. The kit has
+# one set of extraction rules, so every corner reads the same SPEF.
+set ::eco_dir [file dirname [file normalize [info script]]]
 proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy [file join $::env(RESULTS_DIR) $name.odb]
   set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
+  set log [file join $::env(LOG_DIR) $name.log]
+  file delete -force $spef
+  write_db $copy
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(ECO_EXTRACT_DB) $copy
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
+      [file join $::eco_dir eco_extract.tcl] >& $log} message]} {
+    utl::error FLW 940 "Extraction of $copy failed (see $log): $message"
+  }
+  file delete -force $copy
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -45,6 +60,7 @@ foreach inst [$eco_block getInsts] {
 # since the extracted parasitics are final.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5 -verbose
 if {[worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
@@ -95,3 +111,4 @@ global_connect
 
 eco_extract 6_eco_after
 puts [format "ECO: after the edit setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_tns

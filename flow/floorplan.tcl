@@ -211,8 +211,11 @@ foreach inst $staging k {0 1 2 3} {
 # the whole east edge above the macro row and the NVMe and AXI4-Lite pins have the
 # north edge beside it.
 set north_margin 40.0
+# The queue macros stand two keep-outs below the index macros. Abutted, the index
+# read data pins on the lower edge broke M4 spacing to the queue macros' obstructions
+# (run route-row, four router violations).
 set index_y [expr {floor(($core_top - 42.0) / $track_y + 1e-6) * $track_y}]
-set queue_y [expr {$index_y - 21.6}]
+set queue_y [expr {$index_y - 21.6 - 2.0 * $::env(MACRO_ROWS_HALO_Y)}]
 set block_width [expr {4 * $macro_width + 2 * $index_channel}]
 set block_x [column_x [expr {$core_right - $north_margin - $block_width}]]
 set pair_x [list $block_x \

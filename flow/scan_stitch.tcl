@@ -219,6 +219,7 @@ foreach flop $flops {
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -251,7 +252,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 932 "Scan ports of chain $chain not found"
   }
 
+  # Port buffer
+  # The flow buffers the ports before global placement, when scan_in still drove
+  # nothing, so each chain gets its buffer here, below its pin.
   set source [$input_port getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in_$chain"]
+    $input_port connect $source
+  }
+  set pin_box [$input_port getBBox]
+  set port_buffer [new_cell $port_buffer_master "scan_in_buffer_$chain" \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu) - 3.0}]]
+  [$port_buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$port_buffer findITerm Y] connect $source
   set previous ""
   set index 0
   foreach flop $list {
