@@ -286,11 +286,13 @@ OWN := $(WORK)/own
 OWN_CHECKS := audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
   clock-report floorplan-final
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: finish
 	mkdir -p $(OWN)
 	status=0; \
-	$(SIGNOFF) run signoff/rpe_top.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) > $(OWN)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(SIGNOFF) run signoff/rpe_top.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_ARGS) > $(OWN)/signoff.log 2>&1 & signoff_pid=$$!; \
 	if $(MAKE) --no-print-directory views > $(OWN)/views.log 2>&1; then \
 	  echo "views: PASS"; \
 	else \
