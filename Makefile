@@ -99,9 +99,24 @@ route: grt
 ECO ?= 1
 
 finish: route
-	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" RPE_ECO=$(ECO) scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
-	  $(ORFS) do-finish do-gds
+	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
+	  $(STAMPS)/route $(STAMPS)/celllist $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl -- \
+	  $(MAKE) --no-print-directory finish-steps
+
+# The ECO runs in a session of its own between the fill step and the final report
+# (see flow/eco.tcl), and the final report runs without a hook of its own, so that it
+# writes the database before it extracts. The session's last line is checked, since
+# the flow's run target reports the status of its log copy, not of OpenROAD.
+.PHONY: finish-steps
+finish-steps:
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	rm -f $(RESULTS)/6_eco_edit.odb
+	RPE_ECO=$(ECO) RPE_APPROVED=$(CURDIR)/$(CELLLIST)/approved.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	grep -Eq "^ECO: (nothing to repair|report only|wrote )" $(WORK)/logs/asap7/rpe_top/base/6_eco.log || \
+	  { echo "finish: the ECO session did not end (see 6_eco.log)" >&2; exit 1; }
+	if [ -f $(RESULTS)/6_eco_edit.odb ]; then mv $(RESULTS)/6_eco_edit.odb $(RESULTS)/6_1_fill.odb; fi
+	$(ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=
 
 # Hand-off views
 # Each corner is written in a session of its own. With both corners loaded, the fast

@@ -80,7 +80,10 @@ likewise.
 
 The four 256x64 index macros stand in two mirrored pairs flush with the north
 edge (83.1 um wide, 42 um tall), and the four 128x64 queue macros in two pairs
-directly south of them (21.6 um tall). The block stands 40 um in from the east
+south of them (21.6 um tall), 2.16 um lower, which is the two macros' keep-outs.
+Abutted, as in run ``route-row``, each index macro's read data pins on its lower
+edge broke M4 spacing to the queue macro's obstruction (four router violations).
+The block stands 40 um in from the east
 edge, so that the DRAM port keeps the whole east edge above the macro row, and
 the NVMe and AXI4-Lite pins have the north edge east of it.
 
@@ -135,9 +138,13 @@ M1, M2      0.018       0.54        rails on every row
 M5          0.12        5.4         everywhere, with vias to the macros' M4 pins
 M6          0.288       5.4         over the height of the 256x128 array, 10.8 above it
 M7          0.544       5.4         over the width of the array, 10.8 elsewhere
-M8          1.6 / 0.8   10.8        1.6 over the height of the array, 0.8 above it
+M8          1.6         10.8        everywhere
 M9          1.6 / 0.8   10.8        1.6 over the width of the array, 0.8 elsewhere
 ==========  ==========  ==========  ===================================================
+
+The array spans the core's width, so no 0.8 um M9 strap remains. M8 was 0.8 um
+above the array in run ``route-row``, where VDD dropped 3.29% at the queue macros
+under the index block; it is now 1.6 um over the whole core.
 
 M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and M8 to M9 vias 0.114 um,
 because pdngen's default arrays break the V6 and V8 spacing rules.
@@ -159,7 +166,9 @@ The drop is worst under the array. The twelve 256x128 macros draw 60 mW in about
 about 4.2% and 2.0% against the specification's 3% per rail. So the grid is fed
 over each pad, and the array gets dense M6 and M7 and the widest M8 and M9 to
 spread the macros' current to more than one bump. These figures are estimates
-from scaling. The drop has not been analysed on this grid yet.
+from scaling. On the routed database of run ``route-row``, sign-off's static
+analysis gave 3.29% on VDD (at the queue macros, under the then thin M8) and
+passed VSS.
 
 The bumps of each rail are modelled on a 50 um grid, VSS offset from VDD by
 25 um in both directions. ``scripts/check_floorplan.py --sources FILE`` writes
@@ -191,6 +200,10 @@ global placement and builds eight chains:
   bit shifted in at ``scan_in`` inverted k - 1 times. A chain of odd length ends
   in an inverter and one of even length in a buffer, so ``scan_out[i]`` gives
   the bit taken in at ``scan_in[i]`` as many cycles earlier as the chain is long.
+
+* Each ``scan_in[i]`` gets a BUFx4 port buffer below its pin. The flow buffers
+  the ports before global placement, when the scan inputs still drove nothing,
+  and run ``route-row`` had ``scan_in[5]`` reach its first flop unbuffered.
 
 The chain order is written to ``scan_chains.txt`` in the flow's results folder,
 one line per flop, for the shift simulation.
@@ -244,6 +257,37 @@ Note that balancing the gated branches at the registers puts the clock gates
 themselves well ahead of the registers that drive their enables. Those enable
 paths are the worst setup paths after the tree, and repair closes them by
 sizing.
+
+Repair and ECO
+--------------
+
+After global routing, ``flow/grt_repair.tcl`` repairs slew and capacitance
+(``repair_design``, 20% and 10% inside Liberty's limits), then setup, then hold
+with bounded rounds of HB2xp67 delay cells on the short endpoints
+(``flow/hold_fix.tcl``), since ``repair_timing``'s hold pass did not end on the
+staging write data. Each delay cell stands at its endpoint, so a weak flop that
+reached the endpoint over a long wire now drives that wire into the delay cell:
+on run ``route-row`` that left 2,095 pins over the slew limit at the slow corner.
+``repair_design`` therefore runs once more after the delay cells, followed by two
+more hold rounds.
+
+The routed database is measured and repaired once more ahead of the final report,
+in a session of its own (``flow/eco.tcl``, run by ``make finish``). Extraction
+drops the detailed router's patches from the database it runs on, so the session
+writes a copy and extracts it in another session (``flow/eco_extract.tcl``). On
+run ``route-row`` the earlier hook extracted the database that the final report
+then wrote, and every patch was lost: 16,579 corner-spacing and 33,432 minimum-area
+markers in the routing check, 29,648 V1 enclosure markers in DRC and 16 M2 wires
+missing from the GDS.
+
+The ECO repairs setup and hold by flavor swaps only: ``repair_timing`` with the
+Vt swap as its only move for setup, and for hold a walk back from each short
+endpoint that moves combinational cells one flavor slower where their setup slack
+allows. A twin of another flavor has the same footprint and pins, so no wire
+changes, and the session fails if any cell was added, removed or resized. An ECO
+that adds cells needs the detailed router again, and its first pass over the
+routed block grew past 40 GB at a fifth of the die (run ``route-row``, with and
+without the timer in the same session), which this machine cannot hold.
 
 Checks
 ------

@@ -1,17 +1,31 @@
-# Timing ECO on the routed database, ahead of the final report
+# Timing ECO on the routed database, in a session of its own ahead of the final report
 
+# The ECO reads the routed and filled database, measures it on extracted parasitics
+# and repairs setup and hold by threshold-voltage swaps only. A flavor twin has the
+# same footprint and pins, so no wire changes and no routing follows. Routing an
+# ECO here was tried on run route-row: the router's first pass over the routed block
+# grew past 40 GB at a fifth of the die, with the timer loaded or without it, which
+# the machine cannot hold. Repairs that add or move cells (delay cells for hold,
+# buffers for slew) are therefore made before detailed routing (flow/grt_repair.tcl).
+# With nothing to repair, or with ECO = 0, no edited database is written and the
+# final report takes the routed database as it is (Makefile, finish-steps).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] layer_rc.tcl]
 
 set eco_block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set eco_edit [file join $::env(RESULTS_DIR) 6_eco_edit.odb]
+file delete -force $eco_edit
 
 # Routed parasitics
-# extract_parasitics drops the detailed router's patches from the database it runs on,
-# and the final report writes this database after the hook. Run route-row extracted
-# here and lost every patch (minimum-area and corner-spacing markers, M2 wires missing
-# from the GDS). So the database is written to a copy, a session of its own extracts
-# the copy (flow/eco_extract.tcl), and this session reads only the SPEF. The kit has
-# one set of extraction rules, so every corner reads the same SPEF.
+# extract_parasitics drops the detailed router's patches from the database it runs on.
+# Run route-row extracted the database that the final report then wrote, and lost
+# every patch (minimum-area and corner-spacing markers, M2 wires missing from the GDS).
+# So the database is written to a copy, a session of its own extracts the copy
+# (flow/eco_extract.tcl), and this session reads only the SPEF. The kit has one set
+# of extraction rules, so every corner reads the same SPEF.
 set ::eco_dir [file dirname [file normalize [info script]]]
 proc eco_extract {name} {
   set copy [file join $::env(RESULTS_DIR) $name.odb]
@@ -42,73 +56,176 @@ report_checks -path_delay max -group_path_count 5 -format end
 
 if {$eco_setup >= 0.0 && $eco_hold >= 0.0} {
   puts "ECO: nothing to repair"
-  return
+  exit 0
 }
 if {[info exists ::env(RPE_ECO)] && $::env(RPE_ECO) == 0} {
   puts "ECO: report only (ECO = 0), the routed database is not edited"
-  return
+  exit 0
 }
 
 # Cells before the edit
-set eco_places {}
+set eco_masters {}
 foreach inst [$eco_block getInsts] {
-  dict set eco_places [$inst getName] [$inst getLocation]
+  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
+set eco_count [llength [$eco_block getInsts]]
 
-# Edits
-# Fill cells give their room back first. Hold is repaired to a small margin only,
-# since the extracted parasitics are final.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 5 -verbose
-if {[worst_slack -max] < 0.0} {
-  repair_timing -setup -setup_margin 0 -verbose
-}
-
-# Hold
-source [file join [file dirname [info script]] hold_fix.tcl]
-set ::hold_fix_tag eco
-fix_hold 4 3.0 60.0
-source [file join [file dirname [info script]] keep_lvt.tcl]
-detailed_placement
-check_placement -verbose
-
-# Wires of new and moved cells
-# Every net on a pin of a new or moved cell loses its wire, so that incremental
-# global routing and the detailed router route it again.
-set eco_nets {}
-set eco_cells 0
-foreach inst [$eco_block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $eco_places $name] && [dict get $eco_places $name] eq [$inst getLocation]} {
-    continue
+# Flavor twins
+# A cell may move one flavor faster (setup) or slower (hold) only to a twin on the
+# approved list and off the dont-use list. Flops, latches and clock gates stay LVT.
+set ::eco_approved {}
+set approved_file [open $::env(RPE_APPROVED)]
+foreach line [split [read $approved_file] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    dict set ::eco_approved $line 1
   }
-  incr eco_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set eco_nets [$net getName] $net
+}
+close $approved_file
+
+proc eco_twin {master_name direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavor]} {
+    return ""
+  }
+  if {[regexp {^(ICG|SDF|DFF|DHL|DLL|TIE)} $base]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set twin "${base}_ASAP7_75t_[lindex $order $index]"
+  if {![dict exists $::eco_approved $twin]} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
     }
   }
+  return $twin
 }
-dict for {name net} $eco_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# A cell swap marks its nets dirty for the global router, which crashes unless an
+# incremental session is open (seen on run route-row). The wires stay as they are.
+global_route -start_incremental
+
+# Hold: each short endpoint's data path is walked back from the endpoint, and each
+# combinational cell on it whose output keeps the setup reserve moves one flavor
+# slower, until the endpoint meets the margin. The input followed at each cell is
+# the one with the least hold slack.
+proc eco_hold_swaps {margin setup_reserve depth} {
+  set swaps 0
+  set left 0
+  set db [ord::get_db]
+  # Paths go stale at the first swap, so the endpoints are named first.
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      # An output port: its path is left to the port budget.
+      incr left
+      continue
+    }
+    set pin $endpoint
+    for {set level 0} {$level < $depth && [get_property $endpoint slack_min] < $margin} {incr level} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set inst [get_cells -of_objects $driver]
+      set db_inst [sta::sta_to_db_inst $inst]
+      set twin [eco_twin [[$db_inst getMaster] getName] slower]
+      if {$twin ne "" && [get_property $driver slack_max] > $setup_reserve} {
+        $db_inst swapMaster [$db findMaster $twin]
+        incr swaps
+        if {[get_property $driver slack_max] < 0.0} {
+          $db_inst swapMaster [$db findMaster [eco_twin $twin faster]]
+          incr swaps -1
+        }
+      }
+      set next ""
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        set slack [get_property $input slack_min]
+        if {$slack ne "" && $slack ne "INF" && ($next eq "" || $slack < $best)} {
+          set next $input
+          set best $slack
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set pin $next
+    }
+    if {[get_property $endpoint slack_min] < $margin} {
+      incr left
+    }
+  }
+  puts "ECO: $swaps cells one flavor slower for hold, $left endpoints still short of $margin ps"
+}
+if {[worst_slack -min] < 0.0} {
+  eco_hold_swaps 2.0 30.0 8
+}
+
+# Setup: repair_timing with flavor swaps as its only move. It runs after the hold
+# swaps, because timing paths read from Tcl after its swaps crashed the timer (seen
+# on run route-row).
+# Delay cells are held: the resizer takes HB4xp67 for a flavor of BUFx4 (seen on
+# run route-row), which is another cell.
+foreach inst [$eco_block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
   }
 }
-puts "ECO: [dict size $eco_nets] nets of $eco_cells new or moved cells routed again"
-global_route -end_incremental
-
-set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 }
-detailed_route {*}$eco_route_args
 
-filler_placement $::env(FILL_CELLS)
-global_connect
 
-eco_extract 6_eco_after
-puts [format "ECO: after the edit setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+global_route -end_incremental
+foreach inst [$eco_block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Nothing but flavors may have changed
+set changed 0
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_masters $name]} {
+    utl::error FLW 941 "The ECO added $name, which would need routing"
+  }
+  set before [dict get $eco_masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $before {} before_base
+    regsub {_ASAP7_75t_(SL|L|R)$} $after {} after_base
+    if {$before_base ne $after_base} {
+      utl::error FLW 942 "The ECO resized $name from $before to $after, which would need routing"
+    }
+    incr changed
+  }
+}
+if {[llength [$eco_block getInsts]] != $eco_count} {
+  utl::error FLW 943 "The ECO removed cells, which would need routing"
+}
+puts [format "ECO: %d cells changed flavor; setup WNS %.1f ps, hold WNS %.1f ps" \
+  $changed [worst_slack -max] [worst_slack -min]]
 report_tns
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+if {$changed == 0} {
+  puts "ECO: nothing to repair"
+  exit 0
+}
+write_db $eco_edit
+puts "ECO: wrote $eco_edit"
