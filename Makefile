@@ -100,13 +100,14 @@ ECO ?= 1
 
 finish: route
 	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(STAMPS)/celllist $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl -- \
+	  $(STAMPS)/route $(STAMPS)/celllist $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_apply.tcl -- \
 	  $(MAKE) --no-print-directory finish-steps
 
 # The ECO runs in a session of its own between the fill step and the final report
-# (see flow/eco.tcl), and the final report runs without a hook of its own, so that it
-# writes the database before it extracts. The session's last line is checked, since
-# the flow's run target reports the status of its log copy, not of OpenROAD.
+# (see flow/eco.tcl). The final report's hook only gives M8 and M9 their resistance
+# (flow/layer_rc.tcl), so the report writes the database before it extracts. The
+# session's last line is checked, since the flow's run target reports the status of
+# its log copy, not of OpenROAD.
 .PHONY: finish-steps
 finish-steps:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
@@ -116,7 +117,7 @@ finish-steps:
 	grep -Eq "^ECO: (nothing to repair|report only|wrote )" $(WORK)/logs/asap7/rpe_top/base/6_eco.log || \
 	  { echo "finish: the ECO session did not end (see 6_eco.log)" >&2; exit 1; }
 	if [ -f $(RESULTS)/6_eco_edit.odb ]; then mv $(RESULTS)/6_eco_edit.odb $(RESULTS)/6_1_fill.odb; fi
-	$(ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=
+	$(ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/layer_rc.tcl
 
 # Hand-off views
 # Each corner is written in a session of its own. With both corners loaded, the fast

@@ -107,7 +107,9 @@ proc eco_twin {master_name direction} {
 }
 
 # A cell swap marks its nets dirty for the global router, which crashes unless an
-# incremental session is open (seen on run route-row). The wires stay as they are.
+# incremental session is open (seen on run route-row). That session then takes the
+# wires off the marked nets, so this session's database is never written: the swaps
+# are listed and applied in a bare session (flow/eco_apply.tcl).
 global_route -start_incremental
 
 # Hold: each short endpoint's data path is walked back from the endpoint, and each
@@ -190,15 +192,10 @@ if {[worst_slack -max] < 0.0} {
 }
 
 
-global_route -end_incremental
-foreach inst [$eco_block getInsts] {
-  if {[string match HB* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
 
 # Nothing but flavors may have changed
 set changed 0
+set swap_list {}
 foreach inst [$eco_block getInsts] {
   set name [$inst getName]
   if {![dict exists $eco_masters $name]} {
@@ -212,6 +209,7 @@ foreach inst [$eco_block getInsts] {
     if {$before_base ne $after_base} {
       utl::error FLW 942 "The ECO resized $name from $before to $after, which would need routing"
     }
+    lappend swap_list [list $name $before $after]
     incr changed
   }
 }
@@ -227,5 +225,21 @@ if {$changed == 0} {
   puts "ECO: nothing to repair"
   exit 0
 }
-write_db $eco_edit
+set swap_file [file join $::env(RESULTS_DIR) 6_eco_swaps.txt]
+set handle [open $swap_file w]
+foreach swap $swap_list {
+  puts $handle $swap
+}
+close $handle
+set ::env(ECO_APPLY_DB) [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+set ::env(ECO_APPLY_SWAPS) $swap_file
+set ::env(ECO_APPLY_OUT) $eco_edit
+set log [file join $::env(LOG_DIR) 6_eco_apply.log]
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+if {[catch {exec $openroad -exit -no_init -threads 1 [file join $::eco_dir eco_apply.tcl] >& $log} message]} {
+  utl::error FLW 944 "Applying the swaps failed (see $log): $message"
+}
+if {![file exists $eco_edit]} {
+  utl::error FLW 945 "Applying the swaps wrote no database (see $log)"
+}
 puts "ECO: wrote $eco_edit"
