@@ -268,8 +268,10 @@ with bounded rounds of HB2xp67 delay cells on the short endpoints
 staging write data. Each delay cell stands at its endpoint, so a weak flop that
 reached the endpoint over a long wire now drives that wire into the delay cell:
 on run ``route-row`` that left 2,095 pins over the slew limit at the slow corner.
-``repair_design`` therefore runs once more after the delay cells, followed by two
-more hold rounds.
+A second ``repair_design`` after the delay cells was tried on run ``clean-gap``
+and undid them: the worst hold slack went from -10.2 ps before it to -127.6 ps
+after it and one more round of delay cells, and the incremental global routing
+that followed was stopped after 35 minutes. These slews stay open.
 
 The routed database is measured and repaired once more ahead of the final report,
 in a session of its own (``flow/eco.tcl``, run by ``make finish``). Extraction

@@ -16,6 +16,10 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 
 set eco_block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+# The session script of each flow stage sets the dont-use list, and this one must
+# too: without it the resizer moved four scan flops to SLVT (run eco-row), which the
+# approved list and the Vt plan forbid.
+set_dont_use $::env(DONT_USE_CELLS)
 set eco_edit [file join $::env(RESULTS_DIR) 6_eco_edit.odb]
 file delete -force $eco_edit
 
@@ -208,6 +212,14 @@ foreach inst [$eco_block getInsts] {
     regsub {_ASAP7_75t_(SL|L|R)$} $after {} after_base
     if {$before_base ne $after_base} {
       utl::error FLW 942 "The ECO resized $name from $before to $after, which would need routing"
+    }
+    if {![dict exists $::eco_approved $after]} {
+      utl::error FLW 946 "The ECO moved $name to $after, which is not on the approved list"
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $after]} {
+        utl::error FLW 947 "The ECO moved $name to $after, which is on the dont-use list"
+      }
     }
     lappend swap_list [list $name $before $after]
     incr changed

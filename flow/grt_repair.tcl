@@ -20,19 +20,13 @@ source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Slew after the delay cells
-# Each delay cell stands at its endpoint, so a weak flop that reached the endpoint over
-# 60 to 120 um now drives that wire into the delay cell. On run route-row, 2,095 pins
-# were then over the slew limit at the slow corner. repair_design buffers those wires,
-# which only adds delay ahead of the delay cells, and one more hold round follows.
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design_helper
-set ::hold_fix_tag grt2
-fix_hold 2 10.0 60.0
-source [file join [file dirname [info script]] keep_lvt.tcl]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+# The delay cells stand at their endpoints, so a weak flop that reached an endpoint
+# over a long wire now drives that wire into a delay cell (2,095 pins over the slew
+# limit at the slow corner on run route-row). A second repair_design after the delay
+# cells was tried on run clean-gap and undid them: the worst hold slack, -10.2 ps
+# before it, was -127.6 ps after it and one more round of delay cells, and the
+# incremental global routing that followed was stopped after 35 minutes. It is not
+# used.
 
 estimate_parasitics -global_routing
 report_worst_slack -max
