@@ -110,9 +110,10 @@ run has no result, and a case marked not covered has no test yet.
      - Dense M6 and M7 and widest M8 and M9 straps over the array, each bump
        fed across its pad.
      - Sign-off IR drop with the bump feed points and workload activity on
-       the routed database (``runs/signoff-route-row.rst``): VSS within 3%,
-       VDD 3.29% at the queue macros under the index block, outside the
-       dense straps of the array. Open.
+       the routed database (``runs/signoff-eco-row.rst``): VSS within 3%,
+       VDD 3.29% at the queue macros under the index block, where M8 was
+       0.8 um. ``flow/pdn.tcl`` now has 1.6 um M8 over the whole core, which
+       no routed database has yet. Open.
    * - DR-10
      - The 2,244 macro inputs need 3 to 5 hold buffers each at FF, so a
        synthesized 50,000 cells places at 60,000 to 65,000.

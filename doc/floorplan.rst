@@ -282,14 +282,20 @@ then wrote, and every patch was lost: 16,579 corner-spacing and 33,432 minimum-a
 markers in the routing check, 29,648 V1 enclosure markers in DRC and 16 M2 wires
 missing from the GDS.
 
-The ECO repairs setup and hold by flavor swaps only: ``repair_timing`` with the
-Vt swap as its only move for setup, and for hold a walk back from each short
-endpoint that moves combinational cells one flavor slower where their setup slack
-allows. A twin of another flavor has the same footprint and pins, so no wire
-changes, and the session fails if any cell was added, removed or resized. An ECO
-that adds cells needs the detailed router again, and its first pass over the
-routed block grew past 40 GB at a fifth of the die (run ``route-row``, with and
-without the timer in the same session), which this machine cannot hold.
+The ECO repairs setup and hold by flavor swaps only: for hold, a walk back from
+each short endpoint that moves combinational cells one flavor slower where their
+setup slack allows, then ``repair_timing`` with the Vt swap as its only move and a
+5 ps margin for setup. Flops, latches, clock gates, ties and delay cells are not
+swapped, and every new flavor must be approved and off the dont-use list. A twin
+of another flavor has the same footprint and pins, so no wire changes, and the
+session fails if any cell was added, removed or resized. A swap marks the cell's
+nets for the global router, which then takes their wires off, so the timing
+session writes no database: it lists the swaps, and ``flow/eco_apply.tcl``
+applies them to the routed database in a session with no timer and no router
+state, and fails if a net of a swapped cell lost its wire. An ECO that adds cells
+needs the detailed router again, and its first pass over the routed block grew
+past 40 GB at a fifth of the die, with and without the timer in the same session
+(run ``eco-row``), which this machine cannot hold.
 
 Checks
 ------

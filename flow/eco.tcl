@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 
 set eco_block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
 # The session script of each flow stage sets the dont-use list, and this one must
 # too: without it the resizer moved four scan flops to SLVT (run eco-row), which the
 # approved list and the Vt plan forbid.
@@ -51,6 +52,15 @@ proc eco_extract {name} {
 }
 
 eco_extract 6_eco_before
+
+# The port budgets count from the mean clock arrival of the built tree, so the
+# functional SDC is read again with the tree built, as in flow/cts_repair.tcl, and
+# with the routed parasitics in place. With the SDC that the flow wrote at the tree
+# step, the session read +5.5 ps of setup where sign-off read -7.6 ps, on paths from
+# m_axi_wready; read before the parasitics, it read the port paths of u_w_slice
+# 54 ps short, where sign-off passes them (run eco-row).
+set ::clock_tree_built 1
+read_sdc $::env(RPE_SDC_FILE)
 set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
 puts [format "ECO: routed setup WNS %.1f ps, hold WNS %.1f ps" $eco_setup $eco_hold]
@@ -190,8 +200,10 @@ foreach inst [$eco_block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-if {[worst_slack -max] < 0.0} {
-  repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_last_gasp -skip_pin_swap \
+# The margin covers the difference to sign-off's timing of the port paths: at a margin
+# of 0 the session read +2.5 ps where sign-off read -1.9 ps, from pb_tready (run eco-row).
+if {[worst_slack -max] < 5.0} {
+  repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_last_gasp -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 }
 

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Figures are from the flow's own reports
 at the last stage reached: setup at the slow corner, hold at the fast corner, with
 ideal clocks before the clock tree. Overflow needs global routing and the DRC count
-detailed routing, which no run has finished yet.
+detailed routing.
 
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 Run            Commit   Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Die (um2)  Util.  Instances
@@ -17,6 +17,8 @@ route-trial    78ed92a  global route  +11.8     0         -36.3      464       n
 grt-columns    ec75b20  global route  +11.5     0         +15.0      9,741     n/a   60,197     57.3%  98,438
 place-row      4c6fc38  global route  +10.5     0         +4.5       0         n/a   60,197     59.8%  108,945
 route-row      da6a640  detail route  -29.2     -293.6    -6.1       0         5     60,197     59.8%  108,945
+clean-gap      8b3cd30  global route  stopped   n/a       -109.8     0         n/a   60,197     60%    n/a
+eco-row        ECO_COMMIT  finish        ECO_WNS   ECO_TNS   ECO_HOLD   0         5     60,197     59.8%  108,945
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -26,9 +28,16 @@ their setup and hold figures are after the tree and repair (``route-trial.rst``,
 global routing stage, after repair and hold fixing (``place-row.rst``).
 ``route-row`` is the detailed routing of that database. Its timing is the ECO
 hook's report with extracted parasitics, and its DRC figure the router's count
-of violations after its last iteration (``route-row.rst``).
+of violations after its last iteration (``route-row.rst``). ``clean-gap``
+is ``make signoff`` from a clean checkout with the floorplan gap, stopped in
+the global-route stage; its hold figure is the estimate after the last delay
+cells there (``clean-gap.rst``). ``eco-row`` is the finish stage run again on
+the routed database of ``route-row``; its timing is sign-off's, at SS for setup
+and over all corners for hold (``eco-row.rst``, ``signoff-eco-row.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
-``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst`` and ``route-row.rst``.
+``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
+``clean-gap.rst``, ``eco-row.rst`` and the sign-off records
+``signoff-route-row.rst`` and ``signoff-eco-row.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, drawn by ``scripts/layout_picture.py``.

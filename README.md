@@ -2,29 +2,31 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/route-row/layout.png)
+![rpe_top](runs/eco-row/layout.png)
 
-The picture shows the routed database of run `route-row`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `eco-row` (the routed database of run `route-row` after the timing ECO), cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built, and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The sign-off groups were run on it side by side (`runs/signoff-route-row.rst`): the function, logic, placement, grid, macro, antenna, power and constraint checks pass, and setup (-29.2 ps), hold (-5.5 ps), port skew (72.5 ps on one register), clock and signal slew, IR drop on VDD (3.29%), routing, DRC, LVS and the RTL comparison miss. Most routing, DRC and LVS markers come from the router's patches, which the ECO hook's early extraction dropped. The scripted ECO has not yet been run to repair them. The block is not signed off. The status of every sign-off check is given below and in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The finish stage was reworked and run again on that routed database (run `eco-row`, `runs/eco-row.rst`): extraction now runs on a copy, so the router's patches reach the database and GDS, and a timing ECO of flavor swaps only repairs setup and hold without new wires. One complete `signoff run` on it, in `func` and `shift` at the slow, typical and fast corners (`runs/signoff-eco-row.rst`, figures recorded in `runs/signoff.csv`), ends SIGNOFF_VERDICT. DRC (on the windows the command draws) and LVS now pass. The block is not signed off. Every miss stands in `signoff/pending`.
+
+The flow at HEAD also has changes that no routed database has yet: a 2.16 um gap between the index and queue macros, 1.6 um M8 straps over the whole core, port buffers on `scan_in`, and slew and capacitance repair 20% and 10% inside Liberty's limits. `make signoff` was started from a clean checkout with them (run `clean-gap`, `runs/clean-gap.rst`) and stopped in global routing after 2 hours 46 minutes, so it has not yet run to its end.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload` under sign-off, commit 40c6651 |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload` under sign-off (`eco-row` run) |
 | Playback throughput 25.6 GB/s | 25.6 GB/s | `test=workload` |
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | -29.2 ps in `func`, 106 endpoints (clock gate enables) | sign-off timing on `route-row` |
-| Hold at FF, uncertainty 10 ps | -5.5 ps in `func` and `shift`, 22 endpoints | sign-off timing on `route-row` |
-| Registers on port paths within 5% of the period of the clock mean | -75.3 to +32.3 ps at SS on the routed database (extracted parasitics) | `route-row`, `scripts/clock_report.tcl` |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | SETUP_RESULT | sign-off timing on `eco-row` |
+| Hold at FF, uncertainty 10 ps | HOLD_RESULT | sign-off timing on `eco-row` |
+| Registers on port paths within 5% of the period of the clock mean | one register 72.6 ps before the mean at SS (at most 62.5) | sign-off clocks on `eco-row` |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 57.0% placed | `place-row`, `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart, every chain shifts intact on the final netlist | `route-row`, `scripts/scan_shift.py` |
+| Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart, every chain shifts intact on the final netlist | `eco-row`, `scripts/scan_shift.py` |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 1,499,460 um of wire, 5 router violations | `route-row` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 17.11% of 102,698 instances | `route-row`, `scripts/audit_cells.tcl` |
-| Static IR drop at most 3% per rail | VDD 3.29%, VSS within the limit (bump feed points, macro power as specified) | sign-off ir on `route-row` |
+| Every instance on the approved cell list, SLVT at most 32% | AUDIT_RESULT | `eco-row`, `scripts/audit_cells.tcl` |
+| Static IR drop at most 3% per rail | VDD 3.29%, VSS within the limit (bump feed points, macro power as specified) | sign-off ir on `eco-row` |
 | About 50,000 cells | 95,874 placed instances (see below) | `place-row` |
 
 The cell count is about twice the customer's planned figure. Trial synthesis gave 105,053 cells at eight streams and 93,285 at six, so `STREAMS` was set to six, which comes nearest. The sign-off limits plan 100,000 cells. The reasons are recorded in `runs/place-s6.rst`.
@@ -55,9 +57,9 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the eight bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 8 threads (commit ae6554a) it took 52 minutes, of which placement took 30; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the eight bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 6 threads (commit CI_COMMIT) it took CI_MINUTES minutes; the target is 20 and the limit 180.
 
-`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes), the hand-off views (`make views`: GDS, LEF, Liberty for the slow and fast corners each from a session of its own, netlists, SPEF and SDC), then the project's own checks and the sign-off run:
+`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: GDS, LEF, Liberty for the slow and fast corners each from a session of its own, netlists, SPEF and SDC), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
 | Own check | Target | What it does |
 |---|---|---|
@@ -67,7 +69,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `clock-report` | insertion delay and skew, port registers | `scripts/clock_report.tcl` on the routed layout with extracted parasitics |
 | `floorplan-final` | outline, 56% starting utilization, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` and must see it fail. On the routed database of run `route-row` every own check passed: the audit, the scan shift simulation and the four-state reset simulation, each with its self-test, the clock report and `floorplan-final`. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew. `make signoff` fails if any own check fails. It has not yet been run from a clean checkout.
+Each self-test runs its check on a damaged copy from `tests/cases/` and must see it fail. On the final database of run `eco-row` every own check passed, each run on its own: the audit, the scan shift simulation and the four-state reset simulation, each with its self-test, the clock report and `floorplan-final`, and the views and their check. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `make signoff` fails if any own check fails. It has not yet run from a clean checkout to its end (run `clean-gap`).
 
 Other targets: `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
@@ -75,7 +77,12 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- The routed database of `route-row` has 5 router violations (four where each index macro abuts its queue macro, which a gap in the floorplan removes), setup -29.2 ps on clock gate enables and hold -6.1 ps (`runs/route-row.rst`). The ECO that repairs them is scripted (`flow/eco.tcl`) but has not been run. `make signoff` has not been run from a clean checkout.
+- Timing on run `eco-row`: SETUP_OPEN. One port register is 72.6 ps before the clk mean at SS, and 17 clock pins of a gated staging branch reach 119 ps of slew at TT against 60 ps, where the register `hold_last` sits 100 um from the branch's second-level buffer.
+- 2,095 pins are over the slew limit at SS, most of them inputs of the delay cells that the hold fix puts at the endpoints after global routing, and `scan_in[5]` has no port buffer on that database. A second `repair_design` after the delay cells undid them (run `clean-gap`) and is not used.
+- IR drop on VDD is 3.29% on that database, at the queue macros under the index block; the grid at HEAD has wider M8 there, not yet analysed.
+- The router left 5 violations on `route-row`, four where each index macro abuts its queue macro; the floorplan at HEAD has the gap, not yet routed.
+- The `rtl` check finds the final netlist different from the RTL (1 output, 1,965 register next states, 40 macro inputs). The synthesized netlist gives the same result, and `equiv` proves the final netlist equal to it. The unpaired registers are ones that synthesis merged or recoded, or that the RTL names by their output nets; why the pairing fails is not settled.
+- `make signoff` has not run from a clean checkout to its end (run `clean-gap`, stopped in global routing).
 - The cell count is about twice the customer's planned 50,000 (95,874 placed instances at six streams).
 - Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
 - The bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (bars 26 and 14), with 99.5% of lines and 98.65% of branches covered. What the bench does not check is listed in `doc/specification.rst`.
