@@ -4,7 +4,7 @@ ECO on the routed macro row
 The finish stage was run again on the routed database of run ``route-row``
 (``5_route.odb``, scripts of commit da6a640, RTL ec75b20), in a copy of its
 work folder (``build/flow2e``), with ``NUM_CORES=4``. Four versions of the ECO
-were tried in turn. The last (commit b3c7efc) is the one in the flow.
+were tried in turn. The last (commit 968242d) is the one in the flow.
 
 Routed ECO in the final report's session
 ----------------------------------------
@@ -61,4 +61,34 @@ only the router's own 5 violations. A DRC run on it, stopped after 102 of its
 windows, had no V1.M2.EN.2 or M3.S.6 marker in them, where the same windows of
 ``route-row`` had 30,168 and 3,692.
 
-The complete sign-off run on the final version is in ``signoff-eco-row.rst``.
+The dont-use list and the port budgets
+--------------------------------------
+
+The first session with flavor swaps set no dont-use list, and ``repair_timing``
+moved four scan flops to SLVT (``SDFHx1_ASAP7_75t_SL``), which the cell audit
+failed. The session now sets the list, and checks every new flavor against the
+approved and dont-use lists. The remaining versions differ in the SDC that the
+session times with, and in the setup margin:
+
+======================================  =====  ===================  ==============
+Session                                 Swaps  ECO setup/hold (ps)  Sign-off setup
+======================================  =====  ===================  ==============
+SDC written at the tree step, margin 0  65     +2.5 / -1.9          -1.9 ps, 1 endpoint (``pb_tready``)
+the same, margin 5 ps                   64     +5.5 / -1.9          -7.6 ps, 12 endpoints (``m_axi_wready``)
+SDC read again before the parasitics    188    -32.2 / +1.8         not run
+SDC read again after the parasitics     68     +1.1 / +1.8          +0.2 ps, every endpoint met
+======================================  =====  ===================  ==============
+
+The port budgets of the SDC count from the mean clock arrival of the built tree.
+Read before the parasitics, the SDC put the port paths of ``u_w_slice`` 54 ps
+short (routed setup -54.4 ps), where sign-off passes them. Read after them, the
+session's routed figures equal sign-off's on ``route-row`` (setup -29.2 ps, hold
+-5.5 ps), and the last version is the one in the flow::
+
+    ECO: routed setup WNS -29.2 ps, hold WNS -5.5 ps
+    ECO: 36 cells one flavor slower for hold, 0 endpoints still short of 2.0 ps
+    [INFO RSZ-0051] Resized 32 instances: 0 up, 0 up match, 0 down, 32 VT
+    ECO: 68 cells changed flavor; setup WNS 1.1 ps, hold WNS 1.8 ps
+    eco_apply: 68 swaps applied, 236 nets keep their wires
+
+The complete sign-off run on it is in ``signoff-eco-row.rst``.

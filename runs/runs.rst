@@ -18,7 +18,7 @@ grt-columns    ec75b20  global route  +11.5     0         +15.0      9,741     n
 place-row      4c6fc38  global route  +10.5     0         +4.5       0         n/a   60,197     59.8%  108,945
 route-row      da6a640  detail route  -29.2     -293.6    -6.1       0         5     60,197     59.8%  108,945
 clean-gap      8b3cd30  global route  stopped   n/a       -109.8     0         n/a   60,197     60%    n/a
-eco-row        ECO_COMMIT  finish        ECO_WNS   ECO_TNS   ECO_HOLD   0         5     60,197     59.8%  108,945
+eco-row        968242d  finish        +0.2      0         +1.8       0         5     60,197     59.8%  108,945
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow

@@ -9,11 +9,11 @@ rpe_top,core_area_um2,58066.2
 rpe_top,die_area_um2,60197.4
 rpe_top,excepted_endpoints,17392
 rpe_top,exceptions,12
-rpe_top,hold_slack_ns,-0.005507
+rpe_top,hold_slack_ns,0.001848
 rpe_top,max_delays_ns,8.75
 rpe_top,period_ns,1.25
-rpe_top,power_mw,162.697
-rpe_top,setup_slack_ns,-0.029158
+rpe_top,power_mw,162.691
+rpe_top,setup_slack_ns,0.000226
 rpe_top,synth_cells,86419
 rpe_top,timed_endpoints,73395
 rpe_top,wire_length_um,1.49946e+06

@@ -8,7 +8,7 @@ The picture shows the final database of run `eco-row` (the routed database of ru
 
 ## Status
 
-The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The finish stage was reworked and run again on that routed database (run `eco-row`, `runs/eco-row.rst`): extraction now runs on a copy, so the router's patches reach the database and GDS, and a timing ECO of flavor swaps only repairs setup and hold without new wires. One complete `signoff run` on it, in `func` and `shift` at the slow, typical and fast corners (`runs/signoff-eco-row.rst`, figures recorded in `runs/signoff.csv`), ends SIGNOFF_VERDICT. DRC (on the windows the command draws) and LVS now pass. The block is not signed off. Every miss stands in `signoff/pending`.
+The RTL is frozen at commit ec75b20. The block is placed, its clock trees are built and it is routed (run `route-row`: 5 router violations left after 64 iterations, four of them where the index macros abut the queue macros). The finish stage was reworked and run again on that routed database (run `eco-row`, `runs/eco-row.rst`): extraction now runs on a copy, so the router's patches reach the database and GDS, and a timing ECO of flavor swaps only repairs setup and hold without new wires. One complete `signoff run` on it, in `func` and `shift` at the slow, typical and fast corners (`runs/signoff-eco-row.rst`, figures recorded in `runs/signoff.csv`), ends SIGNOFF OPEN: 23 checks pass, setup and hold among them, and rtl, routing, ir, clocks and electrical are open. DRC (on the 126 of 630 windows that the command draws) and LVS now pass. The block is not signed off. Every miss stands in `signoff/pending`.
 
 The flow at HEAD also has changes that no routed database has yet: a 2.16 um gap between the index and queue macros, 1.6 um M8 straps over the whole core, port buffers on `scan_in`, and slew and capacitance repair 20% and 10% inside Liberty's limits. `make signoff` was started from a clean checkout with them (run `clean-gap`, `runs/clean-gap.rst`) and stopped in global routing after 2 hours 46 minutes, so it has not yet run to its end.
 
@@ -19,13 +19,13 @@ The flow at HEAD also has changes that no routed database has yet: a 2.16 um gap
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
 | Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
 | Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | SETUP_RESULT | sign-off timing on `eco-row` |
-| Hold at FF, uncertainty 10 ps | HOLD_RESULT | sign-off timing on `eco-row` |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +0.2 ps at SS in `func` (from `m_axi_wready` into `u_w_slice`); every setup item met in `func` and `shift` at SS, TT and FF | sign-off timing on `eco-row` |
+| Hold at FF, uncertainty 10 ps | +1.8 ps at FF in `func` and `shift`; every hold item met at every corner | sign-off timing on `eco-row` |
 | Registers on port paths within 5% of the period of the clock mean | one register 72.6 ps before the mean at SS (at most 62.5) | sign-off clocks on `eco-row` |
 | Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 57.0% placed | `place-row`, `scripts/check_floorplan.py` |
 | Eight scan chains within 5% | 2,097 to 2,098 flops, 0.05% apart, every chain shifts intact on the final netlist | `eco-row`, `scripts/scan_shift.py` |
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 1,499,460 um of wire, 5 router violations | `route-row` |
-| Every instance on the approved cell list, SLVT at most 32% | AUDIT_RESULT | `eco-row`, `scripts/audit_cells.tcl` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 17.13% of 102,698 instances | `eco-row`, `scripts/audit_cells.tcl` |
 | Static IR drop at most 3% per rail | VDD 3.29%, VSS within the limit (bump feed points, macro power as specified) | sign-off ir on `eco-row` |
 | About 50,000 cells | 95,874 placed instances (see below) | `place-row` |
 
@@ -57,7 +57,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the eight bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 6 threads (commit CI_COMMIT) it took CI_MINUTES minutes; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the eight bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 6 threads (commit fc20488) it took 50 minutes, of which placement took 33; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: GDS, LEF, Liberty for the slow and fast corners each from a session of its own, netlists, SPEF and SDC), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
@@ -77,7 +77,7 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- Timing on run `eco-row`: SETUP_OPEN. One port register is 72.6 ps before the clk mean at SS, and 17 clock pins of a gated staging branch reach 119 ps of slew at TT against 60 ps, where the register `hold_last` sits 100 um from the branch's second-level buffer.
+- Setup and hold are met on run `eco-row`, with +0.2 and +1.8 ps to spare. One port register is 72.6 ps before the clk mean at SS, and 17 clock pins of a gated staging branch reach 119 ps of slew at TT against 60 ps, where the register `hold_last` sits 100 um from the branch's second-level buffer.
 - 2,095 pins are over the slew limit at SS, most of them inputs of the delay cells that the hold fix puts at the endpoints after global routing, and `scan_in[5]` has no port buffer on that database. A second `repair_design` after the delay cells undid them (run `clean-gap`) and is not used.
 - IR drop on VDD is 3.29% on that database, at the queue macros under the index block; the grid at HEAD has wider M8 there, not yet analysed.
 - The router left 5 violations on `route-row`, four where each index macro abuts its queue macro; the floorplan at HEAD has the gap, not yet routed.
