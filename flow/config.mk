@@ -81,6 +81,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(RPE_ROOT)/flow/grt_repair.tcl
 
 # Timing ECO and final report
-# flow/eco.tcl repairs what the routed parasitics show, routes the change and then
-# hands the database to the final report.
-export PRE_FINAL_REPORT_TCL = $(RPE_ROOT)/flow/eco.tcl
+# The timing ECO (flow/eco.tcl) runs as a session of its own before the final
+# report (Makefile, finish-steps). The final report's hook only gives M8 and M9
+# their resistance.
+export PRE_FINAL_REPORT_TCL = $(RPE_ROOT)/flow/layer_rc.tcl
