@@ -153,7 +153,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
       lappend keyed [list $row $x $flop]
     }
-    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    # Band first, then x within the band. lsort is stable, so the x sort runs
+    # first and the band sort last. With the two the other way round (to run
+    # eco-row), each chain ran in x order alone, zigzagging the full core height:
+    # its scan wires added up to 628 mm, median 29 um a stage, and 1,781 of the
+    # 2,095 slow pins at SS were on flop outputs with such a wire.
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
       lappend order [lindex $entry 2]
     }
   }
@@ -244,6 +249,8 @@ set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance domain"
 set lengths {}
 set latches 0
+set wire 0.0
+set longest_stage 0.0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set list [lindex $chains $chain]
   set input_port [$block findBTerm "scan_in\[$chain\]"]
@@ -280,6 +287,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr latches
     }
     [$inst findITerm SI] connect $source
+    if {$previous ne ""} {
+      set stage [expr {abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])}]
+      set wire [expr {$wire + $stage}]
+      set longest_stage [expr {max($longest_stage, $stage)}]
+    }
     puts $report "$chain $index [$inst getName] $domain"
     set source [output_net $inst QN]
     set previous $flop
@@ -319,6 +331,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 
 puts "Scan stitch: [llength $lengths] chains of $lengths flops, $latches lockup latches, $synchronizers synchronizer first stages kept off chain ends"
+puts [format "Scan stitch: flop to flop distance %.1f mm in all, %.1f um at most (at global placement)" [expr {$wire / 1000.0}] $longest_stage]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest > 1.05 * $shortest} {
