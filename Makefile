@@ -50,7 +50,7 @@ STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
 .PHONY: rtl-lint celllist synth floorplan place cts grt route finish views signoff \
   audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  clock-report floorplan-final sources ci clean
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final sources ci clean
 
 rtl-lint:
 	scripts/lint.sh
@@ -300,7 +300,7 @@ sources: place
 # SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
 OWN_CHECKS := audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  clock-report floorplan-final
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -324,6 +324,22 @@ signoff: finish
 	wait $$signoff_pid || status=1; \
 	cat $(OWN)/signoff.log; \
 	exit $$status
+
+# The RTL and the final netlist under one seeded random stimulus, every output
+# compared at every clk edge. The sign-off command's rtl check leaves about 150
+# registers of this design unpaired (signoff/pending), so this stands in for it.
+lockstep-sim: finish
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/lockstep/run.py $(RESULTS)/6_final.v --work $(BUILD)/lockstep/final
+
+# A netlist with one RD_DEADLINE bit tied low must differ on the AXI4-Lite read data.
+lockstep-sim-selftest: finish
+	mkdir -p $(BUILD)/lockstep/selftest
+	$(PYTHON) tests/cases/lockstep_bad_edit.py $(RESULTS)/6_final.v $(BUILD)/lockstep/selftest/bad.v
+	status=0; FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/lockstep/run.py $(BUILD)/lockstep/selftest/bad.v \
+	  --work $(BUILD)/lockstep/selftest/run --cycles 4000 > $(BUILD)/lockstep/selftest/run.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lockstep-sim-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	grep -q "^lockstep: FAIL, first difference .*, s_axil_rdata RTL" $(BUILD)/lockstep/selftest/run.log || \
+	  { echo "lockstep-sim-selftest: no read-back difference"; exit 1; }
 
 # Clock insertion delay, skew and slew on the routed layout with extracted parasitics
 clock-report: views
