@@ -205,6 +205,15 @@ global placement and builds eight chains:
   the ports before global placement, when the scan inputs still drove nothing,
   and run ``route-row`` had ``scan_in[5]`` reach its first flop unbuffered.
 
+Up to run ``eco-row`` the two sort keys of the band order were applied the wrong
+way round, so each chain ran in x order alone and zigzagged over the full core
+height. On that run the stages measured 628 mm of flop to flop distance in all
+(median 29 um, 1,125 stages over 100 um), and 1,781 of the 2,095 slow pins at
+the slow corner were on flop outputs with such a wire. With the bands in place
+the stitch reports 34.8 mm at global placement, at most 119.9 um for one stage
+(run ``clean-band``), and the slew repair after placement added 50 buffers
+where it had added about 2,000.
+
 The chain order is written to ``scan_chains.txt`` in the flow's results folder,
 one line per flop, for the shift simulation.
 

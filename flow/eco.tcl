@@ -68,7 +68,24 @@ report_tns
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-if {$eco_setup >= 0.0 && $eco_hold >= 0.0} {
+# Pins over the slew limit at the slow corner, as report_check_types lists them
+proc eco_slew_violators {} {
+  set report [file join $::env(RESULTS_DIR) 6_eco_slew.txt]
+  report_check_types -max_slew -violators -corner slow > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $handle
+  return $pins
+}
+set eco_slew [llength [eco_slew_violators]]
+puts "ECO: $eco_slew pins over the slew limit at the slow corner"
+
+if {$eco_setup >= 0.0 && $eco_hold >= 0.0 && $eco_slew == 0} {
   puts "ECO: nothing to repair"
   exit 0
 }
@@ -208,6 +225,55 @@ if {[worst_slack -max] < 5.0} {
 }
 
 
+# Slew: the driver of each net over the limit moves one flavor faster, twice at
+# most, and moves back where its output would then miss the hold margin. The few
+# nets left over the limit after routing are weak RVT gates with a 40 um wire
+# (run clean-band), which a flop's hold paths rarely pass through.
+proc eco_slew_swaps {margin} {
+  set db [ord::get_db]
+  set swaps 0
+  for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    foreach name [eco_slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name $driver] 1
+      }
+    }
+    set moved 0
+    foreach name [dict keys $drivers] {
+      set driver [get_pins $name]
+      set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[$db_inst isDoNotTouch]} {
+        continue
+      }
+      set before [[$db_inst getMaster] getName]
+      set twin [eco_twin $before faster]
+      if {$twin eq ""} {
+        continue
+      }
+      $db_inst swapMaster [$db findMaster $twin]
+      if {[get_property $driver slack_min] < $margin} {
+        $db_inst swapMaster [$db findMaster $before]
+        continue
+      }
+      incr moved
+    }
+    incr swaps $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  set left [llength [eco_slew_violators]]
+  puts "ECO: $swaps drivers one flavor faster for slew, $left pins still over the limit"
+}
+if {[llength [eco_slew_violators]] > 0} {
+  eco_slew_swaps 2.0
+}
 
 # Nothing but flavors may have changed
 set changed 0
