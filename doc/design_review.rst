@@ -110,10 +110,10 @@ run has no result, and a case marked not covered has no test yet.
      - Dense M6 and M7 and widest M8 and M9 straps over the array, each bump
        fed across its pad.
      - Sign-off IR drop with the bump feed points and workload activity on
-       the routed database (``runs/signoff-eco-row.rst``): VSS within 3%,
-       VDD 3.29% at the queue macros under the index block, where M8 was
-       0.8 um. ``flow/pdn.tcl`` now has 1.6 um M8 over the whole core, which
-       no routed database has yet. Open.
+       the routed database. With 0.8 um M8 outside the array, VDD dropped
+       3.29% at the queue macros (``runs/signoff-eco-row.rst``). With 1.6 um
+       M8 over the whole core it passes: 2.22% on VDD and 2.32% on VSS
+       (``runs/signoff-clean-band.rst``).
    * - DR-10
      - The 2,244 macro inputs need 3 to 5 hold buffers each at FF, so a
        synthesized 50,000 cells places at 60,000 to 65,000.

@@ -144,7 +144,8 @@ M9          1.6 / 0.8   10.8        1.6 over the width of the array, 0.8 elsewhe
 
 The array spans the core's width, so no 0.8 um M9 strap remains. M8 was 0.8 um
 above the array in run ``route-row``, where VDD dropped 3.29% at the queue macros
-under the index block; it is now 1.6 um over the whole core.
+under the index block. It is now 1.6 um over the whole core, and run
+``clean-band`` measured 2.22% on VDD and 2.32% on VSS.
 
 M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and M8 to M9 vias 0.114 um,
 because pdngen's default arrays break the V6 and V8 spacing rules.
@@ -168,7 +169,8 @@ over each pad, and the array gets dense M6 and M7 and the widest M8 and M9 to
 spread the macros' current to more than one bump. These figures are estimates
 from scaling. On the routed database of run ``route-row``, sign-off's static
 analysis gave 3.29% on VDD (at the queue macros, under the then thin M8) and
-passed VSS.
+passed VSS. With the wider M8 of run ``clean-band`` it gave 2.22% on VDD, at an
+index macro, and 2.32% on VSS, at a staging macro.
 
 The bumps of each rail are modelled on a 50 um grid, VSS offset from VDD by
 25 um in both directions. ``scripts/check_floorplan.py --sources FILE`` writes
@@ -280,7 +282,10 @@ on run ``route-row`` that left 2,095 pins over the slew limit at the slow corner
 A second ``repair_design`` after the delay cells was tried on run ``clean-gap``
 and undid them: the worst hold slack went from -10.2 ps before it to -127.6 ps
 after it and one more round of delay cells, and the incremental global routing
-that followed was stopped after 35 minutes. These slews stay open.
+that followed was stopped after 35 minutes. Most of those long wires were scan
+stages of the misordered chains (see Scan). With the chains in bands, run
+``clean-band`` needed 120 delay cells instead of 1,740, and 3 pins were left
+over the limit after routing.
 
 The routed database is measured and repaired once more ahead of the final report,
 in a session of its own (``flow/eco.tcl``, run by ``make finish``). Extraction
@@ -294,7 +299,10 @@ missing from the GDS.
 The ECO repairs setup and hold by flavor swaps only: for hold, a walk back from
 each short endpoint that moves combinational cells one flavor slower where their
 setup slack allows, then ``repair_timing`` with the Vt swap as its only move and a
-5 ps margin for setup. Flops, latches, clock gates, ties and delay cells are not
+5 ps margin for setup. The driver of each net still over the slew limit at the
+slow corner then moves one flavor faster, twice at most, unless its output would
+miss the hold margin (run ``eco-band``: 2 drivers, 0 pins left). Flops, latches,
+clock gates, ties and delay cells are not
 swapped, and every new flavor must be approved and off the dont-use list. A twin
 of another flavor has the same footprint and pins, so no wire changes, and the
 session fails if any cell was added, removed or resized. A swap marks the cell's

@@ -19,6 +19,8 @@ place-row      4c6fc38  global route  +10.5     0         +4.5       0         n
 route-row      da6a640  detail route  -29.2     -293.6    -6.1       0         5     60,197     59.8%  108,945
 clean-gap      8b3cd30  global route  stopped   n/a       -109.8     0         n/a   60,197     60%    n/a
 eco-row        968242d  finish        +0.2      0         +1.8       0         5     60,197     59.8%  108,945
+clean-band     d81f52b  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
+eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -34,10 +36,19 @@ the global-route stage; its hold figure is the estimate after the last delay
 cells there (``clean-gap.rst``). ``eco-row`` is the finish stage run again on
 the routed database of ``route-row``; its timing is sign-off's, at SS for setup
 and over all corners for hold (``eco-row.rst``, ``signoff-eco-row.rst``).
+``clean-band`` is ``make signoff`` from a clean checkout to its end, with the
+scan chains ordered in bands; its figures are sign-off's, and its instance
+count is sign-off's count of placed cells (``clean-band.rst``,
+``signoff-clean-band.rst``). ``eco-band`` is ``make signoff`` again in the same
+tree after the ECO gained its slew step, which redid only the finish stage and
+what follows (``eco-band.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
-``clean-gap.rst``, ``eco-row.rst`` and the sign-off records
-``signoff-route-row.rst`` and ``signoff-eco-row.rst``.
+``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``,
+``rtl-pairing.rst`` and the sign-off records
+``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
-``place-row/``, drawn by ``scripts/layout_picture.py``.
+``place-row/``, and those of the final databases of ``eco-row`` and
+``clean-band`` in ``eco-row/`` and ``clean-band/``, drawn by
+``scripts/layout_picture.py``.
