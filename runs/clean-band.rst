@@ -28,8 +28,8 @@ sign-off        1,732         views, sign-off and own checks side by side
 ==============  ============  ==================================================
 
 Scan wiring. With the x order alone, the stages of run ``eco-row`` added up to
-628 mm of flop to flop distance (median 29 um, 1,125 stages over 100 um), that
-is 42% of its 1.5 m of routed signal wire. The slew repair after placement
+628 mm of flop to flop distance (median 29 um, 1,125 stages over 100 um),
+against 1.5 m of routed signal wire in all. The slew repair after placement
 then found 1,580 violations and inserted 2,000 buffers, and 1,781 of the 2,095
 slow pins that sign-off found at SS were on flop outputs with such a wire. With
 the bands the stitch reports 34.8 mm at global placement and 119.9 um for the
