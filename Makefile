@@ -48,7 +48,7 @@ TOOLS = $(shell yosys -V 2>/dev/null | head -1; $(OPENROAD) -version 2>/dev/null
 SETTINGS = FLOW_HOME=$(FLOW_HOME) STREAMS=$(STREAMS) DONT_USE=$(DONT_USE) TOOLS=$(TOOLS)
 STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
-.PHONY: rtl-lint celllist synth floorplan place cts grt route finish views signoff \
+.PHONY: rtl-lint celllist synth floorplan gplace place cts grt route finish views signoff \
   audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
   lockstep-sim lockstep-sim-selftest clock-report floorplan-final sources ci clean
 
@@ -199,10 +199,12 @@ audit-selftest: celllist
 
 # Placement checks, once a mode
 # Endpoints are judged in func only (see scripts/check_place.tcl).
-CHECK_PLACE = $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_place.tcl
-PLACED := $(RESULTS)/3_place.odb
+CHECK_LEGALITY ?= 1
+CHECK_PLACE = CHECK_LEGALITY=$(CHECK_LEGALITY) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_place.tcl
+PLACED ?= $(RESULTS)/3_place.odb
+GPLACED := $(RESULTS)/3_3_place_gp.odb
 
-check-place: place
+check-place: $(if $(filter $(GPLACED),$(PLACED)),gplace,place)
 	mkdir -p $(CI)/check_place
 	CHECK_DB=$(PLACED) CHECK_SDC=$(FUNC_SDC) CHECK_ENDPOINTS=1 \
 	  $(CHECK_PLACE) > $(CI)/check_place/func.log 2>&1 || \
@@ -213,7 +215,7 @@ check-place: place
 	@grep -h "^check_place: PASS" $(CI)/check_place/func.log $(CI)/check_place/shift.log
 
 # A damaged copy of the placed database with a broken SDC must fail on each fault.
-place-selftest: place
+place-selftest: $(if $(filter $(GPLACED),$(PLACED)),gplace,place)
 	mkdir -p $(CI)/check_place
 	CASE_SOURCE_DB=$(PLACED) CASE_DB=$(CI)/check_place/bad.odb \
 	  $(OPENROAD) -exit -no_init tests/cases/check_place_bad.tcl > $(CI)/check_place/case.log 2>&1
@@ -264,22 +266,36 @@ reset-sim-selftest: finish
 	@echo "reset-sim-selftest: PASS"
 
 # Continuous integration
+# CI takes the flow through global placement, where the chains are stitched. The
+# function checks run beside the flow. Placement legality needs detailed placement,
+# so CI leaves it out (CHECK_LEGALITY=0) and make signoff checks it on 3_place.odb.
+
+gplace: floorplan
+	$(STAGE) gplace $(STAMPS)/gplace $(GPLACED) \
+	  $(STAMPS)/floorplan $(CONFIG) flow/scan_stitch.tcl -- \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
 ci: audit-selftest
 	mkdir -p $(CI)
-	$(SIGNOFF) run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-place place-selftest
-	AUDIT_INPUT=$(RESULTS)/3_place.odb AUDIT_REPORT=$(CI)/cell_audit_place.txt $(AUDIT)
-	$(SIGNOFF) run signoff/rpe_top.toml --early $(RESULTS)/3_place.odb --out $(CI)/early
-	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG)
-	status=0; $(PYTHON) scripts/check_floorplan.py $(PLACED) --settings tests/cases/floorplan_bad_settings.txt \
+	status=0; \
+	$(SIGNOFF) run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/signoff \
+	  > $(CI)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory gplace || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(CI)/signoff.log; \
+	exit $$status
+	$(MAKE) --no-print-directory check-place place-selftest PLACED=$(GPLACED) CHECK_LEGALITY=0
+	AUDIT_INPUT=$(GPLACED) AUDIT_REPORT=$(CI)/cell_audit_place.txt $(AUDIT)
+	$(SIGNOFF) run signoff/rpe_top.toml --early $(GPLACED) --out $(CI)/early
+	$(PYTHON) scripts/check_floorplan.py $(GPLACED) --config $(CONFIG)
+	status=0; $(PYTHON) scripts/check_floorplan.py $(GPLACED) --settings tests/cases/floorplan_bad_settings.txt \
 	  > $(CI)/floorplan_bad_settings.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check: bad settings gave status $$status, not 1"; exit 1; fi
 	for expected in "signals route up to M7" "macro keep-out MACRO_ROWS_HALO_X"; do \
 	  grep -q "FAIL  settings: $$expected" $(CI)/floorplan_bad_settings.log || \
 	    { echo "floorplan check: no failure for '$$expected'"; exit 1; }; \
 	done
-	status=0; $(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG) --edit tests/cases/floorplan_bad_edit.py \
+	status=0; $(PYTHON) scripts/check_floorplan.py $(GPLACED) --config $(CONFIG) --edit tests/cases/floorplan_bad_edit.py \
 	  > $(CI)/floorplan_bad_edit.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check: bad edit gave status $$status, not 1"; exit 1; fi
 	for expected in "orientation R180" "cells centred inside a macro keep-out" "1 misplaced" "chain 3 branches"; do \
@@ -299,7 +315,7 @@ sources: place
 # runs. make signoff fails if any of them failed or the command did not end in
 # SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
-OWN_CHECKS := audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
+OWN_CHECKS := check-place audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
   lockstep-sim lockstep-sim-selftest clock-report floorplan-final
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # --record writes the run's figures to runs/signoff.csv
@@ -328,8 +344,24 @@ signoff: finish
 # The RTL and the final netlist under one seeded random stimulus, every output
 # compared at every clk edge. The sign-off command's rtl check leaves about 150
 # registers of this design unpaired (signoff/pending), so this stands in for it.
+#
+# Four seeds side by side, each with 20,000 compared cycles after the reset, as
+# sign-off's rtl check asks of the random runs that decide its undecided points.
+LOCKSTEP_SEEDS := 1 2 3 4
+LOCKSTEP_CYCLES := 20040
+
 lockstep-sim: finish
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/lockstep/run.py $(RESULTS)/6_final.v --work $(BUILD)/lockstep/final
+	mkdir -p $(BUILD)/lockstep
+	pids=""; for seed in $(LOCKSTEP_SEEDS); do \
+	  FLOW_HOME=$(FLOW_HOME) $(PYTHON) tb/lockstep/run.py $(RESULTS)/6_final.v --work $(BUILD)/lockstep/seed$$seed \
+	    --seed $$seed --cycles $(LOCKSTEP_CYCLES) > $(BUILD)/lockstep/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(LOCKSTEP_SEEDS); do echo "seed $$seed: $$(tail -1 $(BUILD)/lockstep/seed$$seed.log)"; done; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  tail -1 $(BUILD)/lockstep/seed$$seed.log | grep -q "^lockstep: PASS, 20000 cycles" || status=1; \
+	done; \
+	exit $$status
 
 # A netlist with one RD_DEADLINE bit tied low must differ on the AXI4-Lite read data.
 lockstep-sim-selftest: finish
@@ -366,3 +398,42 @@ endif
 
 clean:
 	rm -rf $(WORK) $(CELLLIST) $(CI)
+
+# SRAM wrappers over the project's macro models: two writes to one address, then
+# a read of the second
+SRAM_TEST ?= $(BUILD)/sram_test
+SRAM_TEST_SOURCES := tb/sram/sram_wrapper_tb.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/sram_128x64.sv
+SRAM_TEST_BUILD = verilator --binary --timing --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module sram_wrapper_tb -o sram_wrapper_tb
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+
+.PHONY: sram-test sram-test-selftest bench-streams12
+sram-test:
+	mkdir -p $(SRAM_TEST)
+	$(SRAM_TEST_BUILD) --Mdir $(SRAM_TEST)/own $(SRAM_TEST_SOURCES) model/macros/*.v > $(SRAM_TEST)/own_build.log 2>&1
+	$(SRAM_TEST)/own/sram_wrapper_tb
+
+# The kit's 256-word models merge a write into the old word, so the test must fail
+# on both of them. The 128x64 keeps the project's model and must still pass.
+sram-test-selftest:
+	mkdir -p $(SRAM_TEST)
+	$(SRAM_TEST_BUILD) --Mdir $(SRAM_TEST)/kit $(SRAM_TEST_SOURCES) $(KIT_VERILOG)/fakeram_256x128.v \
+	  $(KIT_VERILOG)/fakeram_256x64.v model/macros/fakeram7_128x64.v > $(SRAM_TEST)/kit_build.log 2>&1
+	status=0; $(SRAM_TEST)/kit/sram_wrapper_tb > $(SRAM_TEST)/kit.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "sram-test-selftest: the kit's models passed"; exit 1; fi
+	for wrapper in sram_256x128 sram_256x64; do \
+	  grep -q "^sram_wrapper_tb: FAIL $$wrapper address" $(SRAM_TEST)/kit.log || \
+	    { echo "sram-test-selftest: no failure for $$wrapper"; exit 1; }; \
+	done
+	if grep -q "FAIL sram_128x64" $(SRAM_TEST)/kit.log; then \
+	  echo "sram-test-selftest: sram_128x64 failed on the project's model"; exit 1; fi
+	@grep "^sram_wrapper_tb: FAIL" $(SRAM_TEST)/kit.log
+	@echo "sram-test-selftest: PASS"
+
+# The bench at STREAMS = 12, with the workload at P = 12 and the fewer run at
+# P = 11, 10 and 9. Sign-off builds the bench at the default only.
+BENCH_STREAMS12 ?= $(BUILD)/bench_streams12
+BENCH_JOBS ?= 2
+
+bench-streams12:
+	$(PYTHON) tb/streams/run.py --streams 12 --work $(BENCH_STREAMS12) --jobs $(BENCH_JOBS) workload fewer

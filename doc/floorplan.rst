@@ -19,27 +19,28 @@ Outline
 -------
 
 The outline is a rectangle of 1.4 to 1 and the core starts at 56% utilization,
-counting standard cells and macros. ``floorplan.tcl`` measures the synthesized
-netlist when the floorplan step runs and sizes the die from it, so the outline
-follows the RTL. Flops are counted at the size of their scan twins (SDFHx1 is
-1.35 um wide against 1.08 um for DFFHQNx1), because the scan swap comes right
-after and the core must hold the netlist that is actually placed. The core has a
-margin of 2.16 um on every side, which is eight rows and a whole number of sites
-and M4 tracks.
-
-For the RTL of commit ec75b20 (six streams), the floorplan step of run
-``place-row`` gave:
+counting standard cells and macros. It was sized from the synthesized netlist
+of the frozen RTL (commit ec75b20, six streams) and is fixed since then:
+``floorplan.tcl`` sets the die and core below and only reports the utilization
+that the current netlist gives. A later RTL change moves the utilization a
+little and never the outline. Flops are counted at the size of their scan
+twins (SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1), because the scan
+swap comes right after and the core must hold the netlist that is actually
+placed. The core has a margin of 2.16 um on every side, which is eight rows and
+a whole number of sites and M4 tracks.
 
 =========================================  ==================
 Macros (12 + 4 + 4)                        21,107 um2
-Standard cells with scan flops             11,436 um2
+Standard cells with scan flops (ec75b20)   11,436 um2
 Core at 56%                                285.984 x 203.040 um
 Die (width to height 1.4000)               290.304 x 207.360 um
-Utilization at the floorplan               56.04%
+Utilization at the floorplan (ec75b20)     56.04%
 =========================================  ==================
 
 The core height is rounded to whole rows (0.27 um) and the width to whole sites
-(0.054 um), which is why the utilization is not exactly 56.00%.
+(0.054 um), which is why the utilization is not exactly 56.00%. The die area,
+60,197 um2, is held to the specification's limit of 60,200 um2 by sign-off, and
+``scripts/check_floorplan.py`` fails on any other die.
 
 Macro row
 ---------

@@ -3,8 +3,8 @@
 FLOORPLAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # Outline
-# floorplan.tcl sets the die and core from the synthesized area. The flow still
-# wants one way of sizing the core before it runs, so these give the same target.
+# floorplan.tcl sets the fixed die and core of RTL freeze. The flow still wants one
+# way of sizing the core before it runs, so these give the same target.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.714
 export CORE_MARGIN = 2.16

@@ -10,7 +10,7 @@ proc um {value} {
 
 # Synthesized area
 # Flops are counted at the size of their scan twins, because the scan swap
-# follows this step and the outline must hold the netlist that is placed.
+# follows this step. The sum only reports the utilization of the fixed outline.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,23 +27,14 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-set utilization 0.56
-set aspect 1.4
+# Fixed at RTL freeze from 11,435.5 um2 of cells and 21,107.3 um2 of macros at
+# 56% and 1.4:1: 752 rows of 0.270 um and 5,296 sites of 0.054 um, inside a
+# 2.16 um margin. A later RTL change moves the utilization, never the outline.
 set margin 2.16
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-
-# The die height h solves (1.4 h - 2 m) (h - 2 m) = core area for the margin m.
-# It is then rounded to whole rows and the width to whole sites.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height_guess [expr {(4.8 * $margin + sqrt(23.04 * $margin * $margin - 5.6 * (4.0 * $margin * $margin - $core_target))) / 2.8}]
-set rows [expr {round(($height_guess - 2.0 * $margin) / $row_height)}]
-set die_height [expr {2.0 * $margin + $rows * $row_height}]
-set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
-set die_width [expr {2.0 * $margin + $sites * $site_width}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set die_width 290.304
+set die_height 207.360
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

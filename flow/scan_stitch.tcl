@@ -337,3 +337,9 @@ set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest > 1.05 * $shortest} {
   utl::error FLW 933 "Chain lengths $shortest to $longest differ by more than 5%"
 }
+
+# Supplies
+# Timing-driven global placement adds buffers without supply connections, and the
+# stitch adds lockup latches and port drivers. The placed database of this step is
+# checked on its own in CI, so they are connected here.
+global_connect

@@ -101,6 +101,45 @@ if {$counted == 0} {
   audit_error "no instances in $input"
 }
 
+# Instances by class and by unit
+# The flow names what it adds (clkbuf, clkload, hold, place, wire, input, output and
+# the like), so cells under a u_ prefix are those of synthesis, counted by unit.
+set by_class [dict create]
+set by_unit [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set class macros
+  } elseif {[regexp {^(TAPCELL)} $master_name]} {
+    set class "taps and row ends"
+  } elseif {[regexp {^(FILLER|DECAP)} $master_name]} {
+    set class "fill and decap"
+  } elseif {[regexp {^(clkbuf|clkload|clknet)} $name]} {
+    set class "clock tree"
+  } elseif {[regexp {^hold} $name]} {
+    set class "hold cells"
+  } elseif {[regexp {^TIE} $master_name]} {
+    set class ties
+  } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+    set class flops
+  } elseif {[regexp {^(DHL|DLL)} $master_name]} {
+    set class latches
+  } elseif {[regexp {^ICG} $master_name]} {
+    set class "clock gates"
+  } elseif {![regexp {^u_} $name]} {
+    set class "port and repair buffers"
+  } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+    set class "buffers and inverters from synthesis"
+  } else {
+    set class "other logic"
+  }
+  dict incr by_class $class
+  if {[regexp {^(u_[A-Za-z0-9_]+)} $name -> unit]} {
+    dict incr by_unit $unit
+  }
+}
+
 # Verdict
 set lines {}
 set failed 0
@@ -110,6 +149,15 @@ lappend lines [format "%-28s %8d" "fill, decap and tap cells" $physical]
 lappend lines [format "%-28s %8d" "macros" $macros]
 dict for {vt count} $by_vt {
   lappend lines [format "%-28s %8d %6.2f%%" $vt $count [expr {100.0 * $count / $counted}]]
+}
+lappend lines "Instances by class"
+foreach class {flops latches "clock gates" "other logic" "buffers and inverters from synthesis" \
+    "port and repair buffers" "hold cells" "clock tree" ties macros "taps and row ends" "fill and decap"} {
+  lappend lines [format "  %-38s %8d" $class [expr {[dict exists $by_class $class] ? [dict get $by_class $class] : 0}]]
+}
+lappend lines "Cells of synthesis by unit"
+foreach {unit count} [lsort -stride 2 -integer -index 1 -decreasing $by_unit] {
+  lappend lines [format "  %-38s %8d" $unit $count]
 }
 set slvt_share [expr {double([dict get $by_vt SLVT]) / $counted}]
 if {$slvt_share > $slvt_limit} {

@@ -11,6 +11,7 @@ import sys
 UTILIZATION_PCT = 56.0
 UTILIZATION_BAND_PCT = 2.0
 ASPECT = 1.4
+DIE_UM = (290.304, 207.360)
 CHAIN_COUNT = 8
 CHAIN_SPREAD = 0.05
 KEEP_OUT_UM = 1.0
@@ -104,6 +105,8 @@ def check_outline(report, block):
     height = um(block, die.dy())
     report.check(abs(width / height - ASPECT) < 0.005 * ASPECT,
                  f"outline: die {width:.3f} x {height:.3f} um, width to height {width / height:.4f} (1.4)")
+    report.check(abs(width - DIE_UM[0]) < 0.001 and abs(height - DIE_UM[1]) < 0.001,
+                 f"outline: die {width:.3f} x {height:.3f} um, fixed at {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
     inside = (core.xMin() >= die.xMin() and core.yMin() >= die.yMin()
               and core.xMax() <= die.xMax() and core.yMax() <= die.yMax())
     report.check(inside, "outline: core inside the die")

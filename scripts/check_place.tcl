@@ -67,8 +67,13 @@ if {![info exists ::env(CHECK_ENDPOINTS)] || $::env(CHECK_ENDPOINTS)} {
 }
 
 # Placement legality
-if {[catch {check_placement -verbose} message]} {
-  check_fail "check_placement: $message"
+# Only a detailed placement is legal, so CHECK_LEGALITY=0 skips this on a global one.
+if {![info exists ::env(CHECK_LEGALITY)] || $::env(CHECK_LEGALITY)} {
+  if {[catch {check_placement -verbose} message]} {
+    check_fail "check_placement: $message"
+  }
+} else {
+  puts "check_place: placement legality is not judged on this database"
 }
 
 # Macros

@@ -109,3 +109,8 @@ min = 25
 [[goal]]
 figure = "bench_seek_cycles_max"
 max = 24
+
+# Outline at RTL freeze: 56% starting utilization at 1.4:1 (die 290.304 x 207.360 um)
+[[goal]]
+figure = "die_area_um2"
+max = 60200
