@@ -50,7 +50,7 @@ STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
 .PHONY: rtl-lint celllist synth floorplan gplace place cts grt route finish views signoff \
   audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  lockstep-sim lockstep-sim-selftest clock-report floorplan-final sources ci clean
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest sources ci clean
 
 rtl-lint:
 	scripts/lint.sh
@@ -84,6 +84,10 @@ cts: place
 	$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
 	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/keep_lvt.tcl scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts
+	CLOCK_SLEW_DB=$(RESULTS)/4_cts.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_slew.tcl > $(REPORTS)/clock_slew.log 2>&1 || \
+	  { awk '/OVER$$/ && shown++ < 20' $(REPORTS)/clock_slew.log; tail -1 $(REPORTS)/clock_slew.log; exit 1; }
+	@grep "^clock_slew: PASS" $(REPORTS)/clock_slew.log
 
 grt: cts
 	$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
@@ -287,8 +291,8 @@ ci: audit-selftest
 	$(MAKE) --no-print-directory check-place place-selftest PLACED=$(GPLACED) CHECK_LEGALITY=0
 	AUDIT_INPUT=$(GPLACED) AUDIT_REPORT=$(CI)/cell_audit_place.txt $(AUDIT)
 	$(SIGNOFF) run signoff/rpe_top.toml --early $(GPLACED) --out $(CI)/early
-	$(PYTHON) scripts/check_floorplan.py $(GPLACED) --config $(CONFIG)
-	status=0; $(PYTHON) scripts/check_floorplan.py $(GPLACED) --settings tests/cases/floorplan_bad_settings.txt \
+	$(PYTHON) scripts/check_floorplan.py $(GPLACED) --config $(CONFIG) --global-placement
+	status=0; $(PYTHON) scripts/check_floorplan.py $(GPLACED) --settings tests/cases/floorplan_bad_settings.txt --global-placement \
 	  > $(CI)/floorplan_bad_settings.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check: bad settings gave status $$status, not 1"; exit 1; fi
 	for expected in "signals route up to M7" "macro keep-out MACRO_ROWS_HALO_X"; do \
@@ -296,9 +300,9 @@ ci: audit-selftest
 	    { echo "floorplan check: no failure for '$$expected'"; exit 1; }; \
 	done
 	status=0; $(PYTHON) scripts/check_floorplan.py $(GPLACED) --config $(CONFIG) --edit tests/cases/floorplan_bad_edit.py \
-	  > $(CI)/floorplan_bad_edit.log || status=$$?; \
+	  --global-placement > $(CI)/floorplan_bad_edit.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "floorplan check: bad edit gave status $$status, not 1"; exit 1; fi
-	for expected in "orientation R180" "cells centred inside a macro keep-out" "1 misplaced" "chain 3 branches"; do \
+	for expected in "orientation R180" "1 misplaced" "chain 3 branches"; do \
 	  grep -q "FAIL  .*$$expected" $(CI)/floorplan_bad_edit.log || \
 	    { echo "floorplan check: no failure for '$$expected'"; exit 1; }; \
 	done
@@ -316,7 +320,7 @@ sources: place
 # SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
 OWN_CHECKS := check-place audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  lockstep-sim lockstep-sim-selftest clock-report floorplan-final
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -384,6 +388,18 @@ clock-report: views
 # carries the starting utilization, and the bump feed points for IR drop
 floorplan-final: finish
 	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG)
+
+# The same damage as in CI, now with the keep-out item judged on the legal placement
+floorplan-final-selftest: finish
+	mkdir -p $(OWN)
+	status=0; $(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG) --edit tests/cases/floorplan_bad_edit.py \
+	  > $(OWN)/floorplan_bad_edit.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "floorplan-final-selftest: bad edit gave status $$status, not 1"; exit 1; fi
+	for expected in "orientation R180" "cells centred inside a macro keep-out" "1 misplaced" "chain 3 branches"; do \
+	  grep -q "FAIL  .*$$expected" $(OWN)/floorplan_bad_edit.log || \
+	    { echo "floorplan-final-selftest: no failure for '$$expected'"; exit 1; }; \
+	done
+	@echo "floorplan-final-selftest: PASS"
 
 # Protocol models
 MODEL_MK := model/murphi/model.mk

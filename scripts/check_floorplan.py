@@ -168,7 +168,7 @@ def check_macros(report, block):
                 report.check(False, f"macros {macros[first].getName()} and {macros[second].getName()} overlap")
 
 
-def check_keep_outs(report, block, settings):
+def check_keep_outs(report, block, settings, global_placement):
     halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * block.getDbUnitsPerMicron())
     halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * block.getDbUnitsPerMicron())
     zones = []
@@ -213,8 +213,11 @@ def check_keep_outs(report, block, settings):
                 cells_in += 1
                 break
     report.check(placed, "keep-outs: every cell placed")
-    report.check(off_site == 0, f"keep-outs: placement legal, {off_site} of {cells} cells off the row sites "
-                 "(the rule is judged after detailed placement, on 3_place.odb)")
+    if global_placement:
+        print(f"not judged  keep-outs: {off_site} of {cells} cells off the row sites and {cells_in} centred "
+              "inside a macro keep-out at global placement (judged on 3_place.odb)")
+        return
+    report.check(off_site == 0, f"keep-outs: placement legal, {off_site} of {cells} cells off the row sites")
     report.check(cells_in == 0, f"keep-outs: {cells_in} of {cells} cells centred inside a macro keep-out")
 
 
@@ -484,6 +487,8 @@ def main():
     source.add_argument("--settings", help="file of NAME = VALUE lines in place of the flow")
     parser.add_argument("--edit", help="Python file run on the block before the checks (test cases)")
     parser.add_argument("--sources", help="write the bump feed points of [power] sources to this file")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="a database before detailed placement: cell legality and keep-outs are not judged")
     args = parser.parse_args()
 
     import odb
@@ -506,7 +511,7 @@ def main():
         check_outline(report, block)
         check_utilization(report, block)
         check_macros(report, block)
-        check_keep_outs(report, block, settings)
+        check_keep_outs(report, block, settings, args.global_placement)
         check_pins(report, block)
         check_layers(report, block)
         check_chains(report, block)

@@ -126,13 +126,18 @@ if {$open_supplies > 10} {
 }
 
 # Grid reach
-# M8 and M9 have no resistance in the platform, and the grid check needs one.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    check_fail "power grid $net: $message"
+# M8 and M9 have no resistance in the platform, and the grid check needs one. Cells
+# reach the rails only once they stand in rows, so this needs a legal placement too.
+if {![info exists ::env(CHECK_LEGALITY)] || $::env(CHECK_LEGALITY)} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      check_fail "power grid $net: $message"
+    }
   }
+} else {
+  puts "check_place: grid reach is not judged on this database"
 }
 
 if {$failures} {
