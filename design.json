@@ -73,7 +73,9 @@
       "+test=resets",
       "+test=fewer",
       "+test=gaps",
-      "+test=queues"
+      "+test=queues",
+      "+test=replay",
+      "+test=follow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,9 +99,11 @@ run has no result, and a case marked not covered has no test yet.
      - serious
      - Plain models of all three macros, named in the sign-off
        configuration.
-     - Played data compared in every run. The wrapper test with two writes
-       to one address is not built, so the case is not covered on its
-       own.
+     - Played data compared in every run, and ``make sram-test``, which
+       writes two values to one address of each wrapper and reads back the
+       second. ``make sram-test-selftest`` requires it to fail on the kit's
+       256x128 and 256x64 models, which return all ones once a word of 0xA
+       nibbles is written over one of 0x5 nibbles.
    * - DR-9
      - The twelve 256x128 macros put 60 mW into about 0.022 mm2. Scaled from
        the kit's 2.7% at 1.6 W/mm2 the drop under the array is about 4.6%
@@ -199,7 +201,10 @@ run has no result, and a case marked not covered has no test yet.
        92 and 84 beats at P = 6 to 12). The 25% margin holds at every P.
      - ``test=fewer`` (P = 3, 4 and 5) and ``test=workload`` (P =
        ``STREAMS``). P = 6 and 7 ran in ``test=fewer`` at the ``STREAMS`` = 8
-       build (commit 6e93664). P = 9 to 12 not yet run.
+       build (commit 6e93664). ``make bench-streams12`` runs both at
+       ``STREAMS`` = 12, where the lowest level was 28.6% of the share at
+       P = 12 and 30.4%, 30.0% and 30.4% at P = 11, 10 and 9, with no
+       underrun.
    * - SR-2
      - A playback stream on the newest extent drains faster than capture
        records, overtakes it and reads unwritten SSD blocks, which return
@@ -209,8 +214,10 @@ run has no result, and a case marked not covered has no test yet.
        waits silently there.
      - Every run, with the reference model failing an NVMe read at or past
        the written end, ``test=workload``, which plays close behind capture,
-       and ``make model``. The case of P = 1 on the newest extent and the
-       ``at recorded end`` status bit are not covered.
+       and ``make model``. ``test=follow`` plays P = 1 two blocks behind the
+       newest extent, with ``at recorded end`` seen set while the stream
+       waits silent there and clear once back-pressure has let capture run
+       ahead of its full ring.
    * - SR-3
      - The NVMe write of a slot could issue after its last W beat but before
        its B, so the SSD may fetch old bytes.
@@ -231,8 +238,12 @@ run has no result, and a case marked not covered has no test yet.
        64-bit entry has no room and a length table does not fit, so replay
        still sends the stale remainder. Open, listed in the specification's
        known limits.
-     - ``test=gaps`` covers closing at a gap and at a stop. Replay across a
-       short extent is open and has no test of the fix.
+     - ``test=gaps`` covers closing at a gap and at a stop. ``test=replay``
+       replays across stops, one-packet extents, the end of a full extent
+       and overflow gaps, and from seeks into the gaps, with data and
+       timestamps compared beat by beat. ``test=gaps`` and ``test=errors``
+       cross short extents while capture runs. On the RTL before the length table all three fail at the
+       first NVMe read past the end of a short extent.
    * - SR-5
      - With ``s_axil_bvalid`` waiting, ``rst_n`` alone dropped it before its
        handshake, lost accepted accesses with no answer, and its
@@ -244,7 +255,8 @@ run has no result, and a case marked not covered has no test yet.
        are not gated by ``rst_n``.
      - ``test=resets``, ``rst_n`` alone in mid-traffic with a write in
        flight, and the sweep of the reset over 14 offsets of a write and a
-       read. A ``SEEK`` waiting across the reset is not covered.
+       read. A ``SEEK`` waiting behind another when ``rst_n`` alone falls is
+       answered SLVERR and leaves no position, at three reset delays.
    * - SR-6
      - ``cfg_rst_n`` falling near a ``cfg_clk`` edge reaches the synchronous
        resets at different times, so ``clk`` can apply a request with a

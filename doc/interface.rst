@@ -416,7 +416,9 @@ A playback packet is 16 beats of one ``pb_tid`` with ``pb_tlast`` on beat
 16. Streams are interleaved a pair (two beats) at a time, so beats of
 different ``pb_tid`` values mix on the port, as AXI4-Stream allows.
 ``pb_tuser`` is the timestamp of the beat, counted on by one per beat from
-the seek result.
+the seek result and reloaded from the index at the first beat of every
+later extent. Playback sends exactly the recorded packets of each extent,
+so a short extent is followed at once by the first packet of the next.
 
 NVMe formats
 ------------
@@ -656,7 +658,7 @@ before the stream's capture starts and left alone until the next ``rst_n``.
      - 0
      - Read completions with no read outstanding, and bad CIDs
 
-``PARAMS`` reads 0x00108008 at eight streams and 0x0008400C at twelve.
+``PARAMS`` reads 0x00104008 at eight streams and 0x0008400C at twelve.
 Counters are 32 bits and wrap.
 
 .. list-table:: Capture stream registers, base 0x100 + 0x20 x s (0x100 to 0x1BC at six streams)
@@ -836,6 +838,15 @@ playback section).
        macro can proceed in the same cycle.
    * - A seek while an index write of the same capture stream is waiting
      - The order is free. The seek may or may not see the new extent.
+   * - A seek to a time in the gap behind a short extent
+     - ``SEEK_STATUS`` and ``SEEK_EXTENT`` report that extent and the block
+       the time falls in. Playback starts at block 0 of the next extent,
+       with its recorded timestamps, once the source has written it.
+   * - Playback reaches the end of a short extent
+     - The next packet sent is the first packet of the next extent, with
+       the timestamp recorded for it. If that timestamp has not been read
+       from the index yet, the stream's turn passes with nothing sent and
+       no underrun counted.
    * - ``PB_START`` while a stream plays, or with no mask bit below
        ``STREAMS``
      - SLVERR, ignored.

@@ -281,10 +281,29 @@ way.
 Index search
 ~~~~~~~~~~~~
 
-Capture stream ``s`` owns index entries ``[s * E, s * E + E)``, with ``E``
-equal to 1024 / ``STREAMS`` rounded down to a power of two (128 at six to
-eight streams, 64 at nine to twelve). Extent ``n`` is at entry
+The index memory holds two tables. Capture stream ``s`` owns timestamp
+entries ``[s * E, s * E + E)``, and extent ``n`` has its entry at
 ``s * E + (n mod E)``. The valid entries are the newest ``min(extents, E)``.
+Above the timestamps lies the length table. When an extent closes, full or
+short, the packer writes its length in packets (1 to 2,048) into a 16-bit
+field, four fields to a word. The length of extent ``n`` of stream ``s`` is
+field ``n mod 4`` (bits ``16f + 15`` to ``16f``) of word
+``STREAMS * E + s * E / 4 + (n mod E) / 4``. Both tables must fit in 1,024
+words, so ``E`` is the largest power of two with
+``STREAMS * E * 5 / 4 <= 1024``: 128 at six streams and 64 at seven to
+twelve. At six streams the tables take 768 and 192 words.
+
+The macros have no write mask, so a length write reads its word and writes
+it back with one field replaced, two macro cycles in all. Length writes of
+one stream come in extent order, one at a time. The search unit counts, per
+capture stream, the extents whose timestamp is written and those whose
+length is written, and a lookup of an entry not yet written is answered as
+not ready.
+
+The index port serves, in this order: the probes of a running search, the
+packer's length and timestamp writes, the read-ahead engine's length
+lookups and the playback output's timestamp lookups. A lookup or write on
+one macro does not wait for a probe on another.
 
 A seek names a playback stream, a source capture stream and a 64-bit target
 time. The search finds the newest valid extent ``n`` with
@@ -359,10 +378,42 @@ does not play, and its turns pass with nothing sent. P, the ranks and the
 shares stay until no stream plays, and P and the ranks then go back to 0.
 
 A playing stream issues NVMe reads block by block from its position into a
-16-slot playback ring at ``PB_RING_BASE(p) + slot * 4096``. Block 255 of an
-extent is followed by block 0 of the next. The region slot of the position
-(extent mod ``CAP_REGION``) is computed by a serial remainder unit, about 33
-cycles per stream after each seek, and the stream's NVMe reads wait for it.
+16-slot playback ring at ``PB_RING_BASE(p) + slot * 4096``. The region slot
+of the position (extent mod ``CAP_REGION``) is computed by a serial
+remainder unit, about 33 cycles per stream after each seek, and the
+stream's NVMe reads wait for it.
+
+Extents on playback
+  While the source extent is still being written (the source's written end
+  lies in it), every block below the written end is full, and the engine
+  reads them as full blocks. Once the written end has passed the extent,
+  the engine looks up the extent's length L from the index and reads only
+  its recorded blocks, ``ceil(L / 8)`` of them, the last holding
+  ``L - 8 * (ceil(L / 8) - 1)`` packets. After the last block it goes on to
+  block 0 of the next extent. A full extent ends after block 255 in the same
+  way. If the position already lies past the last block, for example after
+  a seek to a time in the gap behind a short extent, the engine moves to
+  block 0 of the next extent without a read.
+
+  From the ring slot of a partial last block only the recorded packets are
+  copied into the buffer, four bursts a packet. The slot is released once
+  they have landed.
+
+  Every ring slot that starts an extent reached from the one before it
+  carries a start mark, and so does the first burst copied from it into the
+  buffer. When the playback output takes the first pair of a marked burst,
+  the stream's timestamp is reloaded from the index entry of the new
+  extent, the timestamp of its first beat. The output looks that entry up
+  ahead of time, as soon as the source stream has written it, and holds
+  it. If it has not arrived when the marked pair is due, the stream's turn
+  passes with nothing sent and no underrun counted.
+
+  For example, capture stream 2 records 100 packets of extent 7, is
+  stopped, and starts again later as extent 8. Playback from extent 7
+  block 0 reads blocks 0 to 12 of extent 7 (13 blocks, 4 packets in block
+  12), sends its 100 packets with timestamps counted on from the seek
+  result, and then sends extent 8 from its first packet, whose beats carry
+  the timestamps recorded with them.
 
 When a slot is filled, the engine copies it with 4-beat AXI reads into the
 stream's region of the buffer. Read-ahead is paced by time slots. A rank
@@ -702,6 +753,13 @@ Busy and filled playback slots
   busy and not stale. A completion for a slot that is not busy is counted in
   ``UNEXPECTED_COMPLETIONS`` and dropped.
 
+Extent length before use
+  The read-ahead engine looks up an extent's length only once the written
+  end has passed the extent, and the search unit answers a lookup as not
+  ready until that length is written, so a stale length from an earlier
+  lap of the index is never used. The playback output looks up a timestamp
+  entry only once the search unit has it.
+
 Dropping on stop, seek and start
   The event frees the stream's filled, reading and copying slots at once and
   keeps their busy flags (as stale). The busy clear of a completion in the
@@ -808,18 +866,17 @@ The hold buffer count after CTS has not been measured yet.
 Known limits
 ------------
 
-* Replay of an extent closed short is not handled. The 64-bit index entry
-  has no room for a length, and a length table per extent does not fit the
-  memory budget, so playback does not know where a short extent ends. It
-  sends the stale remainder of the extent as recorded data, and its
-  timestamps count on from the start of the extent through the next extent
-  and later ones until the next seek. Software can find short extents from
-  ``CAP_SHORT_LENGTH(s)`` and ``CAP_TS_MISMATCH(s)`` and seek past them.
+* A seek to a time in the gap behind a short extent reports that extent
+  and the block the time falls in, as for any seek, but playback starts at
+  block 0 of the next extent. Its first beat is the first one recorded
+  after the gap.
+* The length table halves the index at seven and eight streams, from 128
+  to 64 extents per stream.
 * A stream sought to less than one share before the end of a recording
   that is still enabled stays silent until capture writes more of that
   stream or its share fills.
-* The index keeps the newest 128 extents per stream at six to eight streams
-  (64 at nine to twelve). At six streams sharing the link that is about
+* The index keeps the newest 128 extents per stream at six streams (64 at
+  seven to twelve). At six streams sharing the link that is about
   31 ms of recording, and an older seek returns out of range.
 * ``CAP_REGION(s)`` must be at least ``E`` extents and must not change after
   capture has started. A smaller region lets a later lap overwrite SSD
@@ -831,7 +888,7 @@ Known limits
 Verification
 ------------
 
-The self-checking testbench has eight runs, selected by ``test=NAME``.
+The self-checking testbench has ten runs, selected by ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -856,23 +913,55 @@ The self-checking testbench has eight runs, selected by ``test=NAME``.
        RRESP errors, staging overflow
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic at minimum length,
-       then an access in the first cycle, and a sweep of 14 offsets, three
-       reset kinds, and a write and a read
+       then an access in the first cycle, a sweep of 14 offsets, three
+       reset kinds, and a write and a read, and ``rst_n`` alone while a
+       ``SEEK`` waits behind another, which must be answered with SLVERR and
+       leave no position behind
    * - ``test=fewer``
-     - Fewer playing streams than ``STREAMS`` (P = 5, 4 and 3), streams
-       stopped mid-run, restart after a stop
+     - Fewer playing streams than ``STREAMS`` (P = 5, 4 and 3, or 11, 10 and
+       9 at twelve streams), streams stopped mid-run, restart after a stop
    * - ``test=gaps``
      - Capture gaps, timestamp jumps, stops and restarts in mid-extent,
        one-packet extents, seeks checked against the index, playback across
-       short extents, the last recorded block of each extent, playback at the
-       end of an idle and of a stopped recording, stops at a block boundary
-       against the NVMe write completion, and streams that have drained at
-       the end of a stopped recording and stay silent when a late write
-       completion moves the written end on
+       short extents, the last recorded block of each extent and what
+       follows it, playback at the end of an idle and of a stopped
+       recording, stops at a block boundary against the NVMe write
+       completion, and streams that have drained at the end of a stopped
+       recording and stay silent when a late write completion moves the
+       written end on
    * - ``test=queues``
      - Capture on every stream with the NVMe command port held off and the
        B responses held back, so that pushes into the write queues meet the
        cycles after an issue in which the scheduler refuses them
+   * - ``test=replay``
+     - One capture stream records extents of 100, 40, 1 and 30 packets with
+       a stop and a timestamp jump between them. Five streams replay them
+       from before the first stop, from inside the partial last block and
+       from the gaps behind the first two extents, and one stream does so
+       alone. Two streams sought into the gap behind the newest extent stay
+       silent until the next extent is recorded and then play it. Six
+       streams play through 64 one-packet extents with eight seeks among
+       them, and one stream plays across the end of a full extent. Then a
+       write stall loses packets of every stream in mid-extent, and each
+       stream that lost one replays across its gap.
+       Every stream must send exactly the recorded packets with their
+       recorded timestamps, copy no unrecorded packet into the buffer, and
+       then wait silent at the recorded end
+   * - ``test=follow``
+     - One playback stream (P = 1) two blocks behind the newest extent of
+       six recording streams waits silent at the written end with ``at
+       recorded end`` set. With ``pb_tready`` held low until its ring is
+       full the bit must read clear, and once the port drains again the
+       stream must come back to the written end with no underrun
+
+Two more checks run outside sign-off, which builds the bench at the default
+size only and forbids parameter overrides in it. ``make bench-streams12``
+builds the bench at ``STREAMS`` = 12 and runs ``test=workload`` (P = 12) and
+``test=fewer`` (P = 11, 10 and 9). ``make sram-test`` writes two values to
+one address of each SRAM wrapper over the project's macro models and reads
+back the second, and ``make sram-test-selftest`` requires that test to fail
+on the kit's models of the two 256-word macros, which merge a write into the
+old word.
 
 Only the ports and the AXI4-Lite side are visible to the testbench. An
 underrun is a pair slot in which ``pb_tready`` is high and ``pb_tvalid`` low
@@ -883,7 +972,9 @@ is measured from the B handshake of the ``SEEK`` write to the
 
 The testbench does not yet check the read order across streams, the tie
 between equal deadlines at the ports, a stop and a seek result in the same
-cycle, or an out-of-range seek of a playing stream.
+cycle, or an out-of-range seek of a playing stream. Nor does it show
+whether any turn passed because a timestamp had not been read from the
+index in time. Builds of seven to eleven streams are not run.
 
 .. list-table:: Workload figures
    :header-rows: 1

@@ -21,7 +21,7 @@ package rpe_ref_pkg;
   int index_entries = 128;
   int queue_entries = 16;
 
-  // Index and queue memories are split evenly, a power of two per stream
+  // Queue memories are split evenly, a power of two per stream
   function automatic int per_stream_words(int words, int count);
     int entries;
     entries = 1;
@@ -29,9 +29,17 @@ package rpe_ref_pkg;
     return entries;
   endfunction
 
+  // The index holds E timestamps and E / 4 length words per stream
+  function automatic int index_entries_for(int count);
+    int entries;
+    entries = 1;
+    while (count * entries * 2 * 5 <= INDEX_WORDS * 4) entries *= 2;
+    return entries;
+  endfunction
+
   function automatic void set_streams(int count);
     streams = count;
-    index_entries = per_stream_words(INDEX_WORDS, count);
+    index_entries = index_entries_for(count);
     queue_entries = per_stream_words(QUEUE_WORDS, count);
   endfunction
 
@@ -39,9 +47,20 @@ package rpe_ref_pkg;
   int unsigned fail_count = 0;
   longint unsigned cycle = 0;
 
-  function automatic void fail(string message);
+  // A kind of failure that repeats prints a few times only, so that the first
+  // failures of other kinds still show
+  int unsigned fail_kind_count[string];
+  int unsigned fail_printed = 0;
+
+  function automatic void fail(string message, string kind = "");
     fail_count++;
-    if (fail_count <= 40) begin
+    if (kind != "") begin
+      if (!fail_kind_count.exists(kind)) fail_kind_count[kind] = 0;
+      fail_kind_count[kind]++;
+      if (fail_kind_count[kind] > 8) return;
+    end
+    if (fail_printed < 40) begin
+      fail_printed++;
       $display("BENCH FAIL at cycle %0d: %s", cycle, message);
     end
   endfunction
@@ -147,7 +166,8 @@ package rpe_ref_pkg;
     block_record block;
   endclass
 
-  // Expected beat sequence of one playback stream after a seek
+  // Expected beat sequence of one playback stream after a seek. The cursor names
+  // the next packet to play and the timestamp of the next beat.
   class play_sequence;
     bit valid;
     int source;
@@ -155,6 +175,9 @@ package rpe_ref_pkg;
     logic [63:0] start_user;
     longint unsigned beats;
     longint unsigned deadline;
+    int unsigned extent;
+    int packet;
+    logic [63:0] user;
   endclass
 
   class capture_stream;
@@ -210,7 +233,9 @@ package rpe_ref_pkg;
     playback_stream playback[STREAM_IDS];
 
     logic [63:0] extent_ts[longint unsigned];
+    int extent_length[longint unsigned];
     int extent_last_block[longint unsigned];
+    int ring_packets[longint unsigned];
     logic [63:0] dram_image[longint unsigned];
     logic [63:0] ssd_image[longint unsigned];
 
@@ -242,7 +267,9 @@ package rpe_ref_pkg;
         pb_ring_base[s] = '0;
       end
       extent_ts.delete();
+      extent_length.delete();
       extent_last_block.delete();
+      ring_packets.delete();
       dram_image.delete();
       ssd_image.delete();
       protocol_errors = 0;
@@ -415,7 +442,10 @@ package rpe_ref_pkg;
       c.packet_in_extent++;
       c.expected_user = packet.user + 64'd16;
       if (c.packet_in_block == BLOCK_PACKETS) close_block(s, 1);
-      if (c.packet_in_extent == EXTENT_PACKETS) c.open = 0;
+      if (c.packet_in_extent == EXTENT_PACKETS) begin
+        extent_length[{32'(s), 32'(c.current_extent)}] = EXTENT_PACKETS;
+        c.open = 0;
+      end
     endfunction
 
     function void close_block(int s, bit full);
@@ -444,6 +474,7 @@ package rpe_ref_pkg;
       c = capture[s];
       if (c.packet_in_block != 0) close_block(s, 0);
       c.short_length = c.packet_in_extent;
+      extent_length[{32'(s), 32'(c.current_extent)}] = c.packet_in_extent;
       c.open = 0;
     endfunction
 
@@ -458,10 +489,12 @@ package rpe_ref_pkg;
         fail($sformatf("write burst to 0x%010h outside every capture ring", address));
         return;
       end
+      // The packet written may be one that could not be dropped. Either way, every
+      // earlier unresolved packet of the stream was dropped.
       tag = data[0][63:0];
       found = -1;
       foreach (capture[s].events[i]) begin
-        if (found < 0 && capture[s].events[i].kind == EVENT_PACKET && capture[s].events[i].packet.resolution == 0
+        if (found < 0 && capture[s].events[i].kind == EVENT_PACKET && capture[s].events[i].packet.resolution != 2
             && capture[s].events[i].packet.tags[0] == tag) begin
           found = i;
         end
@@ -613,6 +646,50 @@ package rpe_ref_pkg;
              && capture[s].bursts.size() == 0;
     endfunction
 
+    // Recorded extents as playback walks them
+    function automatic bit extent_closed(int source, int unsigned extent);
+      return extent_length.exists({32'(source), 32'(extent)});
+    endfunction
+
+    // A position past the last recorded block of a closed extent moves on to
+    // block 0 of the next, without a read
+    function automatic longint unsigned read_position(int source, longint unsigned position);
+      int unsigned extent;
+      longint unsigned block;
+      extent = int'(position / EXTENT_BLOCKS);
+      block = position % EXTENT_BLOCKS;
+      while (extent_closed(source, extent) && block * BLOCK_PACKETS >= longint'(extent_length[{32'(source), 32'(extent)}])) begin
+        extent++;
+        block = 0;
+      end
+      return longint'(extent) * EXTENT_BLOCKS + block;
+    endfunction
+
+    function automatic int block_packets(int source, longint unsigned position);
+      int unsigned extent;
+      int left;
+      extent = int'(position / EXTENT_BLOCKS);
+      if (!extent_closed(source, extent)) return BLOCK_PACKETS;
+      left = extent_length[{32'(source), 32'(extent)}] - int'(position % EXTENT_BLOCKS) * BLOCK_PACKETS;
+      return (left > BLOCK_PACKETS) ? BLOCK_PACKETS : (left < 0 ? 0 : left);
+    endfunction
+
+    // Beats recorded from a block position up to the end of the recording
+    function automatic longint unsigned recorded_beats_from(int source, longint unsigned position);
+      longint unsigned packets;
+      int first;
+      int recorded;
+      packets = 0;
+      first = int'(position % EXTENT_BLOCKS) * BLOCK_PACKETS;
+      for (int unsigned n = int'(position / EXTENT_BLOCKS); n < capture[source].extent_count; n++) begin
+        if (extent_closed(source, n)) recorded = extent_length[{32'(source), 32'(n)}];
+        else recorded = capture[source].packet_in_extent;
+        if (recorded > first) packets += longint'(recorded - first);
+        first = 0;
+      end
+      return packets * PACKET_BEATS;
+    endfunction
+
     function void read_seen(nvme_command command);
       playback_stream p;
       longint unsigned position;
@@ -628,6 +705,8 @@ package rpe_ref_pkg;
       // result comes within 24 cycles and the new position needs 32 more for
       // its region slot.
       first = 0;
+      if (p.read_valid) p.read_next = read_position(p.read_source, p.read_next);
+      if (p.read_old_valid) p.read_old_next = read_position(p.read_old_source, p.read_old_next);
       if (p.read_old_valid && cycle < p.seek_cycle + 30 && command.lba == lba_of(p.read_old_source, p.read_old_next)) begin
         position = p.read_old_next;
         source = p.read_old_source;
@@ -648,7 +727,7 @@ package rpe_ref_pkg;
       end else begin
         fail($sformatf("stream %0d NVMe read LBA 0x%012h, expected 0x%012h (source %0d extent %0d block %0d)",
                        command.stream, command.lba, lba_of(p.read_source, p.read_next), p.read_source,
-                       p.read_next / EXTENT_BLOCKS, p.read_next % EXTENT_BLOCKS));
+                       p.read_next / EXTENT_BLOCKS, p.read_next % EXTENT_BLOCKS), "read order");
         return;
       end
       if (!first && p.slot_known && command.slot != (p.last_slot + 1) % RING_SLOTS) begin
@@ -656,6 +735,7 @@ package rpe_ref_pkg;
       end
       p.slot_known = 1;
       p.last_slot = command.slot;
+      ring_packets[64'(command.address >> 12)] = block_packets(source, position);
       reads_checked++;
       if (unresolved(source)) begin
         unchecked_reads++;
@@ -663,6 +743,18 @@ package rpe_ref_pkg;
         fail($sformatf("stream %0d NVMe read of source %0d extent %0d block %0d at or past the written end (extent %0d block %0d)",
                        command.stream, source, position / EXTENT_BLOCKS, position % EXTENT_BLOCKS,
                        written_end(source) / EXTENT_BLOCKS, written_end(source) % EXTENT_BLOCKS));
+      end
+    endfunction
+
+    // Only the recorded packets of a partial last block are copied into the buffer
+    function void readahead_burst(logic [39:0] address);
+      longint unsigned key;
+      int packet;
+      key = 64'(address >> 12);
+      packet = int'(address[11:9]);
+      if (ring_packets.exists(key) && packet >= ring_packets[key]) begin
+        fail($sformatf("read-ahead from 0x%010h, packet %0d of a ring slot that holds %0d recorded packets",
+                       address, packet, ring_packets[key]), "read-ahead");
       end
     endfunction
 
@@ -710,6 +802,9 @@ package rpe_ref_pkg;
       next.start_block = longint'(extent) * EXTENT_BLOCKS + block;
       next.start_user = timestamp;
       next.beats = 0;
+      next.extent = extent;
+      next.packet = block * BLOCK_PACKETS;
+      next.user = timestamp;
       ps.current = next;
       if (ps.read_valid) begin
         ps.read_old_valid = 1;
@@ -731,8 +826,13 @@ package rpe_ref_pkg;
       share_beats = (RA_BEATS / count) & ~3;
       for (int p = 0; p < streams; p++) begin
         if (mask[p] && playback[p].current.valid) begin
-          playback[p].playing = 1;
-          playback[p].current.beats = 0;
+          playback_stream ps;
+          ps = playback[p];
+          ps.playing = 1;
+          ps.current.beats = 0;
+          ps.current.extent = int'(ps.current.start_block / EXTENT_BLOCKS);
+          ps.current.packet = int'(ps.current.start_block % EXTENT_BLOCKS) * BLOCK_PACKETS;
+          ps.current.user = ps.current.start_user;
         end
       end
     endfunction
@@ -748,10 +848,32 @@ package rpe_ref_pkg;
       end
     endfunction
 
-    function automatic logic [63:0] play_tag(play_sequence q, longint unsigned beat);
+    // Playback goes on to the next extent at the end of a closed one, with the
+    // timestamp of its index entry
+    function void play_skip_ended(play_sequence q);
+      while (extent_closed(q.source, q.extent) && q.packet >= extent_length[{32'(q.source), 32'(q.extent)}]
+             && q.extent + 1 < capture[q.source].extent_count) begin
+        q.extent++;
+        q.packet = 0;
+        q.user = extent_ts[{32'(q.source), 32'(q.extent)}];
+      end
+    endfunction
+
+    function automatic logic [63:0] play_tag(play_sequence q);
       longint unsigned block_index;
-      block_index = q.start_block + beat / BLOCK_BEATS;
-      return ssd_tag(lba_of(q.source, block_index), int'(beat % BLOCK_BEATS));
+      block_index = longint'(q.extent) * EXTENT_BLOCKS + q.packet / BLOCK_PACKETS;
+      return ssd_tag(lba_of(q.source, block_index), (q.packet % BLOCK_PACKETS) * PACKET_BEATS + int'(q.beats % PACKET_BEATS));
+    endfunction
+
+    function automatic bit play_matches(play_sequence q, logic [255:0] data, logic [63:0] user);
+      play_skip_ended(q);
+      return user == q.user && data == beat_data(play_tag(q));
+    endfunction
+
+    function void play_advance(play_sequence q);
+      q.beats++;
+      q.user++;
+      if (q.beats % PACKET_BEATS == 0) q.packet++;
     endfunction
 
     function void playback_beat(int id, logic [255:0] data, logic [63:0] user, bit last);
@@ -763,21 +885,21 @@ package rpe_ref_pkg;
       end
       ps = playback[id];
       q = ps.current;
-      if (ps.playing && q.valid && user == q.start_user + q.beats && data == beat_data(play_tag(q, q.beats))) begin
+      if (ps.playing && q.valid && play_matches(q, data, user)) begin
         if (last != (q.beats % PACKET_BEATS == PACKET_BEATS - 1)) begin
           fail($sformatf("stream %0d playback beat %0d tlast %0d", id, q.beats, last));
         end
-        q.beats++;
+        play_advance(q);
         ps.previous.valid = 0;
         beats_checked++;
         return;
       end
       q = ps.previous;
-      if (q.valid && cycle <= q.deadline && user == q.start_user + q.beats && data == beat_data(play_tag(q, q.beats))) begin
+      if (q.valid && cycle <= q.deadline && play_matches(q, data, user)) begin
         if (last != (q.beats % PACKET_BEATS == PACKET_BEATS - 1)) begin
           fail($sformatf("stream %0d playback beat %0d (before seek or stop) tlast %0d", id, q.beats, last));
         end
-        q.beats++;
+        play_advance(q);
         beats_checked++;
         return;
       end
@@ -785,9 +907,8 @@ package rpe_ref_pkg;
       if (!ps.playing || !q.valid) begin
         fail($sformatf("playback beat of stream %0d, which is not playing (tuser %016h tag %016h)", id, user, data[63:0]));
       end else begin
-        fail($sformatf("stream %0d playback beat %0d tuser %016h tag %016h, expected tuser %016h tag %016h (source %0d block %0d)",
-                       id, q.beats, user, data[63:0], q.start_user + q.beats, play_tag(q, q.beats), q.source,
-                       (q.start_block + q.beats / BLOCK_BEATS)));
+        fail($sformatf("stream %0d playback beat %0d tuser %016h tag %016h, expected tuser %016h tag %016h (source %0d extent %0d packet %0d)",
+                       id, q.beats, user, data[63:0], q.user, play_tag(q), q.source, q.extent, q.packet), "playback beat");
       end
     endfunction
 

@@ -1,8 +1,9 @@
 // Capture packer and index builder. Each capture packet is checked beat by beat and
 // staged, and at its last beat a context engine updates the stream's extent, ring slot
-// and timestamp state and writes the index entry of a new extent. Staged packets leave
-// in order as one 16-beat burst each into the stream's DRAM ring, and a ring slot's NVMe
-// write is queued once every B of its block is back and released when the write completes.
+// and timestamp state, writes the index entry of a new extent and the length of an
+// extent that closes. Staged packets leave in order as one 16-beat burst each into the
+// stream's DRAM ring, and a ring slot's NVMe write is queued once every B of its block
+// is back and released when the write completes.
 module cap_packer
   import rpe_pkg::*;
 #(
@@ -50,6 +51,12 @@ module cap_packer
   output logic [3:0]                ix_stream,
   output logic [31:0]               ix_extent,
   output logic [63:0]               ix_timestamp,
+
+  output logic                      length_valid,
+  input  logic                      length_ready,
+  output logic [3:0]                length_stream,
+  output logic [31:0]               length_extent,
+  output logic [11:0]               length_packets,
 
   output logic [STREAMS-1:0][39:0]  written_end,
   output logic [31:0]               overflow_count,
@@ -493,10 +500,14 @@ module cap_packer
     end
   end
 
-  // Write back once a pending index entry has gone
+  // Write back once a pending index entry or length has gone
+  logic full_close;
+  logic length_close;
   logic index_wait;
 
-  assign index_wait = new_extent && ix_valid;
+  assign full_close = !context_stop && !new_extent && work_index == 11'd2047;
+  assign length_close = work_close || full_close;
+  assign index_wait = (new_extent && ix_valid) || (length_close && length_valid);
   assign context_write = context_state == CONTEXT_WRITE && !index_wait;
   assign event_take = context_write && !context_stop;
 
@@ -524,6 +535,25 @@ module cap_packer
       ix_stream <= context_stream;
       ix_extent <= work_extents;
       ix_timestamp <= event_user;
+    end
+  end
+
+  // Length of the extent that closes, short or full
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length_valid <= 1'b0;
+    end else if (context_write && length_close) begin
+      length_valid <= 1'b1;
+    end else if (length_ready) begin
+      length_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_write && length_close) begin
+      length_stream <= context_stream;
+      length_extent <= work_extents - 32'd1;
+      length_packets <= full_close ? 12'd2048 : {1'b0, work_index};
     end
   end
 

@@ -2,8 +2,10 @@
 // extent, in four 256x64 macros, and a seek runs a binary search for the newest valid
 // extent that starts at or before the target time. A probe takes two cycles, one to
 // register the macro output and one to compare it and send the next address, picked
-// from two addresses prepared beforehand, straight to the macro. Index writes use the
-// macro cycles that the search leaves free.
+// from two addresses prepared beforehand, straight to the macro. Above the timestamps
+// a length table holds four 16-bit extent lengths to a word. Length writes, timestamp
+// writes and the two lookup ports take the macro cycles that the search leaves free,
+// in that order, and a lookup answers whether its entry has been written yet.
 module idx_search
   import rpe_pkg::*;
 #(
@@ -17,6 +19,28 @@ module idx_search
   input  logic [3:0]  ix_stream,
   input  logic [31:0] ix_extent,
   input  logic [63:0] ix_timestamp,
+
+  input  logic        length_valid,
+  output logic        length_ready,
+  input  logic [3:0]  length_stream,
+  input  logic [31:0] length_extent,
+  input  logic [11:0] length_packets,
+
+  input  logic        length_lookup_valid,
+  output logic        length_lookup_ready,
+  input  logic [3:0]  length_lookup_source,
+  input  logic [31:0] length_lookup_extent,
+  output logic        length_answer_valid,
+  output logic        length_answer_written,
+  output logic [11:0] length_answer_packets,
+
+  input  logic        time_lookup_valid,
+  output logic        time_lookup_ready,
+  input  logic [3:0]  time_lookup_source,
+  input  logic [31:0] time_lookup_extent,
+  output logic        time_answer_valid,
+  output logic        time_answer_written,
+  output logic [63:0] time_answer_timestamp,
 
   input  logic        seek_valid,
   output logic        seek_ready,
@@ -45,6 +69,7 @@ module idx_search
   localparam int ENTRIES = index_entries(STREAMS);
   localparam int LOG = log2_of(ENTRIES);
   localparam int PROBES = LOG + 1;
+  localparam int LENGTH_BASE = STREAMS * ENTRIES;
 
   // Macro and word of a stream's ring position
   function automatic logic [1:0] macro_of(input logic [3:0] stream);
@@ -55,24 +80,41 @@ module idx_search
     return 8'((32'(stream) << LOG) | 32'(position));
   endfunction
 
-  // Extents written per stream
+  // Index address of an extent's length word
+  function automatic logic [9:0] length_address(input logic [3:0] stream, input logic [LOG-3:0] quarter);
+    return 10'(LENGTH_BASE + ((32'(stream) << (LOG - 2)) | 32'(quarter)));
+  endfunction
+
+  function automatic logic [3:0] bank_bit(input logic [1:0] macro);
+    return 4'b0001 << macro;
+  endfunction
+
+  // Extents written per stream, timestamps and lengths
   logic [STREAMS-1:0][31:0] written;
+  logic [STREAMS-1:0][31:0] length_written;
   logic [STREAMS-1:0]       ix_select;
+  logic [STREAMS-1:0]       length_select;
   logic                     ix_fire;
+  logic                     length_fire;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       ix_select[s] = ix_stream == 4'(s);
+      length_select[s] = length_stream == 4'(s);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       written <= '0;
+      length_written <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (ix_fire && ix_select[s]) begin
           written[s] <= ix_extent + 32'd1;
+        end
+        if (length_fire && length_select[s]) begin
+          length_written[s] <= length_extent + 32'd1;
         end
       end
     end
@@ -260,32 +302,196 @@ module idx_search
     endcase
   end
 
-  // Index macros, probe first
-  logic [7:0]       ix_word;
-  logic [7:0]       search_word;
-  logic [1:0]       ix_macro;
-  logic             ix_known;
+  // Index users other than the search
+  // A length write reads its word and writes it back in the next cycle with one
+  // field replaced. It starts only when the search leaves its macro free in both
+  // cycles. Its count is updated at the read, because no lookup can reach that
+  // macro before the write.
+  logic [7:0]  ix_word;
+  logic [1:0]  ix_macro;
+  logic        ix_known;
+  logic [9:0]  length_addr;
+  logic        length_known;
+  logic [9:0]  length_lookup_addr;
+  logic [1:0]  time_lookup_macro;
+  logic [7:0]  time_lookup_word;
+  logic        length_lookup_fire;
+  logic        time_lookup_fire;
+  logic [7:0]  search_word;
 
   assign ix_word = word_of(ix_stream, ix_extent[LOG-1:0]);
   assign ix_macro = macro_of(ix_stream);
   assign ix_known = |ix_select;
+  assign length_addr = length_address(length_stream, length_extent[LOG-1:2]);
+  assign length_known = |length_select;
+  assign length_lookup_addr = length_address(length_lookup_source, length_lookup_extent[LOG-1:2]);
+  assign time_lookup_macro = macro_of(time_lookup_source);
+  assign time_lookup_word = word_of(time_lookup_source, time_lookup_extent[LOG-1:0]);
   assign search_word = word_of(source, probe_addr);
-  assign ix_ready = !(macro_read && search_macro == ix_macro);
+
+  // Macro claims in priority order
+  logic       probe_ahead;
+  logic [3:0] probe_now;
+  logic [3:0] probe_next;
+  logic [3:0] rewrite_take;
+  logic [3:0] length_take;
+  logic [3:0] write_take;
+  logic [3:0] length_lookup_take;
+  logic [3:0] time_lookup_take;
+  logic [3:0] busy_for_write;
+  logic [3:0] busy_for_length_lookup;
+  logic [3:0] busy_for_time_lookup;
+
+  logic        rewrite_valid;
+  logic [1:0]  rewrite_macro;
+  logic [7:0]  rewrite_word;
+  logic [1:0]  rewrite_field;
+  logic [11:0] rewrite_packets;
+
+  assign probe_ahead = search_state == SEARCH_SETUP || (search_state == SEARCH_CAPTURE && probe != 4'(PROBES));
+  assign probe_now = macro_read ? bank_bit(search_macro) : '0;
+  assign probe_next = probe_ahead ? bank_bit(search_macro) : '0;
+  assign rewrite_take = rewrite_valid ? bank_bit(rewrite_macro) : '0;
+
+  assign length_ready = !rewrite_valid && !probe_now[length_addr[9:8]] && !probe_next[length_addr[9:8]];
+  assign length_fire = length_valid && length_ready && length_known;
+  assign length_take = length_fire ? bank_bit(length_addr[9:8]) : '0;
+
+  assign busy_for_write = probe_now | rewrite_take | length_take;
+  assign ix_ready = !busy_for_write[ix_macro];
   assign ix_fire = ix_valid && ix_ready && ix_known;
+  assign write_take = ix_fire ? bank_bit(ix_macro) : '0;
 
+  assign busy_for_length_lookup = busy_for_write | write_take;
+  assign length_lookup_ready = !busy_for_length_lookup[length_lookup_addr[9:8]];
+  assign length_lookup_fire = length_lookup_valid && length_lookup_ready;
+  assign length_lookup_take = length_lookup_fire ? bank_bit(length_lookup_addr[9:8]) : '0;
+
+  assign busy_for_time_lookup = busy_for_length_lookup | length_lookup_take;
+  assign time_lookup_ready = !busy_for_time_lookup[time_lookup_macro];
+  assign time_lookup_fire = time_lookup_valid && time_lookup_ready;
+  assign time_lookup_take = time_lookup_fire ? bank_bit(time_lookup_macro) : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewrite_valid <= 1'b0;
+    end else begin
+      rewrite_valid <= length_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_fire) begin
+      rewrite_macro <= length_addr[9:8];
+      rewrite_word <= length_addr[7:0];
+      rewrite_field <= length_extent[1:0];
+      rewrite_packets <= length_packets;
+    end
+  end
+
+  // Lookup answers, two cycles after the macro read
+  logic [31:0] lookup_length_written;
+  logic [31:0] lookup_written;
+  logic        length_lookup_pending;
+  logic [1:0]  length_lookup_bank;
+  logic [1:0]  length_lookup_field;
+  logic        length_lookup_ok;
+  logic        time_lookup_pending;
+  logic [1:0]  time_lookup_bank;
+  logic        time_lookup_ok;
+  logic [63:0] length_lookup_word;
+
+  always_comb begin
+    lookup_length_written = '0;
+    lookup_written = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      lookup_length_written = lookup_length_written | (length_written[s] & {32{length_lookup_source == 4'(s)}});
+      lookup_written = lookup_written | (written[s] & {32{time_lookup_source == 4'(s)}});
+    end
+  end
+
+  assign length_lookup_word = macro_rdata[length_lookup_bank];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length_lookup_pending <= 1'b0;
+      time_lookup_pending <= 1'b0;
+      length_answer_valid <= 1'b0;
+      time_answer_valid <= 1'b0;
+    end else begin
+      length_lookup_pending <= length_lookup_fire;
+      time_lookup_pending <= time_lookup_fire;
+      length_answer_valid <= length_lookup_pending;
+      time_answer_valid <= time_lookup_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_lookup_fire) begin
+      length_lookup_bank <= length_lookup_addr[9:8];
+      length_lookup_field <= length_lookup_extent[1:0];
+      length_lookup_ok <= length_lookup_extent < lookup_length_written;
+    end
+    if (time_lookup_fire) begin
+      time_lookup_bank <= time_lookup_macro;
+      time_lookup_ok <= time_lookup_extent < lookup_written;
+    end
+    if (length_lookup_pending) begin
+      length_answer_written <= length_lookup_ok;
+      case (length_lookup_field)
+        2'd0:    length_answer_packets <= length_lookup_word[11:0];
+        2'd1:    length_answer_packets <= length_lookup_word[27:16];
+        2'd2:    length_answer_packets <= length_lookup_word[43:32];
+        default: length_answer_packets <= length_lookup_word[59:48];
+      endcase
+    end
+    if (time_lookup_pending) begin
+      time_answer_written <= time_lookup_ok;
+      time_answer_timestamp <= macro_rdata[time_lookup_bank];
+    end
+  end
+
+  // Index macros, probe first
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic search_use;
-    logic write_use;
+    logic        search_use;
+    logic [7:0]  other_word;
+    logic [63:0] rewrite_data;
 
-    assign search_use = macro_read && search_macro == 2'(bank);
-    assign write_use = ix_fire && ix_macro == 2'(bank);
+    assign search_use = probe_now[bank];
+
+    always_comb begin
+      if (rewrite_take[bank]) begin
+        other_word = rewrite_word;
+      end else if (length_take[bank]) begin
+        other_word = length_addr[7:0];
+      end else if (write_take[bank]) begin
+        other_word = ix_word;
+      end else if (length_lookup_take[bank]) begin
+        other_word = length_lookup_addr[7:0];
+      end else begin
+        other_word = time_lookup_word;
+      end
+    end
+
+    // Field select by case, since a variable part-select on the left reads back
+    // wrongly in the Verilog that Yosys writes for its RTL model.
+    always_comb begin
+      rewrite_data = macro_rdata[bank];
+      case (rewrite_field)
+        2'd0:    rewrite_data[15:0] = 16'(rewrite_packets);
+        2'd1:    rewrite_data[31:16] = 16'(rewrite_packets);
+        2'd2:    rewrite_data[47:32] = 16'(rewrite_packets);
+        default: rewrite_data[63:48] = 16'(rewrite_packets);
+      endcase
+    end
 
     sram_256x64 u_sram (
       .clk    (clk),
-      .enable (search_use || write_use),
-      .write  (!search_use),
-      .addr   (search_use ? search_word : ix_word),
-      .wdata  (ix_timestamp),
+      .enable (search_use || rewrite_take[bank] || length_take[bank] || write_take[bank]
+               || length_lookup_take[bank] || time_lookup_take[bank]),
+      .write  (rewrite_take[bank] || write_take[bank]),
+      .addr   (search_use ? search_word : other_word),
+      .wdata  (rewrite_take[bank] ? rewrite_data : ix_timestamp),
       .rdata  (macro_rdata[bank])
     );
   end

@@ -3,6 +3,8 @@
 // not silent and has no pair counts an underrun. Pairs come back two cycles after the read into one of two pair
 // entries, which feed the output register a beat at a time with the timestamp and tlast rebuilt from per-stream
 // counters. The rotation only moves when a pair entry is sure to be free, so a stalled port holds it without loss.
+// Each stream holds the index timestamp of its next extent, looked up ahead of time, and loads it at the first pair
+// of a burst that the read-ahead engine marked as an extent start.
 module pb_output #(
   parameter int STREAMS = 6
 ) (
@@ -20,8 +22,20 @@ module pb_output #(
   input  logic [STREAMS-1:0]       flush,
   input  logic                     result_valid,
   input  logic [3:0]               result_pb_stream,
+  input  logic [3:0]               result_src_stream,
   input  logic                     result_out_of_range,
+  input  logic [31:0]              result_extent,
   input  logic [63:0]              result_timestamp,
+  input  logic                     mark_valid,
+  input  logic [7:0]               mark_quad,
+  input  logic                     mark_start,
+  output logic                     time_lookup_valid,
+  input  logic                     time_lookup_ready,
+  output logic [3:0]               time_lookup_source,
+  output logic [31:0]              time_lookup_extent,
+  input  logic                     time_answer_valid,
+  input  logic                     time_answer_written,
+  input  logic [63:0]              time_answer_timestamp,
   output logic                     br_valid,
   input  logic                     br_ready,
   output logic [8:0]               br_addr,
@@ -38,11 +52,16 @@ module pb_output #(
 
   localparam int INDEX_BITS = $clog2(STREAMS);
 
-  // Per-stream context: next beat timestamp, read pointer in pairs, pair in packet
+  // Per-stream context: next beat timestamp, read pointer in pairs, pair in packet,
+  // source stream, the held timestamp of the next extent and the extent to look up next
   typedef struct packed {
     logic [63:0] timestamp;
     logic [8:0]  read_pair;
     logic [2:0]  packet_pair;
+    logic [3:0]  source;
+    logic [31:0] next_extent;
+    logic [63:0] next_timestamp;
+    logic        next_valid;
   } stream_state_t;
 
   stream_state_t      state [STREAMS];
@@ -67,6 +86,16 @@ module pb_output #(
     return chosen;
   endfunction
 
+  // Extent start marks, one per burst of the buffer
+  // Every landed burst writes its mark, so the table needs no reset.
+  logic [255:0] start_mark;
+
+  always_ff @(posedge clk) begin
+    if (mark_valid) begin
+      start_mark[mark_quad] <= mark_start;
+    end
+  end
+
   // Candidate for the next read slot, prepared a cycle ahead
   logic [INDEX_BITS-1:0] turn;
   logic [INDEX_BITS-1:0] next_turn;
@@ -75,19 +104,27 @@ module pb_output #(
   logic [63:0] candidate_timestamp;
   logic        candidate_last;
   logic [2:0]  candidate_packet_pair;
+  logic        candidate_mark;
+  logic        candidate_held_back;
   logic [8:0]  turn_read_pair;
   logic [8:0]  turn_pair_after;
+  logic [8:0]  turn_addr;
+  logic        turn_mark;
 
   assign turn_read_pair = state[turn].read_pair;
   assign turn_pair_after = turn_read_pair + 9'd1;
+  assign turn_addr = region_base[turn][9:1] + turn_read_pair;
+  assign turn_mark = !turn_addr[0] && start_mark[turn_addr[8:1]];
 
   always_ff @(posedge clk) begin
     next_turn <= next_ranked(ranked, turn);
-    candidate_addr <= region_base[turn][9:1] + turn_read_pair;
+    candidate_addr <= turn_addr;
     candidate_next_pair <= ({1'b0, turn_pair_after} == share_beats[10:1]) ? 9'd0 : turn_pair_after;
-    candidate_timestamp <= state[turn].timestamp;
+    candidate_timestamp <= turn_mark ? state[turn].next_timestamp : state[turn].timestamp;
     candidate_last <= (state[turn].packet_pair == 3'd7);
     candidate_packet_pair <= state[turn].packet_pair + 3'd1;
+    candidate_mark <= turn_mark;
+    candidate_held_back <= turn_mark && !state[turn].next_valid;
   end
 
   // Pair entries between the buffer and the output register
@@ -115,6 +152,8 @@ module pb_output #(
   assign send_high = can_load && head_high;
 
   // Read slot decision on even cycles
+  // A pair that starts an extent waits for the extent's timestamp, and its
+  // turn passes without an underrun.
   logic decide;
   logic room;
   logic turn_seek;
@@ -126,7 +165,7 @@ module pb_output #(
   assign room = (reserved_count != 2'd2) || send_high;
   assign turn_seek = result_valid && !result_out_of_range && (result_pb_stream == 4'(turn));
   assign turn_active = playing[turn] && !silent[turn] && !turn_seek;
-  assign take = decide && room && turn_active && pair_available[turn];
+  assign take = decide && room && turn_active && pair_available[turn] && !candidate_held_back;
   assign miss = decide && room && turn_active && !pair_available[turn];
 
   always_ff @(posedge clk) begin
@@ -234,28 +273,116 @@ module pb_output #(
     end
   end
 
+  // Next extent timestamp lookups, one at a time, in turn over the playing streams
+  // The request stays in its registers until the answer, which is taken only if
+  // the stream still wants that extent of that source.
+  typedef enum logic [1:0] {
+    LOOKUP_IDLE,
+    LOOKUP_LOAD,
+    LOOKUP_ASK,
+    LOOKUP_WAIT
+  } lookup_state_t;
+
+  lookup_state_t         lookup_state;
+  logic [INDEX_BITS-1:0] lookup_stream;
+  logic [STREAMS-1:0]    lookup_wanted;
+  logic                  lookup_fits;
+  logic [31:0]           lookup_extent_after;
+  logic [31:0]           result_extent_after;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      lookup_wanted[s] = playing[s] && !state[s].next_valid;
+    end
+  end
+
+  assign lookup_fits = (lookup_state == LOOKUP_WAIT) && time_answer_valid && time_answer_written
+                       && lookup_wanted[lookup_stream]
+                       && (state[lookup_stream].source == time_lookup_source)
+                       && (state[lookup_stream].next_extent == time_lookup_extent);
+  assign lookup_extent_after = time_lookup_extent + 32'd1;
+  assign result_extent_after = result_extent + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_state <= LOOKUP_IDLE;
+      lookup_stream <= '0;
+      time_lookup_valid <= 1'b0;
+    end else begin
+      case (lookup_state)
+        LOOKUP_IDLE: begin
+          if (lookup_wanted != '0) begin
+            lookup_stream <= next_ranked(lookup_wanted, lookup_stream);
+            lookup_state <= LOOKUP_LOAD;
+          end
+        end
+        LOOKUP_LOAD: begin
+          if (lookup_wanted[lookup_stream]) begin
+            time_lookup_valid <= 1'b1;
+            lookup_state <= LOOKUP_ASK;
+          end else begin
+            lookup_state <= LOOKUP_IDLE;
+          end
+        end
+        LOOKUP_ASK: begin
+          if (time_lookup_ready) begin
+            time_lookup_valid <= 1'b0;
+            lookup_state <= LOOKUP_WAIT;
+          end
+        end
+        default: begin
+          if (time_answer_valid) begin
+            lookup_state <= LOOKUP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_state == LOOKUP_LOAD) begin
+      time_lookup_source <= state[lookup_stream].source;
+      time_lookup_extent <= state[lookup_stream].next_extent;
+    end
+  end
+
   // Next state of each stream
+  // A seek result sets the source and the extent after the result's one, and
+  // goes after a lookup answer of the same cycle.
   logic [STREAMS-1:0] take_for;
   logic [STREAMS-1:0] timestamp_load;
+  logic [STREAMS-1:0] answer_load;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       take_for[s] = take && (turn == INDEX_BITS'(s));
       timestamp_load[s] = result_valid && !result_out_of_range && (result_pb_stream == 4'(s));
+      answer_load[s] = lookup_fits && (lookup_stream == INDEX_BITS'(s));
       state_next[s] = state[s];
       if (take_for[s]) begin
         state_next[s].timestamp = candidate_timestamp + 64'd2;
         state_next[s].read_pair = candidate_next_pair;
         state_next[s].packet_pair = candidate_packet_pair;
+        if (candidate_mark) begin
+          state_next[s].next_valid = 1'b0;
+        end
+      end
+      if (answer_load[s]) begin
+        state_next[s].next_timestamp = time_answer_timestamp;
+        state_next[s].next_extent = lookup_extent_after;
+        state_next[s].next_valid = 1'b1;
       end
       if (timestamp_load[s]) begin
         state_next[s].timestamp = result_timestamp;
+        state_next[s].source = result_src_stream;
+        state_next[s].next_extent = result_extent_after;
+        state_next[s].next_valid = 1'b0;
       end
       if (flush[s]) begin
         state_next[s].read_pair = '0;
         state_next[s].packet_pair = '0;
       end
-      gate_enable[s] = reset || take_for[s] || timestamp_load[s] || flush[s];
+      gate_enable[s] = reset || take_for[s] || timestamp_load[s] || answer_load[s] || flush[s];
     end
   end
 

@@ -3,7 +3,9 @@
 // own time slot, while landed plus outstanding beats leave room for one more burst. Read data returns in order on one
 // ID, so the outstanding queue only holds the stream of each burst, and a stream lands its bursts at a running offset
 // in its region. A seek or stop turns the stream's outstanding bursts and busy ring slots stale, which takes the place
-// of an epoch number and never wraps.
+// of an epoch number and never wraps. Once the source's written end has passed an extent, the stream looks up the
+// extent's length in the index and reads only its recorded blocks and packets, and the first burst of a new extent
+// marks its buffer position for the playback output.
 module ra_engine #(
   parameter int STREAMS = 6
 ) (
@@ -25,6 +27,13 @@ module ra_engine #(
   input  logic [31:0]              result_extent,
   input  logic [7:0]               result_block,
   input  logic [STREAMS-1:0][39:0] written_end,
+  output logic                     length_lookup_valid,
+  input  logic                     length_lookup_ready,
+  output logic [3:0]               length_lookup_source,
+  output logic [31:0]              length_lookup_extent,
+  input  logic                     length_answer_valid,
+  input  logic                     length_answer_written,
+  input  logic [11:0]              length_answer_packets,
   output logic                     rq_valid,
   input  logic                     rq_ready,
   output logic [3:0]               rq_stream,
@@ -43,6 +52,9 @@ module ra_engine #(
   input  logic                     r_last,
   output logic                     bw_valid,
   output logic [9:0]               bw_addr,
+  output logic                     mark_valid,
+  output logic [7:0]               mark_quad,
+  output logic                     mark_start,
   output logic [STREAMS-1:0][9:0]  region_base,
   output logic [10:0]              share_beats,
   output logic [STREAMS-1:0]       pair_available,
@@ -73,6 +85,10 @@ module ra_engine #(
     logic [15:0] region_slot;
     logic        issue_ok;
     logic        at_end;
+    logic        past_extent;
+    logic        length_known;
+    logic [10:0] last_packet;
+    logic        extent_start;
     logic        playing;
     logic        silent;
     logic [3:0]  rank;
@@ -81,6 +97,8 @@ module ra_engine #(
     logic [15:0] busy;
     logic [15:0] filled;
     logic [15:0] stale;
+    logic [15:0][2:0] slot_last_packet;
+    logic [15:0] slot_start;
     logic [3:0]  guard_slot;
     logic [3:0]  read_slot;
     logic [4:0]  read_burst;
@@ -153,6 +171,7 @@ module ra_engine #(
     result.land_burst = '0;
     result.land_offset = '0;
     result.issue_ok = 1'b0;
+    result.extent_start = 1'b0;
     return result;
   endfunction
 
@@ -395,6 +414,26 @@ module ra_engine #(
   assign bw_valid = bw_valid_held;
   assign bw_addr = bw_addr_held;
 
+  // Extent start marks of landed bursts
+  // Every landed burst writes its quad's mark, so a mark is always fresh when
+  // the output reads it, and the table needs no clearing on a drop.
+  logic head_slot_start;
+
+  assign head_slot_start = state[head_stream].slot_start[state[head_stream].land_slot];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= burst_end && !head_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_quad <= head_quad;
+    mark_start <= (state[head_stream].land_burst == 5'd0) && head_slot_start;
+  end
+
   // Landed beats count after the pair has reached the macros
   // A burst's last pair is written at most three cycles after its last beat
   // leaves the R slice, so the level takes it two cycles late and a pair read
@@ -451,6 +490,10 @@ module ra_engine #(
   logic [31:0]        extent_next_held;
   logic [7:0]         block_next_held;
   logic [15:0]        region_slot_next_held;
+  logic               extent_end_held;
+  logic               skip_held;
+  logic [2:0]         block_last_packet_held;
+  logic               skip_now;
   logic               rq_valid_held;
   logic               nvme_accept;
   logic               region_wrap;
@@ -461,6 +504,7 @@ module ra_engine #(
       nvme_candidate[s] = state[s].playing && state[s].slot_known && state[s].issue_ok
                           && !state[s].busy[state[s].nvme_slot] && !state[s].filled[state[s].nvme_slot]
                           && !(stale_any[s] && (state[s].nvme_slot == state[s].guard_slot))
+                          && (!state[s].past_extent || state[s].length_known)
                           && !event_now[s];
     end
   end
@@ -469,6 +513,7 @@ module ra_engine #(
   assign nvme_source = state[nvme_sel].source[INDEX_BITS-1:0];
   assign nvme_accept = rq_valid_held && rq_ready;
   assign region_wrap = ({1'b0, region_slot_held} + 17'd1) >= {1'b0, region_count_held};
+  assign skip_now = (nvme_state == NVME_ADD_HIGH) && skip_held && !event_now[nvme_sel];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -492,7 +537,7 @@ module ra_engine #(
           nvme_state <= event_now[nvme_sel] ? NVME_IDLE : NVME_ADD_HIGH;
         end
         NVME_ADD_HIGH: begin
-          if (event_now[nvme_sel]) begin
+          if (event_now[nvme_sel] || skip_held) begin
             nvme_state <= NVME_IDLE;
           end else begin
             nvme_state <= NVME_OFFER;
@@ -507,8 +552,18 @@ module ra_engine #(
     end
   end
 
+  // Last recorded block of a closed extent, once its length is known
+  logic       length_applies;
+  logic [7:0] last_block;
+
+  assign length_applies = state[nvme_sel].past_extent && state[nvme_sel].length_known;
+  assign last_block = state[nvme_sel].last_packet[10:3];
+
   always_ff @(posedge clk) begin
     if (nvme_state == NVME_LOAD) begin
+      extent_end_held <= (length_applies && (state[nvme_sel].block == last_block)) || (state[nvme_sel].block == 8'hFF);
+      skip_held <= length_applies && (state[nvme_sel].block > last_block);
+      block_last_packet_held <= (length_applies && (state[nvme_sel].block == last_block)) ? state[nvme_sel].last_packet[2:0] : 3'd7;
       nvme_slot_held <= state[nvme_sel].nvme_slot;
       lba_base_held <= cap_lba_base[nvme_source];
       region_count_held <= (cap_region_extents[nvme_source] == '0) ? 16'd1 : cap_region_extents[nvme_source];
@@ -540,18 +595,20 @@ module ra_engine #(
   logic [39:0]        scan_position;
   logic [39:0]        scan_end;
   logic               scan_below;
+  logic               scan_past;
   logic               scan_write;
   logic [STREAMS-1:0] position_event;
   logic [3:0]         scan_source;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      position_event[s] = event_now[s] || (nvme_accept && (nvme_sel == INDEX_BITS'(s)));
+      position_event[s] = event_now[s] || ((nvme_accept || skip_now) && (nvme_sel == INDEX_BITS'(s)));
     end
   end
 
   assign scan_source = state[scan_index].source;
   assign scan_below = (scan_position < scan_end);
+  assign scan_past = (scan_position[39:8] < scan_end[39:8]);
   assign scan_write = scan_valid && !position_event[scan_stream];
 
   always_ff @(posedge clk) begin
@@ -640,6 +697,80 @@ module ra_engine #(
     .remainder (divide_remainder)
   );
 
+  // Extent length lookups, one at a time for the whole engine
+  // An event of the stream drops the lookup, and an answer of an entry not yet
+  // written is dropped too, so the stream simply asks again.
+  typedef enum logic [1:0] {
+    LENGTH_IDLE,
+    LENGTH_ASK,
+    LENGTH_WAIT
+  } length_state_t;
+
+  length_state_t         length_state;
+  logic [INDEX_BITS-1:0] length_stream;
+  logic [STREAMS-1:0]    length_pending;
+  logic [INDEX_BITS-1:0] length_pick;
+  logic                  length_dropped;
+  logic                  length_write;
+
+  always_comb begin
+    length_pick = '0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      length_pending[s] = state[s].playing && state[s].issue_ok && state[s].past_extent && !state[s].length_known
+                          && !event_now[s];
+      if (length_pending[s]) begin
+        length_pick = INDEX_BITS'(s);
+      end
+    end
+  end
+
+  assign length_write = (length_state == LENGTH_WAIT) && length_answer_valid && length_answer_written
+                        && !length_dropped && !event_now[length_stream];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length_state <= LENGTH_IDLE;
+      length_stream <= '0;
+      length_lookup_valid <= 1'b0;
+      length_dropped <= 1'b0;
+    end else begin
+      case (length_state)
+        LENGTH_IDLE: begin
+          if (length_pending != '0) begin
+            length_stream <= length_pick;
+            length_lookup_valid <= 1'b1;
+            length_state <= LENGTH_ASK;
+          end
+        end
+        LENGTH_ASK: begin
+          if (length_lookup_ready) begin
+            length_lookup_valid <= 1'b0;
+            length_dropped <= event_now[length_stream];
+            length_state <= LENGTH_WAIT;
+          end else if (event_now[length_stream]) begin
+            length_lookup_valid <= 1'b0;
+            length_state <= LENGTH_IDLE;
+          end
+        end
+        default: begin
+          if (event_now[length_stream]) begin
+            length_dropped <= 1'b1;
+          end
+          if (length_answer_valid) begin
+            length_state <= LENGTH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (length_state == LENGTH_IDLE) begin
+      length_lookup_source <= state[length_pick].source;
+      length_lookup_extent <= state[length_pick].extent;
+    end
+  end
+
   // Silent streams: from start or seek until the share has landed, and after the recorded end drains them
   logic [STREAMS-1:0] silent_now;
   logic [STREAMS-1:0] silent_next;
@@ -697,6 +828,12 @@ module ra_engine #(
       if (scan_write && (scan_stream == INDEX_BITS'(s))) begin
         work.issue_ok = scan_below;
         work.at_end = !scan_below;
+        work.past_extent = scan_past;
+      end
+
+      if (length_write && (length_stream == INDEX_BITS'(s))) begin
+        work.length_known = 1'b1;
+        work.last_packet = 11'(length_answer_packets - 12'd1);
       end
 
       if (divide_write && (divide_stream == INDEX_BITS'(s))) begin
@@ -704,16 +841,25 @@ module ra_engine #(
         work.slot_known = 1'b1;
       end
 
-      // NVMe read accepted by the scheduler
+      // NVMe read accepted by the scheduler, or a position past the last recorded block
       if (nvme_accept && (nvme_sel == INDEX_BITS'(s))) begin
         work.busy[nvme_slot_held] = 1'b1;
         work.stale[nvme_slot_held] = 1'b0;
+        work.slot_last_packet[nvme_slot_held] = block_last_packet_held;
+        work.slot_start[nvme_slot_held] = state[s].extent_start;
         work.nvme_slot = state[s].nvme_slot + 4'd1;
         work.block = block_next_held;
-        if (block_held == 8'hFF) begin
-          work.extent = extent_next_held;
-          work.region_slot = region_slot_next_held;
-        end
+        work.extent_start = 1'b0;
+        work.issue_ok = 1'b0;
+      end
+
+      if (((nvme_accept && extent_end_held) || skip_now) && (nvme_sel == INDEX_BITS'(s))) begin
+        work.extent = extent_next_held;
+        work.block = 8'd0;
+        work.region_slot = region_slot_next_held;
+        work.extent_start = 1'b1;
+        work.past_extent = 1'b0;
+        work.length_known = 1'b0;
         work.issue_ok = 1'b0;
       end
 
@@ -724,13 +870,14 @@ module ra_engine #(
         work.stale[rc_slot] = 1'b0;
       end
 
-      // Read-ahead burst accepted
+      // Read-ahead burst accepted, four bursts to each recorded packet of the slot
       if (ar_accept && (ar_sel == INDEX_BITS'(s))) begin
         work.reserved = work.reserved + 11'd4;
         work.outstanding = work.outstanding + 8'd1;
         work.read_burst = state[s].read_burst + 5'd1;
-        if (state[s].read_burst == 5'd31) begin
+        if (state[s].read_burst == {state[s].slot_last_packet[state[s].read_slot], 2'b11}) begin
           work.read_slot = state[s].read_slot + 4'd1;
+          work.read_burst = 5'd0;
         end
       end
 
@@ -739,9 +886,10 @@ module ra_engine #(
         work.outstanding = work.outstanding - 8'd1;
         work.land_offset = (state[s].land_offset == quads_last) ? 8'd0 : state[s].land_offset + 8'd1;
         work.land_burst = state[s].land_burst + 5'd1;
-        if (state[s].land_burst == 5'd31) begin
+        if (state[s].land_burst == {state[s].slot_last_packet[state[s].land_slot], 2'b11}) begin
           work.filled[state[s].land_slot] = 1'b0;
           work.land_slot = state[s].land_slot + 4'd1;
+          work.land_burst = 5'd0;
         end
       end
 
@@ -782,6 +930,9 @@ module ra_engine #(
         work.slot_known = 1'b0;
         work.issue_ok = 1'b0;
         work.at_end = 1'b0;
+        work.past_extent = 1'b0;
+        work.length_known = 1'b0;
+        work.extent_start = 1'b0;
         if (flush_hit[s]) begin
           work.silent = 1'b1;
         end
@@ -809,7 +960,8 @@ module ra_engine #(
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       gate_enable[s] = reset || event_now[s] || (layout_step != 2'd0)
-                       || (nvme_accept && (nvme_sel == INDEX_BITS'(s)))
+                       || ((nvme_accept || skip_now) && (nvme_sel == INDEX_BITS'(s)))
+                       || (length_write && (length_stream == INDEX_BITS'(s)))
                        || (rc_valid && (rc_stream == 4'(s)))
                        || (ar_accept && (ar_sel == INDEX_BITS'(s)))
                        || land_now[s] || drop_now[s] || level_add[s] || pop_now[s]

@@ -23,11 +23,12 @@ package rpe_pkg;
   localparam logic [7:0] NVME_OPCODE_WRITE = 8'h01;
   localparam logic [7:0] NVME_OPCODE_READ = 8'h02;
 
-  // Index ring entries per capture stream: 1024 / STREAMS rounded down to a power of two
+  // Index ring entries per capture stream
+  // The largest power of two whose timestamps and quarter-size length table fit the index
   function automatic int index_entries(input int streams);
     int entries;
     entries = 1;
-    while (entries * 2 * streams <= INDEX_WORDS) begin
+    while (entries * 2 * streams * 5 <= INDEX_WORDS * 4) begin
       entries = entries * 2;
     end
     return entries;

@@ -405,6 +405,11 @@ module rpe_top #(
   logic [3:0]                ix_stream;
   logic [31:0]               ix_extent;
   logic [63:0]               ix_timestamp;
+  logic                      length_valid;
+  logic                      length_ready;
+  logic [3:0]                length_stream;
+  logic [31:0]               length_extent;
+  logic [11:0]               length_packets;
   logic [STREAMS-1:0][39:0]  written_end;
 
   cap_packer #(
@@ -447,6 +452,11 @@ module rpe_top #(
     .ix_stream            (ix_stream),
     .ix_extent            (ix_extent),
     .ix_timestamp         (ix_timestamp),
+    .length_valid         (length_valid),
+    .length_ready         (length_ready),
+    .length_stream        (length_stream),
+    .length_extent        (length_extent),
+    .length_packets       (length_packets),
     .written_end          (written_end),
     .overflow_count       (cap_overflow_count),
     .protocol_error_count (cap_protocol_error_count),
@@ -456,7 +466,22 @@ module rpe_top #(
     .short_length         (cap_short_length)
   );
 
-  // Index search beside the index macros
+  // Index search beside the index macros, with the lookups of the playback side
+  logic                      length_lookup_valid;
+  logic                      length_lookup_ready;
+  logic [3:0]                length_lookup_source;
+  logic [31:0]               length_lookup_extent;
+  logic                      length_answer_valid;
+  logic                      length_answer_written;
+  logic [11:0]               length_answer_packets;
+  logic                      time_lookup_valid;
+  logic                      time_lookup_ready;
+  logic [3:0]                time_lookup_source;
+  logic [31:0]               time_lookup_extent;
+  logic                      time_answer_valid;
+  logic                      time_answer_written;
+  logic [63:0]               time_answer_timestamp;
+
   idx_search #(
     .STREAMS (STREAMS)
   ) u_idx_search (
@@ -467,6 +492,25 @@ module rpe_top #(
     .ix_stream           (ix_stream),
     .ix_extent           (ix_extent),
     .ix_timestamp        (ix_timestamp),
+    .length_valid        (length_valid),
+    .length_ready        (length_ready),
+    .length_stream       (length_stream),
+    .length_extent       (length_extent),
+    .length_packets      (length_packets),
+    .length_lookup_valid   (length_lookup_valid),
+    .length_lookup_ready   (length_lookup_ready),
+    .length_lookup_source  (length_lookup_source),
+    .length_lookup_extent  (length_lookup_extent),
+    .length_answer_valid   (length_answer_valid),
+    .length_answer_written (length_answer_written),
+    .length_answer_packets (length_answer_packets),
+    .time_lookup_valid     (time_lookup_valid),
+    .time_lookup_ready     (time_lookup_ready),
+    .time_lookup_source    (time_lookup_source),
+    .time_lookup_extent    (time_lookup_extent),
+    .time_answer_valid     (time_answer_valid),
+    .time_answer_written   (time_answer_written),
+    .time_answer_timestamp (time_answer_timestamp),
     .seek_valid          (seek_valid),
     .seek_ready          (seek_ready),
     .seek_pb_stream      (seek_pb_stream),
@@ -539,6 +583,9 @@ module rpe_top #(
   logic [3:0]                pop_stream;
   logic [STREAMS-1:0]        flush;
   logic [STREAMS-1:0]        pb_ranked;
+  logic                      mark_valid;
+  logic [7:0]                mark_quad;
+  logic                      mark_start;
 
   ra_engine #(
     .STREAMS (STREAMS)
@@ -561,6 +608,13 @@ module rpe_top #(
     .result_extent       (result_extent),
     .result_block        (result_block),
     .written_end         (written_end),
+    .length_lookup_valid   (length_lookup_valid),
+    .length_lookup_ready   (length_lookup_ready),
+    .length_lookup_source  (length_lookup_source),
+    .length_lookup_extent  (length_lookup_extent),
+    .length_answer_valid   (length_answer_valid),
+    .length_answer_written (length_answer_written),
+    .length_answer_packets (length_answer_packets),
     .rq_valid            (rq_valid),
     .rq_ready            (rq_ready),
     .rq_stream           (rq_stream),
@@ -579,6 +633,9 @@ module rpe_top #(
     .r_last              (r_last),
     .bw_valid            (bw_valid),
     .bw_addr             (bw_addr),
+    .mark_valid          (mark_valid),
+    .mark_quad           (mark_quad),
+    .mark_start          (mark_start),
     .region_base         (region_base),
     .share_beats         (share_beats),
     .pair_available      (pair_available),
@@ -640,8 +697,20 @@ module rpe_top #(
     .flush            (flush),
     .result_valid     (result_valid),
     .result_pb_stream (result_pb_stream),
+    .result_src_stream (result_src_stream),
     .result_out_of_range (result_out_of_range),
+    .result_extent    (result_extent),
     .result_timestamp (result_timestamp),
+    .mark_valid       (mark_valid),
+    .mark_quad        (mark_quad),
+    .mark_start       (mark_start),
+    .time_lookup_valid     (time_lookup_valid),
+    .time_lookup_ready     (time_lookup_ready),
+    .time_lookup_source    (time_lookup_source),
+    .time_lookup_extent    (time_lookup_extent),
+    .time_answer_valid     (time_answer_valid),
+    .time_answer_written   (time_answer_written),
+    .time_answer_timestamp (time_answer_timestamp),
     .br_valid         (br_valid),
     .br_ready         (br_ready),
     .br_addr          (br_addr),

@@ -148,6 +148,8 @@ module dram_model (
           fail($sformatf("read-ahead from 0x%010h while an NVMe read into that ring slot is outstanding", araddr));
         end else if (!ssd_slot_filled.exists(key)) begin
           fail($sformatf("read-ahead from 0x%010h, a ring slot no NVMe read has completed into", araddr));
+        end else begin
+          scoreboard.readahead_burst(araddr);
         end
         r_queue.push_back(burst);
       end

@@ -1139,6 +1139,48 @@ module rpe_tb;
     wait_cycles(4);
   endtask
 
+  // The second SEEK is taken by the port while the search unit still serves the
+  // first, so it waits for the clk side when the reset is seen. It must be
+  // answered with SLVERR and leave nothing behind.
+  task automatic seek_across_reset(int delay);
+    axil_request first;
+    axil_request second;
+    logic [63:0] target;
+    configure(64);
+    start_capture(every_stream, first_user);
+    wait_cycles(1200);
+    target = first_user + 64'd300;
+    reg_write(REG_SEEK_TIME_LO, target[31:0]);
+    reg_write(REG_SEEK_TIME_HI, target[63:32]);
+    first = post_write(REG_SEEK, {20'd0, 4'd0, 4'd0, 4'd0});
+    second = post_write(REG_SEEK, {20'd0, 4'd1, 4'd0, 4'd1});
+    wait_done(first);
+    if (first.aborted || first.resp != OKAY) fail($sformatf("first SEEK answered %0d", first.resp));
+    while (second.accept_cycle == 0 && !second.done) @(posedge clk);
+    wait_cycles(delay);
+    if (second.done) begin
+      fail($sformatf("second SEEK answered %0d cycles after the first, before the reset (delay %0d)",
+                     second.response_cycle - first.response_cycle, delay));
+    end
+    reset_at_random_phase(1, 0);
+    wait_done(second);
+    $display("SEEK waiting across rst_n, reset %0d cycles after the port took it: answered %0d",
+             delay, second.resp);
+    if (second.aborted || second.resp != SLVERR) begin
+      fail($sformatf("SEEK waiting across rst_n answered %0d (aborted %0d), expected SLVERR, delay %0d",
+                     second.resp, second.aborted, delay));
+    end
+    reg_expect(REG_SEEK_STATUS, 0, "SEEK_STATUS after a SEEK waiting across rst_n");
+    reg_expect(REG_SEEK_EXTENT, 0, "SEEK_EXTENT after a SEEK waiting across rst_n");
+    reg_expect(pb_reg(1, PB_EXTENT), 0, "PB_EXTENT(1) after a SEEK waiting across rst_n");
+
+    // Neither stream holds a position, so a start plays nothing
+    reg_write(REG_PB_START, 32'b11);
+    wait_cycles(40);
+    reg_expect_masked(REG_PB_STATUS, 0, 32'hFFF, "PB_STATUS playing mask after a start with no position");
+    reg_expect(REG_PB_UNDERRUNS, 0, "PB_UNDERRUNS after a start with no position");
+  endtask
+
   task automatic run_resets();
     axil_request request;
     axil_request first;
@@ -1226,6 +1268,9 @@ module rpe_tb;
                sweep_outcome[kind][0], sweep_outcome[kind][1], sweep_outcome[kind][2]);
     end
 
+    // A SEEK waiting behind another one when rst_n alone falls
+    for (int delay = 0; delay < 6; delay += 2) seek_across_reset(delay);
+
     // The engine works after all of it
     configure(64);
     record_and_play(every_stream, every_stream, 3500, 1);
@@ -1308,9 +1353,18 @@ module rpe_tb;
     configure(64);
     start_capture(every_stream, first_user);
     wait_cycles(4500);
-    fewer_session(MAX_STREAMS'('b11_1110), 0, 2, 204, 5000, '0);
-    fewer_session(MAX_STREAMS'('b10_1101), 2, 0, 256, 4000, MAX_STREAMS'('b10_0001));
-    fewer_session(MAX_STREAMS'('b01_0110), 3, 1, 340, 4000, '0);
+    if (streams == DEFAULT_STREAMS) begin
+      fewer_session(MAX_STREAMS'('b11_1110), 0, 2, 204, 5000, '0);
+      fewer_session(MAX_STREAMS'('b10_1101), 2, 0, 256, 4000, MAX_STREAMS'('b10_0001));
+      fewer_session(MAX_STREAMS'('b01_0110), 3, 1, 340, 4000, '0);
+    end else if (streams == MAX_STREAMS) begin
+      // P = 11, 10 with two of them stopped, and 9, at the widest build
+      fewer_session(MAX_STREAMS'('hFFE), 0, 2, 92, 5000, '0);
+      fewer_session(MAX_STREAMS'('hDFB), 2, 0, 100, 4000, MAX_STREAMS'('h801));
+      fewer_session(MAX_STREAMS'('h7D7), 3, 1, 112, 4000, '0);
+    end else begin
+      fail($sformatf("the fewer run has no sessions for %0d streams", streams));
+    end
     for (int p = 0; p < streams; p++) begin
       for (int delay = 2; delay < 12; delay++) stop_beside_seek(p, delay);
     end
@@ -1430,7 +1484,7 @@ module rpe_tb;
     seek(p, source, target);
   endtask
 
-  task automatic wait_beats(logic [MAX_STREAMS-1:0] mask, int wanted, int limit, string what);
+  task automatic wait_each(logic [MAX_STREAMS-1:0] mask, longint unsigned wanted[STREAM_IDS], int limit, string what);
     longint unsigned start;
     bit all;
     start = cycle;
@@ -1438,45 +1492,81 @@ module rpe_tb;
       @(posedge clk);
       all = 1;
       for (int p = 0; p < streams; p++) begin
-        if (mask[p] && scoreboard.playback[p].current.beats < wanted) all = 0;
+        if (mask[p] && scoreboard.playback[p].current.beats < wanted[p]) all = 0;
       end
     end while (!all && cycle < start + limit);
     for (int p = 0; p < streams; p++) begin
-      if (mask[p] && scoreboard.playback[p].current.beats < wanted) begin
+      if (mask[p] && scoreboard.playback[p].current.beats < wanted[p]) begin
         fail($sformatf("%s: stream %0d played %0d of %0d beats within %0d cycles", what, p,
-                       scoreboard.playback[p].current.beats, wanted, limit));
+                       scoreboard.playback[p].current.beats, wanted[p], limit));
       end
     end
   endtask
 
-  // A seek less than one share before the end of a stopped recording plays out
-  // to the written end and then stays silent at the recorded end.
-  task automatic stopped_end_session(logic [MAX_STREAMS-1:0] mask, int source_offset, int blocks);
-    logic [31:0] underruns;
-    longint unsigned position;
-    int wanted;
-    reg_read(REG_PB_UNDERRUNS, underruns);
+  task automatic wait_beats(logic [MAX_STREAMS-1:0] mask, int wanted, int limit, string what);
+    longint unsigned each[STREAM_IDS];
+    for (int p = 0; p < STREAM_IDS; p++) each[p] = longint'(wanted);
+    wait_each(mask, each, limit, what);
+  endtask
+
+  // Streams that have played all they were expected to must stay at the recorded
+  // end, silent, with nothing more sent and no underrun counted
+  task automatic expect_played_out(logic [MAX_STREAMS-1:0] mask, longint unsigned wanted[STREAM_IDS],
+                                   logic [31:0] underruns, string what);
+    longint unsigned most;
+    most = 0;
     for (int p = 0; p < streams; p++) begin
-      if (mask[p]) begin
-        position = scoreboard.written_end((p + source_offset) % streams);
-        seek_block(p, (p + source_offset) % streams, position - longint'(blocks));
-      end
+      if (mask[p] && wanted[p] > most) most = wanted[p];
     end
-    playback_start(mask);
-    wanted = blocks * BLOCK_BEATS;
-    if (wanted >= scoreboard.share_beats) fail($sformatf("%0d beats before the end is not less than the %0d-beat share", wanted, scoreboard.share_beats));
-    wait_beats(mask, wanted, 6000, "end of a stopped recording");
+    wait_each(mask, wanted, 4000 + int'(most) * $countones(mask), what);
     wait_cycles(800);
     for (int p = 0; p < streams; p++) begin
       if (mask[p]) begin
-        if (scoreboard.playback[p].current.beats != wanted) begin
-          fail($sformatf("stream %0d played %0d beats from %0d blocks before the written end of source %0d",
-                         p, scoreboard.playback[p].current.beats, blocks, (p + source_offset) % streams));
+        if (scoreboard.playback[p].current.beats != wanted[p]) begin
+          fail($sformatf("%s: stream %0d played %0d beats, expected %0d", what, p,
+                         scoreboard.playback[p].current.beats, wanted[p]));
         end
-        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) at the end of a stopped recording", p));
+        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d), %s", p, what));
       end
     end
-    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after playing to the end of a stopped recording");
+    reg_expect(REG_PB_UNDERRUNS, underruns, $sformatf("PB_UNDERRUNS, %s", what));
+  endtask
+
+  // Last recorded block of a stopped source
+  function automatic longint unsigned last_recorded_block(int source);
+    int unsigned extent;
+    int length;
+    extent = scoreboard.capture[source].extent_count - 1;
+    length = scoreboard.extent_length[{32'(source), 32'(extent)}];
+    return longint'(extent) * EXTENT_BLOCKS + longint'((length + BLOCK_PACKETS - 1) / BLOCK_PACKETS - 1);
+  endfunction
+
+  // A seek less than one share before the end of a stopped recording plays out
+  // to the end of its last extent and then stays silent at the recorded end.
+  task automatic stopped_end_session(logic [MAX_STREAMS-1:0] mask, int source_offset, int blocks);
+    logic [31:0] underruns;
+    longint unsigned wanted[STREAM_IDS];
+    int share;
+    share = (RA_BEATS / $countones(mask)) & ~3;
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p]) begin
+        int source;
+        longint unsigned last;
+        longint unsigned position;
+        source = (p + source_offset) % streams;
+        last = last_recorded_block(source);
+        position = last - last % EXTENT_BLOCKS;
+        if (last % EXTENT_BLOCKS >= longint'(blocks - 1)) position = last - longint'(blocks - 1);
+        seek_block(p, source, position);
+        wanted[p] = scoreboard.recorded_beats_from(source, position);
+        if (wanted[p] == 0 || wanted[p] >= longint'(share)) begin
+          fail($sformatf("%0d beats before the end of source %0d is not between 0 and one share", wanted[p], source));
+        end
+      end
+    end
+    playback_start(mask);
+    expect_played_out(mask, wanted, underruns, "end of a stopped recording");
     playback_stop(mask);
     wait_cycles(20);
   endtask
@@ -1534,7 +1624,8 @@ module rpe_tb;
     reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after the end of an enabled recording");
   endtask
 
-  // Every extent's last recorded block plays, partial blocks included
+  // Every extent's last recorded block plays, partial blocks included, and
+  // playback goes on into the next extent
   task automatic last_block_sessions(int newest);
     longint unsigned positions[$];
     int sources[$];
@@ -1558,13 +1649,20 @@ module rpe_tb;
     $display("last recorded block of %0d extents", positions.size());
     while (positions.size() > 0) begin
       logic [MAX_STREAMS-1:0] mask;
+      longint unsigned wanted[STREAM_IDS];
       mask = '0;
       for (int p = 0; p < streams && positions.size() > 0; p++) begin
-        seek_block(p, sources.pop_front(), positions.pop_front());
+        int source;
+        longint unsigned position;
+        source = sources.pop_front();
+        position = positions.pop_front();
+        seek_block(p, source, position);
+        wanted[p] = scoreboard.recorded_beats_from(source, position);
+        if (wanted[p] > BLOCK_BEATS) wanted[p] = BLOCK_BEATS;
         mask[p] = 1'b1;
       end
       playback_start(mask);
-      wait_beats(mask, BLOCK_BEATS, 8000, "last recorded block");
+      wait_each(mask, wanted, 8000, "last recorded block");
       playback_stop(mask);
       wait_cycles(20);
     end
@@ -1574,14 +1672,18 @@ module rpe_tb;
   // Stops at a block boundary, with the last block's NVMe write completion held
   // and released one cycle later in each step than in the one before. The swept
   // block is kept in ring slots 0 to 7.
-  task automatic record_blocks(int source, int blocks);
+  task automatic record_packets(int source, int packets);
     set_capture(enable_mask | (MAX_STREAMS'(1) << source));
     cap_auto_mask = '0;
-    for (int i = 0; i < blocks * BLOCK_PACKETS; i++) begin
+    for (int i = 0; i < packets; i++) begin
       cap_queue.push_back(new_packet(PACKET_GOOD, source, cap_next_user[source]));
       cap_next_user[source] += 64'd16;
     end
     while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
+  endtask
+
+  task automatic record_blocks(int source, int blocks);
+    record_packets(source, blocks * BLOCK_PACKETS);
   endtask
 
   task automatic wait_written(int source, int limit = 3000);
@@ -1641,7 +1743,8 @@ module rpe_tb;
 
   // The streams drain at the end of a stopped recording whose last NVMe write is
   // still held. When the write completes, the written end moves on and each
-  // stream must stay silent, with no underrun, until its share has landed again.
+  // stream must stay silent, with no underrun, until the held block has landed,
+  // and then play exactly that block.
   task automatic late_end_session(logic [MAX_STREAMS-1:0] mask, int source);
     logic [31:0] underruns;
     longint unsigned start;
@@ -1678,13 +1781,20 @@ module rpe_tb;
       end
     end
 
-    // The held block and the rest of the extent follow after a new preroll
+    // The held block follows, and the extent ends with it
     ssd_write_release = cycle;
     start = cycle;
     while (ssd_held_writes > 0 && cycle < start + 1000) @(posedge clk);
     ssd_write_release = 0;
-    wanted += scoreboard.share_beats;
+    wanted = int'(scoreboard.recorded_beats_from(source, last_recorded_block(source) - 1));
+    if (wanted != 2 * BLOCK_BEATS) fail($sformatf("the late end recording holds %0d beats, not two blocks", wanted));
     wait_beats(mask, wanted, 6000, "playback after a late write completion");
+    wait_cycles(800);
+    for (int p = 0; p < streams; p++) begin
+      if (mask[p] && scoreboard.playback[p].current.beats != wanted) begin
+        fail($sformatf("stream %0d played %0d beats of a two-block recording", p, scoreboard.playback[p].current.beats));
+      end
+    end
     reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after the written end moved under drained streams");
     playback_stop(mask);
     wait_cycles(20);
@@ -1703,6 +1813,260 @@ module rpe_tb;
     stopped_end_session(MAX_STREAMS'('b00_0101), 2, 3);
     late_end_session(every_stream, 1);
     wait_all_written();
+  endtask
+
+  // Run: replay across short extents
+  // Stream 2 records 100 packets, stops, and starts again later as a new extent.
+  // Its second extent stops on a block boundary and its third holds one packet.
+  longint unsigned replay_wanted[STREAM_IDS];
+  longint unsigned replay_position[STREAM_IDS];
+
+  task automatic replay_seek(int p, int source, logic [63:0] target);
+    bit out_of_range;
+    int unsigned extent;
+    int block;
+    logic [63:0] timestamp;
+    scoreboard.predict_seek(source, target, out_of_range, extent, block, timestamp);
+    if (out_of_range) fail($sformatf("replay target %016h of source %0d is out of range", target, source));
+    seek(p, source, target);
+    replay_position[p] = longint'(extent) * EXTENT_BLOCKS + block;
+    replay_wanted[p] = scoreboard.recorded_beats_from(source, replay_position[p]);
+    $display("stream %0d from source %0d extent %0d block %0d: %0d beats to the recorded end",
+             p, source, extent, block, replay_wanted[p]);
+  endtask
+
+  task automatic run_replay();
+    int lengths[$];
+    logic [63:0] ts[$];
+    logic [31:0] underruns;
+    logic [MAX_STREAMS-1:0] lost;
+    int unsigned opened[STREAM_IDS];
+    logic [63:0] short_ts[$];
+    logic [31:0] value;
+    watchdog_cycles = 140000;
+    first_user = 64'h0000_5A5A_0000_0400;
+    power_up();
+    configure(64);
+    dram_b_latency_min = 10;
+    dram_b_latency_max = 120;
+
+    lengths = '{100, 40, 1, 30};
+    cap_next_user[2] = first_user;
+    foreach (lengths[i]) begin
+      if (i > 0) cap_next_user[2] += 64'd50000 + 64'(i) * 64'd4096;
+      ts.push_back(cap_next_user[2]);
+      record_packets(2, lengths[i]);
+      set_capture(enable_mask & ~MAX_STREAMS'('b100));
+    end
+    wait_all_written();
+    foreach (lengths[i]) begin
+      if (scoreboard.extent_length[{32'd2, 32'(i)}] != lengths[i] || scoreboard.extent_ts[{32'd2, 32'(i)}] != ts[i]) begin
+        fail($sformatf("source 2 extent %0d recorded as %0d packets at %016h", i, scoreboard.extent_length[{32'd2, 32'(i)}],
+                       scoreboard.extent_ts[{32'd2, 32'(i)}]));
+      end
+    end
+    check_counters(0, 0, 0);
+
+    // Before the stop to the end, from inside the partial last block, and from
+    // the gaps behind the first two extents
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    replay_seek(0, 2, ts[0] + 64'd10 * 128 + 64'd3);
+    replay_seek(1, 2, ts[0] + 64'd100 * 16 + 64'd2000);
+    replay_seek(2, 2, ts[0] + 64'd12 * 128 + 64'd100);
+    replay_seek(3, 2, ts[1] + 64'd5 * 128 + 64'd7);
+    replay_seek(4, 2, ts[3] - 64'd1);
+    playback_start(MAX_STREAMS'('b1_1111));
+    expect_played_out(MAX_STREAMS'('b1_1111), replay_wanted, underruns, "replay of source 2");
+    playback_stop(MAX_STREAMS'('b1_1111));
+    wait_cycles(20);
+
+    // One stream alone, so that its turns come every other cycle
+    replay_seek(5, 2, ts[0] + 64'd11 * 128);
+    playback_start(MAX_STREAMS'('b10_0000));
+    expect_played_out(MAX_STREAMS'('b10_0000), replay_wanted, underruns, "replay of source 2 at P = 1");
+    playback_stop(MAX_STREAMS'('b10_0000));
+    wait_cycles(20);
+
+    // Seeks into the gap behind the newest extent wait for the next one
+    cap_next_user[2] += 64'd70000;
+    ts.push_back(cap_next_user[2]);
+    record_packets(2, 20);
+    set_capture(enable_mask & ~MAX_STREAMS'('b100));
+    wait_all_written();
+    replay_seek(0, 2, ts[4] + 64'd20 * 16 + 64'd900);
+    replay_seek(1, 2, ts[4] + 64'd20 * 16 + 64'd5000);
+    playback_start(MAX_STREAMS'('b11));
+    wait_cycles(3000);
+    for (int p = 0; p < 2; p++) begin
+      if (scoreboard.playback[p].current.beats != 0) begin
+        fail($sformatf("stream %0d played %0d beats from the gap behind the newest extent", p, scoreboard.playback[p].current.beats));
+      end
+      reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d) in the gap behind the newest extent", p));
+    end
+    cap_next_user[2] += 64'd30000;
+    record_packets(2, 48);
+    set_capture(enable_mask & ~MAX_STREAMS'('b100));
+    for (int p = 0; p < 2; p++) replay_wanted[p] = scoreboard.recorded_beats_from(2, replay_position[p]);
+    if (replay_wanted[0] != 48 * PACKET_BEATS) fail($sformatf("%0d beats after the gap, expected 48 packets", replay_wanted[0]));
+    expect_played_out(MAX_STREAMS'('b11), replay_wanted, underruns, "replay of an extent written after the seek");
+    playback_stop(MAX_STREAMS'('b11));
+    wait_cycles(20);
+
+    // One-packet extents of stream 3, each ending in a length lookup and a
+    // timestamp reload, with seeks of playing streams among them
+    cap_next_user[3] = cap_next_user[2] + 64'd2000;
+    set_capture(enable_mask | MAX_STREAMS'('b1000));
+    cap_auto_mask = '0;
+    short_ts.delete();
+    for (int i = 0; i < 64; i++) begin
+      cap_next_user[3] += 64'd48 + 64'(i % 3) * 16;
+      short_ts.push_back(cap_next_user[3]);
+      cap_queue.push_back(new_packet(PACKET_GOOD, 3, cap_next_user[3]));
+    end
+    cap_next_user[3] += 64'd16;
+    while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
+    set_capture(enable_mask & ~MAX_STREAMS'('b1000));
+    wait_all_written();
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    for (int p = 0; p < streams; p++) replay_seek(p, 3, short_ts[4 * p] + 64'(p));
+    playback_start(every_stream);
+    for (int i = 0; i < 8; i++) begin
+      int p;
+      wait_cycles(random_range(60, 400));
+      p = random_range(0, streams - 1);
+      replay_seek(p, 3, short_ts[random_range(0, 40)] + 64'(random_range(0, 15)));
+    end
+    reg_read(REG_PB_UNDERRUNS, value);
+    $display("replay: %0d underruns among one-packet extents", value - underruns);
+    expect_played_out(every_stream, replay_wanted, value, "replay of one-packet extents");
+    playback_stop(every_stream);
+    wait_cycles(20);
+
+    // A full extent of stream 4 at the whole link rate, replayed into the next
+    cap_next_user[4] = cap_next_user[3] + 64'd2000;
+    set_capture(enable_mask | MAX_STREAMS'('b1_0000));
+    cap_auto_mask = MAX_STREAMS'('b1_0000);
+    while (scoreboard.capture[4].extent_count < 2 || scoreboard.capture[4].packet_in_extent < 200) @(posedge clk);
+    set_capture(enable_mask & ~MAX_STREAMS'('b1_0000));
+    wait_all_written();
+    if (scoreboard.extent_length[{32'd4, 32'd0}] != EXTENT_PACKETS) fail("stream 4 closed its first extent short");
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    replay_seek(0, 4, scoreboard.extent_ts[{32'd4, 32'd0}] + 64'd254 * 128);
+    playback_start(MAX_STREAMS'('b1));
+    expect_played_out(MAX_STREAMS'('b1), replay_wanted, underruns, "replay across the end of a full extent");
+    playback_stop(MAX_STREAMS'('b1));
+    wait_cycles(20);
+
+    // Packets lost to staging overflow in mid-extent. Capture pauses after the
+    // stall so that staging drains before packets must be written again.
+    start_capture(every_stream, cap_next_user[2] + 64'd100000);
+    wait_cycles(2500);
+    for (int s = 0; s < streams; s++) opened[s] = scoreboard.capture[s].extent_count;
+    cap_may_drop = 1;
+    dram_write_stall_until = cycle + 560;
+    wait_cycles(620);
+    cap_auto_mask = '0;
+    wait_cycles(700);
+    cap_may_drop = 0;
+    cap_auto_mask = every_stream;
+    wait_cycles(1500);
+    set_capture('0);
+    wait_all_written();
+    scoreboard.resolve_all_dropped();
+    $display("replay: %0d packets lost to overflow", scoreboard.overflow_drops);
+    check_counters(0, 0, 0);
+
+    // Each source that lost a packet plays from two blocks before its gap
+    lost = '0;
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    for (int s = 0; s < streams; s++) begin
+      if (scoreboard.capture[s].extent_count > opened[s]) begin
+        int unsigned extent;
+        int length;
+        int block;
+        extent = opened[s] - 1;
+        length = scoreboard.extent_length[{32'(s), 32'(extent)}];
+        block = (length - 1) / BLOCK_PACKETS - 1;
+        if (block < 0) block = 0;
+        replay_seek(s, s, scoreboard.extent_ts[{32'(s), 32'(extent)}] + 64'(block * BLOCK_BEATS));
+        lost[s] = 1'b1;
+      end
+    end
+    if (lost == 0) fail("no source lost a packet in mid-extent to the write stall");
+    playback_start(lost);
+    expect_played_out(lost, replay_wanted, underruns, "replay across overflow gaps");
+    playback_stop(lost);
+    wait_cycles(20);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
+  endtask
+
+  // Run: one stream close behind capture
+  // With P = 1 the stream drains six times faster than its source records, so it
+  // waits at the written end. Back-pressure then lets capture run ahead until
+  // the stream's ring is full, which takes it off the written end.
+  task automatic poll_stream_status(int p, int polls, int spacing, output int at_end, output int waiting);
+    logic [31:0] value;
+    at_end = 0;
+    waiting = 0;
+    for (int i = 0; i < polls; i++) begin
+      wait_cycles(spacing);
+      reg_read(pb_reg(p, PB_STREAM_STATUS), value);
+      if (value[0] !== 1'b1) fail($sformatf("PB_STREAM_STATUS(%0d) 0x%08h while it plays", p, value));
+      if (value[2]) at_end++;
+      if (value[2:1] == 2'b11) waiting++;
+    end
+  endtask
+
+  task automatic run_follow();
+    logic [31:0] underruns;
+    longint unsigned beats;
+    longint unsigned start;
+    logic [31:0] value;
+    int at_end;
+    int waiting;
+    watchdog_cycles = 80000;
+    power_up();
+    configure(64);
+    start_capture(every_stream, first_user);
+    wait_cycles(3200);
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    seek_block(0, 0, scoreboard.written_end(0) - 2);
+    playback_start(MAX_STREAMS'('b1));
+
+    // At the written end
+    poll_stream_status(0, 120, 100, at_end, waiting);
+    $display("follow: %0d of 120 polls at the recorded end, %0d of them silent, %0d beats played",
+             at_end, waiting, scoreboard.playback[0].current.beats);
+    if (waiting == 0) fail("stream 0 was never seen silent at the recorded end");
+    if (scoreboard.playback[0].current.beats < scoreboard.share_beats) begin
+      fail($sformatf("stream 0 played %0d beats behind capture", scoreboard.playback[0].current.beats));
+    end
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS at the written end");
+
+    // Off the written end while the sink holds the port
+    pb_ready_pct = 0;
+    wait_cycles(22000);
+    poll_stream_status(0, 10, 200, at_end, waiting);
+    $display("follow: %0d of 10 polls at the recorded end under back-pressure", at_end);
+    if (at_end != 0) fail("stream 0 shows at recorded end with its ring full and capture ahead");
+
+    // Back at the written end once the sink takes the beats again
+    pb_ready_pct = 100;
+    beats = scoreboard.playback[0].current.beats;
+    start = cycle;
+    do begin
+      wait_cycles(50);
+      reg_read(pb_reg(0, PB_STREAM_STATUS), value);
+    end while (value[2:0] != 3'b111 && cycle < start + 12000);
+    $display("follow: %0d beats played before the stream was back at the written end", scoreboard.playback[0].current.beats - beats);
+    if (value[2:0] != 3'b111) fail($sformatf("stream 0 not back at the recorded end, PB_STREAM_STATUS(0) 0x%08h", value));
+    reg_expect(REG_PB_UNDERRUNS, underruns, "PB_UNDERRUNS after back-pressure");
+    playback_stop(MAX_STREAMS'('b1));
+    set_capture('0);
+    wait_all_written();
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
   endtask
 
   // Test selection
@@ -1734,6 +2098,8 @@ module rpe_tb;
       "fewer": run_fewer();
       "gaps": run_gaps();
       "queues": run_queues();
+      "replay": run_replay();
+      "follow": run_follow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
