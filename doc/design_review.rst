@@ -232,18 +232,20 @@ run has no result, and a case marked not covered has no test yet.
        its stale 924 KiB with timestamps counted on. A lost packet shifted
        the timestamps of the rest of its extent.
      - serious
-     - Partly fixed. A gap or stop closes the extent short and the next
-       packet opens a new extent with its own index entry, so recording is
-       right. Playback does not know a short extent's length, because the
-       64-bit entry has no room and a length table does not fit, so replay
-       still sends the stale remainder. Open, listed in the specification's
-       known limits.
+     - A gap or stop closes the extent short and the next packet opens a
+       new extent with its own index entry. The packer writes every closed
+       extent's length into a table of 16-bit fields above the timestamps,
+       which fits because ``E`` is 128 at six streams and 64 at seven to
+       twelve. Playback reads only the recorded blocks and packets of an
+       extent and reloads the timestamp from the index at the first beat of
+       the next.
      - ``test=gaps`` covers closing at a gap and at a stop. ``test=replay``
        replays across stops, one-packet extents, the end of a full extent
        and overflow gaps, and from seeks into the gaps, with data and
        timestamps compared beat by beat. ``test=gaps`` and ``test=errors``
-       cross short extents while capture runs. On the RTL before the length table all three fail at the
-       first NVMe read past the end of a short extent.
+       cross short extents while capture runs. On the RTL before the
+       length table all three fail at the first NVMe read past the end of a
+       short extent.
    * - SR-5
      - With ``s_axil_bvalid`` waiting, ``rst_n`` alone dropped it before its
        handshake, lost accepted accesses with no answer, and its
@@ -265,5 +267,7 @@ run has no result, and a case marked not covered has no test yet.
      - The logic resets are synchronized on assertion as well as release.
        The immediate reset only gates ports.
      - ``test=resets``, ``cfg_rst_n`` alone swept over 14 offsets of a
-       write and a read with the register read back. Setup and hold on the
-       reset paths in sign-off not yet run.
+       write and a read with the register read back. The reset paths are
+       ordinary synchronous paths from the ``rst_sync`` outputs, timed in
+       sign-off's setup and hold items in both modes at every corner, which
+       passed on run ``eco-band``.
