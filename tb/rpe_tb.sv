@@ -1918,6 +1918,11 @@ module rpe_tb;
     set_capture(enable_mask | MAX_STREAMS'('b1000));
     cap_auto_mask = '0;
     short_ts.delete();
+    // Every one-packet extent takes a ring slot of its own, so the 16 slots fill
+    // and staging can overflow at a moment that depends on the SSD model's
+    // completions. Those packets may be dropped, and the model learns from the
+    // later bursts which ones were.
+    cap_may_drop = 1;
     for (int i = 0; i < 64; i++) begin
       cap_next_user[3] += 64'd48 + 64'(i % 3) * 16;
       short_ts.push_back(cap_next_user[3]);
@@ -1927,6 +1932,8 @@ module rpe_tb;
     while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
     set_capture(enable_mask & ~MAX_STREAMS'('b1000));
     wait_all_written();
+    scoreboard.resolve_all_dropped();
+    cap_may_drop = 0;
     reg_read(REG_PB_UNDERRUNS, underruns);
     for (int p = 0; p < streams; p++) replay_seek(p, 3, short_ts[4 * p] + 64'(p));
     playback_start(every_stream);

@@ -1,0 +1,61 @@
+Run final: make signoff from a clean checkout with the length table
+===================================================================
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on a fresh clone of commit
+7e706c7 with an empty ``build/``. Against run ``eco-band`` (frozen RTL) the
+commit carries the replay of short extents in the RTL (review case SR-4), the
+fixed outline of RTL freeze, the clock-slew step of the tree and its check,
+and the lockstep simulation over four seeds.
+
+Synthesis and floorplan
+-----------------------
+
+The length table, its lookups and the extent-start marks added 12,737 cells
+to synthesis, most of them in the playback output (+5,408), the read-ahead
+engine (+3,852) and the index search (+3,198)::
+
+    design 86439 -> 99176 cells, area 30,863 -> 32,252 um2
+    Floorplan: cells 12935.1 um2, macros 21107.3 um2, die 290.304 x 207.360 um,
+      core 285.984 x 203.040 um, utilization 58.63%
+
+The outline stayed fixed, so the utilization at the floorplan rose from
+56.04% to 58.63%, and 59% after placement.
+
+Placement, tree and global routing
+----------------------------------
+
+The scan stitch made eight chains of 2,319 and 2,320 flops with 38.4 mm of
+flop to flop distance. The tree step added 58 BUFx12 for clock slew in two
+rounds, most of them on gated context branches of the packer, where the
+builder had left registers 95 um from their leaf driver::
+
+    Clock tree: round 1, clkbuf_slew_5120437 for 7 of 7 loads of
+      clknet_4_10__leaf_u_cap_packer/g_stream[5].context_clk, 94.7 um from BUFx12_ASAP7_75t_L
+    Clock tree: 58 buffers for clock slew in 2 rounds
+    clock_slew: PASS, 26402 pins (18564 register, 99 gate, 20 macro, 7719 tree),
+      worst 44.7 ps at clkbuf_leaf_32_clk_regs/A, 0 over 60.0 ps
+
+This is the typical corner with placement estimates. On run ``eco-band`` the
+tree had four register pins at 105.3 ps after routing. The port registers of
+``clk`` lie -45.9 to +12.5 ps from the mean of all registers (late, slow
+corner), and ``cfg_clk`` is balanced to 419.3 ps against 418.4 ps.
+
+Global routing ended with no overflow, after 89 hold delay cells::
+
+    Hold fix: 89 delay cells, 0 endpoints left short
+    worst slack max 10.40
+    worst slack min 10.02
+    Total          6479733       1467468           22.65%             0 /  0 /  0
+
+==============================  ===========  ===========
+Stage time                      clean-band   final
+==============================  ===========  ===========
+Synthesis                       4 min        4 min
+Floorplan                       3 min        5 min
+Placement                       22 min       29 min
+Clock tree                      10 min       16 min
+Global routing                  11 min       13 min
+==============================  ===========  ===========
+
+The machine also ran the function checks and gate-level simulations beside
+this run, so the stage times are not comparable one to one.

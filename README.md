@@ -4,35 +4,35 @@ Missouri-RPE is the record and playback engine of a radar and instrument recorde
 
 ![rpe_top](runs/clean-band/layout.png)
 
-The picture shows the final database of run `clean-band`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge, each queue macro 2.16 um below its index macro.
+The picture shows the final database of run `clean-band` (frozen RTL), cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-The RTL is frozen at commit ec75b20. `make signoff` ran from a clean checkout to its end in 2 hours 46 minutes (run `clean-band`, commit d81f52b, 14 threads, `runs/clean-band.rst`): synthesis, floorplan, placement, clock trees, global and detailed routing with no router violation, the timing ECO, GDS, the hand-off views, the sign-off command in `func` and `shift` at the slow, typical and fast corners, and every own check. Its sign-off ended SIGNOFF FAIL only because the routing and IR rows in `signoff/pending` had nothing left to excuse (`runs/signoff-clean-band.rst`).
+The block is not signed off. The last complete sign-off ran on the frozen RTL (run `eco-band`, commit 3cb5260) and ended SIGNOFF OPEN with 26 checks passing, the `rtl` check open on a `tool:` row and the clock-pin slew open.
 
-That run's chains were the first in the intended band order. Earlier, each chain ran in x order alone over the full core height, which on run `eco-row` added up to 628 mm of flop to flop distance against 1.5 m of routed signal wire, and caused most of its slow pins. With the bands the routed wire halved, detailed routing took 1 hour 16 minutes, and setup, hold, routing, DRC, LVS and IR drop all pass.
+Since then the RTL has one change after the freeze: playback now replays a short extent exactly (review case SR-4). The packer writes every closed extent's length into a table above the index timestamps, the read-ahead engine reads only an extent's recorded blocks and packets, and the playback output reloads the timestamp from the index at the first beat of each later extent. The flow gained a clock-slew step in the tree, the fixed outline of RTL freeze, CI through global placement, and a lockstep simulation over four seeds of 20,000 cycles. The sign-off function checks pass on this RTL.
 
-The finish stage then gained a slew step in the ECO, and `make signoff` was run again in the same tree, where only the finish stage and what follows were redone (run `eco-band`, `runs/eco-band.rst`). It ends SIGNOFF OPEN with 26 checks passing and rtl and clocks open. The block is not signed off. Every miss stands in `signoff/pending`.
+`make signoff` from a clean checkout of the commit with the RTL change (run `final`, `runs/final.rst`) passed synthesis, placement, the clock tree with every clock pin under 60 ps at TT (44.7 ps, placement estimates) and global routing with no overflow, setup +10.4 ps and hold +10.0 ps. Its detailed routing and sign-off had not finished when this was written, so no routed figure of the current RTL is given below. The gate-level simulation of its synthesized netlist found one run that the bench had to correct (see Open items).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload` under sign-off (`eco-band` run) |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload` under sign-off, current RTL |
 | Playback throughput 25.6 GB/s | 25.6 GB/s | `test=workload` |
 | No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
-| Read-ahead level at least 25% of the share | 32.1% lowest | `test=workload` |
-| Seek in at most 24 cycles | 20 cycles longest, as seen on the AXI4-Lite side | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +10.1 ps at SS in `func` (from `m_axi_wready` into `u_w_slice`); every setup item met in `func` and `shift` at SS, TT and FF | sign-off timing on `eco-band` |
-| Hold at FF, uncertainty 10 ps | +2.0 ps at FF in `func` and `shift`; every hold item met at every corner | sign-off timing on `eco-band` |
-| Registers on port paths within 5% of the period of the clock mean | 43.7 ps at most at SS (at most 62.5) | sign-off clocks on `eco-band` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 105.3 ps at 4 of 16,784 clock pins | sign-off clocks on `eco-band` |
-| Outline 1.4:1, 56% starting utilization | 1.4:1, 56.04% at the floorplan, 56.43% placed | `clean-band`, `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,096 to 2,099 flops, 0.14% apart, every chain shifts intact on the final netlist | `eco-band`, `scripts/scan_shift.py` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7, 767,698 um of wire, no router violation | `clean-band` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 16.93% of 103,662 instances | `eco-band`, `scripts/audit_cells.tcl` |
-| Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% (bump feed points, macro power as specified) | sign-off ir on `eco-band` |
-| About 50,000 cells | 103,642 placed cells (see below) | sign-off on `eco-band` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `test=workload`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `test=workload` and `test=seeks` |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +10.4 ps at global routing (current RTL); +10.1 ps signed off on the frozen RTL | `final` (flow report); `eco-band` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +10.0 ps at global routing (current RTL); +2.0 ps signed off on the frozen RTL | `final`; `eco-band` |
+| Registers on port paths within 5% of the period of the clock mean | -45.9 to +12.5 ps after the tree (current RTL); 43.7 ps at most signed off | `final`; `eco-band` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 44.7 ps worst after the tree, placement estimates (current RTL); 105.3 ps at 4 pins routed on the frozen RTL | `final` (`scripts/clock_slew.tcl`); `eco-band` |
+| Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
+| Eight scan chains within 5% | 2,319 to 2,320 flops (current RTL) | `final` |
+| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 with no router violation (frozen RTL) | `clean-band` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 16.93% of 103,662 instances (frozen RTL) | `eco-band`, `scripts/audit_cells.tcl` |
+| Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% (frozen RTL) | `eco-band` |
+| About 50,000 placed cells | 99,176 synthesized (current RTL); 103,642 placed (frozen RTL) | `final`; `eco-band` |
 
-The cell count is about twice the customer's planned figure. Trial synthesis gave 105,053 cells at eight streams and 93,285 at six, so `STREAMS` was set to six, which comes nearest. The sign-off limits plan 100,000 cells. The reasons are recorded in `runs/place-s6.rst`.
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `eco-band` (`scripts/audit_cells.tcl`), the 103,662 counted instances are 16,782 flops, 99 clock gates, 2 lockup latches, 51,234 other logic cells, 17,328 buffers and inverters from synthesis, 2,911 port and repair buffers, 11,836 hold cells, 3,280 clock-tree cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 145,508 fill and decap cells. By unit, the packer holds 22,283 of the synthesized cells, the read-ahead engine 17,425, the playback output 10,111, the scheduler 7,802, the read-ahead buffer 7,626, the register file 5,879, the index search 5,047 and the port slices about 9,000. The length table adds 12,737 synthesized cells, mostly in the playback output, the read-ahead engine and the index search (`runs/final.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
@@ -60,20 +60,24 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the eight bench runs, FIGURE lines included), the cell-audit self-test, the flow through placement, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on the placed database, and the floorplan and scan check (`scripts/check_floorplan.py`) with its self-test. On a clean checkout with an empty HOME and 6 threads (commit 3cb5260) it took 49 minutes, of which placement took 27; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`); the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: GDS, LEF, Liberty for the slow and fast corners each from a session of its own, netlists, SPEF and SDC), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
 | Own check | Target | What it does |
 |---|---|---|
-| `audit`, `audit-selftest` | every routed instance approved, SLVT at most 32% | `scripts/audit_cells.tcl` on `6_final.odb` |
+| `clock_slew` in `make cts` | every clock pin at most 60 ps at TT before routing | `scripts/clock_slew.tcl` on `4_cts.odb`, so that routing never starts on a slow tree |
+| `check-place` | legal placement, grid reach, constraints | `scripts/check_place.tcl` on `3_place.odb` |
+| `audit`, `audit-selftest` | every routed instance approved, SLVT at most 32% | `scripts/audit_cells.tcl` on `6_final.odb`, with instances by class and unit |
 | `scan-sim`, `scan-sim-selftest` | eight working chains | `scripts/scan_shift.py` shifts through every chain of the final netlist and checks length, pattern and order |
 | `reset-sim`, `reset-sim-selftest` | no control output unknown after reset | `tb/reset_4state/run.py`, four-state Icarus simulation of the final netlist through each reset |
-| `lockstep-sim`, `lockstep-sim-selftest` | final netlist equal to the RTL (stands in for sign-off's `rtl` check) | `tb/lockstep/run.py` drives the RTL (Verilator) and the final netlist (Icarus) with one seeded random stimulus, AXI4-Lite register traffic included, and compares every output but `scan_out` at every `clk` edge |
+| `lockstep-sim`, `lockstep-sim-selftest` | final netlist equal to the RTL (stands in for sign-off's `rtl` check) | `tb/lockstep/run.py` drives the RTL (Verilator) and the final netlist (Icarus) with seeded random stimulus, AXI4-Lite register traffic included, and compares every output but `scan_out` at every `clk` edge, four seeds of 20,000 cycles |
 | `clock-report` | insertion delay and skew, port registers | `scripts/clock_report.tcl` on the routed layout with extracted parasitics |
-| `floorplan-final` | outline, 56% starting utilization, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database |
+| `floorplan-final`, `floorplan-final-selftest` | fixed outline, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database, which reports the utilization |
+| `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
+| `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` and must see it fail. In run `eco-band`, `make signoff` ran every own check on the final database and each passed: the views and their check, the audit, the scan shift, four-state reset and lockstep simulations, each with its self-test (the lockstep simulation compared 12,566,400 output bits over 14,960 cycles), the clock report and `floorplan-final`. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `eco-band`, `make signoff` ran every own check of that time on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
@@ -81,12 +85,13 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- Four clock pins reach 105.3 ps of slew at TT against sign-off's 60 ps (run `eco-band`). The register `u_cap_packer/g_stream[3].stopping` is placed 100 um from the leaf buffer of stream 3's gated ring clock, which drives it and eight registers near the buffer. The tree step needs to give such a register a buffer or a clock gate of its own.
-- The `rtl` check cannot pair about 230 registers and then reports all they feed as different (1 output, 1,900 register next states, 40 macro inputs). Most are clock-gated configuration words that the final netlist names by instance and the RTL by the top-level wire they drive. On run `eco-row` it listed 32 registers as only in the RTL and as only in the final netlist under the same name. Its row in `signoff/pending` is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in. Flat synthesis was tried and left more registers unpaired (5 outputs, 1,735 next states).
-- The cell count is about twice the customer's planned 50,000 (103,642 placed cells at six streams, run `eco-band`).
-- Replay of an extent closed short (a capture stop or timestamp gap) sends the unwritten remainder of that extent, because playback does not know a short extent's length (second review case SR-4 in `doc/design_review.rst`).
-- The bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (bars 26 and 14), with 99.5% of lines and 98.65% of branches covered. What the bench does not check is listed in `doc/specification.rst`.
+- The `rtl` check cannot pair about 150 registers on each side and then reports all they feed as different. For clock-gated configuration words it names the RTL register by the top-level bus that the register drives and the netlist register by its instance. The flow already keeps flop names, so renaming in synthesis does not help (`runs/rtl-pairing.rst`). Its row is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in.
+- No routed database of the current RTL has been signed off yet. Run `final` stopped being recorded after global routing.
+- The gate-level simulation of the synthesized netlist and sign-off's RTL model for mutants both issued the first NVMe command of `test=replay` later than the RTL simulation does (cycle 791), so the two are not cycle-equal on that run. The bench then lost a one-packet extent to staging overflow, which is allowed, and it now accepts such drops there (`cap_may_drop`). The cause of the cycle difference is not found. The lockstep simulation of a routed netlist of the current RTL has not run.
+- The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
+- The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
+- CI takes 28 minutes against the aim of 20.
 
 ## RTL freeze
 
-The RTL is frozen at commit ec75b20. The last changes were called for by runs: a plain register stage for the port channels whose receiver is always ready (the skid path was dead logic with 3,410 slew violations), registered drop events ahead of two 32-bit counters (16 ps short at placement), and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ec75b20. One change followed: the replay of short extents, whose reason is review case SR-4 and the failing runs `test=replay`, `test=gaps` and `test=errors` on the frozen RTL (each stopped at the first NVMe read past the end of a short extent). The earlier changes before the freeze were called for by runs: a plain register stage for the port channels whose receiver is always ready, registered drop events ahead of two 32-bit counters, and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
