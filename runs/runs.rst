@@ -21,6 +21,7 @@ clean-gap      8b3cd30  global route  stopped   n/a       -109.8     0         n
 eco-row        968242d  finish        +0.2      0         +1.8       0         5     60,197     59.8%  108,945
 clean-band     d81f52b  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
+final          7e706c7  global route  +10.4     0         +10.0      0         n/a   60,197     63%    116,689
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -41,11 +42,14 @@ scan chains ordered in bands; its figures are sign-off's, and its instance
 count is sign-off's count of placed cells (``clean-band.rst``,
 ``signoff-clean-band.rst``). ``eco-band`` is ``make signoff`` again in the same
 tree after the ECO gained its slew step, which redid only the finish stage and
-what follows (``eco-band.rst``).
+what follows (``eco-band.rst``). ``final`` is ``make signoff`` from a clean
+checkout of the commit with the replay of short extents, the fixed outline and
+the clock-slew step; its figures are the flow's at the end of global routing,
+and its cell count is the audit's count of instances there, taps left out (``final.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
-``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``,
+``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
 ``rtl-pairing.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and

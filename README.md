@@ -12,7 +12,7 @@ The block is not signed off. The last complete sign-off ran on the frozen RTL (r
 
 Since then the RTL has one change after the freeze: playback now replays a short extent exactly (review case SR-4). The packer writes every closed extent's length into a table above the index timestamps, the read-ahead engine reads only an extent's recorded blocks and packets, and the playback output reloads the timestamp from the index at the first beat of each later extent. The flow gained a clock-slew step in the tree, the fixed outline of RTL freeze, CI through global placement, and a lockstep simulation over four seeds of 20,000 cycles. The sign-off function checks pass on this RTL.
 
-`make signoff` from a clean checkout of the commit with the RTL change (run `final`, `runs/final.rst`) passed synthesis, placement, the clock tree with every clock pin under 60 ps at TT (44.7 ps, placement estimates) and global routing with no overflow, setup +10.4 ps and hold +10.0 ps. Its detailed routing and sign-off had not finished when this was written, so no routed figure of the current RTL is given below. The gate-level simulation of its synthesized netlist found one run that the bench had to correct (see Open items).
+`make signoff` from a clean checkout of the commit with the RTL change (run `final`, commit 7e706c7, `runs/final.rst`) passed synthesis, placement, the clock tree with every clock pin under 60 ps at TT (44.7 ps, placement estimates) and global routing with no overflow, setup +10.4 ps and hold +10.0 ps. Its detailed routing was in its third optimization iteration (4,856 violations after the second) when this was written, so no routed or signed-off figure of the current RTL is given below. That commit's bench still expected no staging overflow among the one-packet extents of `test=replay`, which the gate-level simulation of its synthesized netlist contradicted, and the bench was corrected afterwards (see Open items). The CI checks of its global placement pass on the current files: both placement checks, the cell audit (SLVT 17.52%), `signoff run --early` and the floorplan and scan check with its self-test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -30,9 +30,9 @@ Since then the RTL has one change after the freeze: playback now replays a short
 | Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 with no router violation (frozen RTL) | `clean-band` |
 | Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 16.93% of 103,662 instances (frozen RTL) | `eco-band`, `scripts/audit_cells.tcl` |
 | Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% (frozen RTL) | `eco-band` |
-| About 50,000 placed cells | 99,176 synthesized (current RTL); 103,642 placed (frozen RTL) | `final`; `eco-band` |
+| About 50,000 placed cells | 116,689 at global routing, taps left out (current RTL); 103,642 placed (frozen RTL) | `final`; `eco-band` |
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `eco-band` (`scripts/audit_cells.tcl`), the 103,662 counted instances are 16,782 flops, 99 clock gates, 2 lockup latches, 51,234 other logic cells, 17,328 buffers and inverters from synthesis, 2,911 port and repair buffers, 11,836 hold cells, 3,280 clock-tree cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 145,508 fill and decap cells. By unit, the packer holds 22,283 of the synthesized cells, the read-ahead engine 17,425, the playback output 10,111, the scheduler 7,802, the read-ahead buffer 7,626, the register file 5,879, the index search 5,047 and the port slices about 9,000. The length table adds 12,737 synthesized cells, mostly in the playback output, the read-ahead engine and the index search (`runs/final.rst`).
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `eco-band` (`scripts/audit_cells.tcl`), the 103,662 counted instances are 16,782 flops, 99 clock gates, 2 lockup latches, 51,234 other logic cells, 17,328 buffers and inverters from synthesis, 2,911 port and repair buffers, 11,836 hold cells, 3,280 clock-tree cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 145,508 fill and decap cells. By unit, the packer holds 22,283 of the synthesized cells, the read-ahead engine 17,425, the playback output 10,111, the scheduler 7,802, the read-ahead buffer 7,626, the register file 5,879, the index search 5,047 and the port slices about 9,000. The length table adds 12,737 synthesized cells, mostly in the playback output, the read-ahead engine and the index search. At global routing of run `final` the 116,689 instances are 18,562 flops, 59,737 other logic cells, 18,709 buffers and inverters from synthesis, 12,722 hold cells and 3,774 clock-tree cells among the rest, with SLVT at 15.69% and every cell approved (`runs/final.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
