@@ -83,3 +83,14 @@ the synthesized one (840 outputs, 16,782 registers, 2,264 macro inputs), and
 gate simulation passes all eight bench runs on both netlists. The row in
 ``signoff/pending`` is therefore a ``tool:`` row, and the lockstep simulation
 (``tb/lockstep``) stands in for the check.
+
+Power of the macros. Sign-off gives 125.9 mW for the twenty macros, where the
+specified figures (5, 3 and 2 mW a macro) add up to 80 mW. The check adds the
+specified figure to each macro's own Liberty power, which the fakeram views
+give as about 2.3 mW a macro at the workload's activity. From
+``power/instances.tsv`` of run ``eco-band``::
+
+    20 macros, internal 43.20 mW, switching 0.088 mW, leakage 2.58 mW, total 45.87 mW
+
+and 45.87 + 80 = 125.87 mW, the figure reported. The fakeram views have a
+single typical corner, so this part rests on an estimate.
