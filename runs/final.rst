@@ -113,3 +113,9 @@ exceptions, constrained and sdc). The cell audit of ``5_1_grt.odb`` counts
 
     flops 18562, clock gates 99, other logic 59737, buffers and inverters from synthesis 18709,
     port and repair buffers 2894, hold cells 12722, clock tree 3774, ties 170, macros 20
+
+Sign-off's ``gatesim`` check on the synthesized netlist of this run
+(``1_2_yosys.v``, also standing in for the final netlist in a copy of the
+configuration) with the corrected bench::
+
+    PASS  gatesim      20 of 20 items passed, 659 s

@@ -87,7 +87,7 @@ Every miss stands in `signoff/pending` with its reason.
 
 - The `rtl` check cannot pair about 150 registers on each side and then reports all they feed as different. For clock-gated configuration words it names the RTL register by the top-level bus that the register drives and the netlist register by its instance. The flow already keeps flop names, so renaming in synthesis does not help (`runs/rtl-pairing.rst`). Its row is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in.
 - No routed database of the current RTL has been signed off yet. Run `final` stopped being recorded after global routing.
-- The gate-level simulation of the synthesized netlist and sign-off's RTL model for mutants both issued the first NVMe command of `test=replay` later than the RTL simulation does (cycle 791), so the two are not cycle-equal on that run. The bench then lost a one-packet extent to staging overflow, which is allowed, and it now accepts such drops there (`cap_may_drop`). The cause of the cycle difference is not found. The lockstep simulation of a routed netlist of the current RTL has not run.
+- The gate-level simulation of the synthesized netlist and sign-off's RTL model for mutants both issued the first NVMe command of `test=replay` later than the RTL simulation does (cycle 791), so the two are not cycle-equal on that run. The bench then lost a one-packet extent to staging overflow, which is allowed, and it now accepts such drops there (`cap_may_drop`). With that, sign-off's gate-level simulation of the synthesized netlist of the current RTL passes every run from all four starts. The cause of the cycle difference is not found. The lockstep simulation of a routed netlist of the current RTL has not run.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - CI takes 28 minutes against the aim of 20.
