@@ -216,7 +216,8 @@ Units and pipeline
        extent and queues the NVMe writes
    * - Index search
      - ``idx_search``
-     - Binary search of one capture stream's index for a seek
+     - Binary search of one capture stream's index for a seek, and the
+       extent length table with the lookups of the playback side
    * - Deadline scheduler
      - ``edf_sched``, ``deadline_queue``, ``earliest_deadline``
      - Per-stream write and read descriptor queues, earliest-deadline issue
@@ -426,7 +427,8 @@ beats are at most its share less 4. The engine offers one AR at a time.
 All reads use one ID, so data returns in order. The 192-entry
 outstanding-burst queue therefore holds only the stream of each burst. Each
 stream lands its bursts at its own landing pointer, which runs through its
-region in order, and a slot is released once all 32 of its bursts have
+region in order, and a slot is released once all of its bursts (32, or 4 a
+packet in a partial last block) have
 landed. ``m_axi_rready`` is high whenever the ``clk`` domain is out of
 reset, because the engine has room reserved for every burst it requested.
 
@@ -473,7 +475,8 @@ that is stopped, silent or not started passes with nothing sent, as does a
 stream whose seek result arrives in that cycle. The rotation moves only when
 the output has room for the pair, so back-pressure on ``pb_tready`` holds it
 and never counts an underrun. Each beat's ``tuser`` is the stream's
-timestamp, loaded from the seek result and incremented by one per beat.
+timestamp, loaded from the seek result, incremented by one per beat and
+reloaded from the index at the first beat of every later extent.
 ``pb_tlast`` marks the sixteenth beat of each stream's packet.
 
 Known long paths are answered in the pipeline as follows:
@@ -731,7 +734,8 @@ NVMe write only after every B
 
 Slot release on completion
   A capture slot is free for reuse only after its NVMe write completion
-  returns. A playback slot is released once all 32 of its 4-beat bursts have
+  returns. A playback slot is released once all of its 4-beat bursts (32, or
+4 a packet in a partial last block) have
   landed in the buffer.
 
 Written end
@@ -757,8 +761,9 @@ Extent length before use
   The read-ahead engine looks up an extent's length only once the written
   end has passed the extent, and the search unit answers a lookup as not
   ready until that length is written, so a stale length from an earlier
-  lap of the index is never used. The playback output looks up a timestamp
-  entry only once the search unit has it.
+  lap of the index is never used. The playback output uses a timestamp
+  entry only once the search unit answers that it is written, and asks again
+  while it is not.
 
 Dropping on stop, seek and start
   The event frees the stream's filled, reading and copying slots at once and

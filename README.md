@@ -89,6 +89,7 @@ Every miss stands in `signoff/pending` with its reason.
 - No routed database of the current RTL has been signed off yet. Run `final` stopped being recorded after global routing.
 - The gate-level simulation of the synthesized netlist and sign-off's RTL model for mutants both issued the first NVMe command of `test=replay` later than the RTL simulation does (cycle 791), so the two are not cycle-equal on that run. The bench then lost a one-packet extent to staging overflow, which is allowed, and it now accepts such drops there (`cap_may_drop`). With that, sign-off's gate-level simulation of the synthesized netlist of the current RTL passes every run from all four starts. The cause of the cycle difference is not found. The lockstep simulation of a routed netlist of the current RTL has not run.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
+- A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. The output's lookup registers sit in the west strip and drive the index macro pins in the east in one cycle, and the extent-start mark crosses the die with an exact margin against the level update; no timing after placement of these paths has been read yet. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - CI takes 28 minutes against the aim of 20.
 
