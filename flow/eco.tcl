@@ -207,7 +207,73 @@ if {[worst_slack -min] < 0.0} {
   eco_hold_swaps 2.0 30.0 8
 }
 
-# Setup: repair_timing with flavor swaps as its only move. It runs after the hold
+# Setup, first step: delay cells on the paths that miss setup move one flavor faster,
+# twice at most, where every path through the cell keeps the hold margin. A delay
+# cell that an earlier step put on a port path can be far longer than the routed
+# database needs: on run final, the HB4xp67 (RVT) on m_axi_wready ahead of the
+# u_w_slice load enable took 162 ps at the slow corner where the paths through it
+# had 72.5 ps of hold slack at the fast corner, and setup missed by 31.7 ps. Each
+# failing path is walked back from its endpoint along the input with the least setup
+# slack. This reads paths from Tcl, so it runs ahead of repair_timing (below).
+proc eco_delay_cell_swaps {hold_margin depth} {
+  set swaps 0
+  set db [ord::get_db]
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+      continue
+    }
+    set pin $endpoint
+    for {set level 0} {$level < $depth && [get_property $endpoint slack_max] < 0.0} {incr level} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set inst [get_cells -of_objects $driver]
+      set db_inst [sta::sta_to_db_inst $inst]
+      for {set step 0} {$step < 2 && [string match HB* [[$db_inst getMaster] getName]]} {incr step} {
+        set before [[$db_inst getMaster] getName]
+        set twin [eco_twin $before faster]
+        if {$twin eq ""} {
+          break
+        }
+        $db_inst swapMaster [$db findMaster $twin]
+        if {[get_property $driver slack_min] < $hold_margin} {
+          $db_inst swapMaster [$db findMaster $before]
+          break
+        }
+        incr swaps
+      }
+      set next ""
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        set slack [get_property $input slack_max]
+        if {$slack ne "" && $slack ne "INF" && ($next eq "" || $slack < $best)} {
+          set next $input
+          set best $slack
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set pin $next
+    }
+  }
+  puts [format "ECO: %d delay cell flavor steps faster for setup, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $swaps [worst_slack -max] [worst_slack -min]]
+}
+if {[worst_slack -max] < 0.0} {
+  eco_delay_cell_swaps 2.0 12
+}
+
+# Setup, second step: repair_timing with flavor swaps as its only move. It runs after the hold
 # swaps, because timing paths read from Tcl after its swaps crashed the timer (seen
 # on run route-row).
 # Delay cells are held: the resizer takes HB4xp67 for a flavor of BUFx4 (seen on

@@ -6,6 +6,16 @@
 source [file join [file dirname [info script]] hold_fix.tcl]
 set ::hold_fix_tag grt
 
+# Fanout
+# On run final, the 118 loads of one load-enable net of u_pb_slice sat in a box of
+# 10 by 17 um, and the router gave the net 136 um of M2 to M4 with 441 vias: 340 ps
+# of slew at its far pins at the slow corner, where the global routing estimate read
+# 148 ps, and sign-off's limit is 320 ps. Nets of 57 to 92 loads reached 286 to
+# 298 ps. So nets of more than 64 loads are split here, ahead of the timing and hold
+# repairs (153 nets on run final). The limit is the flow's own: the sign-off SDC
+# sets no fanout limit.
+set_max_fanout 64 [current_design]
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
