@@ -24,6 +24,9 @@ module axil_driver (
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+  initial rng = new("axil");
+
   localparam longint unsigned RESPONSE_LIMIT = 4000;
 
   axil_request write_current;
@@ -128,7 +131,7 @@ module axil_driver (
         wvalid <= 1'b0;
         if (w_wait > 0) w_wait--;
       end
-      bready <= random_pct() < axil_bready_pct;
+      bready <= rng.pct() < axil_bready_pct;
 
       // Read channels
       if (arvalid && arready) begin
@@ -158,7 +161,7 @@ module axil_driver (
         arvalid <= 1'b0;
         if (read_wait > 0) read_wait--;
       end
-      rready <= random_pct() < axil_rready_pct;
+      rready <= rng.pct() < axil_rready_pct;
     end
   end
 

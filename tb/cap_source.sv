@@ -12,6 +12,9 @@ module cap_source (
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+  initial rng = new("capture");
+
   cap_packet current;
   int beat;
   int next_stream;
@@ -55,7 +58,7 @@ module cap_source (
           beat = 0;
           if (current != null) cap_busy_stream = current.stream;
         end
-        if (current != null && random_pct() >= cap_gap_pct) begin
+        if (current != null && rng.pct() >= cap_gap_pct) begin
           tvalid <= 1'b1;
           tdata <= beat_data(current.tags[beat]);
           tuser <= current.user + 64'(beat);

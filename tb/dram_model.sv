@@ -24,6 +24,9 @@ module dram_model (
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+  initial rng = new("dram");
+
   localparam int READ_LATENCY = 640;
 
   class write_burst;
@@ -96,7 +99,7 @@ module dram_model (
         write_burst burst;
         burst = w_queue.pop_front();
         burst.address = aw_queue.pop_front();
-        burst.due = cycle + longint'(random_range(dram_b_latency_min, dram_b_latency_max));
+        burst.due = cycle + longint'(rng.range(dram_b_latency_min, dram_b_latency_max));
         burst.resp = 2'b00;
         if (dram_bresp_errors > 0) begin
           burst.resp = 2'b10;
@@ -119,7 +122,7 @@ module dram_model (
         scoreboard.burst_responded(burst.address);
       end
       if (!bvalid || bready) begin
-        if (b_queue.size() > 0 && b_queue[0].due <= cycle && random_pct() < dram_b_valid_pct) begin
+        if (b_queue.size() > 0 && b_queue[0].due <= cycle && rng.pct() < dram_b_valid_pct) begin
           bvalid <= 1'b1;
           bresp <= b_queue[0].resp;
         end else begin
@@ -137,7 +140,7 @@ module dram_model (
         burst.stream = scoreboard.playback_stream_of(araddr);
         burst.error_beat = -1;
         if (dram_rresp_errors > 0) begin
-          burst.error_beat = random_range(0, 3);
+          burst.error_beat = rng.range(0, 3);
           dram_rresp_errors--;
         end
         key = slot_key(araddr);
@@ -164,7 +167,7 @@ module dram_model (
         end
       end
       if (!rvalid || rready) begin
-        if (r_queue.size() > 0 && r_queue[0].due <= cycle && random_pct() < dram_r_valid_pct) begin
+        if (r_queue.size() > 0 && r_queue[0].due <= cycle && rng.pct() < dram_r_valid_pct) begin
           rvalid <= 1'b1;
           rdata <= dram_read(r_queue[0].address + 40'(r_beat * 32));
           rresp <= (r_beat == r_queue[0].error_beat) ? 2'b10 : 2'b00;
@@ -175,9 +178,9 @@ module dram_model (
       end
 
       // Ready gaps and stalls
-      awready <= (cycle >= dram_write_stall_until) && random_pct() < dram_aw_ready_pct && aw_queue.size() < 16;
-      wready <= (cycle >= dram_write_stall_until) && random_pct() < dram_w_ready_pct && w_queue.size() < 16;
-      arready <= random_pct() < dram_ar_ready_pct && r_queue.size() < 256;
+      awready <= (cycle >= dram_write_stall_until) && rng.pct() < dram_aw_ready_pct && aw_queue.size() < 16;
+      wready <= (cycle >= dram_write_stall_until) && rng.pct() < dram_w_ready_pct && w_queue.size() < 16;
+      arready <= rng.pct() < dram_ar_ready_pct && r_queue.size() < 256;
     end
   end
 

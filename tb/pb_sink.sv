@@ -12,6 +12,9 @@ module pb_sink (
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+  initial rng = new("playback");
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tready <= 1'b0;
@@ -22,7 +25,7 @@ module pb_sink (
         pb_beats_total++;
       end
       if (window_on && tready && !tvalid) window_gaps++;
-      tready <= random_pct() < pb_ready_pct;
+      tready <= rng.pct() < pb_ready_pct;
     end
   end
 

@@ -4,6 +4,8 @@ module rpe_tb;
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PARAMS = 12'h004;
@@ -354,6 +356,7 @@ module rpe_tb;
   // Read-ahead level as R beats taken minus playback beats sent
   longint unsigned level_base_r[STREAM_IDS];
   longint unsigned level_base_pb[STREAM_IDS];
+  longint level_min_stream[STREAM_IDS];
 
   always @(posedge clk) begin
     if (level_on) begin
@@ -362,6 +365,7 @@ module rpe_tb;
           longint level;
           level = longint'(r_beats[p] - level_base_r[p]) - longint'(pb_beats[p] - level_base_pb[p]);
           if (level < level_min) level_min = level;
+          if (level < level_min_stream[p]) level_min_stream[p] = level;
         end
       end
     end
@@ -390,8 +394,8 @@ module rpe_tb;
     request.aw_delay = aw_delay;
     request.w_delay = w_delay;
     if (axil_skew > 0) begin
-      request.aw_delay += random_range(0, axil_skew);
-      request.w_delay += random_range(0, axil_skew);
+      request.aw_delay += rng.range(0, axil_skew);
+      request.w_delay += rng.range(0, axil_skew);
     end
     axil_write_queue.push_back(request);
     return request;
@@ -403,7 +407,7 @@ module rpe_tb;
     request.write = 0;
     request.address = address;
     request.aw_delay = delay;
-    if (axil_skew > 0) request.aw_delay += random_range(0, axil_skew);
+    if (axil_skew > 0) request.aw_delay += rng.range(0, axil_skew);
     axil_read_queue.push_back(request);
     return request;
   endfunction
@@ -608,6 +612,7 @@ module rpe_tb;
   task automatic level_start(logic [MAX_STREAMS-1:0] mask);
     level_mask = mask;
     level_min = 1 << 30;
+    for (int p = 0; p < STREAM_IDS; p++) level_min_stream[p] = 1 << 30;
     level_on = 1;
   endtask
 
@@ -648,10 +653,11 @@ module rpe_tb;
     if (cfg_domain) cfg_rst_n = 1'b1;
   endtask
 
-  task automatic reset_at_random_phase(bit clk_domain, bit cfg_domain);
+  task automatic reset_at_random_phase(bit clk_domain, bit cfg_domain, int phase_pct = -1);
     real phase;
     @(posedge clk);
-    phase = period_ns * real'(random_range(5, 95)) / 100.0;
+    if (phase_pct < 0) phase_pct = rng.range(5, 95);
+    phase = period_ns * real'(phase_pct) / 100.0;
     #(phase);
     pulse_reset(clk_domain, cfg_domain, period_ns - phase);
   endtask
@@ -765,6 +771,10 @@ module rpe_tb;
     $display("FIGURE playback_gbps %.3f", playback_gbps);
     $display("FIGURE underruns %0d", (window_gaps + 1) / 2);
     $display("FIGURE readahead_min_level_pct %.1f", level_pct());
+    for (int p = 0; p < streams; p++) begin
+      $display("stream %0d: lowest read-ahead level %0d beats, %.1f%% of the %0d-beat share", p, level_min_stream[p],
+               100.0 * real'(level_min_stream[p]) / real'(scoreboard.share_beats), scoreboard.share_beats);
+    end
     $display("FIGURE seek_cycles_max %0d", seek_cycles_max);
     check_playback_status(every_stream, streams);
     for (int p = 0; p < streams; p++) begin
@@ -804,7 +814,7 @@ module rpe_tb;
     reg_write(REG_SEEK_TIME_LO, (first_user + 64'd200) & 32'hFFFF_FFFF);
     reg_write(REG_SEEK_TIME_HI, (first_user + 64'd200) >> 32);
     for (int p = 0; p < streams; p++) begin
-      requests.push_back(post_write(REG_SEEK, {20'd0, 4'(p), 4'd0, 4'(p)}, 4'hF, random_range(2, 3), random_range(2, 3)));
+      requests.push_back(post_write(REG_SEEK, {20'd0, 4'(p), 4'd0, 4'(p)}, 4'hF, rng.range(2, 3), rng.range(2, 3)));
     end
     between_max = 0;
     foreach (requests[i]) begin
@@ -846,8 +856,8 @@ module rpe_tb;
     seek(5, 0, first_user + 64'd300, 1);
     wait_playing(MAX_STREAMS'('b10_1000));
     for (int i = 0; i < 10; i++) begin
-      wait_cycles(random_range(100, 700));
-      seek(5, 5, first_user + 64'(random_range(0, 400)), 1);
+      wait_cycles(rng.range(100, 700));
+      seek(5, 5, first_user + 64'(rng.range(0, 400)), 1);
     end
     wait_playing(MAX_STREAMS'('b10_0000));
     wait_cycles(2500);
@@ -1112,7 +1122,7 @@ module rpe_tb;
     if (write_access) request = post_write(REG_RD_DEADLINE, 32'h0000_3000 + 32'(offset));
     else request = post_read(REG_RD_DEADLINE);
     wait_cycles(offset);
-    phase = period_ns * real'(random_range(5, 95)) / 100.0;
+    phase = period_ns * real'(rng.range(5, 95)) / 100.0;
     #(phase);
     pulse_reset(clk_domain, cfg_domain, period_ns - phase);
 
@@ -1185,6 +1195,7 @@ module rpe_tb;
     axil_request request;
     axil_request first;
     logic [31:0] value;
+    int cfg_phase, clk_phase, skew;
     watchdog_cycles = 90000;
     first_user = 64'h3333_3333_3333_3000;
     sweep_outcome = '{default: '{default: 0}};
@@ -1196,7 +1207,7 @@ module rpe_tb;
 
     // cfg_rst_n alone in mid-traffic with a read in flight
     request = post_read(REG_PB_STATUS);
-    wait_cycles(random_range(1, 6));
+    wait_cycles(rng.range(1, 6));
     reset_at_random_phase(0, 1);
     first = post_read(REG_RD_DEADLINE);
     wait_done(first);
@@ -1210,7 +1221,7 @@ module rpe_tb;
 
     // rst_n alone in mid-traffic with a write in flight and a capture packet on the first cycle after
     request = post_write(REG_WR_DEADLINE, 9000);
-    wait_cycles(random_range(0, 8));
+    wait_cycles(rng.range(0, 8));
     reset_at_random_phase(1, 0);
     first = post_read(REG_RD_DEADLINE);
     cap_queue.push_back(new_packet(PACKET_GOOD, 1, 64'h77));
@@ -1242,11 +1253,16 @@ module rpe_tb;
     configure(64);
     record_and_play(every_stream, every_stream, 3500, 0);
     wait_cycles(800);
+    // The draws are made ahead of the fork, so that the two branches never draw in
+    // the same cycle, where their order is the simulator's choice.
+    cfg_phase = rng.range(5, 95);
+    skew = rng.range(0, 3);
+    clk_phase = rng.range(5, 95);
     fork
-      reset_at_random_phase(0, 1);
+      reset_at_random_phase(0, 1, cfg_phase);
       begin
-        wait_cycles(random_range(0, 3));
-        reset_at_random_phase(1, 0);
+        wait_cycles(skew);
+        reset_at_random_phase(1, 0, clk_phase);
       end
     join
     first = post_read(REG_ID);
@@ -1939,9 +1955,9 @@ module rpe_tb;
     playback_start(every_stream);
     for (int i = 0; i < 8; i++) begin
       int p;
-      wait_cycles(random_range(60, 400));
-      p = random_range(0, streams - 1);
-      replay_seek(p, 3, short_ts[random_range(0, 40)] + 64'(random_range(0, 15)));
+      wait_cycles(rng.range(60, 400));
+      p = rng.range(0, streams - 1);
+      replay_seek(p, 3, short_ts[rng.range(0, 40)] + 64'(rng.range(0, 15)));
     end
     reg_read(REG_PB_UNDERRUNS, value);
     $display("replay: %0d underruns among one-packet extents", value - underruns);
@@ -2078,19 +2094,17 @@ module rpe_tb;
 
   // Test selection
   string test_name;
-  int seed;
 
   initial begin
     int count;
     if (!$value$plusargs("streams=%d", count)) count = DEFAULT_STREAMS;
     set_streams(count);
     every_stream = MAX_STREAMS'((1 << count) - 1);
+    rng = new("rpe_tb");
     scoreboard = new;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    first_user = 64'h0123_4567_FFFF_F000 + 64'($urandom % 4096);
+    first_user = 64'h0123_4567_FFFF_F000 + 64'(rng.next() % 4096);
     for (int s = 0; s < streams; s++) begin
       r_beats[s] = 0;
       pb_beats[s] = 0;

@@ -141,12 +141,39 @@ package rpe_tb_pkg;
     return beat_data(ssd_fill_tag(lba, beat));
   endfunction
 
-  function automatic int random_pct();
-    return int'($urandom % 100);
-  endfunction
+  // Random streams
+  // Every bench process draws from a stream of its own, seeded from +seed and the
+  // stream's name. With one shared generator, the order in which the simulator ran
+  // the processes of a cycle decided which process drew which number, and that
+  // order differs between the RTL and a netlist, so the two saw different stimulus.
+  class random_stream;
+    local longint unsigned state;
 
-  function automatic int random_range(int low, int high);
-    return low + int'($urandom % (high - low + 1));
-  endfunction
+    function new(string name);
+      int seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+      for (int i = 0; i < name.len(); i++) begin
+        state = (state ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
+      end
+      if (state == 0) state = 1;
+    endfunction
+
+    // xorshift64
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int pct();
+      return int'(next() % 100);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % unsigned'(high - low + 1));
+    endfunction
+  endclass
 
 endpackage

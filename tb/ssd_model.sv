@@ -12,6 +12,9 @@ module ssd_model (
   import rpe_ref_pkg::*;
   import rpe_tb_pkg::*;
 
+  random_stream rng;
+  initial rng = new("ssd");
+
   class ssd_job;
     nvme_command command;
     longint unsigned execute_at;
@@ -83,7 +86,7 @@ module ssd_model (
         cid_outstanding[cid] = 1;
         job = new;
         job.command = command;
-        job.execute_at = cycle + longint'(random_range(ssd_exec_min, ssd_exec_max));
+        job.execute_at = cycle + longint'(rng.range(ssd_exec_min, ssd_exec_max));
         job.status = '0;
         if (command.write) begin
           if (dram_pending_slot.exists(key) && dram_pending_slot[key] > 0) begin
@@ -116,7 +119,7 @@ module ssd_model (
             ssd_old_reads_delayed++;
           end
         end
-        job.complete_at = job.execute_at + longint'(random_range(ssd_cpl_min, ssd_cpl_max));
+        job.complete_at = job.execute_at + longint'(rng.range(ssd_cpl_min, ssd_cpl_max));
         jobs.push_back(job);
       end
 
@@ -130,7 +133,7 @@ module ssd_model (
             end else begin
               jobs[i].execute_at += longint'(ssd_old_read_delay);
             end
-            jobs[i].complete_at = jobs[i].execute_at + longint'(random_range(ssd_cpl_min, ssd_cpl_max));
+            jobs[i].complete_at = jobs[i].execute_at + longint'(rng.range(ssd_cpl_min, ssd_cpl_max));
             ssd_old_reads_delayed++;
           end
         end
@@ -148,7 +151,7 @@ module ssd_model (
           if (jobs[i].held) ssd_held_writes--;
           completion = new;
           completion.job = jobs[i];
-          completion.data = {$urandom, jobs[i].status, 1'($urandom), jobs[i].command.cid};
+          completion.data = {rng.next(), jobs[i].status, 1'(rng.next()), jobs[i].command.cid};
           completions.push_back(completion);
           jobs.delete(i);
           i--;
@@ -190,7 +193,7 @@ module ssd_model (
         end
       end
 
-      cmd_ready <= (cycle >= ssd_holdoff_until) && random_pct() < ssd_cmd_ready_pct;
+      cmd_ready <= (cycle >= ssd_holdoff_until) && rng.pct() < ssd_cmd_ready_pct;
     end
   end
 
