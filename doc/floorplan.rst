@@ -177,8 +177,8 @@ The bumps of each rail are modelled on a 50 um grid, VSS offset from VDD by
 25 um in both directions. ``scripts/check_floorplan.py --sources FILE`` writes
 the feed points for the sign-off configuration: three points along every M9
 strap of the bump's net under its 16 um pad, or on the nearest strap where the
-pad reaches past the last one at the core edge. On the current outline that is
-120 points for VDD and 96 for VSS.
+pad reaches past the last one at the core edge. On the fixed outline of RTL
+freeze that is 108 points for VDD and 84 for VSS.
 
 Scan
 ----

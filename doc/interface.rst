@@ -2,8 +2,15 @@ Missouri-RPE interface
 ======================
 
 ``rpe_top`` has two stream ports on the west edge, a DRAM master on the
-east, and the NVMe and configuration ports on the north. Every port is
-registered at the boundary by a two-entry slice with a registered ready.
+east, and the NVMe and configuration ports on the north. Every port meets
+a register slice at the boundary. The channels that the block always accepts
+(capture, B, R and the NVMe completion) pass one register stage, and their
+ready is a register that is high out of reset. The channels that the far side
+can stall (AW, W, AR, the NVMe command and playback) pass a two-entry skid
+slice whose own ready is registered. The ready that such a slice receives
+(for example ``m_axi_wready``) enables the load of its output register in the
+same cycle, so these inputs see one gate level and a buffer tree before the
+register.
 Port widths do not depend on ``STREAMS``. Register addresses and reset
 values below are those of the default build (``STREAMS`` = 6).
 

@@ -60,15 +60,65 @@ Global routing                  11 min       13 min
 The machine also ran the function checks and gate-level simulations beside
 this run, so the stage times are not comparable one to one.
 
-Detailed routing
-----------------
+Detailed routing and sign-off
+-----------------------------
 
-The router started from 44,798 violations and had 6,362 after its first and
-4,856 after its second optimization iteration, at about 15 minutes an
-iteration with 14 threads and a peak near 42 GB. The record stops there: the
-run was still routing when the commit with this record was made, and the
-finish stage, the hand-off views, sign-off and the own checks have no result
-of this run.
+The router needed six iterations to reach no violations (44,798, 6,362, 4,856,
+215, 9, 0) in 91 minutes with 14 threads and a peak of 43.3 GB, for 851 mm of
+wire. The run then finished (ECO and final report 12 minutes, views and
+sign-off after it), but the own checks were stopped during the lockstep
+simulation. Sign-off ended::
+
+    SIGNOFF FAIL rpe_top (not signed off): 23 passed; failed: mutants, gatesim,
+      slack, electrical; open: rtl
+    fail setup/func/SS: -0.031714 ns (at least 0), m_axi_wready to
+      u_w_slice/m_data[6]$_DFFE_PP_/D; 3 of 39377 endpoints miss
+    fail slew/func/SS: 26 pins over; worst u_pb_slice/_5479_/D 0.3407 ns (at most 0.32)
+    fail final/test=replay: fails from seed1, seed2, seed3, ones: BENCH FAIL at
+      cycle 37745: the stopped recording was not all written to the SSD within 8000 cycles
+
+Hold was met (+2.7 ps at FF), and routing, DRC, LVS, IR drop, clocks,
+power and the grid passed. ``mutants`` and the synthesized netlist's
+``test=replay`` failed on this commit's bench, as described below.
+
+The setup miss is a port path. ``m_axi_wready`` reaches the load enable of
+the W slice's output register through an HB4xp67 (RVT) that the tree step's
+hold repair put on the input, at 162 ps of the path at the slow corner. The
+paths through it had 72.5 ps of hold slack at the fast corner on the routed
+database, so the cell was far longer than hold needs there. The ECO held every
+delay cell out of its setup repair. It now first moves delay cells on failing
+paths to faster flavors where the hold margin keeps. On this run's routed
+database that gives setup +16.6 ps and hold +2.7 ps (flow/eco.tcl, run by hand).
+
+The slew misses are on one net, the 118-load enable of the playback slice's
+skid register, driven by a BUFx8 (SLVT). Its loads sit in a box of 10 by 17
+um, and the router gave it 136 um of M2 to M4 with 441 vias, so the far pins
+see 340 ps where the global routing estimate read 148 ps. Nets of 57 to 92
+loads reached 286 to 298 ps. The global routing repair now splits nets of
+more than 64 loads (153 nets here) ahead of its timing and hold repairs.
+
+With the corrected bench of commit 01ca541, ``signoff run --only gatesim`` on
+this run's databases gives::
+
+    FAIL  gatesim      19 of 20 items passed, 395 s
+      fail final/test=replay: fails from seed1, seed2, seed3, ones: BENCH FAIL at cycle 37745:
+        the stopped recording was not all written to the SSD within 8000 cycles
+
+The synthesized netlist passed the same test with every start value. The
+three models ran the test to different lengths (RTL 100,147 cycles and 971
+NVMe commands, synthesized netlist 96,951 and 886, final netlist 106,499 and
+948), although ``equiv`` proves the final netlist equal to the synthesized
+one. A register dump of both netlists from the same start values showed them
+equal up to cycle 648, where ``u_b_slice.main_valid`` differed because the
+DRAM model had raised ``m_axi_bvalid`` in a different cycle. The bench models
+drew from the simulator's one shared generator, so the order in which
+Verilator ran the processes of a cycle, which depends on the model, decided
+which process got which number. The bench now gives every process a stream of
+its own, seeded from ``+seed`` and the stream's name. With it, the RTL and
+both netlists of this run give the same run of ``test=replay`` (97,549
+cycles, 889 NVMe commands), and ``signoff run --only gatesim`` on this run's
+databases passes 20 of 20 items. The lockstep simulation of the RTL against
+this run's final netlist (seed 1, 19,960 cycles compared, run by hand) passed.
 
 Checks of the global placement
 ------------------------------
@@ -103,9 +153,10 @@ of a packet dropped for a full staging, which the specification allows. The
 bench did not expect a drop there. It now marks those packets as possible
 drops, as it does in its overflow phase, and resolves them from the later
 bursts. With that, sign-off's function checks pass (mutants 30 of 30 and 20
-of 20, coverage 99.39% of lines and 98.57% of branches). The cause of the
-difference at cycle 791 is not found, and no drop was confirmed on the
-``CAP_OVERFLOW`` counter.
+of 20, coverage 99.39% of lines and 98.57% of branches). The difference at
+cycle 791 came from the bench's shared random generator (see the section on
+sign-off above): the netlist saw other ready and response timings from the
+bench models, not other behaviour of the design.
 
 ``signoff run --early`` on the same database passed (lock, placement,
 exceptions, constrained and sdc). The cell audit of ``5_1_grt.odb`` counts
