@@ -127,8 +127,6 @@ finish-steps:
 # Each corner is written in a session of its own. With both corners loaded, the fast
 # model was seen to take the slow clock-to-output (322 ps), which hides hold at the top.
 VIEWS := $(WORK)/views
-VIEW_FILES := rpe_top.gds rpe_top.lef rpe_top.v rpe_top_pg.v rpe_top.sdc \
-  rpe_top_slow.lib rpe_top_slow.spef rpe_top_fast.lib rpe_top_fast.spef
 
 # extract for hand-off, placement only to try the recipe on an unrouted database
 VIEWS_PARASITICS ?= extract
@@ -136,51 +134,83 @@ VIEWS_PARASITICS ?= extract
 views: finish
 	STAGE_SETTINGS="$(SETTINGS) VIEWS_PARASITICS=$(VIEWS_PARASITICS)" scripts/run_stage.sh views \
 	  $(STAMPS)/views $(VIEWS)/rpe_top.gds \
-	  $(STAMPS)/finish $(CONFIG) $(FUNC_SDC) flow/views.tcl -- \
+	  $(STAMPS)/finish $(CONFIG) $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl scripts/check_views.py -- \
 	  $(MAKE) --no-print-directory views-corners
 	$(MAKE) --no-print-directory views-check
 
 # write_timing_model counts the driving cell of the clk port into every arc of the
 # model, so the models are written from a copy of the functional SDC without
-# set_driving_cell. OpenSTA has no command to take a driving cell off again.
+# set_driving_cell. OpenSTA has no command to take a driving cell off again, so the
+# flat SDC of each mode is written in a session of its own from the sign-off SDC.
 VIEWS_SDC := $(WORK)/objects/asap7/rpe_top/base/rpe_top_views.sdc
-VIEWS_RUN = VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS) \
-  VIEWS_PARASITICS=$(VIEWS_PARASITICS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEWS_LOGS := $(WORK)/logs/asap7/rpe_top/base
+VIEWS_RUN = VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
-.PHONY: views-corners views-check
+# The flow's run target reports the status of its log copy, not of OpenROAD, so the
+# last line of each session is checked.
+define views_session
+VIEWS_CORNER=$(1) VIEWS_COMMON=$(2) VIEWS_MODE=$(3) VIEWS_SDC=$(4) $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_$(5)
+grep -q "^views: $(5) written" $(VIEWS_LOGS)/views_$(5).log || \
+  { echo "views: the $(5) session did not end (see $(VIEWS_LOGS)/views_$(5).log)" >&2; exit 1; }
+endef
+
+# GDS layers take their names from the map of the flow's merge step and, for the
+# layers of the cell library, from the kit's layer properties.
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+KLAYOUT_TECH := $(WORK)/objects/asap7/rpe_top/base/klayout.lyt
+KLAYOUT_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: views-corners views-check views-check-selftest
 views-corners:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(dir $(VIEWS_SDC))
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_SDC)
-	VIEWS_CORNER=slow VIEWS_COMMON=1 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
-	VIEWS_CORNER=fast VIEWS_COMMON=0 $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	$(call views_session,slow,1,,$(VIEWS_SDC),slow)
+	$(call views_session,fast,0,,$(VIEWS_SDC),fast)
+	$(call views_session,slow,0,func,$(CURDIR)/$(FUNC_SDC),func)
+	$(call views_session,slow,0,shift,$(CURDIR)/$(SHIFT_SDC),shift)
+	cp $(RESULTS)/6_final.odb $(VIEWS)/rpe_top.odb
+	$(VIEWS_PYTHON) scripts/check_views.py layers $(RESULTS)/6_final.gds $(KLAYOUT_TECH) $(KLAYOUT_LAYERS) \
+	  > $(VIEWS)/rpe_top_layers.txt
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rpe_top.gds
 
-# Each model must name its corner's library, be at the nominal voltage of that
-# corner's cell libraries (SS 0.63 V, FF 0.77 V) and have the clk pin.
-VIEWS_VOLTAGES := slow:0.63 fast:0.77
+# The models are compared with sign-off's port timing of the same run. make signoff
+# writes the views while sign-off runs, so the check waits for that timing.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/rpe_top
+VIEWS_SIGNOFF_WAIT ?= 1800
+VIEWS_CHECK := $(WORK)/views_check
+VIEWS_KIT := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES MAX_ROUTING_LAYER
+VIEWS_CHECK_JOBS ?= 2
+CHECK_VIEWS = $(VIEWS_PYTHON) scripts/check_views.py check --kit $(VIEWS_CHECK)/kit.txt \
+  --database $(RESULTS)/6_final.odb --jobs $(VIEWS_CHECK_JOBS)
 
 views-check:
-	for view in $(VIEW_FILES); do \
-	  [ -s $(VIEWS)/$$view ] || { echo "views: $(VIEWS)/$$view is missing or empty" >&2; exit 1; }; \
+	mkdir -p $(VIEWS_CHECK)
+	$(ORFS) $(addprefix print-,$(VIEWS_KIT)) > $(VIEWS_CHECK)/kit.txt
+	$(CHECK_VIEWS) --signoff $(VIEWS_SIGNOFF) --wait $(VIEWS_SIGNOFF_WAIT) --work $(VIEWS_CHECK)/run $(VIEWS) \
+	  | tee $(VIEWS_CHECK)/check.log
+
+# A copy of the views with a truncated slow model, an empty fast SPEF, an abstract
+# without M8 supply pins and the supply netlist as the plain one, beside sign-off
+# timing without its fast corner, must fail on each.
+views-check-selftest:
+	rm -rf $(VIEWS_CHECK)/bad
+	mkdir -p $(VIEWS_CHECK)/bad
+	$(ORFS) $(addprefix print-,$(VIEWS_KIT)) > $(VIEWS_CHECK)/kit.txt
+	$(PYTHON) tests/cases/views_bad_edit.py $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_CHECK)/bad
+	status=0; $(CHECK_VIEWS) --signoff $(VIEWS_CHECK)/bad/signoff --work $(VIEWS_CHECK)/bad/run \
+	  $(VIEWS_CHECK)/bad/views > $(VIEWS_CHECK)/bad/check.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "views-check-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	for expected in "rpe_top_slow.lib: does not load" "rpe_top_fast.spef: is missing or empty" \
+	    "rpe_top.lef: VDD has no M8 pin shapes" "rpe_top.v: has supply pins" "sign-off: cannot compare .*FF"; do \
+	  grep -q "^views: FAIL: $$expected" $(VIEWS_CHECK)/bad/check.log || \
+	    { echo "views-check-selftest: no failure for '$$expected'"; exit 1; }; \
 	done
-	for entry in $(VIEWS_VOLTAGES); do \
-	  corner=$${entry%:*}; voltage=$${entry#*:}; lib=$(VIEWS)/rpe_top_$$corner.lib; \
-	  grep -q "^library (rpe_top_$$corner)" $$lib || \
-	    { echo "views: $$lib does not name library rpe_top_$$corner" >&2; exit 1; }; \
-	  grep -Eq "^ *nom_voltage *: *$$voltage;" $$lib || \
-	    { echo "views: $$lib is not at $$voltage V" >&2; exit 1; }; \
-	  grep -q 'pin("clk")' $$lib || { echo "views: $$lib has no clk pin" >&2; exit 1; }; \
-	  grep -q '^\*D_NET' $(VIEWS)/rpe_top_$$corner.spef || \
-	    { echo "views: rpe_top_$$corner.spef has no nets" >&2; exit 1; }; \
-	done
-	if grep -q set_driving_cell $(VIEWS)/rpe_top.sdc; then \
-	  echo "views: rpe_top.sdc has a driving cell, which the models must not include" >&2; exit 1; \
-	fi
-	@echo "views: PASS"
+	@echo "views-check-selftest: PASS"
 
 # Cell audit
-AUDIT = AUDIT_APPROVED=$(CELLLIST)/approved.txt AUDIT_MACROS="$(MACROS)" \
+AUDIT = AUDIT_APPROVED=$(CELLLIST)/approved.txt AUDIT_REMOVED=$(CELLLIST)/removed.txt AUDIT_MACROS="$(MACROS)" \
   $(OPENROAD) -exit -no_init -threads 1 scripts/audit_cells.tcl
 
 audit: finish
@@ -200,6 +230,34 @@ audit-selftest: celllist
 	    { echo "audit-selftest: no failure for $$expected"; exit 1; }; \
 	done
 	@echo "audit-selftest: PASS"
+
+# The final database must pass, and a copy with one logic cell swapped to its
+# removed xp33 twin must fail on that instance alone. The copy is deleted after a pass.
+AUDIT_DB_SELFTEST = $(WORK)/audit_selftest
+
+.PHONY: audit-db-selftest audit-excerpt
+audit-db-selftest: finish
+	mkdir -p $(AUDIT_DB_SELFTEST)
+	CASE_SOURCE_DB=$(RESULTS)/6_final.odb CASE_REMOVED=$(CELLLIST)/removed.txt \
+	  CASE_DB=$(AUDIT_DB_SELFTEST)/bad.odb CASE_SWAP=$(AUDIT_DB_SELFTEST)/swap.txt \
+	  $(OPENROAD) -exit -no_init -threads 1 tests/cases/audit_bad_db.tcl > $(AUDIT_DB_SELFTEST)/case.log 2>&1
+	AUDIT_INPUT=$(RESULTS)/6_final.odb AUDIT_REPORT=$(AUDIT_DB_SELFTEST)/good.txt $(AUDIT) > $(AUDIT_DB_SELFTEST)/good.log || \
+	  { echo "audit-db-selftest: the final database fails the audit"; exit 1; }
+	status=0; AUDIT_INPUT=$(AUDIT_DB_SELFTEST)/bad.odb AUDIT_REPORT=$(AUDIT_DB_SELFTEST)/bad.txt $(AUDIT) \
+	  > $(AUDIT_DB_SELFTEST)/bad.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "audit-db-selftest: bad copy gave status $$status, not 1"; exit 1; fi
+	read -r instance cell < $(AUDIT_DB_SELFTEST)/swap.txt; \
+	grep -qxF "FAIL: $$cell is not approved (1 instance, $$instance)" $(AUDIT_DB_SELFTEST)/bad.txt || \
+	  { echo "audit-db-selftest: no failure for $$instance ($$cell)"; exit 1; }
+	grep -qE "^instances off the approved list +1$$" $(AUDIT_DB_SELFTEST)/bad.txt || \
+	  { echo "audit-db-selftest: more than the swapped instance is off the list"; exit 1; }
+	rm -f $(AUDIT_DB_SELFTEST)/bad.odb
+	@echo "audit-db-selftest: PASS"
+
+# Excerpt of the audit for the run record, runs/cell-audit-<run>.rst
+AUDIT_RUN ?= $(FLOW_DIR)
+audit-excerpt: audit
+	$(PYTHON) scripts/audit_excerpt.py $(REPORTS)/cell_audit.txt --run $(AUDIT_RUN) --out runs/cell-audit-$(AUDIT_RUN).rst
 
 # Placement checks, once a mode
 # Endpoints are judged in func only (see scripts/check_place.tcl).
@@ -319,7 +377,7 @@ sources: place
 # runs. make signoff fails if any of them failed or the command did not end in
 # SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
-OWN_CHECKS := check-place audit audit-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
+OWN_CHECKS := check-place audit audit-selftest audit-db-selftest views-check-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
   lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # --record writes the run's figures to runs/signoff.csv
