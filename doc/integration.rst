@@ -3,10 +3,443 @@ Missouri-RPE integration notes
 
 ``rpe_top`` sits between the capture link and the playback link on the west,
 a DRAM system port on the east, and the NVMe queues and the configuration bus
-on the north. It is a flat block on ASAP7 with signals on M1 to M7 and power
-on M8 and M9. The default build has six capture and six playback streams
-(``STREAMS`` = 6), and software reads the count from ``PARAMS``. These notes
-cover what the chip around it has to provide.
+on the north. It is a flat block of 290.304 x 207.360 um on ASAP7 with signals
+on M1 to M7 and power on M8 and M9. The default build has six capture and six
+playback streams (``STREAMS`` = 6), and software reads the count from
+``PARAMS``. These notes cover what the chip around it has to provide.
+
+Every figure names the run it comes from. Run ``final`` is ``make signoff``
+from a clean checkout of commit 7e706c7, and its figures come from the routed
+database of the flow at that commit (``6_final.odb``) and from sign-off's
+output on it. That run is not signed off. Its sign-off missed setup by
+31.7 ps at SS on ``m_axi_wready`` and found 26 pins over the slew limit at
+SS, the worst in ``u_pb_slice``, and the gate-level simulation of its final
+netlist failed ``test=replay`` with the bench of that commit. The figures
+below will be refreshed from the release run.
+
+Pins
+----
+
+The pins of each interface are spread evenly in bit order along their segment.
+West and east pins are on M4 and north pins on M5. The south edge has no pins,
+because the macro row stands along it, and the west and east pins keep above
+that row.
+
+.. list-table:: Pins of run ``final``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - From
+     - To
+   * - ``pb_*``
+     - west
+     - M4
+     - 327
+     - 88.236
+     - 145.596
+   * - ``cap_*``
+     - west
+     - M4
+     - 327
+     - 145.788
+     - 203.100
+   * - ``m_axi_r*``
+     - east
+     - M4
+     - 261
+     - 88.236
+     - 126.444
+   * - ``m_axi_w*``
+     - east
+     - M4
+     - 259
+     - 126.588
+     - 164.796
+   * - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``
+     - east
+     - M4
+     - 88
+     - 165.084
+     - 203.004
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - M5
+     - 16
+     - 9.132
+     - 158.124
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_mode``,
+       ``scan_en``
+     - north
+     - M5
+     - 6
+     - 142.668
+     - 147.660
+   * - ``s_axil_*``
+     - north
+     - M5
+     - 106
+     - 250.236
+     - 262.716
+   * - ``nvme_*``
+     - north
+     - M5
+     - 196
+     - 262.812
+     - 286.092
+
+``clk`` (x = 142.668) and ``cfg_clk`` (x = 143.676) stand side by side at the
+middle of the north edge, so that both trees start from the same place. The
+scan pairs are spread west of the index macros, ``scan_in[i]`` just west of
+``scan_out[i]``.
+
+Clocks
+------
+
+``cfg_clk`` must be ``clk`` divided by two in the chip clock controller, with
+its rising edges aligned to rising edges of ``clk`` at the block's pins. Paths
+between the two clocks are timed as synchronous and there is no synchronizer
+between them, so ``cfg_clk`` must not come from another source or from a
+free-running divider with an unknown phase. In ``shift`` both clocks run at
+5 ns with their rising edges together, so the controller must stop dividing
+for scan.
+
+The block builds both trees itself. The ``cfg_clk`` tree is delayed to the
+insertion delay of the ``clk`` tree, so both clocks have about the same
+latency. The table gives the register clock latency from each clock pin as
+``scripts/clock_report.tcl`` measures it. Slow figures are the latest
+arrivals at SS and fast figures the earliest at FF, each with the 5% derate
+of the SDC.
+
+.. list-table:: Register clock latency in ps, run ``final`` (routed database, sign-off SPEF)
+   :header-rows: 1
+
+   * - Sinks
+     - Pins
+     - Slow min
+     - Slow mean
+     - Slow max
+     - Fast min
+     - Fast mean
+     - Fast max
+   * - ``clk`` registers
+     - 18,469
+     - 353.0
+     - 402.6
+     - 458.2
+     - 187.0
+     - 213.8
+     - 251.2
+   * - ``clk`` port registers
+     - 2,227
+     - 357.7
+     - 396.8
+     - 422.6
+     - 191.5
+     - 213.4
+     - 231.6
+   * - ``clk`` macro clock pins
+     - 20
+     - 400.4
+     - 417.9
+     - 466.6
+     - 215.8
+     - 225.6
+     - 255.1
+   * - ``cfg_clk`` registers
+     - 95
+     - 408.6
+     - 415.3
+     - 452.4
+     - 215.6
+     - 219.6
+     - 240.7
+
+The port registers of ``clk`` lie -45.0 to +19.9 ps from the mean of all
+``clk`` registers at SS, and those of ``cfg_clk`` -6.7 to +37.0 ps from theirs.
+Sign-off's clocks check of the same run passed with 40.9 ps against 62.5 ps
+for ``clk`` and 33.8 ps against 125 ps for ``cfg_clk``.
+
+Skew between the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must deliver the two rising edges to the block's pins close
+together. When ``cfg_clk`` comes d ps after ``clk``, paths from ``clk`` to
+``cfg_clk`` lose d of hold slack and paths from ``cfg_clk`` to ``clk`` lose d
+of setup slack. When it comes d ps before, the other two slacks shrink. The
+worst slacks between the clocks bound the skew the chip may add.
+
+.. list-table:: Worst slack between the clocks in ps, run ``final`` (OpenROAD with sign-off SPEF and the functional SDC)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Path of the worst hold
+   * - ``clk``
+     - ``cfg_clk``
+     - +726.6
+     - +22.1
+     - +5.5
+     - ``u_cfg_regs/req_rdata[7]`` to ``u_cfg_axil/s_axil_rdata[7]``
+   * - ``cfg_clk``
+     - ``clk``
+     - +155.2
+     - +86.1
+     - +26.3
+     - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/phase[3]``
+
+Hold at FF binds. In run ``final``, ``cfg_clk`` may therefore arrive at most
+5.5 ps after ``clk`` and at most 26.3 ps before it at the pins. This comes on
+top of the 10 ps hold uncertainty that sign-off already holds. The late side
+is tight, so the release run must be checked for this figure before the chip
+clock controller is closed.
+
+Resets
+------
+
+Each reset is also the reset of the interfaces its domain owns, as the AXI
+reset rule requires, so the far side must be reset with it and for at least
+as long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Reset
+     - Far side reset with it
+   * - Capture AXI4-Stream
+     - ``rst_n``
+     - Capture link endpoint. A packet in progress is abandoned and the link
+       starts the next one at a packet boundary.
+   * - Playback AXI4-Stream
+     - ``rst_n``
+     - Playback endpoint, which discards a partial packet
+   * - DRAM AXI4 master
+     - ``rst_n``
+     - DRAM system port. Outstanding bursts and their responses are dropped,
+       and no response of a burst from before the reset may arrive after
+       it.
+   * - NVMe command and completion
+     - ``rst_n``
+     - SSD queues of this engine. Outstanding commands are aborted without
+       completions, and no DMA of theirs may touch the rings after the
+       reset.
+   * - AXI4-Lite slave
+     - ``cfg_rst_n``
+     - The configuration master
+
+Both inputs are asynchronous and active low. Each goes through a reset
+synchronizer (``rst_sync``) whose first two flops are set at once by the pin
+and released on the clock. Their output closes the port handshakes of the
+domain at once. Two more flops then give the logic reset, so every register
+is cleared on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Needed by the block
+   * - ``rst_n``
+     - 32 ``clk`` cycles (40 ns), both clocks running
+     - 4 ``clk`` edges
+   * - ``cfg_rst_n``
+     - 16 ``cfg_clk`` cycles (40 ns), both clocks running
+     - 3 ``cfg_clk`` edges
+
+The minimums are those of the Missouri-RPE specification (section Minimum
+reset lengths). The
+register file relies on the ``cfg_rst_n`` minimum, because it finishes a
+withdrawn write from the front end's request registers. Both come to 40 ns,
+so one pulse of that length may drive both resets. After ``rst_n`` rises, the
+port slices raise their ready at the fifth ``clk`` edge, and the first
+transfer can complete at the sixth. Bench run ``test=resets`` applies each
+reset alone and both together in mid-traffic at exactly these lengths.
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+``rst_n`` alone clears every configuration register and stops every stream,
+so software must program the engine again afterwards. The AXI4-Lite port
+stays up, because its master is not reset, and it behaves as follows while
+the ``clk`` domain is in reset:
+
+* It accepts no new access, except at most one at the ``cfg_clk`` edge in
+  which it first sees the reset, and answers that one with SLVERR.
+* An access still waiting for the engine is answered with SLVERR (read data
+  0). An answer given before the reset stands.
+* A B or R response that is already valid stays valid until the master
+  takes it.
+
+The configuration master must therefore expect SLVERR around an ``rst_n``
+and repeat the access once the engine is out of reset.
+
+``cfg_rst_n`` alone
+~~~~~~~~~~~~~~~~~~~
+
+``cfg_rst_n`` alone leaves the engine running with its configuration. An
+access that has already reached the engine still completes there (a write
+is applied, a ``SEEK`` starts) but gets no response, and the master, which
+is reset with the port, must not wait for one. An access that has not
+reached the engine is lost whole. The readies and response valids fall at
+once.
+
+Both together
+~~~~~~~~~~~~~
+
+The two resets may overlap in any way. With both low, every port is closed,
+the engine and every configuration register are cleared, and the AXI4-Lite
+master is reset with the port. After both rise, the AXI4-Lite readies rise at
+the first ``cfg_clk`` edge that sees both logic resets released and an access
+presented, so the first access after a common reset needs no retry.
+
+In ``shift`` and with ``scan_mode`` at 1, the synchronizers are bypassed and
+the two pins drive the logic resets directly.
+
+Port timing
+-----------
+
+Every port has a register slice at the boundary. Inputs and outputs are
+timed against the clock at the block's mean register latency (the SDC's
+``at_mean_arrival``), so the far-side registers must be clocked at that
+latency. Sign-off measured the mean clock arrival in run ``final`` at
+377.1 ps for ``clk`` and 392.7 ps for ``cfg_clk`` at SS, and at 228.9 and
+233.8 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
+input and 5 fF on every port.
+
+.. list-table:: Port budgets of the functional and shift SDCs, in ps of the far side
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``cap_*``
+     - ``clk``
+     - 500, 0
+     - 500, 0
+   * - ``pb_*``
+     - ``clk``
+     - 560, 0
+     - 560, 0
+   * - ``m_axi_*``
+     - ``clk``
+     - 680, 0
+     - 680, 0
+   * - ``nvme_*``
+     - ``clk``
+     - 625, 0
+     - 625, 0
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 1,250, 0
+     - 1,250, 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 40% of the period, 0
+     - 40% of the period, 0
+
+A channel that the block receives through a plain register stage lands in
+flops with no logic before them. A channel that it sends through a skid slice
+leaves from flops, but the far side's ready drives the load enables of both
+data registers of the slice, so that ready is not registered. Every valid and
+ready output is its flop ANDed with the immediate reset of its domain.
+
+.. list-table:: Registers behind the ports (``rtl/rpe_top.sv``)
+   :header-rows: 1
+
+   * - Channel
+     - Slice
+     - Inputs
+     - Outputs
+   * - Capture stream
+     - ``u_cap_slice``, plain stage
+     - registered
+     - ``cap_tready`` registered
+   * - Playback stream
+     - ``u_pb_slice``, skid
+     - ``pb_tready`` to the enables of 650 flops
+     - registered
+   * - DRAM AW
+     - ``u_aw_slice``, skid
+     - ``m_axi_awready`` to the enables of 80 flops
+     - registered
+   * - DRAM W
+     - ``u_w_slice``, skid
+     - ``m_axi_wready`` to the enables of 514 flops
+     - registered
+   * - DRAM B
+     - ``u_b_slice``, plain stage
+     - registered
+     - ``m_axi_bready`` registered
+   * - DRAM AR
+     - ``u_ar_slice``, skid
+     - ``m_axi_arready`` to the enables of 80 flops
+     - registered
+   * - DRAM R
+     - ``u_r_slice``, plain stage
+     - registered
+     - ``m_axi_rready`` registered
+   * - NVMe command
+     - ``u_cmd_slice``, skid
+     - ``nvme_cmd_ready`` to the enables of 256 flops
+     - registered
+   * - NVMe completion
+     - ``u_cpl_slice``, plain stage
+     - registered
+     - ``nvme_cpl_ready`` registered
+   * - AXI4-Lite
+     - ``u_cfg_axil`` on ``cfg_clk``
+     - valids and readies into its state machine, address and data into
+       request registers loaded on acceptance
+     - registered
+
+The unregistered readies have the least setup margin of their interfaces.
+The table gives the worst slack of each interface with the budgets above,
+which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
+
+.. list-table:: Worst port slack in ps, run ``final`` (OpenROAD with sign-off SPEF and the functional SDC)
+   :header-rows: 1
+
+   * - Interface
+     - Input setup at SS
+     - Input hold at FF
+     - Output setup at SS
+     - Output hold at FF
+   * - ``cap_*``
+     - +354.0
+     - +21.4
+     - +378.7
+     - +48.9
+   * - ``pb_*``
+     - +140.9 (``pb_tready``)
+     - +23.4
+     - +247.2
+     - +39.8
+   * - ``m_axi_*``
+     - -31.3 (``m_axi_wready``)
+     - +7.2
+     - +162.0
+     - +43.2
+   * - ``nvme_*``
+     - +16.6 (``nvme_cmd_ready``)
+     - +15.2
+     - +241.7
+     - +46.9
+   * - ``s_axil_*``
+     - +622.4
+     - +20.3
+     - +872.2
+     - +43.4
+
+Sign-off's own slack check of the run gave -31.7 ps on the ``m_axi_wready``
+path, with 3 endpoints missing. The worst output setup of the ``clk`` ports
+starts at the synchronizer flop that gates the handshakes.
 
 AXI4 master tie-offs
 --------------------
@@ -58,78 +491,6 @@ a 4 KiB boundary. The engine keeps at most 64 write bursts waiting for B and
 192 read bursts waiting for R, and accepts B and R in every cycle out of
 reset. A B with no burst outstanding is ignored.
 
-Resets
-------
-
-Each reset is also the reset of the interfaces its domain owns, as the AXI
-reset rule requires, so the far side must be reset with it and for at least
-as long.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Reset
-     - Far side reset with it
-   * - Capture AXI4-Stream
-     - ``rst_n``
-     - Capture link endpoint. A packet in progress is abandoned and the link
-       starts the next one at a packet boundary.
-   * - Playback AXI4-Stream
-     - ``rst_n``
-     - Playback endpoint, which discards a partial packet
-   * - DRAM AXI4 master
-     - ``rst_n``
-     - DRAM system port. Outstanding bursts and their responses are dropped,
-       and no response of a burst from before the reset may arrive after
-       it.
-   * - NVMe command and completion
-     - ``rst_n``
-     - SSD queues of this engine. Outstanding commands are aborted without
-       completions, and no DMA of theirs may touch the rings after the
-       reset.
-   * - AXI4-Lite slave
-     - ``cfg_rst_n``
-     - The configuration master
-
-Minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 16 ``cfg_clk``
-cycles for ``cfg_rst_n``, both 40 ns with the clocks running. Both inputs
-are asynchronous and are synchronized inside the block, and they may overlap
-in any way.
-
-``rst_n`` alone clears every configuration register and stops every stream,
-so software must program the engine again afterwards. The AXI4-Lite port
-stays up, because its master is not reset, and it behaves as follows while
-the ``clk`` domain is in reset:
-
-* It accepts no new access, except at most one at the ``cfg_clk`` edge in
-  which it first sees the reset, and answers that one with SLVERR.
-* An access still waiting for the engine is answered with SLVERR (read data
-  0). An answer given before the reset stands.
-* A B or R response that is already valid stays valid until the master
-  takes it.
-
-The configuration master must therefore expect SLVERR around an ``rst_n``
-and repeat the access once the engine is out of reset.
-
-``cfg_rst_n`` alone leaves the engine running with its configuration. An
-access that has already reached the engine still completes there (a write
-is applied, a ``SEEK`` starts) but gets no response, and the master, which
-is reset with the port, must not wait for one. The readies and response
-valids fall at once.
-
-Clocking of ``cfg_clk``
------------------------
-
-``cfg_clk`` must be ``clk`` divided by two in the chip clock controller, with
-its rising edges aligned to rising edges of ``clk`` at the block's pins.
-Paths between the two clocks are timed as synchronous, and there is no
-synchronizer between them, so ``cfg_clk`` must not come from another source
-or a free-running divider with an unknown phase. The AXI4-Lite ports are
-timed against ``cfg_clk`` with 1.25 ns of input and output delay. The
-``cfg_clk`` tree is built inside the block to the insertion delay of the
-``clk`` tree. In ``shift`` mode both clocks run at 5 ns in phase.
-
 DRAM and SSD budgets
 --------------------
 
@@ -157,6 +518,61 @@ directions. It must:
 * make the data of a read visible in DRAM to the engine's AXI reads before
   it returns the completion;
 * echo the CID unchanged. Completions may come in any order.
+
+Sustained run
+-------------
+
+Bench run ``test=workload`` records and plays all six streams at full rate at
+the same time for a 40,000-cycle window, with a constant DRAM read latency of
+640 cycles. The figures below are from that run under sign-off
+(``signoff run --only bench``) on the RTL of run ``final``. The read-ahead
+level of a stream is the R beats taken for it less the playback beats sent,
+and its share is 168 beats at P = 6.
+
+.. list-table:: Sustained run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Window
+     - 40,000 ``clk`` cycles (50 us), six streams capturing and six playing
+     - ``test=workload``
+   * - DRAM read latency
+     - 640 cycles
+     - ``test=workload``
+   * - Capture and playback at once
+     - 25.6 GB/s each
+     - ``test=workload``
+   * - Underruns
+     - 0
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 0
+     - 54 beats, 32.1% of its share
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 1
+     - 54 beats, 32.1% of its share
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 2
+     - 58 beats, 34.5% of its share
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 3
+     - 58 beats, 34.5% of its share
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 4
+     - 58 beats, 34.5% of its share
+     - ``test=workload``
+   * - Lowest read-ahead level, stream 5
+     - 56 beats, 33.3% of its share
+     - ``test=workload``
+   * - Activity of the power figure
+     - ``test=workload`` on the final netlist, the whole run of 47,315
+       ``clk`` cycles (59,144 ns) from reset, of which the window is about
+       85%
+     - ``final`` (sign-off power check)
+
+The specification asks for at least 25% of the share and expects 53 beats
+(31.5%) at P = 6.
 
 Programming
 -----------
@@ -190,16 +606,129 @@ position, so it must be sought again before the next ``PB_START``. A new
 ``PB_START`` is refused with SLVERR until every stream has stopped. Change
 ring and LBA registers only while the stream concerned is stopped.
 
+Power
+-----
+
+Sign-off computes power at TT in ``func`` from the activity of
+``test=workload`` on the final netlist (see Sustained run). That simulation
+has no cell delays, so glitch power is left out.
+
+.. list-table:: Power at TT in mW, run ``final`` (sign-off power check and its ``instances.tsv``)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock tree
+     - 12.8
+   * - Registers
+     - 14.3
+   * - Other logic
+     - 8.4
+   * - Standard cells in all (dynamic 35.3, leakage 0.23)
+     - 35.6
+   * - Macros as the fakeram Liberty views give them (leakage 2.58)
+     - 45.9
+   * - Macros as specified
+     - 80.0
+   * - Total
+     - 161.4
+
+The specification assumes 5 mW for each of the twelve 256x128 macros, 3 mW
+for each of the four 256x64 and 2 mW for each of the four 128x64, 80 mW in
+all. Sign-off adds this figure to each macro's own Liberty power, so its macro
+power of 125.9 mW is 45.9 + 80 mW, and the macros are partly counted twice.
+With the macros at the specified 80 mW alone the block draws 115.6 mW. The
+fakeram views have a single typical corner, so every macro figure is an
+estimate. Leakage of the whole block is 2.8 mW. The run took 9,548 nJ over
+59,144 ns.
+
+IR drop
+~~~~~~~
+
+The static analysis loads the grid with the 161.4 mW above at 0.70 V. It
+feeds each rail from ideal supplies on M9 under the chip's bumps, so it
+assumes no drop at all between the supply and a feed point. The package and
+bump drop of the chip comes on top, and the whole 3% limit belongs to the
+block.
+
+.. list-table:: Bumps and drop, run ``final`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
+   :header-rows: 1
+
+   * - Rail
+     - Bumps over the block (um)
+     - Feed points
+     - Worst drop
+     - At
+   * - ``VDD``
+     - 24, at x = 14.66 + 50i (i = 0 to 5), y = 14.66 + 50j (j = 0 to 3)
+     - 108
+     - 2.32% (16.2 mV)
+     - a clock buffer of ``u_idx_search/g_bank[2]`` (225.0, 202.8)
+   * - ``VSS``
+     - 20, at x = 39.66 + 50i (i = 0 to 4), y = 39.66 + 50j (j = 0 to 3)
+     - 84
+     - 2.29% (16.1 mV)
+     - staging macro ``u_cap_packer/u_staging/g_bank[3]`` (279.2, 44.1)
+
+Each bump is a 16 um pad fed at three points 5.33 um apart along every M9
+strap of its rail under the pad. The chip must place its bumps of both rails
+on this plan, or the drop must be analysed again with its own feed points
+(``make sources`` writes them from the placed database).
+
 Scan
 ----
 
-Scan flops are swapped in and stitched into eight chains after placement,
-with lengths within 5% of one another. ``scan_mode`` is held at 1 for the
-whole test and bypasses the reset synchronizers. ``scan_en`` selects shift
-and also opens every clock gate. Shift runs at 200 MHz with ``clk`` and
-``cfg_clk`` both at 5 ns. ``scan_in[7:0]`` and ``scan_out[7:0]`` have 40% of
-the period as input and output delay. In functional use ``scan_mode`` and
-``scan_en`` must be tied to 0.
+Scan flops are swapped in and stitched into eight chains after placement.
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` gives back the bit taken in
+at ``scan_in[i]`` as many cycles earlier as the chain is long, with the same
+polarity. ``scan_mode`` is held at 1 for the whole test and bypasses the
+reset synchronizers, so ``rst_n`` and ``cfg_rst_n`` drive the logic resets
+directly and must be held steady during shift. ``scan_en`` selects shift and
+also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
+must be tied to 0.
+
+.. list-table:: Scan of run ``final`` (``scan_chains.txt``, the stitch log and sign-off)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 8, lengths 2,319 (chains 0 and 4) and 2,320, 18,558 flops in all
+   * - Lockup latches
+     - 2 DLLx1, in chain 4 after its 2 ``cfg_clk`` flops and in chain 6
+       after its 89
+   * - Not on a chain
+     - The four release flops of the two reset synchronizers (asynchronous
+       set) and the twenty SRAM macros
+   * - Shift
+     - 200 MHz, ``clk`` and ``cfg_clk`` both 5 ns with rising edges together
+       (``constraints/rpe_top_shift.sdc``)
+   * - Scan port budget
+     - 2 ns (40% of the period) input and output delay
+   * - Shift timing
+     - setup +2,107 ps at SS, hold +2.7 ps at FF
+
+The SRAM macros have no test logic, so scan does not cover them.
+
+Known limits
+------------
+
+The Missouri-RPE specification lists the limits in its section Known limits.
+In short:
+
+* A seek into the gap behind a short extent reports that extent, but
+  playback starts at block 0 of the next extent.
+* The index keeps the newest 128 extents per stream at six streams and 64 at
+  seven to twelve, about 31 ms of recording with six streams sharing the
+  link. An older seek returns out of range.
+* A stream sought to less than one share before the end of a recording that
+  is still enabled stays silent until capture writes more or its share
+  fills.
+* ``CAP_REGION(s)`` must be at least E extents and must not change after
+  capture has started. Playback that falls a whole region behind capture
+  reads the newer lap unchecked.
+* The DRAM read and write stall budgets are totals per session, not per
+  stall.
 
 Hand-off views
 --------------

@@ -36,6 +36,24 @@ The cell count is about twice the customer's estimate of 50,000, and the specifi
 
 The design is flat, so there is no timing across levels to add up.
 
+### Sustained run
+
+`test=workload` records and plays all six streams at full rate at the same time, and these are its figures under sign-off (`signoff run --only bench`) on the RTL of run `final`. The power that sign-off reports for run `final` (161.4 mW at TT) used the activity of the same test on the final netlist.
+
+| Figure | Value | Run |
+|---|---|---|
+| Window | 40,000 `clk` cycles (50 us), six streams capturing and six playing | `test=workload` |
+| DRAM read latency | 640 cycles | `test=workload` |
+| Capture and playback at once | 25.6 GB/s each | `test=workload` |
+| Underruns | 0 | `test=workload` |
+| Lowest read-ahead level, stream 0 | 54 beats, 32.1% of its 168-beat share | `test=workload` |
+| Lowest read-ahead level, stream 1 | 54 beats, 32.1% | `test=workload` |
+| Lowest read-ahead level, stream 2 | 58 beats, 34.5% | `test=workload` |
+| Lowest read-ahead level, stream 3 | 58 beats, 34.5% | `test=workload` |
+| Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
+| Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,315 `clk` cycles (59,144 ns) from reset, of which the window is about 85% | `final` (sign-off power check) |
+
 ## Layout of the repository
 
 | Folder | Contents |
