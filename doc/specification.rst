@@ -849,7 +849,10 @@ included. SLVT is used for logic only and stays at or below 32% of
 instances, not counting fill, decap and tap cells. An audit script checks
 both rules on the routed database.
 
-The clock tree is built of LVT ``BUFx12``. The macro clock pins are hung on
+The clock tree is built of LVT ``BUFx12``. The dummy inverters that the
+builder hangs on leaf nets to balance them drive nothing and may be of any
+flavor, so they count in the SLVT share like logic (975 of them are SLVT on
+run ``final``). The macro clock pins are hung on
 the register tree after CTS, so that the 2,244 macro inputs need few hold
 buffers. Each needs at least 30 ps of hold cover at FF, because macro hold
 of 50 ps plus 10 ps of uncertainty stands against about 28 ps of

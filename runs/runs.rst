@@ -21,7 +21,8 @@ clean-gap      8b3cd30  global route  stopped   n/a       -109.8     0         n
 eco-row        968242d  finish        +0.2      0         +1.8       0         5     60,197     59.8%  108,945
 clean-band     d81f52b  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
-final          7e706c7  global route  +10.4     0         +10.0      0         n/a   60,197     63%    116,689
+final          7e706c7  sign-off      -31.7     -38.6     +2.7       0         0     60,197     62.6%  116,689
+closure        f82c5a4  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -44,15 +45,21 @@ count is sign-off's count of placed cells (``clean-band.rst``,
 tree after the ECO gained its slew step, which redid only the finish stage and
 what follows (``eco-band.rst``). ``final`` is ``make signoff`` from a clean
 checkout of the commit with the replay of short extents, the fixed outline and
-the clock-slew step; its figures are the flow's at the end of global routing,
-and its cell count is the audit's count of instances there, taps left out (``final.rst``).
+the clock-slew step; its figures are sign-off's, and its cell count is the
+audit's count of instances, taps left out (``final.rst``). ``closure`` is
+``make signoff`` again in the tree of ``final`` after the fanout split of the
+global routing repair and the delay-cell step of the ECO, which redid global
+routing and what follows, with sign-off at the later commit; its figures are
+sign-off's and the audit's (``closure.rst``, ``cell-audit-closure.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
+``closure.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``rtl-pairing.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
-``clean-band`` in ``eco-row/`` and ``clean-band/``, drawn by
+``clean-band`` in ``eco-row/`` and ``clean-band/``, and that of run
+``closure`` in ``closure/``, drawn by
 ``scripts/layout_picture.py``.

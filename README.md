@@ -2,43 +2,45 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/clean-band/layout.png)
+![rpe_top](runs/closure/layout.png)
 
-The picture shows the final database of run `clean-band` (frozen RTL), cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `closure`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-The block is not signed off. The last complete sign-off ran on the frozen RTL (run `eco-band`, commit 3cb5260) and ended SIGNOFF OPEN with 26 checks passing, the `rtl` check open on a `tool:` row and the clock-pin slew open.
+The current RTL ends SIGNOFF OPEN in run `closure` (`runs/closure.rst`): 27 checks pass, and the one open item is the `tool:` row of sign-off's RTL comparison, for which the lockstep simulation stands in. The block is therefore not signed off with SIGNOFF PASS. Run `closure` is `make signoff` in the tree of run `final`, with the flow at commit 9a07357 and sign-off, views and own checks at commit f82c5a4, whose flow inputs are the same. It kept run `final`'s synthesis, placement and tree and redid global routing onwards. Every own check of `make signoff` passed.
 
-Since then the RTL has one change after the freeze: playback now replays a short extent exactly (review case SR-4). The packer writes every closed extent's length into a table above the index timestamps, the read-ahead engine reads only an extent's recorded blocks and packets, and the playback output reloads the timestamp from the index at the first beat of each later extent. The flow gained a clock-slew step in the tree, the fixed outline of RTL freeze, CI through global placement, and a lockstep simulation over four seeds of 20,000 cycles. The sign-off function checks pass on this RTL.
+Against the frozen RTL, the RTL has one change: playback replays a short extent exactly (review case SR-4). Run `final` (commit 7e706c7) was the first sign-off of that RTL and failed on setup (-31.7 ps from `m_axi_wready`), on slew (26 pins of one 118-load net) and in the bench (`runs/final.rst`). Since then the global routing repair splits nets of more than 64 loads, the ECO moves delay cells on failing paths to faster flavors where hold allows, and every bench process draws from a random stream of its own, so that the RTL and the netlists see the same stimulus.
 
-`make signoff` from a clean checkout of the commit with the RTL change (run `final`, commit 7e706c7, `runs/final.rst`) passed synthesis, placement, the clock tree with every clock pin under 60 ps at TT (44.7 ps, placement estimates) and global routing with no overflow, setup +10.4 ps and hold +10.0 ps. Its detailed routing was in its third optimization iteration (4,856 violations after the second) when this was written, so no routed or signed-off figure of the current RTL is given below. That commit's bench still expected no staging overflow among the one-packet extents of `test=replay`, which the gate-level simulation of its synthesized netlist contradicted, and the bench was corrected afterwards (see Open items). The CI checks of its global placement pass on the current files: both placement checks, the cell audit (SLVT 17.52%), `signoff run --early` and the floorplan and scan check with its self-test.
+No release has been made. The hand-off views, their check, the cell audit with its database self-test and the integration notes (`doc/integration.rst`, figures of run `final`) are in place; the release run is `make signoff` from an empty build at the release commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `test=workload` under sign-off, current RTL |
-| Playback throughput 25.6 GB/s | 25.6 GB/s | `test=workload` |
-| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `test=workload` |
-| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `test=workload`; `make bench-streams12` |
-| Seek in at most 24 cycles | 20 cycles longest | `test=workload` and `test=seeks` |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +10.4 ps at global routing (current RTL); +10.1 ps signed off on the frozen RTL | `final` (flow report); `eco-band` (sign-off) |
-| Hold at FF, uncertainty 10 ps | +10.0 ps at global routing (current RTL); +2.0 ps signed off on the frozen RTL | `final`; `eco-band` |
-| Registers on port paths within 5% of the period of the clock mean | -45.9 to +12.5 ps after the tree (current RTL); 43.7 ps at most signed off | `final`; `eco-band` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 44.7 ps worst after the tree, placement estimates (current RTL); 105.3 ps at 4 pins routed on the frozen RTL | `final` (`scripts/clock_slew.tcl`); `eco-band` |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `closure` (sign-off bench, `test=workload`) |
+| Playback throughput 25.6 GB/s | 25.6 GB/s | `closure` |
+| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `closure` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `closure`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `closure` (`test=workload` and `test=seeks`) |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +20.7 ps | `closure` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +2.8 ps | `closure` |
+| Registers on port paths within 5% of the period of the clock mean | 40.4 ps at most (limit 62.5 ps) | `closure` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 44.4 ps at most, routed | `closure` |
 | Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,319 to 2,320 flops (current RTL) | `final` |
-| Signals on M1 to M7, power on M8 and M9 | routed on M2 to M7 with no router violation (frozen RTL) | `clean-band` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 16.93% of 103,662 instances (frozen RTL) | `eco-band`, `scripts/audit_cells.tcl` |
-| Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% (frozen RTL) | `eco-band` |
-| About 50,000 placed cells | 116,689 at global routing, taps left out (current RTL); 103,642 placed (frozen RTL) | `final`; `eco-band` |
+| Eight scan chains within 5% | 2,319 to 2,320 flops | `closure` |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `closure` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.59% of 118,593 instances | `closure` (`runs/cell-audit-closure.rst`) |
+| Static IR drop at most 3% per rail | VDD 2.32%, VSS 2.30% | `closure` |
+| About 50,000 placed cells | 118,593 instances, taps left out; 99,011 cells after synthesis | `closure` |
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `eco-band` (`scripts/audit_cells.tcl`), the 103,662 counted instances are 16,782 flops, 99 clock gates, 2 lockup latches, 51,234 other logic cells, 17,328 buffers and inverters from synthesis, 2,911 port and repair buffers, 11,836 hold cells, 3,280 clock-tree cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 145,508 fill and decap cells. By unit, the packer holds 22,283 of the synthesized cells, the read-ahead engine 17,425, the playback output 10,111, the scheduler 7,802, the read-ahead buffer 7,626, the register file 5,879, the index search 5,047 and the port slices about 9,000. The length table adds 12,737 synthesized cells, mostly in the playback output, the read-ahead engine and the index search. At global routing of run `final` the 116,689 instances are 18,562 flops, 59,737 other logic cells, 18,709 buffers and inverters from synthesis, 12,722 hold cells and 3,774 clock-tree cells among the rest, with SLVT at 15.69% and every cell approved (`runs/final.rst`).
+Sign-off gives 161.6 mW at TT for the workload run, of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `closure` the 118,593 counted instances are 18,562 flops, 2 lockup latches, 99 clock gates, 3,810 clock-tree buffers and inverters (975 of them the builder's dummy loads), 13,939 hold delay cells, 9,489 repair and other buffers, 72,502 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,471 fill and decap cells. By unit, the packer holds 20,746 of the cells of synthesis, the read-ahead engine 20,231, the playback output 14,541, the scheduler 7,599, the index search 7,481, the read-ahead buffer 6,259, the register file 5,612 and the port slices about 8,400 (`runs/cell-audit-closure.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
 ### Sustained run
 
-`test=workload` records and plays all six streams at full rate at the same time, and these are its figures under sign-off (`signoff run --only bench`) on the RTL of run `final`. The power that sign-off reports for run `final` (161.4 mW at TT) used the activity of the same test on the final netlist.
+`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `closure`, whose power figure (161.6 mW at TT) used the activity of the same test on the final netlist.
 
 | Figure | Value | Run |
 |---|---|---|
@@ -52,7 +54,8 @@ The design is flat, so there is no timing across levels to add up.
 | Lowest read-ahead level, stream 3 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
-| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,315 `clk` cycles (59,144 ns) from reset, of which the window is about 85% | `final` (sign-off power check) |
+| Window position | cycles 6,980 to 46,980 of a run of 47,413 cycles | `test=workload` |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `closure` (sign-off power check) |
 
 ## Layout of the repository
 
@@ -78,15 +81,17 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`); the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), and on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes; the target is 20 and the limit 180.
 
-`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: GDS, LEF, Liberty for the slow and fast corners each from a session of its own, netlists, SPEF and SDC), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
+`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
 | Own check | Target | What it does |
 |---|---|---|
 | `clock_slew` in `make cts` | every clock pin at most 60 ps at TT before routing | `scripts/clock_slew.tcl` on `4_cts.odb`, so that routing never starts on a slow tree |
 | `check-place` | legal placement, grid reach, constraints | `scripts/check_place.tcl` on `3_place.odb` |
 | `audit`, `audit-selftest` | every routed instance approved, SLVT at most 32% | `scripts/audit_cells.tcl` on `6_final.odb`, with instances by class and unit |
+| `audit-db-selftest` | the audit fails on a database with one removed cell | `tests/cases/audit_bad_db.tcl` swaps one gate of `6_final.odb` to its removed xp33 twin; the audit must pass the original and fail the copy on that instance alone |
+| `views-check-selftest` | the views check fails on bad views | `tests/cases/views_bad_edit.py` truncates a model, empties a SPEF, strips the M8 supply pins and puts supply pins into the simulation netlist |
 | `scan-sim`, `scan-sim-selftest` | eight working chains | `scripts/scan_shift.py` shifts through every chain of the final netlist and checks length, pattern and order |
 | `reset-sim`, `reset-sim-selftest` | no control output unknown after reset | `tb/reset_4state/run.py`, four-state Icarus simulation of the final netlist through each reset |
 | `lockstep-sim`, `lockstep-sim-selftest` | final netlist equal to the RTL (stands in for sign-off's `rtl` check) | `tb/lockstep/run.py` drives the RTL (Verilator) and the final netlist (Icarus) with seeded random stimulus, AXI4-Lite register traffic included, and compares every output but `scan_out` at every `clk` edge, four seeds of 20,000 cycles |
@@ -95,7 +100,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `eco-band`, `make signoff` ran every own check of that time on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `closure`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
@@ -103,13 +108,16 @@ Other targets: `make sources` (bump feed points for IR drop), `make model` (Murp
 
 Every miss stands in `signoff/pending` with its reason.
 
-- The `rtl` check cannot pair about 150 registers on each side and then reports all they feed as different. For clock-gated configuration words it names the RTL register by the top-level bus that the register drives and the netlist register by its instance. The flow already keeps flop names, so renaming in synthesis does not help (`runs/rtl-pairing.rst`). Its row is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in.
-- No routed database of the current RTL has been signed off yet. Run `final` stopped being recorded after global routing.
-- The gate-level simulation of the synthesized netlist and sign-off's RTL model for mutants both issued the first NVMe command of `test=replay` later than the RTL simulation does (cycle 791), so the two are not cycle-equal on that run. The bench then lost a one-packet extent to staging overflow, which is allowed, and it now accepts such drops there (`cap_may_drop`). With that, sign-off's gate-level simulation of the synthesized netlist of the current RTL passes every run from all four starts. The cause of the cycle difference is not found. The lockstep simulation of a routed netlist of the current RTL has not run.
+- The `rtl` check leaves registers unpaired on each side (78 of the RTL and 77 of the netlist on run `closure`) and then reports all they feed as different. For clock-gated configuration words it names the RTL register by the top-level bus that the register drives and the netlist register by its instance. The flow already keeps flop names, so renaming in synthesis does not help (`runs/rtl-pairing.rst`). Its row is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in.
+- No release has been made: the release run, `make signoff` from an empty build at the release commit with `--release`, has not run. Run `closure` reused run `final`'s stages up to the clock tree.
+- The margins are small. Setup is +20.7 ps at SS on the lookup path from `u_ra_engine` to the timestamp candidate of `u_pb_output` (27 cells, eight of them a slew repair chain) and on the W slice's load enable from `m_axi_wready`. Hold is +2.8 ps at FF on the index macros' address pins. The worst data slew is 317.7 ps against 320 ps.
+- The integration notes (`doc/integration.rst`) give the figures of run `final`, not of run `closure`.
+- The views' Liberty models leave out the SDC's derates, so their port arcs are 17 to 44 ps shorter than sign-off's internal port delays. The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
-- A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. The output's lookup registers sit in the west strip and drive the index macro pins in the east in one cycle, and the extent-start mark crosses the die with an exact margin against the level update; no timing after placement of these paths has been read yet. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
+- A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
+- The ECO session's own last reading of the worst setup slack after `repair_timing` was wrong on run `closure` (-554.9 ps, where a fresh session and sign-off read +20.7 ps); the cause was not looked into.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
-- CI takes 28 minutes against the aim of 20.
+- CI takes 28 to 30 minutes against the aim of 20.
 
 ## RTL freeze
 
