@@ -11,11 +11,13 @@ playback streams (``STREAMS`` = 6), and software reads the count from
 Every figure names the run it comes from. Run ``final`` is ``make signoff``
 from a clean checkout of commit 7e706c7, and its figures come from the routed
 database of the flow at that commit (``6_final.odb``) and from sign-off's
-output on it. That run is not signed off. Its sign-off missed setup by
-31.7 ps at SS on ``m_axi_wready`` and found 26 pins over the slew limit at
-SS, the worst in ``u_pb_slice``, and the gate-level simulation of its final
-netlist failed ``test=replay`` with the bench of that commit. The figures
-below will be refreshed from the release run.
+output on it. That run missed setup by 31.7 ps at SS on ``m_axi_wready`` and
+had 26 pins over the slew limit. Run ``closure`` kept its placement and tree,
+routed again with high-fanout nets split and ended SIGNOFF OPEN on the RTL
+comparison's tool row alone, with setup +20.7 ps and hold +2.8 ps. Its clock
+latencies and IR drop differ from run ``final``'s by a few picoseconds and
+hundredths of a percent (``runs/closure.rst``). The figures below will be
+refreshed from the release run.
 
 Pins
 ----
@@ -734,9 +736,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views below from the routed database into the
-flow's ``views`` folder. Each corner is written in an OpenROAD session of its
-own, because with both corners loaded the fast model takes the slow clock to
-output and hides hold at the level above.
+flow's ``views`` folder, and ``scripts/check_views.py`` reads each one back.
+Each corner is written in an OpenROAD session of its own, because with both
+corners loaded the fast model takes the slow clock to output and hides hold
+at the level above.
 
 .. list-table::
    :header-rows: 1
@@ -744,35 +747,49 @@ output and hides hold at the level above.
    * - View
      - File
      - Contents
+   * - Database
+     - ``rpe_top.odb``
+     - The routed and filled database as signed off
    * - GDS
-     - ``rpe_top.gds``
-     - Routed layout of ``rpe_top``
+     - ``rpe_top.gds``, ``rpe_top_layers.txt``
+     - Routed layout of ``rpe_top``, and the name, GDS layer and datatype of
+       each of its 43 layers, read from the GDS. Layer 31/0 holds the 20
+       macro halo blockages and is named by neither map.
    * - LEF
      - ``rpe_top.lef``
-     - Abstract with signal pins on the west, east and north edges, the
-       ``VDD`` and ``VSS`` pins and obstructions on M1 to M9
+     - Abstract with 1,586 signal pins on the west and east edges (M4) and
+       the north edge (M5), ``VDD`` and ``VSS`` pins on the M8 and M9 straps,
+       and obstructions on M1 to M7
    * - Liberty
      - ``rpe_top_slow.lib``, ``rpe_top_fast.lib``
-     - Timing models at the slow and fast corners in functional mode
-       (``scan_en`` and ``scan_mode`` at 0), written from the functional SDC
-       without its driving cell, so that the port's own driver is not counted
-       twice
+     - Timing models at the slow (0.63 V) and fast (0.77 V) corners in
+       functional mode (``scan_en`` and ``scan_mode`` at 0), written from the
+       functional SDC without its driving cell, so that the port's own driver
+       is not counted twice. ``VDD`` and ``VSS`` are supply pins.
    * - Netlist
      - ``rpe_top.v``, ``rpe_top_pg.v``
-     - Verilog of the routed design without and with supply pins and
-       physical cells, the fakeram macros as black boxes
+     - Verilog of the routed design with its scan chains, for simulation
+       without supply pins, and with supply pins and physical cells, the
+       fakeram macros as black boxes
    * - SPEF
      - ``rpe_top_slow.spef``, ``rpe_top_fast.spef``
      - Parasitics extracted from the routed design. The kit has one set of
        extraction rules, so both files are the same.
    * - SDC
-     - ``rpe_top.sdc``
-     - The functional constraints as read in the slow session, with
-       propagated clocks and no driving cell
+     - ``rpe_top_func.sdc``, ``rpe_top_shift.sdc``
+     - The constraints of each mode as sign-off reads them, flat, with
+       propagated clocks and the driving cells
+   * - Chip clocks
+     - ``rpe_top_clocks.sdc``
+     - ``clk`` at 1.25 ns and ``cfg_clk`` as a clock generated from it,
+       divided by two with rising edges together, written against the
+       block's ports. At the chip level the source is the clock controller's
+       output.
 
 The timing models do not carry the SDC's derates (``write_timing_model``
 leaves them out), so the level above must apply its own 5% OCV and the 10% on
-the fakeram macros. The shift-mode constraints are ``constraints/rpe_top_shift.sdc``.
+the fakeram macros. On run ``final`` the models' port arcs were 17 to 44 ps
+shorter than sign-off's internal port delays for that reason (views check).
 
 The fakeram macros have a single typical timing view, so timing in the
 Liberty and SDC views rests partly on an estimate.

@@ -2,14 +2,17 @@ Run closure: sign-off of the length-table RTL
 =============================================
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in the clone of run
-``final``, brought to commit 9a07357 for the flow and to commit f82c5a4 for
-sign-off. The two flow changes against run ``final`` are in the global
-routing repair and the ECO, so synthesis, floorplan, placement and the tree
-were kept (their inputs hash the same) and the run redid global routing,
-detailed routing and the finish stage. Sign-off, the views and the own checks
-then ran at f82c5a4, whose flow inputs equal those of 9a07357 (every stage
-reported "inputs unchanged"). Between the two commits only the bench, the
-views, the audit and the documents changed.
+``final``, brought to commit 9a07357 for the flow. The two flow changes
+against run ``final`` are in the global routing repair and the ECO, so
+synthesis, floorplan, placement and the tree were kept (their inputs hash
+the same) and the run redid global routing, detailed routing and the finish
+stage. ``make signoff`` then ran again at commit f82c5a4 and once more at
+commit 474b966, which brings the ``rtl`` row of signoff/pending to this
+run's figures. Every flow stage reported "inputs unchanged" in both, so only
+the views, sign-off and the own checks ran again; between these commits only
+the bench, the views, the audit and the documents changed. Both sign-off runs
+gave the same verdict and figures. The build was not empty, so this is not a
+release run.
 
 .. image:: closure/layout.png
 
@@ -107,14 +110,17 @@ The deck runs on 126 of the die's 630 windows a draw. Sign-off's draw passed
 break too, which are not judged). Four more draws, each with its own output
 folder, ``signoff run --only drc --seed N``:
 
-====  ======
-Seed  Result
-====  ======
-2     DRC_SEED_2
-3     DRC_SEED_3
-4     DRC_SEED_4
-5     DRC_SEED_5
-====  ======
+====  ======  ==========================================
+Seed  Result  Markers not judged (rules that stock blocks break)
+====  ======  ==========================================
+2     PASS    110,693 in 19 rules
+3     PASS    110,221 in 19 rules
+4     PASS    108,831 in 18 rules
+5     PASS    110,647 in 18 rules
+====  ======  ==========================================
+
+Each draw took about 39 minutes at two jobs. The draws may overlap, and how
+many of the 630 windows the five draws cover together was not counted.
 
 Not checked
 -----------
@@ -123,4 +129,5 @@ The flow stages up to the tree are run ``final``'s, made at commit 7e706c7
 with the same inputs. The views' Liberty arcs are 17 to 44 ps shorter than
 sign-off's internal port delays, because the timing model leaves out the
 SDC's derates (views check). CI on commit f82c5a4 passed in 30 minutes at 4
-threads, run beside this sign-off.
+threads, run beside the first sign-off, and CI on commit 474b966 passed in
+30 minutes at 4 threads beside the second.

@@ -22,7 +22,7 @@ eco-row        968242d  finish        +0.2      0         +1.8       0         5
 clean-band     d81f52b  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 final          7e706c7  sign-off      -31.7     -38.6     +2.7       0         0     60,197     62.6%  116,689
-closure        f82c5a4  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
+closure        474b966  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow

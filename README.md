@@ -8,7 +8,7 @@ The picture shows the final database of run `closure`, cells only (macros blue w
 
 ## Status
 
-The current RTL ends SIGNOFF OPEN in run `closure` (`runs/closure.rst`): 27 checks pass, and the one open item is the `tool:` row of sign-off's RTL comparison, for which the lockstep simulation stands in. The block is therefore not signed off with SIGNOFF PASS. Run `closure` is `make signoff` in the tree of run `final`, with the flow at commit 9a07357 and sign-off, views and own checks at commit f82c5a4, whose flow inputs are the same. It kept run `final`'s synthesis, placement and tree and redid global routing onwards. Every own check of `make signoff` passed.
+The current RTL ends SIGNOFF OPEN in run `closure` (`runs/closure.rst`): 27 checks pass, and the one open item is the `tool:` row of sign-off's RTL comparison, for which the lockstep simulation stands in. The block is therefore not signed off with SIGNOFF PASS. Run `closure` is `make signoff` in the tree of run `final`, with the flow at commit 9a07357 and sign-off, views and own checks at commits f82c5a4 and 474b966, whose flow inputs are the same. It kept run `final`'s synthesis, placement and tree and redid global routing onwards. Every own check of `make signoff` passed. CI passed on commit 474b966 (30 minutes at 4 threads).
 
 Against the frozen RTL, the RTL has one change: playback replays a short extent exactly (review case SR-4). Run `final` (commit 7e706c7) was the first sign-off of that RTL and failed on setup (-31.7 ps from `m_axi_wready`), on slew (26 pins of one 118-load net) and in the bench (`runs/final.rst`). Since then the global routing repair splits nets of more than 64 loads, the ECO moves delay cells on failing paths to faster flavors where hold allows, and every bench process draws from a random stream of its own, so that the RTL and the netlists see the same stimulus.
 
