@@ -442,6 +442,59 @@ clock-report: views
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report > $(OWN)/clock_report.txt 2>&1
 	sed -n '/late, slow corner/,$$p' $(OWN)/clock_report.txt
 
+# Figures of the integration notes from one run: pins, slack between the clocks and at
+# the ports, mean clock arrival, power and scan
+INTEGRATION_SIGNOFF ?= $(VIEWS_SIGNOFF)
+INTEGRATION_WORK = $(OWN)/integration
+INTEGRATION_THREADS ?= 2
+INTEGRATION_CASES := tests/cases/integration_power
+
+# Each corner is timed in a session of its own, since generated latencies mix with
+# several corners loaded. Each session reads sign-off's flat SDC of its corner, whose
+# port budgets count from the register that sign-off picked at that corner. The
+# flow's 6_final.sdc gave the same WNS at SS on run closure but port slacks 1.2 ps
+# away from sign-off's.
+integration_session = INTEGRATION_CORNER=$(1) INTEGRATION_DB=$(abspath $(RESULTS))/6_final.odb \
+  INTEGRATION_SDC=$(abspath $(INTEGRATION_SIGNOFF))/timing/func/$(1)/effective.sdc \
+  INTEGRATION_SPEF=$(abspath $(INTEGRATION_SIGNOFF))/parasitics/$(1).spef \
+  INTEGRATION_RECORDS=$(abspath $(INTEGRATION_WORK))/$(1).tsv \
+  $(ORFS) NUM_CORES=$(INTEGRATION_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/integration_figures.tcl \
+  RUN_LOG_NAME_STEM=integration_$(1) > $(INTEGRATION_WORK)/$(1).log 2>&1
+
+.PHONY: integration-figures integration-figures-selftest
+integration-figures:
+	rm -rf $(INTEGRATION_WORK)
+	mkdir -p $(INTEGRATION_WORK)
+	status=0; \
+	$(call integration_session,SS) & slow=$$!; \
+	$(call integration_session,FF) & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	for corner in SS FF; do \
+	  grep -q "^integration: $$corner records written" $(INTEGRATION_WORK)/$$corner.log || \
+	    { echo "integration figures: FAIL: the $$corner session did not end (see $(INTEGRATION_WORK)/$$corner.log)"; status=1; }; \
+	done; \
+	$(PYTHON) scripts/integration_power.py report --slow $(INTEGRATION_WORK)/SS.tsv --fast $(INTEGRATION_WORK)/FF.tsv \
+	  --signoff $(INTEGRATION_SIGNOFF) --chains $(RESULTS)/scan_chains.txt --limits signoff/rpe_top.limits.toml \
+	  --out $(OWN)/integration_figures.txt || status=1; \
+	exit $$status
+
+# A power folder must pass, and the same folder with the leakage column taken out of
+# instances.tsv must fail.
+integration-figures-selftest:
+	mkdir -p $(INTEGRATION_WORK)
+	$(PYTHON) scripts/integration_power.py power --power $(INTEGRATION_CASES) --limits signoff/rpe_top.limits.toml \
+	  > $(INTEGRATION_WORK)/selftest_good.txt
+	grep -Eq "^  Total +4 +7\.31$$" $(INTEGRATION_WORK)/selftest_good.txt || \
+	  { echo "integration-figures-selftest: the good case does not total 7.31 mW"; exit 1; }
+	status=0; $(PYTHON) scripts/integration_power.py power --power $(INTEGRATION_CASES) --limits signoff/rpe_top.limits.toml \
+	  --instances $(INTEGRATION_CASES)/instances_no_leakage.tsv > $(INTEGRATION_WORK)/selftest_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "integration-figures-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	grep -q "^FAIL: Power at TT: .*instances_no_leakage.tsv has the columns .*, without leakage_w$$" \
+	  $(INTEGRATION_WORK)/selftest_bad.txt || \
+	  { echo "integration-figures-selftest: no failure for the missing leakage column"; exit 1; }
+	@echo "integration-figures-selftest: PASS"
+
 # Outline, macros, keep-outs, pins, layers and chains of the placed database, which
 # carries the starting utilization, and the bump feed points for IR drop
 floorplan-final: finish

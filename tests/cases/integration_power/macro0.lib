@@ -1,0 +1,4 @@
+library (integration_case) {
+  cell (fakeram_256x128) {
+  }
+}
