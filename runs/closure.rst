@@ -50,9 +50,12 @@ The new delay-cell step had nothing to do here, because the one failing path
 delay cell, and ``repair_timing`` moved two of its gates to faster flavors. The ECO
 session's own last reading of the worst setup slack, -554.9 ps, does not hold:
 a fresh session on ``6_final.odb`` with the flow's SPEF reads +20.7 ps, and
-sign-off reads the same. Why the ECO session read it so after
-``repair_timing`` was not looked into; its edit list (8 flavor swaps) is what
-reached the database.
+sign-off reads the same. The path report that the ECO session prints right
+after the summary lists +20.74 ps as its worst setup path in ``clk`` and no
+failing path in any group, so only the summary (``worst_slack`` and
+``report_tns``) is off, most likely kept from before the timer's incremental
+update. Why the timer kept it was not looked into further. The edit list (8
+flavor swaps) is what reached the database.
 
 Sign-off
 --------

@@ -102,7 +102,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 
 Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `closure`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
-Other targets: `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
+Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
 ## Open items
 
@@ -115,7 +115,7 @@ Every miss stands in `signoff/pending` with its reason.
 - The views' Liberty models leave out the SDC's derates, so their port arcs are 17 to 44 ps shorter than sign-off's internal port delays. The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
-- The ECO session's own last reading of the worst setup slack after `repair_timing` was wrong on run `closure` (-554.9 ps, where a fresh session and sign-off read +20.7 ps); the cause was not looked into.
+- The ECO session's summary of the worst setup slack after its flavor swaps was wrong on run `closure` (-554.9 ps from `worst_slack` and `report_tns`). The path report that the same session prints next reads +20.74 ps for the worst path, as sign-off does, so only the summary figure is off, most likely from the timer's incremental update after the swaps. The ECO does not act on that figure after the swaps, and why the timer kept it was not looked into further.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - CI takes 28 to 30 minutes against the aim of 20.
 
