@@ -8,16 +8,15 @@ on M1 to M7 and power on M8 and M9. The default build has six capture and six
 playback streams (``STREAMS`` = 6), and software reads the count from
 ``PARAMS``. These notes cover what the chip around it has to provide.
 
-Every figure names the run it comes from. Run ``final`` is ``make signoff``
-from a clean checkout of commit 7e706c7, and its figures come from the routed
-database of the flow at that commit (``6_final.odb``) and from sign-off's
-output on it. That run missed setup by 31.7 ps at SS on ``m_axi_wready`` and
-had 26 pins over the slew limit. Run ``closure`` kept its placement and tree,
-routed again with high-fanout nets split and ended SIGNOFF OPEN on the RTL
-comparison's tool row alone, with setup +20.7 ps and hold +2.8 ps. Its clock
-latencies and IR drop differ from run ``final``'s by a few picoseconds and
-hundredths of a percent (``runs/closure.rst``). The figures below will be
-refreshed from the release run.
+Every figure comes from run ``release``, which is ``make signoff`` from an
+empty build folder in a clean checkout of the release commit, f0f6f15. The
+figures are read from the routed database of that run (``6_final.odb``), from
+sign-off's output on it and from ``make integration-figures``, which times
+each corner in an OpenROAD session of its own with sign-off's SDC and SPEF.
+Sign-off ends SIGNOFF OPEN with setup +20.7 ps at SS and hold +2.8 ps at FF,
+and its one open item is the RTL comparison, for which a lockstep simulation
+stands in. ``signoff run --release`` fails on that item alone
+(``runs/release.rst``).
 
 Pins
 ----
@@ -27,7 +26,7 @@ West and east pins are on M4 and north pins on M5. The south edge has no pins,
 because the macro row stands along it, and the west and east pins keep above
 that row.
 
-.. list-table:: Pins of run ``final``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
+.. list-table:: Pins of run ``release``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
    :header-rows: 1
 
    * - Ports
@@ -115,7 +114,7 @@ latency. The table gives the register clock latency from each clock pin as
 arrivals at SS and fast figures the earliest at FF, each with the 5% derate
 of the SDC.
 
-.. list-table:: Register clock latency in ps, run ``final`` (routed database, sign-off SPEF)
+.. list-table:: Register clock latency in ps, run ``release`` (routed database, sign-off SPEF)
    :header-rows: 1
 
    * - Sinks
@@ -128,41 +127,41 @@ of the SDC.
      - Fast max
    * - ``clk`` registers
      - 18,469
-     - 353.0
-     - 402.6
-     - 458.2
-     - 187.0
-     - 213.8
-     - 251.2
+     - 352.6
+     - 402.3
+     - 459.0
+     - 186.8
+     - 213.5
+     - 250.5
    * - ``clk`` port registers
      - 2,227
-     - 357.7
-     - 396.8
-     - 422.6
-     - 191.5
-     - 213.4
-     - 231.6
+     - 357.9
+     - 396.4
+     - 421.1
+     - 191.8
+     - 213.1
+     - 230.5
    * - ``clk`` macro clock pins
      - 20
-     - 400.4
-     - 417.9
-     - 466.6
-     - 215.8
-     - 225.6
-     - 255.1
+     - 399.8
+     - 417.5
+     - 466.1
+     - 215.4
+     - 225.4
+     - 254.7
    * - ``cfg_clk`` registers
      - 95
-     - 408.6
-     - 415.3
-     - 452.4
-     - 215.6
-     - 219.6
-     - 240.7
+     - 409.0
+     - 415.9
+     - 452.9
+     - 215.8
+     - 220.0
+     - 241.0
 
-The port registers of ``clk`` lie -45.0 to +19.9 ps from the mean of all
-``clk`` registers at SS, and those of ``cfg_clk`` -6.7 to +37.0 ps from theirs.
-Sign-off's clocks check of the same run passed with 40.9 ps against 62.5 ps
-for ``clk`` and 33.8 ps against 125 ps for ``cfg_clk``.
+The port registers of ``clk`` lie -44.4 to +18.8 ps from the mean of all
+``clk`` registers at SS, and those of ``cfg_clk`` -6.9 to +36.9 ps from theirs.
+Sign-off's clocks check of the same run passed with 40.4 ps against 62.5 ps
+for ``clk`` and 33.7 ps against 125 ps for ``cfg_clk``.
 
 Skew between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +172,7 @@ together. When ``cfg_clk`` comes d ps after ``clk``, paths from ``clk`` to
 of setup slack. When it comes d ps before, the other two slacks shrink. The
 worst slacks between the clocks bound the skew the chip may add.
 
-.. list-table:: Worst slack between the clocks in ps, run ``final`` (OpenROAD with sign-off SPEF and the functional SDC)
+.. list-table:: Worst slack between the clocks in ps, run ``release`` (``make integration-figures``)
    :header-rows: 1
 
    * - From
@@ -184,22 +183,22 @@ worst slacks between the clocks bound the skew the chip may add.
      - Path of the worst hold
    * - ``clk``
      - ``cfg_clk``
-     - +726.6
-     - +22.1
-     - +5.5
-     - ``u_cfg_regs/req_rdata[7]`` to ``u_cfg_axil/s_axil_rdata[7]``
+     - +732.0
+     - +22.6
+     - +5.0
+     - ``u_cfg_regs/req_rdata[12]`` to ``u_cfg_axil/s_axil_rdata[12]``
    * - ``cfg_clk``
      - ``clk``
-     - +155.2
-     - +86.1
-     - +26.3
+     - +154.9
+     - +84.2
+     - +25.7
      - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/phase[3]``
 
-Hold at FF binds. In run ``final``, ``cfg_clk`` may therefore arrive at most
-5.5 ps after ``clk`` and at most 26.3 ps before it at the pins. This comes on
-top of the 10 ps hold uncertainty that sign-off already holds. The late side
-is tight, so the release run must be checked for this figure before the chip
-clock controller is closed.
+Hold at FF binds. ``cfg_clk`` may therefore arrive at most 5.0 ps after
+``clk`` and at most 25.7 ps before it at the pins. This comes on top of the
+10 ps hold uncertainty that sign-off already holds. The late side is tight,
+so the chip clock controller should take ``cfg_clk`` from the same branch as
+``clk`` and let it come early rather than late.
 
 Resets
 ------
@@ -309,9 +308,8 @@ Port timing
 Every port has a register slice at the boundary. Inputs and outputs are
 timed against the clock at the block's mean register latency (the SDC's
 ``at_mean_arrival``), so the far-side registers must be clocked at that
-latency. Sign-off measured the mean clock arrival in run ``final`` at
-377.1 ps for ``clk`` and 392.7 ps for ``cfg_clk`` at SS, and at 228.9 and
-233.8 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
+latency. Sign-off measured the mean clock arrival at 376.8 ps for ``clk``
+and 393.3 ps for ``cfg_clk`` at SS, and at 228.6 and 234.2 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
 input and 5 fF on every port.
 
 .. list-table:: Port budgets of the functional and shift SDCs, in ps of the far side
@@ -405,7 +403,7 @@ The unregistered readies have the least setup margin of their interfaces.
 The table gives the worst slack of each interface with the budgets above,
 which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
 
-.. list-table:: Worst port slack in ps, run ``final`` (OpenROAD with sign-off SPEF and the functional SDC)
+.. list-table:: Worst port slack in ps, run ``release`` (``make integration-figures``)
    :header-rows: 1
 
    * - Interface
@@ -414,34 +412,36 @@ which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
      - Output setup at SS
      - Output hold at FF
    * - ``cap_*``
-     - +354.0
-     - +21.4
-     - +378.7
-     - +48.9
+     - +355.0
+     - +21.0
+     - +379.8
+     - +48.8
    * - ``pb_*``
-     - +140.9 (``pb_tready``)
-     - +23.4
+     - +37.6 (``pb_tready``)
+     - +25.6
      - +247.2
-     - +39.8
+     - +39.6
    * - ``m_axi_*``
-     - -31.3 (``m_axi_wready``)
-     - +7.2
-     - +162.0
-     - +43.2
+     - +21.5 (``m_axi_wready``)
+     - +8.0
+     - +143.1
+     - +43.0
    * - ``nvme_*``
-     - +16.6 (``nvme_cmd_ready``)
-     - +15.2
-     - +241.7
-     - +46.9
+     - +27.9 (``nvme_cmd_ready``)
+     - +9.8
+     - +220.3
+     - +46.4
    * - ``s_axil_*``
-     - +622.4
-     - +20.3
-     - +872.2
-     - +43.4
+     - +618.5
+     - +19.8
+     - +872.0
+     - +44.1
 
-Sign-off's own slack check of the run gave -31.7 ps on the ``m_axi_wready``
-path, with 3 endpoints missing. The worst output setup of the ``clk`` ports
-starts at the synchronizer flop that gates the handshakes.
+Sign-off's slack check of the run agrees to 0.1 ps. The worst output setup
+of the ``clk`` ports starts at the synchronizer flop that gates the
+handshakes. The enables behind ``pb_tready`` and ``nvme_cmd_ready`` are
+reached through chains of seven small buffers that repair put in for slew,
+so these two inputs have the least margin after ``m_axi_wready``.
 
 AXI4 master tie-offs
 --------------------
@@ -527,7 +527,7 @@ Sustained run
 Bench run ``test=workload`` records and plays all six streams at full rate at
 the same time for a 40,000-cycle window, with a constant DRAM read latency of
 640 cycles. The figures below are from that run under sign-off
-(``signoff run --only bench``) on the RTL of run ``final``. The read-ahead
+(``signoff run``) on the RTL of run ``release``. The read-ahead
 level of a stream is the R beats taken for it less the playback beats sent,
 and its share is 168 beats at P = 6.
 
@@ -568,10 +568,10 @@ and its share is 168 beats at P = 6.
      - 56 beats, 33.3% of its share
      - ``test=workload``
    * - Activity of the power figure
-     - ``test=workload`` on the final netlist, the whole run of 47,315
-       ``clk`` cycles (59,144 ns) from reset, of which the window is about
-       85%
-     - ``final`` (sign-off power check)
+     - ``test=workload`` on the final netlist, the whole run of 47,413
+       ``clk`` cycles (59,267 ns) from reset, of which the window is about
+       84%
+     - ``release`` (sign-off power check)
 
 The specification asks for at least 25% of the share and expects 53 beats
 (31.5%) at P = 6.
@@ -615,7 +615,7 @@ Sign-off computes power at TT in ``func`` from the activity of
 ``test=workload`` on the final netlist (see Sustained run). That simulation
 has no cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT in mW, run ``final`` (sign-off power check and its ``instances.tsv``)
+.. list-table:: Power at TT in mW, run ``release`` (sign-off power check and its ``instances.tsv``)
    :header-rows: 1
 
    * - Part
@@ -625,35 +625,35 @@ has no cell delays, so glitch power is left out.
    * - Registers
      - 14.3
    * - Other logic
-     - 8.4
-   * - Standard cells in all (dynamic 35.3, leakage 0.23)
-     - 35.6
+     - 8.6
+   * - Standard cells in all (dynamic 35.5, leakage 0.23)
+     - 35.7
    * - Macros as the fakeram Liberty views give them (leakage 2.58)
      - 45.9
    * - Macros as specified
      - 80.0
    * - Total
-     - 161.4
+     - 161.6
 
 The specification assumes 5 mW for each of the twelve 256x128 macros, 3 mW
 for each of the four 256x64 and 2 mW for each of the four 128x64, 80 mW in
 all. Sign-off adds this figure to each macro's own Liberty power, so its macro
 power of 125.9 mW is 45.9 + 80 mW, and the macros are partly counted twice.
-With the macros at the specified 80 mW alone the block draws 115.6 mW. The
+With the macros at the specified 80 mW alone the block draws 115.8 mW. The
 fakeram views have a single typical corner, so every macro figure is an
-estimate. Leakage of the whole block is 2.8 mW. The run took 9,548 nJ over
-59,144 ns.
+estimate. Leakage of the whole block is 2.8 mW. The run took 9,579 nJ over
+59,267 ns.
 
 IR drop
 ~~~~~~~
 
-The static analysis loads the grid with the 161.4 mW above at 0.70 V. It
+The static analysis loads the grid with the 161.6 mW above at 0.70 V. It
 feeds each rail from ideal supplies on M9 under the chip's bumps, so it
 assumes no drop at all between the supply and a feed point. The package and
 bump drop of the chip comes on top, and the whole 3% limit belongs to the
 block.
 
-.. list-table:: Bumps and drop, run ``final`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
+.. list-table:: Bumps and drop, run ``release`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
    :header-rows: 1
 
    * - Rail
@@ -669,7 +669,7 @@ block.
    * - ``VSS``
      - 20, at x = 39.66 + 50i (i = 0 to 4), y = 39.66 + 50j (j = 0 to 3)
      - 84
-     - 2.29% (16.1 mV)
+     - 2.30% (16.1 mV)
      - staging macro ``u_cap_packer/u_staging/g_bank[3]`` (279.2, 44.1)
 
 Each bump is a 16 um pad fed at three points 5.33 um apart along every M9
@@ -689,7 +689,7 @@ directly and must be held steady during shift. ``scan_en`` selects shift and
 also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
 must be tied to 0.
 
-.. list-table:: Scan of run ``final`` (``scan_chains.txt``, the stitch log and sign-off)
+.. list-table:: Scan of run ``release`` (``scan_chains.txt``, the stitch log and sign-off)
    :header-rows: 1
 
    * - Item
@@ -708,7 +708,7 @@ must be tied to 0.
    * - Scan port budget
      - 2 ns (40% of the period) input and output delay
    * - Shift timing
-     - setup +2,107 ps at SS, hold +2.7 ps at FF
+     - setup +2,101 ps at SS, hold +2.8 ps at FF
 
 The SRAM macros have no test logic, so scan does not cover them.
 
@@ -788,7 +788,7 @@ at the level above.
 
 The timing models do not carry the SDC's derates (``write_timing_model``
 leaves them out), so the level above must apply its own 5% OCV and the 10% on
-the fakeram macros. On run ``final`` the models' port arcs were 17 to 44 ps
+the fakeram macros. In run ``release`` the models' port arcs were 17 to 43 ps
 shorter than sign-off's internal port delays for that reason (views check).
 
 The fakeram macros have a single typical timing view, so timing in the

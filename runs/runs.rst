@@ -23,6 +23,7 @@ clean-band     d81f52b  sign-off      +10.1     0         +2.0       0         0
 eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0     60,197     60.2%  103,642
 final          7e706c7  sign-off      -31.7     -38.6     +2.7       0         0     60,197     62.6%  116,689
 closure        474b966  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
+release        f0f6f15  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -51,15 +52,19 @@ audit's count of instances, taps left out (``final.rst``). ``closure`` is
 global routing repair and the delay-cell step of the ECO, which redid global
 routing and what follows, with sign-off at the later commit; its figures are
 sign-off's and the audit's (``closure.rst``, ``cell-audit-closure.rst``).
+``release`` is ``make signoff`` from an empty build folder in a clean checkout
+of the release commit, followed by ``signoff run --release``. It came to the
+same databases and figures as ``closure`` (``release.rst``,
+``cell-audit-release.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
-``closure.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
+``closure.rst``, ``release.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``, ``cell-audit-release.rst``,
 ``rtl-pairing.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
-``clean-band`` in ``eco-row/`` and ``clean-band/``, and that of run
-``closure`` in ``closure/``, drawn by
+``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
+``closure`` and ``release`` in ``closure/`` and ``release/``, drawn by
 ``scripts/layout_picture.py``.
