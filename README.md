@@ -116,6 +116,7 @@ Every miss stands in `signoff/pending` with its reason.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
 - The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`). The path report that the same session prints next reads +20.74 ps for the worst path, as sign-off does, so only the summary figure is off, most likely from the timer's incremental update after the swaps. The ECO does not act on that figure after the swaps, and why the timer kept it was not looked into further.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
+- `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently (on run `release` every worst slack agreed to 0.05 ps).
 - CI takes 26 to 30 minutes against the aim of 20.
 
 ## RTL freeze
