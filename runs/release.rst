@@ -153,4 +153,5 @@ The sign-off draw of the DRC deck covers 126 of the die's 630 windows, and
 no further draw was run on this database (run ``closure``, whose GDS comes
 from the same flow inputs, passed four more). The RTL comparison stays open
 on its ``tool:`` row. CI passed on commit f0f6f15 in 26 minutes at 3 threads,
-run beside the placement of this run.
+run beside the placement of this run, and on commit cb9fd0f, which adds this
+record, in 25 minutes at 8 threads.
