@@ -404,8 +404,7 @@ signoff: finish
 	exit $$status
 
 # The RTL and the final netlist under one seeded random stimulus, every output
-# compared at every clk edge. The sign-off command's rtl check leaves about 150
-# registers of this design unpaired (signoff/pending), so this stands in for it.
+# compared at every clk edge, beside sign-off's rtl check.
 #
 # Four seeds side by side, each with 20,000 compared cycles after the reset, as
 # sign-off's rtl check asks of the random runs that decide its undecided points.

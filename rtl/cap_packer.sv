@@ -308,7 +308,8 @@ module cap_packer
     CONTEXT_WRITE
   } context_state_t;
 
-  context_state_t context_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) context_state_t context_state;
   logic [STREAMS-1:0] context_select;
   logic [STREAMS-1:0] stop_eligible;
   logic [STREAMS-1:0] stop_pick;
@@ -588,7 +589,8 @@ module cap_packer
     AW_ISSUE
   } aw_state_t;
 
-  aw_state_t   aw_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) aw_state_t aw_state;
   descriptor_t aw_descriptor;
   logic [STREAMS-1:0] aw_select;
   logic [27:0] aw_base;
@@ -713,7 +715,8 @@ module cap_packer
     QUEUE_WAIT
   } queue_state_t;
 
-  queue_state_t queue_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) queue_state_t queue_state;
   logic [3:0]   queue_scan;
   logic [STREAMS-1:0] queue_select;
   logic         queue_pick_first;

@@ -46,7 +46,8 @@ module cfg_axil (
     RESPOND
   } state_t;
 
-  state_t state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) state_t state;
 
   logic aw_ready_reg;
   logic w_ready_reg;

@@ -106,7 +106,8 @@ module cfg_regs
     FINISH
   } phase_t;
 
-  phase_t phase;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) phase_t phase;
 
   // Request taken from the front end
   // The request fields are used straight from the front end's registers in the
@@ -121,7 +122,8 @@ module cfg_regs
 
   // Decode
   logic [1:0] decode_kind;
-  logic [1:0] decode_group;
+  // Synthesis takes decode_group for a state machine, so its encoding is pinned too
+  (* fsm_encoding = "none" *) logic [1:0] decode_group;
   logic [3:0] decode_stream;
   logic [2:0] decode_offset;
   logic [5:0] decode_index;

@@ -131,7 +131,8 @@ module idx_search
     SEARCH_RESULT
   } search_state_t;
 
-  search_state_t search_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) search_state_t search_state;
   logic [63:0]   target;
   logic [3:0]    source;
   logic [3:0]    playback;

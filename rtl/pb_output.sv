@@ -283,7 +283,8 @@ module pb_output #(
     LOOKUP_WAIT
   } lookup_state_t;
 
-  lookup_state_t         lookup_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) lookup_state_t lookup_state;
   logic [INDEX_BITS-1:0] lookup_stream;
   logic [STREAMS-1:0]    lookup_wanted;
   logic                  lookup_fits;

@@ -474,7 +474,8 @@ module ra_engine #(
     NVME_OFFER
   } nvme_state_t;
 
-  nvme_state_t        nvme_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) nvme_state_t nvme_state;
   logic [INDEX_BITS-1:0] nvme_sel;
   logic [INDEX_BITS-1:0] nvme_turn;
   logic [STREAMS-1:0] nvme_candidate;
@@ -634,7 +635,8 @@ module ra_engine #(
     DIVIDE_RUN
   } divide_state_t;
 
-  divide_state_t      divide_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) divide_state_t divide_state;
   logic [INDEX_BITS-1:0] divide_stream;
   logic [STREAMS-1:0] divide_pending;
   logic [INDEX_BITS-1:0] divide_pick;
@@ -706,7 +708,8 @@ module ra_engine #(
     LENGTH_WAIT
   } length_state_t;
 
-  length_state_t         length_state;
+  // Encoding as written, so that the state flops keep their RTL names
+  (* fsm_encoding = "none" *) length_state_t length_state;
   logic [INDEX_BITS-1:0] length_stream;
   logic [STREAMS-1:0]    length_pending;
   logic [INDEX_BITS-1:0] length_pick;

@@ -121,4 +121,4 @@ Every miss stands in `signoff/pending` with its reason.
 
 ## RTL freeze
 
-The RTL was frozen at commit ec75b20. One change followed: the replay of short extents, whose reason is review case SR-4 and the failing runs `test=replay`, `test=gaps` and `test=errors` on the frozen RTL (each stopped at the first NVMe read past the end of a short extent). The earlier changes before the freeze were called for by runs: a plain register stage for the port channels whose receiver is always ready, registered drop events ahead of two 32-bit counters, and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ec75b20. Two changes followed. The first is the replay of short extents, whose reason is review case SR-4 and the failing runs `test=replay`, `test=gaps` and `test=errors` on the frozen RTL (each stopped at the first NVMe read past the end of a short extent). The second pins the written encoding of the eleven registers that Yosys takes for state machines (`fsm_encoding = "none"`). Its reason is sign-off's `rtl` report on release 1.0, where the state flops that synthesis had recoded were left without a partner and everything they fed was reported different (`runs/rtl-pairing.rst`). It changes neither function nor encoding. The earlier changes before the freeze were called for by runs: a plain register stage for the port channels whose receiver is always ready, registered drop events ahead of two 32-bit counters, and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
