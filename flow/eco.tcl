@@ -202,9 +202,17 @@ proc eco_hold_swaps {margin setup_reserve depth} {
     }
   }
   puts "ECO: $swaps cells one flavor slower for hold, $left endpoints still short of $margin ps"
+  return $swaps
 }
-if {[worst_slack -min] < 0.0} {
-  eco_hold_swaps 2.0 30.0 8
+
+# A walk follows only the shortest branch into a mux, so the walk runs again while
+# hold is short and the last pass swapped a cell. On run release-1.1 the first pass
+# fixed the branch of one stream's word ahead of u_ra_engine/lba_base_held[29] and
+# left that of another stream's word at -4.8 ps.
+for {set pass 0} {$pass < 4 && [worst_slack -min] < 0.0} {incr pass} {
+  if {[eco_hold_swaps 2.0 30.0 8] == 0} {
+    break
+  }
 }
 
 # Setup, first step: delay cells on the paths that miss setup move one flavor faster,
