@@ -303,6 +303,10 @@ module reset_4state_tb;
 
   task automatic axil_write(input [11:0] address, input [31:0] data);
     int cycles;
+    // A write may be called at a clk edge, which is also a cfg_clk edge. Driving the
+    // valids there races the DUT's flops, and on one netlist the ready flop took the
+    // new awvalid while the state flop did not.
+    #DRIVE_DELAY;
     s_axil_awaddr = address;
     s_axil_wdata = data;
     s_axil_awvalid = 1'b1;
