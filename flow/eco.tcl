@@ -175,6 +175,13 @@ proc eco_hold_swaps {margin setup_reserve depth} {
       }
       set inst [get_cells -of_objects $driver]
       set db_inst [sta::sta_to_db_inst $inst]
+
+      # The data path starts at a register or clock gate. Past it the walk reached the
+      # clock tree, and the slower clock buffers there raised the clock slew at their
+      # sinks to 63.4 ps at TT, over sign-off's 60 ps (run release-1.1).
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$db_inst getMaster] getName]]} {
+        break
+      }
       set twin [eco_twin [[$db_inst getMaster] getName] slower]
       if {$twin ne "" && [get_property $driver slack_max] > $setup_reserve} {
         $db_inst swapMaster [$db findMaster $twin]
