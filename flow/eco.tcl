@@ -143,6 +143,31 @@ proc eco_twin {master_name direction} {
 # are listed and applied in a bare session (flow/eco_apply.tcl).
 global_route -start_incremental
 
+# Past the register that starts a short path, the walk reaches its clock tree. A
+# slower clock buffer there must keep the slew at its sinks within sign-off's 60 ps
+# at TT: on run release-1.1b, three leaf buffers moved to RVT raised it to 63.4 ps.
+# The session has no typical corner, so the slow corner, whose slews are larger, is
+# held to that bar.
+proc eco_clock_slew_ok {driver} {
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    return 1
+  }
+  set clock_net [string match "clknet*" [get_full_name $net]]
+  if {[catch {set clock_net [expr {$clock_net || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"}]}]} {
+    puts "ECO: no signal type for [get_full_name $net], judged by its name"
+  }
+  if {!$clock_net} {
+    return 1
+  }
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 60.0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Hold: each short endpoint's data path is walked back from the endpoint, and each
 # combinational cell on it whose output keeps the setup reserve moves one flavor
 # slower, until the endpoint meets the margin. The input followed at each cell is
@@ -176,17 +201,11 @@ proc eco_hold_swaps {margin setup_reserve depth} {
       set inst [get_cells -of_objects $driver]
       set db_inst [sta::sta_to_db_inst $inst]
 
-      # The data path starts at a register or clock gate. Past it the walk reached the
-      # clock tree, and the slower clock buffers there raised the clock slew at their
-      # sinks to 63.4 ps at TT, over sign-off's 60 ps (run release-1.1).
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$db_inst getMaster] getName]]} {
-        break
-      }
       set twin [eco_twin [[$db_inst getMaster] getName] slower]
       if {$twin ne "" && [get_property $driver slack_max] > $setup_reserve} {
         $db_inst swapMaster [$db findMaster $twin]
         incr swaps
-        if {[get_property $driver slack_max] < 0.0} {
+        if {[get_property $driver slack_max] < 0.0 || ![eco_clock_slew_ok $driver]} {
           $db_inst swapMaster [$db findMaster [eco_twin $twin faster]]
           incr swaps -1
         }
