@@ -145,9 +145,8 @@ global_route -start_incremental
 
 # Past the register that starts a short path, the walk reaches its clock tree. A
 # slower clock buffer there must keep the slew at its sinks within sign-off's 60 ps
-# at TT: on run release-1.1b, three leaf buffers moved to RVT raised it to 63.4 ps.
-# The session has no typical corner, so the slow corner, whose slews are larger, is
-# held to that bar.
+# at TT. The session has no typical corner, so the slow corner, whose slews are
+# larger, is held to that bar. On run release-1.1 no swap was turned back by it.
 proc eco_clock_slew_ok {driver} {
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
@@ -232,7 +231,7 @@ proc eco_hold_swaps {margin setup_reserve depth} {
 }
 
 # A walk follows only the shortest branch into a mux, so the walk runs again while
-# hold is short and the last pass swapped a cell. On run release-1.1 the first pass
+# hold is short and the last pass swapped a cell. On run release-1.1a the first pass
 # fixed the branch of one stream's word ahead of u_ra_engine/lba_base_held[29] and
 # left that of another stream's word at -4.8 ps.
 for {set pass 0} {$pass < 4 && [worst_slack -min] < 0.0} {incr pass} {
