@@ -8,15 +8,18 @@ on M1 to M7 and power on M8 and M9. The default build has six capture and six
 playback streams (``STREAMS`` = 6), and software reads the count from
 ``PARAMS``. These notes cover what the chip around it has to provide.
 
-Every figure comes from run ``release``, which is ``make signoff`` from an
-empty build folder in a clean checkout of the release commit, f0f6f15. The
-figures are read from the routed database of that run (``6_final.odb``), from
-sign-off's output on it and from ``make integration-figures``, which times
-each corner in an OpenROAD session of its own with sign-off's SDC and SPEF.
-Sign-off ends SIGNOFF OPEN with setup +20.7 ps at SS and hold +2.8 ps at FF,
-and its one open item is the RTL comparison, for which a lockstep simulation
-stands in. ``signoff run --release`` fails on that item alone
-(``runs/release.rst``).
+The figures come from run ``release-1.1`` of release 1.1, except the table of
+register clock latency and its skew figures, which are those of run
+``release`` of release 1.0. Run ``release-1.1`` is ``make
+signoff`` in the tree of a clean checkout of commit 4b6aa11 whose stages up
+to detailed routing ran from an empty build folder, with the finish stage and
+what follows redone at commit d1aa0d2. The figures are read from the routed
+database of that run (``6_final.odb``), from sign-off's output on it and from
+``make integration-figures``, which times each corner in an OpenROAD session
+of its own with sign-off's SDC and SPEF. Setup is met by +9.7 ps at SS and
+hold by +0.4 ps at FF. Sign-off's one miss is the clock slew at TT, 63.4 ps
+against 60 ps at 6 clock pins of one leaf net inside the block, which is
+listed as open (``runs/release-1.1.rst``).
 
 Pins
 ----
@@ -26,7 +29,7 @@ West and east pins are on M4 and north pins on M5. The south edge has no pins,
 because the macro row stands along it, and the west and east pins keep above
 that row.
 
-.. list-table:: Pins of run ``release``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
+.. list-table:: Pins of run ``release-1.1``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
    :header-rows: 1
 
    * - Ports
@@ -172,7 +175,7 @@ together. When ``cfg_clk`` comes d ps after ``clk``, paths from ``clk`` to
 of setup slack. When it comes d ps before, the other two slacks shrink. The
 worst slacks between the clocks bound the skew the chip may add.
 
-.. list-table:: Worst slack between the clocks in ps, run ``release`` (``make integration-figures``)
+.. list-table:: Worst slack between the clocks in ps, run ``release-1.1`` (``make integration-figures``)
    :header-rows: 1
 
    * - From
@@ -183,19 +186,21 @@ worst slacks between the clocks bound the skew the chip may add.
      - Path of the worst hold
    * - ``clk``
      - ``cfg_clk``
-     - +732.0
-     - +22.6
-     - +5.0
-     - ``u_cfg_regs/req_rdata[12]`` to ``u_cfg_axil/s_axil_rdata[12]``
+     - +480.3
+     - +23.0
+     - +7.6
+     - ``u_cfg_regs/req_rdata[17]`` to ``u_cfg_axil/s_axil_rdata[17]``
    * - ``cfg_clk``
      - ``clk``
-     - +154.9
-     - +84.2
-     - +25.7
-     - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/phase[3]``
+     - +10.3
+     - +78.9
+     - +23.5
+     - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/orphan``
 
-Hold at FF binds. ``cfg_clk`` may therefore arrive at most 5.0 ps after
-``clk`` and at most 25.7 ps before it at the pins. This comes on top of the
+Hold at FF binds on both sides, and the setup of ``cfg_clk`` to ``clk`` at
+SS (+10.3 ps) comes close behind it on the late side. ``cfg_clk`` may
+therefore arrive at most 7.6 ps after ``clk`` and at most 23.5 ps before it
+at the pins. This comes on top of the
 10 ps hold uncertainty that sign-off already holds. The late side is tight,
 so the chip clock controller should take ``cfg_clk`` from the same branch as
 ``clk`` and let it come early rather than late.
@@ -308,8 +313,8 @@ Port timing
 Every port has a register slice at the boundary. Inputs and outputs are
 timed against the clock at the block's mean register latency (the SDC's
 ``at_mean_arrival``), so the far-side registers must be clocked at that
-latency. Sign-off measured the mean clock arrival at 376.8 ps for ``clk``
-and 393.3 ps for ``cfg_clk`` at SS, and at 228.6 and 234.2 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
+latency. Sign-off measured the mean clock arrival at 379.3 ps for ``clk``
+and 393.1 ps for ``cfg_clk`` at SS, and at 230.7 and 234.3 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
 input and 5 fF on every port.
 
 .. list-table:: Port budgets of the functional and shift SDCs, in ps of the far side
@@ -403,7 +408,7 @@ The unregistered readies have the least setup margin of their interfaces.
 The table gives the worst slack of each interface with the budgets above,
 which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
 
-.. list-table:: Worst port slack in ps, run ``release`` (``make integration-figures``)
+.. list-table:: Worst port slack in ps, run ``release-1.1`` (``make integration-figures``)
    :header-rows: 1
 
    * - Interface
@@ -412,36 +417,37 @@ which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
      - Output setup at SS
      - Output hold at FF
    * - ``cap_*``
-     - +355.0
-     - +21.0
-     - +379.8
-     - +48.8
+     - +340.7
+     - +6.9
+     - +337.4
+     - +47.9
    * - ``pb_*``
-     - +37.6 (``pb_tready``)
-     - +25.6
-     - +247.2
-     - +39.6
+     - +31.3 (``pb_tready``)
+     - +27.3
+     - +299.2
+     - +37.5
    * - ``m_axi_*``
-     - +21.5 (``m_axi_wready``)
-     - +8.0
-     - +143.1
-     - +43.0
+     - +17.8 (``m_axi_wready``)
+     - +7.2
+     - +115.7
+     - +37.9
    * - ``nvme_*``
-     - +27.9 (``nvme_cmd_ready``)
-     - +9.8
-     - +220.3
-     - +46.4
+     - +33.1 (``nvme_cmd_ready``)
+     - +16.9
+     - +214.4
+     - +46.0
    * - ``s_axil_*``
-     - +618.5
-     - +19.8
-     - +872.0
-     - +44.1
+     - +618.7
+     - +17.8
+     - +906.0
+     - +47.1
 
 Sign-off's slack check of the run agrees to 0.1 ps. The worst output setup
 of the ``clk`` ports starts at the synchronizer flop that gates the
-handshakes. The enables behind ``pb_tready`` and ``nvme_cmd_ready`` are
-reached through chains of seven small buffers that repair put in for slew,
-so these two inputs have the least margin after ``m_axi_wready``.
+handshakes. On run ``release`` the enables behind ``pb_tready`` and
+``nvme_cmd_ready`` were reached through chains of seven small buffers that
+repair put in for slew, and with ``m_axi_wready`` these inputs still have the
+least setup margin.
 
 AXI4 master tie-offs
 --------------------
@@ -527,7 +533,7 @@ Sustained run
 Bench run ``test=workload`` records and plays all six streams at full rate at
 the same time for a 40,000-cycle window, with a constant DRAM read latency of
 640 cycles. The figures below are from that run under sign-off
-(``signoff run``) on the RTL of run ``release``. The read-ahead
+(``signoff run``) on the RTL of run ``release-1.1``. The read-ahead
 level of a stream is the R beats taken for it less the playback beats sent,
 and its share is 168 beats at P = 6.
 
@@ -571,7 +577,7 @@ and its share is 168 beats at P = 6.
      - ``test=workload`` on the final netlist, the whole run of 47,413
        ``clk`` cycles (59,267 ns) from reset, of which the window is about
        84%
-     - ``release`` (sign-off power check)
+     - ``release-1.1`` (sign-off power check)
 
 The specification asks for at least 25% of the share and expects 53 beats
 (31.5%) at P = 6.
@@ -615,25 +621,25 @@ Sign-off computes power at TT in ``func`` from the activity of
 ``test=workload`` on the final netlist (see Sustained run). That simulation
 has no cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT in mW, run ``release`` (sign-off power check and its ``instances.tsv``)
+.. list-table:: Power at TT in mW, run ``release-1.1`` (sign-off power check and its ``instances.tsv``)
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock tree
-     - 12.8
+     - 12.9
    * - Registers
      - 14.3
    * - Other logic
      - 8.6
-   * - Standard cells in all (dynamic 35.5, leakage 0.23)
-     - 35.7
+   * - Standard cells in all (dynamic 35.6, leakage 0.23)
+     - 35.8
    * - Macros as the fakeram Liberty views give them (leakage 2.58)
      - 45.9
    * - Macros as specified
      - 80.0
    * - Total
-     - 161.6
+     - 161.7
 
 The specification assumes 5 mW for each of the twelve 256x128 macros, 3 mW
 for each of the four 256x64 and 2 mW for each of the four 128x64, 80 mW in
@@ -641,19 +647,19 @@ all. Sign-off adds this figure to each macro's own Liberty power, so its macro
 power of 125.9 mW is 45.9 + 80 mW, and the macros are partly counted twice.
 With the macros at the specified 80 mW alone the block draws 115.8 mW. The
 fakeram views have a single typical corner, so every macro figure is an
-estimate. Leakage of the whole block is 2.8 mW. The run took 9,579 nJ over
+estimate. Leakage of the whole block is 2.8 mW. The run took 9,583 nJ over
 59,267 ns.
 
 IR drop
 ~~~~~~~
 
-The static analysis loads the grid with the 161.6 mW above at 0.70 V. It
+The static analysis loads the grid with the 161.7 mW above at 0.70 V. It
 feeds each rail from ideal supplies on M9 under the chip's bumps, so it
 assumes no drop at all between the supply and a feed point. The package and
 bump drop of the chip comes on top, and the whole 3% limit belongs to the
 block.
 
-.. list-table:: Bumps and drop, run ``release`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
+.. list-table:: Bumps and drop, run ``release-1.1`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
    :header-rows: 1
 
    * - Rail
@@ -664,12 +670,12 @@ block.
    * - ``VDD``
      - 24, at x = 14.66 + 50i (i = 0 to 5), y = 14.66 + 50j (j = 0 to 3)
      - 108
-     - 2.32% (16.2 mV)
-     - a clock buffer of ``u_idx_search/g_bank[2]`` (225.0, 202.8)
+     - 2.22% (15.6 mV)
+     - index macro ``u_idx_search/g_bank[1]`` (198.3, 184.4)
    * - ``VSS``
      - 20, at x = 39.66 + 50i (i = 0 to 4), y = 39.66 + 50j (j = 0 to 3)
      - 84
-     - 2.30% (16.1 mV)
+     - 2.32% (16.2 mV)
      - staging macro ``u_cap_packer/u_staging/g_bank[3]`` (279.2, 44.1)
 
 Each bump is a 16 um pad fed at three points 5.33 um apart along every M9
@@ -689,16 +695,16 @@ directly and must be held steady during shift. ``scan_en`` selects shift and
 also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
 must be tied to 0.
 
-.. list-table:: Scan of run ``release`` (``scan_chains.txt``, the stitch log and sign-off)
+.. list-table:: Scan of run ``release-1.1`` (``scan_chains.txt``, the stitch log and sign-off)
    :header-rows: 1
 
    * - Item
      - Value
    * - Chains
-     - 8, lengths 2,319 (chains 0 and 4) and 2,320, 18,558 flops in all
+     - 8, lengths 2,317 and 2,318 (chain 7), 18,537 flops in all
    * - Lockup latches
      - 2 DLLx1, in chain 4 after its 2 ``cfg_clk`` flops and in chain 6
-       after its 89
+       after its 87
    * - Not on a chain
      - The four release flops of the two reset synchronizers (asynchronous
        set) and the twenty SRAM macros
@@ -708,7 +714,7 @@ must be tied to 0.
    * - Scan port budget
      - 2 ns (40% of the period) input and output delay
    * - Shift timing
-     - setup +2,101 ps at SS, hold +2.8 ps at FF
+     - setup +2,107 ps at SS, hold +0.4 ps at FF
 
 The SRAM macros have no test logic, so scan does not cover them.
 
@@ -788,7 +794,7 @@ at the level above.
 
 The timing models do not carry the SDC's derates (``write_timing_model``
 leaves them out), so the level above must apply its own 5% OCV and the 10% on
-the fakeram macros. In run ``release`` the models' port arcs were 17 to 43 ps
+the fakeram macros. In run ``release-1.1`` the models' port arcs were 18 to 68 ps
 shorter than sign-off's internal port delays for that reason (views check).
 
 The fakeram macros have a single typical timing view, so timing in the

@@ -828,7 +828,9 @@ The limit is 3% static IR drop per rail, with 5 mW per 256x128, 3 mW per
 256x64 and 2 mW per 128x64 macro, 80 mW of macros in all. The twelve 256x128
 macros put 60 mW into about 0.022 mm2, 2.7 W/mm2, so the worst drop is
 expected under the array. The design is flat, so the whole 3% belongs to
-this level. The IR drop analysis has not been run yet.
+this level. Sign-off's IR drop check, with bump sources and the activity
+of the workload run, gives 2.22% on VDD and 2.32% on VSS on run
+``release-1.1``.
 
 Cell list, Vt and clock tree
 ----------------------------
@@ -859,17 +861,33 @@ of 50 ps plus 10 ps of uncertainty stands against about 28 ps of
 clock-to-Q. The ``cfg_clk`` tree is balanced with ``BUFx4`` stages to the
 mean latency of ``clk``.
 
-.. list-table:: Clock tree trial on the trial placement at ``STREAMS`` = 8, slow corner
+The table gives the clock and hold figures of run ``release-1.1`` (runs
+``release-1.1.rst``), with the slow-corner latencies of sign-off and the cell
+counts of the flow's logs and of the cell audit.
+
+.. list-table:: Clock tree and hold cover, run ``release-1.1``
    :header-rows: 1
 
    * - Figure
      - Value
-   * - ``cfg_clk`` mean latency against ``clk``
-     - 430 ps against 442 ps
-   * - Port registers against the ``clk`` mean
-     - -46 to +32 ps
+   * - Mean register latency at SS, ``cfg_clk`` against ``clk``
+     - 393.1 ps against 379.3 ps
+   * - Port registers of ``clk`` against the ``clk`` mean at SS
+     - 38.2 ps at most (limit 62.5 ps)
+   * - Hold buffers inserted at the tree step
+     - 3,922, then 80 more
+   * - Delay cells added after global routing (``flow/hold_fix.tcl``)
+     - 133
+   * - Cells one flavor slower for hold in the ECO
+     - 24
+   * - Hold delay cells in the final database (cell audit)
+     - 14,484
 
-The hold buffer count after CTS has not been measured yet.
+Release 1.0 (run ``release``) inserted 9,670 and then 110 hold buffers at the
+tree step and 100 delay cells after global routing, and its audit counts
+13,939 hold delay cells. The audit knows hold cells by the names that hold
+repair gives them. Its count is larger than the sum of the logs' figures in
+both runs, and where the rest come from was not looked into.
 
 Known limits
 ------------

@@ -24,6 +24,10 @@ eco-band       3cb5260  sign-off      +10.1     0         +2.0       0         0
 final          7e706c7  sign-off      -31.7     -38.6     +2.7       0         0     60,197     62.6%  116,689
 closure        474b966  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
 release        f0f6f15  sign-off      +20.7     0         +2.8       0         0     60,197     62.9%  118,593
+release-1.1a   4b6aa11  finish        +9.7      0         -4.8       0         0     60,197     63.4%  n/a
+release-1.1b   e943cdb  sign-off      +9.7      0         +0.4       0         0     60,197     63.4%  119,723
+release-1.1c   5f7f2b4  finish        +9.7      0         -5.2       0         0     60,197     63.4%  n/a
+release-1.1    d1aa0d2  sign-off      +9.7      0         +0.4       0         0     60,197     63.4%  119,743
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -56,15 +60,25 @@ sign-off's and the audit's (``closure.rst``, ``cell-audit-closure.rst``).
 of the release commit, followed by ``signoff run --release``. It came to the
 same databases and figures as ``closure`` (``release.rst``,
 ``cell-audit-release.rst``).
+``release-1.1a`` is ``make signoff`` from an empty build folder in a clean
+checkout of the commit with the pinned state encodings, stopped after the
+finish stage, whose ECO left hold short; its timing is the ECO's. Runs
+``release-1.1b``, ``release-1.1c`` and ``release-1.1`` are ``make signoff``
+again in the same tree after changes of the ECO's hold step, each of which
+redid the finish stage and what follows. The figures of ``release-1.1b`` and
+``release-1.1`` are sign-off's and the audit's, those of ``release-1.1c``
+the ECO's (``release-1.1.rst``, ``cell-audit-release-1.1.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
-``closure.rst``, ``release.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``, ``cell-audit-release.rst``,
+``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
+``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
 ``rtl-pairing.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
 ``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
-``closure`` and ``release`` in ``closure/`` and ``release/``, drawn by
+``closure``, ``release`` and ``release-1.1`` in ``closure/``, ``release/`` and
+``release-1.1/``, drawn by
 ``scripts/layout_picture.py``.

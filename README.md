@@ -2,45 +2,45 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/release/layout.png)
+![rpe_top](runs/release-1.1/layout.png)
 
-The picture shows the final database of run `release`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `release-1.1`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-Release 1.0 is commit f0f6f15. Its release run, `make signoff` with `--record` from an empty build folder in a clean checkout of that commit, ends SIGNOFF OPEN: 27 checks pass, and the one open item is the `tool:` row of sign-off's RTL comparison, for which the lockstep simulation stands in. `signoff run --release` on the same database ends SIGNOFF FAIL on that row alone (28 checks pass, the record check among them), because a release lets no open item stand. The block is therefore not signed off with SIGNOFF PASS. Every own check of `make signoff` passed, `make views` built the hand-off views and their check passed, and CI passed on the release commit (26 minutes at 3 threads). The run record is `runs/release.rst`.
+Release 1.1 keeps the written encoding of the state registers, so that sign-off's RTL comparison pairs every register, and it now passes on the final netlist. Its release run began as `make signoff` with `--record` from an empty build folder in a clean checkout of commit 4b6aa11, and it ended at commit d1aa0d2 after three changes of the finish stage's ECO, each of which redid the finish stage and what follows in the same tree (`runs/release-1.1.rst`). The last of them, run `release-1.1`, ends SIGNOFF FAIL: 27 checks pass, the RTL comparison among them, and clocks fails. The one miss is the clock slew at TT, 63.4 ps against 60 ps at 6 of 18,543 clock pins, the worst of them on one routed leaf net of a capture stream's context clock. It now stands in `signoff/pending`, where a run would end SIGNOFF OPEN, and the block is not signed off with SIGNOFF PASS. `signoff run --release` on the same database was started beside the own checks and stopped after 18 checks had passed, because the failed clocks check decides it. Setup is met by +9.7 ps at SS and hold by +0.4 ps at FF. Every own check of `make signoff` passed and `make views` built the hand-off views, whose check passed. CI passed on commit 4b6aa11 (34 minutes at 3 threads beside the release run) and on commit 58d0e85, whose later commits change only documents and records (35 minutes at 3 threads beside the run).
 
-The 27 checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, clocks, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge. Open is sign-off's RTL comparison, whose `tool:` row is under Open items.
+The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
-The RTL is the frozen RTL with one change, the exact replay of a short extent (review case SR-4). The hand-off views, their check, the cell audit (`runs/cell-audit-release.rst`) and the integration notes (`doc/integration.rst`) all come from run `release`.
+The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check, the cell audit (`runs/cell-audit-release-1.1.rst`) and the integration notes (`doc/integration.rst`) all come from run `release-1.1`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `release` (sign-off bench, `test=workload`) |
-| Playback throughput 25.6 GB/s | 25.6 GB/s | `release` |
-| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release` |
-| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release`; `make bench-streams12` |
-| Seek in at most 24 cycles | 20 cycles longest | `release` (`test=workload` and `test=seeks`) |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +20.7 ps | `release` (sign-off) |
-| Hold at FF, uncertainty 10 ps | +2.8 ps | `release` |
-| Registers on port paths within 5% of the period of the clock mean | 40.4 ps at most (limit 62.5 ps) | `release` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 44.4 ps at most, routed | `release` |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.1` (sign-off bench, `test=workload`) |
+| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.1` |
+| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.1` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.1`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `release-1.1` (`test=workload` and `test=seeks`) |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +9.7 ps | `release-1.1` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +0.4 ps | `release-1.1` |
+| Registers on port paths within 5% of the period of the clock mean | 38.2 ps at most (limit 62.5 ps) | `release-1.1` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 63.4 ps at 6 of 18,543 clock pins, routed (not met) | `release-1.1` |
 | Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,319 to 2,320 flops | `release` |
-| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.59% of 118,593 instances | `release` (`runs/cell-audit-release.rst`) |
-| Static IR drop at most 3% per rail | VDD 2.32%, VSS 2.30% | `release` |
-| About 50,000 placed cells | 118,593 instances, taps left out; 99,011 cells after synthesis | `release` |
+| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.1` |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.1` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.41% of 119,743 instances | `release-1.1` (`runs/cell-audit-release-1.1.rst`) |
+| Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% | `release-1.1` |
+| About 50,000 placed cells | 119,743 instances, taps left out; 99,247 cells after synthesis | `release-1.1` |
 
-Sign-off gives 161.6 mW at TT for the workload run, of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+Sign-off gives 161.7 mW at TT for the workload run (run `release-1.1`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `release` the 118,593 counted instances are 18,562 flops, 2 lockup latches, 99 clock gates, 3,810 clock-tree buffers and inverters (975 of them the builder's dummy loads), 13,939 hold delay cells, 9,489 repair and other buffers, 72,502 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,471 fill and decap cells. By unit, the packer holds 20,746 of the cells of synthesis, the read-ahead engine 20,231, the playback output 14,541, the scheduler 7,599, the index search 7,481, the read-ahead buffer 6,259, the register file 5,612 and the port slices about 8,400 (`runs/cell-audit-release.rst`).
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `release-1.1` the 119,743 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,826 clock-tree buffers and inverters (957 of them SLVT, the builder's dummy loads among them), 14,484 hold delay cells, 9,793 repair and other buffers, 72,808 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,242 fill and decap cells. By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.1.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
 ### Sustained run
 
-`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release`, whose power figure (161.6 mW at TT) used the activity of the same test on the final netlist.
+`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.1`, whose power figure (161.7 mW at TT) used the activity of the same test on the final netlist.
 
 | Figure | Value | Run |
 |---|---|---|
@@ -55,7 +55,7 @@ The design is flat, so there is no timing across levels to add up.
 | Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
 | Window position | cycles 6,980 to 46,980 of a run of 47,413 cycles | `test=workload` |
-| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release` (sign-off power check) |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.1` (sign-off power check) |
 
 ## Layout of the repository
 
@@ -81,7 +81,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, and on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, and on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
@@ -94,13 +94,13 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `views-check-selftest` | the views check fails on bad views | `tests/cases/views_bad_edit.py` truncates a model, empties a SPEF, strips the M8 supply pins and puts supply pins into the simulation netlist |
 | `scan-sim`, `scan-sim-selftest` | eight working chains | `scripts/scan_shift.py` shifts through every chain of the final netlist and checks length, pattern and order |
 | `reset-sim`, `reset-sim-selftest` | no control output unknown after reset | `tb/reset_4state/run.py`, four-state Icarus simulation of the final netlist through each reset |
-| `lockstep-sim`, `lockstep-sim-selftest` | final netlist equal to the RTL (stands in for sign-off's `rtl` check) | `tb/lockstep/run.py` drives the RTL (Verilator) and the final netlist (Icarus) with seeded random stimulus, AXI4-Lite register traffic included, and compares every output but `scan_out` at every `clk` edge, four seeds of 20,000 cycles |
+| `lockstep-sim`, `lockstep-sim-selftest` | final netlist equal to the RTL, beside sign-off's `rtl` check | `tb/lockstep/run.py` drives the RTL (Verilator) and the final netlist (Icarus) with seeded random stimulus, AXI4-Lite register traffic included, and compares every output but `scan_out` at every `clk` edge, four seeds of 20,000 cycles |
 | `clock-report` | insertion delay and skew, port registers | `scripts/clock_report.tcl` on the routed layout with extracted parasitics |
 | `floorplan-final`, `floorplan-final-selftest` | fixed outline, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database, which reports the utilization |
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.1`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing, on placement parasitics, which on run `release-1.1` read 47.0 ps at most where the routed tree reached 63.4 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
@@ -108,16 +108,18 @@ Other targets: `make integration-figures` (the figures of the integration notes 
 
 Every miss stands in `signoff/pending` with its reason.
 
-- The `rtl` check leaves registers unpaired on each side (78 of the RTL and 77 of the netlist on run `release`) and then reports all they feed as different. For clock-gated configuration words it names the RTL register by the top-level bus that the register drives and the netlist register by its instance. The flow already keeps flop names, so renaming in synthesis does not help (`runs/rtl-pairing.rst`). Its row is a `tool:` row, `equiv` proves the final netlist equal to the synthesized one, and the lockstep simulation stands in.
-- The release is not signed off with SIGNOFF PASS. `signoff run --release` lets no open item stand, so it fails on the `rtl` row above.
-- The margins are small. Setup is +20.7 ps at SS on the lookup path from `u_ra_engine` to the timestamp candidate of `u_pb_output` (27 cells, eight of them a slew repair chain) and on the W slice's load enable from `m_axi_wready`. Hold is +2.8 ps at FF on the index macros' address pins. The worst data slew is 317.7 ps against 320 ps.
-- The views' Liberty models leave out the SDC's derates, so their port arcs are 17 to 44 ps shorter than sign-off's internal port delays. The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
+- The clock slew at TT is 63.4 ps against sign-off's 60 ps at 6 of 18,543 clock pins (run `release-1.1`). The worst pin hangs on the leaf net `clknet_4_11__leaf_u_cap_packer/g_stream[2].context_clk`, whose LVT `BUFx12` driver has 14 ps at its input while its 13 sinks read 62 to 68 ps at SS, so the routed wire sets the slew. The tree step's own check (`scripts/clock_slew.tcl`) reads placement parasitics and measured 47.0 ps at most, so it did not see the miss. Nothing after routing repairs clock slew.
+- The release is therefore not signed off with SIGNOFF PASS, and `signoff run --release`, which lets no open item stand, fails on that row.
+- No `make signoff` from an empty build folder was run on the last commit. The stages up to detailed routing come from commit 4b6aa11, whose inputs to those stages are the same.
+- The margins are small. Setup is +9.7 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +0.4 ps at FF, from the configuration word `u_cfg_regs/g_capture[3].u_lba_base_low/value[29]` to `u_ra_engine/lba_base_held[29]`, whose AOI cells are RVT already, so the ECO's flavor swaps have no more to give there. The worst data slew is 306.8 ps against 320 ps.
+- The tree step's hold repair logged 3,922 and then 80 inserted hold buffers (release 1.0: 9,670 and 110), yet the cell audit counts 14,484 hold delay cells (release 1.0: 13,939). Where the rest come from was not looked into.
+- The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.1`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
-- The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`). The path report that the same session prints next reads +20.74 ps for the worst path, as sign-off does, so only the summary figure is off, most likely from the timer's incremental update after the swaps. The ECO does not act on that figure after the swaps, and why the timer kept it was not looked into further.
+- The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`, where the session's own path report read +20.74 ps). On run `release-1.1` it read 9.7 ps, as sign-off does. Why the timer kept the wrong figure on the earlier runs was not looked into.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
-- `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently (on run `release` every worst slack agreed to 0.05 ps).
-- CI takes 26 to 30 minutes against the aim of 20.
+- `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently.
+- CI takes 25 to 35 minutes against the aim of 20.
 
 ## RTL freeze
 
