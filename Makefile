@@ -82,17 +82,31 @@ place: floorplan
 
 cts: place
 	$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/keep_lvt.tcl scripts/clock_report.tcl -- \
+	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/keep_lvt.tcl \
+	  scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts
 	CLOCK_SLEW_DB=$(RESULTS)/4_cts.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_slew.tcl > $(REPORTS)/clock_slew.log 2>&1 || \
 	  { awk '/OVER$$/ && shown++ < 20' $(REPORTS)/clock_slew.log; tail -1 $(REPORTS)/clock_slew.log; exit 1; }
 	@grep "^clock_slew: PASS" $(REPORTS)/clock_slew.log
 
+# Clock-slew bar ahead of detailed routing
+# Sign-off judges the clock pins of registers at 60 ps at TT. Routed leaf nets read up
+# to 1.17 times their slew on global routing parasitics (run release-1.1,
+# runs/clock-slew.rst), so the sinks are held to 51 ps there. Tree pins are listed but
+# not judged, because their global routing figures ran from 0.38 to 1.78 times the
+# routed ones.
+GRT_CLOCK_SLEW_LIMIT := 51
+
 grt: cts
 	$(STAGE) grt $(STAMPS)/grt $(RESULTS)/5_1_grt.odb \
-	  $(STAMPS)/cts $(CONFIG) flow/grt_repair.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
+	  $(STAMPS)/cts $(CONFIG) flow/grt_repair.tcl flow/clock_split.tcl flow/hold_fix.tcl flow/keep_lvt.tcl -- \
 	  $(ORFS) do-5_1_grt
+	CLOCK_SLEW_DB=$(RESULTS)/5_1_grt.odb CLOCK_SLEW_SPEF=$(RESULTS)/5_1_grt_slow.spef \
+	  CLOCK_SLEW_LIMIT=$(GRT_CLOCK_SLEW_LIMIT) CLOCK_SLEW_CLASSES="register gate macro" FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/clock_slew.tcl > $(REPORTS)/clock_slew_grt.log 2>&1 || \
+	  { awk '/OVER$$/ && shown++ < 20' $(REPORTS)/clock_slew_grt.log; tail -1 $(REPORTS)/clock_slew_grt.log; exit 1; }
+	@grep "^clock_slew: PASS" $(REPORTS)/clock_slew_grt.log
 
 route: grt
 	$(STAGE) route $(STAMPS)/route $(RESULTS)/5_route.odb \

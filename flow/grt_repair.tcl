@@ -16,8 +16,22 @@ set ::hold_fix_tag grt
 # sets no fanout limit.
 set_max_fanout 64 [current_design]
 
+# Clock slew on global routes
+# Routed leaf nets read up to 1.17 times their slew on global routing parasitics
+# (run release-1.1, runs/clock-slew.rst), so a clock load still over 51 ps at the
+# slow corner here gets a buffer of its own, ahead of every other repair. The tree
+# step has split loads already, so this is a guard, and its count is in the log.
+source [file join [file dirname [info script]] clock_split.tcl]
+proc reroute_clock_split {} {
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
+split_clock_loads 51.0 grt_slew reroute_clock_split
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -38,7 +52,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # incremental global routing that followed was stopped after 35 minutes. It is not
 # used.
 
-estimate_parasitics -global_routing
+# These parasitics are written for the clock-slew bar ahead of detailed routing
+# (Makefile, grt), one file a corner with the same content.
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -13,10 +13,15 @@ foreach name {CLOCK_SLEW_DB FLOW_HOME} {
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc_file [expr {[info exists ::env(CLOCK_SLEW_SDC)] ? $::env(CLOCK_SLEW_SDC) : "$root/constraints/rpe_top_func.sdc"}]
 set spef_file [expr {[info exists ::env(CLOCK_SLEW_SPEF)] ? $::env(CLOCK_SLEW_SPEF) : ""}]
+set nets_file [expr {[info exists ::env(CLOCK_SLEW_NETS)] ? $::env(CLOCK_SLEW_NETS) : ""}]
 set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60.0}]
 set shown [expr {[info exists ::env(CLOCK_SLEW_SHOW)] ? $::env(CLOCK_SLEW_SHOW) : 20}]
 if {![string is double -strict $limit] || $limit <= 0} {
   slew_error "CLOCK_SLEW_LIMIT '$limit' is not a time in ps"
+}
+set judged [expr {[info exists ::env(CLOCK_SLEW_CLASSES)] ? $::env(CLOCK_SLEW_CLASSES) : "register gate macro tree"}]
+if {[llength $judged] == 0 || [llength [lsearch -all -inline -not -regexp $judged {^(register|gate|macro|tree)$}]] > 0} {
+  slew_error "CLOCK_SLEW_CLASSES '$judged' is not a list of register, gate, macro and tree"
 }
 if {![string is integer -strict $shown] || $shown < 0} {
   slew_error "CLOCK_SLEW_SHOW '$shown' is not a count of pins"
@@ -83,9 +88,25 @@ if {$spef_file ne ""} {
   sta::set_path_divider /
   set parasitics "SPEF [file tail $spef_file]"
 } else {
-  # Clock wires as the tree step sizes them (flow/cts.tcl)
+  # Clock wires as the tree step sizes them (flow/cts.tcl), or CLOCK_SLEW_WIRE_RC
+  # (resistance in kohm/um and capacitance in fF/um)
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {[info exists ::env(CLOCK_SLEW_WIRE_RC)] && $::env(CLOCK_SLEW_WIRE_RC) ne ""} {
+    lassign $::env(CLOCK_SLEW_WIRE_RC) resistance capacitance signal_resistance signal_capacitance
+    if {$signal_resistance eq ""} {
+      set signal_resistance $resistance
+      set signal_capacitance $capacitance
+    }
+    foreach value [list $resistance $capacitance $signal_resistance $signal_capacitance] {
+      if {![string is double -strict $value]} {
+        slew_error "CLOCK_SLEW_WIRE_RC '$::env(CLOCK_SLEW_WIRE_RC)' is not a resistance and a capacitance"
+      }
+    }
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
+  } else {
+    set_wire_rc -clock -layer M5
+  }
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }
@@ -187,14 +208,65 @@ if {[llength $unread] > 0} {
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 
+# Worst sink of each clock net, with the sinks' box and the driver's place, in um
+if {$nets_file ne ""} {
+  set sinks {}
+  set net_objects {}
+  foreach row $rows {
+    lassign $row slew pin
+    if {[get_property $pin direction] eq "input"} {
+      set net [get_nets -of_objects $pin]
+      dict lappend sinks [get_full_name $net] $row
+      dict set net_objects [get_full_name $net] $net
+    }
+  }
+  set handle [open $nets_file w]
+  puts $handle [join {net driver master sinks worst_ps worst_pin x_min y_min x_max y_max driver_x driver_y} "\t"]
+  dict for {net members} $sinks {
+    set driver [get_pins -quiet -of_objects [dict get $net_objects $net] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set driver_name [get_full_name $driver]
+      set master [get_property [get_cells -of_objects $driver] ref_name]
+      lassign [pin_center $driver] driver_x driver_y
+    } else {
+      set driver_name port
+      set master port
+      set box [[lindex [[lindex [[$block findNet $net] getBTerms] 0] getBPins] 0] getBBox]
+      lassign [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] driver_x driver_y
+    }
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign [pin_center [lindex $member 1]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $members] 0] worst pin
+    puts $handle [join [list $net $driver_name $master [llength $members] [format %.2f $worst] [get_full_name $pin] \
+      {*}[lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys] $driver_x $driver_y] {format %.2f [expr {$value / $dbu}]}]] "\t"]
+  }
+  close $handle
+}
+
 # Worst pins, with the driver of the net and the distance to it
 puts [format "  %8s  %-8s  %8s  %-60s  %s" "slew ps" class "dist um" pin driver]
 set over 0
+set worst_row {}
 foreach row $rows {
   lassign $row slew pin class
+  if {$class ni $judged} {
+    continue
+  }
+  if {$worst_row eq ""} {
+    set worst_row $row
+  }
   if {$slew > $limit} {
     incr over
   }
+}
+if {$worst_row eq ""} {
+  slew_error "no pin of the classes $judged"
 }
 foreach row [lrange $rows 0 [expr {max($shown, $over) - 1}]] {
   lassign $row slew pin class
@@ -209,12 +281,12 @@ foreach row [lrange $rows 0 [expr {max($shown, $over) - 1}]] {
     set distance [format "%.1f" [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
   }
   puts [format "  %8.1f  %-8s  %8s  %-60s  %s%s" $slew $class $distance [get_full_name $pin] $driver_name \
-    [expr {$slew > $limit ? "  OVER" : ""}]]
+    [expr {$class ni $judged ? "" : $slew > $limit ? "  OVER" : ""}]]
 }
 
-lassign [lindex $rows 0] worst worst_pin
+lassign $worst_row worst worst_pin
 set status [expr {$over > 0 ? "FAIL" : "PASS"}]
-puts [format "clock_slew: %s, %d pins (%d register, %d gate, %d macro, %d tree), worst %.1f ps at %s, %d over %.1f ps" \
+puts [format "clock_slew: %s, %d pins (%d register, %d gate, %d macro, %d tree), judged %s, worst %.1f ps at %s, %d over %.1f ps" \
   $status [llength $rows] [dict get $counts register] [dict get $counts gate] [dict get $counts macro] \
-  [dict get $counts tree] $worst [get_full_name $worst_pin] $over $limit]
+  [dict get $counts tree] [join $judged ", "] $worst [get_full_name $worst_pin] $over $limit]
 exit [expr {$over > 0 ? 1 : 0}]
