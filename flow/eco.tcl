@@ -240,6 +240,74 @@ for {set pass 0} {$pass < 4 && [worst_slack -min] < 0.0} {incr pass} {
   }
 }
 
+# Hold, last step: a register that is still short gets its clock a little earlier.
+# The buffer that drives its clock pin moves one flavor faster, and the swap is kept
+# only where the worst hold slack of the design rises and setup into the buffer's
+# registers stays met. On run
+# release-1.2 the walk left u_cap_packer/g_stream[2].expected[47] at -0.1 ps, with
+# every cell of its data path RVT already and its clock late behind the clock-slew
+# buffers of the tree step.
+proc eco_capture_clock_swaps {} {
+  set swaps 0
+  set db [ord::get_db]
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq "" || [get_property $endpoint slack_min] >= 0.0} {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    set twin [eco_twin $master faster]
+    if {$twin eq ""} {
+      continue
+    }
+    set hold_before [worst_slack -min]
+    $buffer swapMaster [$db findMaster $twin]
+    # An earlier clock takes setup slack from the paths into the buffer's registers.
+    set setup_met 1
+    foreach sink [[$driver getNet] getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach data {D SI} {
+        set pin [get_pins -quiet "[$inst getName]/$data"]
+        if {$pin eq ""} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 0.0} {
+          set setup_met 0
+        }
+      }
+    }
+    if {[worst_slack -min] > $hold_before && $setup_met} {
+      puts "ECO: [$buffer getName] $master to $twin for [get_full_name $endpoint]"
+      incr swaps
+    } else {
+      $buffer swapMaster [$db findMaster $master]
+    }
+  }
+  puts "ECO: $swaps clock buffers one flavor faster for hold, hold WNS [format %.1f [worst_slack -min]] ps"
+  return $swaps
+}
+
+if {[worst_slack -min] < 0.0} {
+  eco_capture_clock_swaps
+}
+
 # Setup, first step: delay cells on the paths that miss setup move one flavor faster,
 # twice at most, where every path through the cell keeps the hold margin. A delay
 # cell that an earlier step put on a port path can be far longer than the routed
