@@ -243,6 +243,22 @@ between the two clocks is timed, so ``cts_repair.tcl`` adds BUFx4 stages at the
 ``cfg_clk`` root until its mean register latency is within half a stage of the
 ``clk`` mean at the slow corner.
 
+The capture packer's per-stream context trees are the hard part of the clock.
+Each stream's 170 context registers are spread over about 160 by 50 um around
+the field of scheduler-queue and index macros, and the tree builder does not
+cluster nets of that size, so it builds an H-tree straight onto the registers,
+with leaf drivers at the edge of the macro field and leaf wires in the
+channels on M2 to M4. The estimator also takes every net behind a clock gate
+for a signal net. On run ``release-1.1`` such leaves routed up to 1.52 times
+the slew that the tree step had estimated, and 1.17 times the global-route
+figure (``runs/clock-slew.rst``). ``flow/clock_split.tcl`` therefore moves
+every group of clock loads over 40 ps at SS behind a BUFx12 of its own near the
+group, on placement parasitics at the tree step and again over 51 ps on global
+routes. ``make grt`` then writes the global-route parasitics and lets detailed
+routing start only when every register, clock-gate and macro clock pin reads
+51 ps or less at TT on them, which leaves room for the factor of 1.17 under
+sign-off's 60 ps.
+
 ``scripts/clock_report.tcl`` runs at the end of the tree step and gives the
 latency of every clock at its registers (free, gated, at the ports) and at the
 macros. It also lists the slew at every clock tree pin once the SDC sets a

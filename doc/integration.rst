@@ -8,18 +8,17 @@ on M1 to M7 and power on M8 and M9. The default build has six capture and six
 playback streams (``STREAMS`` = 6), and software reads the count from
 ``PARAMS``. These notes cover what the chip around it has to provide.
 
-The figures come from run ``release-1.1`` of release 1.1, except the table of
-register clock latency and its skew figures, which are those of run
-``release`` of release 1.0. Run ``release-1.1`` is ``make
-signoff`` in the tree of a clean checkout of commit 4b6aa11 whose stages up
-to detailed routing ran from an empty build folder, with the finish stage and
-what follows redone at commit d1aa0d2. The figures are read from the routed
-database of that run (``6_final.odb``), from sign-off's output on it and from
-``make integration-figures``, which times each corner in an OpenROAD session
-of its own with sign-off's SDC and SPEF. Setup is met by +9.7 ps at SS and
-hold by +0.4 ps at FF. Sign-off's one miss is the clock slew at TT, 63.4 ps
-against 60 ps at 6 clock pins of one leaf net inside the block, which is
-listed as open (``runs/release-1.1.rst``).
+The figures come from run ``release-1.2b`` of release 1.2, which is ``make
+signoff`` in the tree of a clean checkout of commit 72ba9e4 whose stages up
+to detailed routing ran from an empty build folder (run ``release-1.2``),
+with the finish stage and what follows redone at commit 0489e04. The figures
+are read from the routed database of that run (``6_final.odb``), from
+sign-off's output on it and from ``make integration-figures``, which times
+each corner in an OpenROAD session of its own with sign-off's SDC and SPEF.
+The run ends SIGNOFF PASS, with setup met by +7.0 ps at SS, hold by +1.1 ps
+at FF and 39.8 ps of clock slew at TT (``runs/release-1.2.rst``). Figures
+that the two releases share, such as the pins and the scan chains, are the
+same on both runs.
 
 Pins
 ----
@@ -29,7 +28,7 @@ West and east pins are on M4 and north pins on M5. The south edge has no pins,
 because the macro row stands along it, and the west and east pins keep above
 that row.
 
-.. list-table:: Pins of run ``release-1.1``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
+.. list-table:: Pins of run ``release-1.2b``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
    :header-rows: 1
 
    * - Ports
@@ -117,7 +116,7 @@ latency. The table gives the register clock latency from each clock pin as
 arrivals at SS and fast figures the earliest at FF, each with the 5% derate
 of the SDC.
 
-.. list-table:: Register clock latency in ps, run ``release`` (routed database, sign-off SPEF)
+.. list-table:: Register clock latency in ps, run ``release-1.2b`` (routed database, extracted SPEF)
    :header-rows: 1
 
    * - Sinks
@@ -129,42 +128,44 @@ of the SDC.
      - Fast mean
      - Fast max
    * - ``clk`` registers
-     - 18,469
-     - 352.6
-     - 402.3
-     - 459.0
-     - 186.8
-     - 213.5
-     - 250.5
+     - 18,450
+     - 378.3
+     - 411.2
+     - 557.4
+     - 202.1
+     - 218.7
+     - 296.9
    * - ``clk`` port registers
-     - 2,227
-     - 357.9
-     - 396.4
-     - 421.1
-     - 191.8
-     - 213.1
-     - 230.5
+     - 2,225
+     - 381.1
+     - 395.3
+     - 442.7
+     - 203.0
+     - 212.0
+     - 240.7
    * - ``clk`` macro clock pins
      - 20
-     - 399.8
-     - 417.5
-     - 466.1
-     - 215.4
-     - 225.4
-     - 254.7
+     - 395.9
+     - 426.0
+     - 485.3
+     - 210.1
+     - 228.9
+     - 263.9
    * - ``cfg_clk`` registers
-     - 95
-     - 409.0
-     - 415.9
-     - 452.9
-     - 215.8
-     - 220.0
-     - 241.0
+     - 93
+     - 408.6
+     - 420.1
+     - 449.1
+     - 215.4
+     - 222.1
+     - 238.8
 
-The port registers of ``clk`` lie -44.4 to +18.8 ps from the mean of all
-``clk`` registers at SS, and those of ``cfg_clk`` -6.9 to +36.9 ps from theirs.
-Sign-off's clocks check of the same run passed with 40.4 ps against 62.5 ps
-for ``clk`` and 33.7 ps against 125 ps for ``cfg_clk``.
+The port registers of ``clk`` lie -30.2 to +31.5 ps from the mean of all
+``clk`` registers at SS, and those of ``cfg_clk`` -11.5 to +28.9 ps from theirs.
+Sign-off's clocks check of the same run passed with 30.1 ps against 62.5 ps
+for ``clk`` and 26.3 ps against 125 ps for ``cfg_clk``. The latest ``clk``
+registers are context registers of the capture streams, whose gated trees
+carry the clock-slew buffers of the tree step.
 
 Skew between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +176,7 @@ together. When ``cfg_clk`` comes d ps after ``clk``, paths from ``clk`` to
 of setup slack. When it comes d ps before, the other two slacks shrink. The
 worst slacks between the clocks bound the skew the chip may add.
 
-.. list-table:: Worst slack between the clocks in ps, run ``release-1.1`` (``make integration-figures``)
+.. list-table:: Worst slack between the clocks in ps, run ``release-1.2b`` (``make integration-figures``)
    :header-rows: 1
 
    * - From
@@ -186,20 +187,20 @@ worst slacks between the clocks bound the skew the chip may add.
      - Path of the worst hold
    * - ``clk``
      - ``cfg_clk``
-     - +480.3
-     - +23.0
-     - +7.6
+     - +469.0
+     - +22.0
+     - +6.5
      - ``u_cfg_regs/req_rdata[17]`` to ``u_cfg_axil/s_axil_rdata[17]``
    * - ``cfg_clk``
      - ``clk``
-     - +10.3
-     - +78.9
-     - +23.5
+     - +17.0
+     - +85.3
+     - +27.0
      - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/orphan``
 
 Hold at FF binds on both sides, and the setup of ``cfg_clk`` to ``clk`` at
-SS (+10.3 ps) comes close behind it on the late side. ``cfg_clk`` may
-therefore arrive at most 7.6 ps after ``clk`` and at most 23.5 ps before it
+SS (+17.0 ps) comes next on the late side. ``cfg_clk`` may
+therefore arrive at most 6.5 ps after ``clk`` and at most 27.0 ps before it
 at the pins. This comes on top of the
 10 ps hold uncertainty that sign-off already holds. The late side is tight,
 so the chip clock controller should take ``cfg_clk`` from the same branch as
@@ -313,8 +314,8 @@ Port timing
 Every port has a register slice at the boundary. Inputs and outputs are
 timed against the clock at the block's mean register latency (the SDC's
 ``at_mean_arrival``), so the far-side registers must be clocked at that
-latency. Sign-off measured the mean clock arrival at 379.3 ps for ``clk``
-and 393.1 ps for ``cfg_clk`` at SS, and at 230.7 and 234.3 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
+latency. Sign-off measured the mean clock arrival at 385.2 ps for ``clk``
+and 397.3 ps for ``cfg_clk`` at SS, and at 234.1 and 236.5 ps at FF. Sign-off assumes a ``BUFx4_ASAP7_75t_L`` driving every
 input and 5 fF on every port.
 
 .. list-table:: Port budgets of the functional and shift SDCs, in ps of the far side
@@ -408,7 +409,7 @@ The unregistered readies have the least setup margin of their interfaces.
 The table gives the worst slack of each interface with the budgets above,
 which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
 
-.. list-table:: Worst port slack in ps, run ``release-1.1`` (``make integration-figures``)
+.. list-table:: Worst port slack in ps, run ``release-1.2b`` (``make integration-figures``)
    :header-rows: 1
 
    * - Interface
@@ -417,30 +418,30 @@ which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
      - Output setup at SS
      - Output hold at FF
    * - ``cap_*``
-     - +340.7
-     - +6.9
-     - +337.4
-     - +47.9
+     - +341.6
+     - +6.4
+     - +333.9
+     - +44.4
    * - ``pb_*``
-     - +31.3 (``pb_tready``)
-     - +27.3
-     - +299.2
-     - +37.5
+     - +31.7 (``pb_tready``)
+     - +30.8
+     - +295.4
+     - +33.3
    * - ``m_axi_*``
-     - +17.8 (``m_axi_wready``)
-     - +7.2
-     - +115.7
-     - +37.9
+     - +12.2 (``m_axi_wready``)
+     - +11.6
+     - +114.5
+     - +34.0
    * - ``nvme_*``
-     - +33.1 (``nvme_cmd_ready``)
-     - +16.9
-     - +214.4
-     - +46.0
+     - +43.3 (``nvme_cmd_ready``)
+     - +15.6
+     - +213.2
+     - +40.1
    * - ``s_axil_*``
-     - +618.7
-     - +17.8
-     - +906.0
-     - +47.1
+     - +616.0
+     - +18.1
+     - +914.6
+     - +46.9
 
 Sign-off's slack check of the run agrees to 0.1 ps. The worst output setup
 of the ``clk`` ports starts at the synchronizer flop that gates the
@@ -533,7 +534,7 @@ Sustained run
 Bench run ``test=workload`` records and plays all six streams at full rate at
 the same time for a 40,000-cycle window, with a constant DRAM read latency of
 640 cycles. The figures below are from that run under sign-off
-(``signoff run``) on the RTL of run ``release-1.1``. The read-ahead
+(``signoff run``) on the RTL of run ``release-1.2b``. The read-ahead
 level of a stream is the R beats taken for it less the playback beats sent,
 and its share is 168 beats at P = 6.
 
@@ -577,7 +578,7 @@ and its share is 168 beats at P = 6.
      - ``test=workload`` on the final netlist, the whole run of 47,413
        ``clk`` cycles (59,267 ns) from reset, of which the window is about
        84%
-     - ``release-1.1`` (sign-off power check)
+     - ``release-1.2b`` (sign-off power check)
 
 The specification asks for at least 25% of the share and expects 53 beats
 (31.5%) at P = 6.
@@ -621,45 +622,45 @@ Sign-off computes power at TT in ``func`` from the activity of
 ``test=workload`` on the final netlist (see Sustained run). That simulation
 has no cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT in mW, run ``release-1.1`` (sign-off power check and its ``instances.tsv``)
+.. list-table:: Power at TT in mW, run ``release-1.2b`` (sign-off power check and its ``instances.tsv``)
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock tree
-     - 12.9
+     - 13.1
    * - Registers
      - 14.3
    * - Other logic
      - 8.6
-   * - Standard cells in all (dynamic 35.6, leakage 0.23)
-     - 35.8
+   * - Standard cells in all (dynamic 35.8, leakage 0.23)
+     - 36.0
    * - Macros as the fakeram Liberty views give them (leakage 2.58)
      - 45.9
    * - Macros as specified
      - 80.0
    * - Total
-     - 161.7
+     - 161.9
 
 The specification assumes 5 mW for each of the twelve 256x128 macros, 3 mW
 for each of the four 256x64 and 2 mW for each of the four 128x64, 80 mW in
 all. Sign-off adds this figure to each macro's own Liberty power, so its macro
 power of 125.9 mW is 45.9 + 80 mW, and the macros are partly counted twice.
-With the macros at the specified 80 mW alone the block draws 115.8 mW. The
+With the macros at the specified 80 mW alone the block draws 116.0 mW. The
 fakeram views have a single typical corner, so every macro figure is an
-estimate. Leakage of the whole block is 2.8 mW. The run took 9,583 nJ over
+estimate. Leakage of the whole block is 2.8 mW. The run took 9,593 nJ over
 59,267 ns.
 
 IR drop
 ~~~~~~~
 
-The static analysis loads the grid with the 161.7 mW above at 0.70 V. It
+The static analysis loads the grid with the 161.9 mW above at 0.70 V. It
 feeds each rail from ideal supplies on M9 under the chip's bumps, so it
 assumes no drop at all between the supply and a feed point. The package and
 bump drop of the chip comes on top, and the whole 3% limit belongs to the
 block.
 
-.. list-table:: Bumps and drop, run ``release-1.1`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
+.. list-table:: Bumps and drop, run ``release-1.2b`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
    :header-rows: 1
 
    * - Rail
@@ -670,8 +671,8 @@ block.
    * - ``VDD``
      - 24, at x = 14.66 + 50i (i = 0 to 5), y = 14.66 + 50j (j = 0 to 3)
      - 108
-     - 2.22% (15.6 mV)
-     - index macro ``u_idx_search/g_bank[1]`` (198.3, 184.4)
+     - 2.34% (16.3 mV)
+     - a clock buffer beside index macro ``u_idx_search/g_bank[2]`` (225.0, 203.3)
    * - ``VSS``
      - 20, at x = 39.66 + 50i (i = 0 to 4), y = 39.66 + 50j (j = 0 to 3)
      - 84
@@ -695,7 +696,7 @@ directly and must be held steady during shift. ``scan_en`` selects shift and
 also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
 must be tied to 0.
 
-.. list-table:: Scan of run ``release-1.1`` (``scan_chains.txt``, the stitch log and sign-off)
+.. list-table:: Scan of run ``release-1.2b`` (``scan_chains.txt``, the stitch log and sign-off)
    :header-rows: 1
 
    * - Item
@@ -714,7 +715,7 @@ must be tied to 0.
    * - Scan port budget
      - 2 ns (40% of the period) input and output delay
    * - Shift timing
-     - setup +2,107 ps at SS, hold +0.4 ps at FF
+     - setup +2,128 ps at SS, hold +1.1 ps at FF
 
 The SRAM macros have no test logic, so scan does not cover them.
 
@@ -794,7 +795,7 @@ at the level above.
 
 The timing models do not carry the SDC's derates (``write_timing_model``
 leaves them out), so the level above must apply its own 5% OCV and the 10% on
-the fakeram macros. In run ``release-1.1`` the models' port arcs were 18 to 68 ps
+the fakeram macros. In run ``release-1.2b`` the models' port arcs were 18 to 68 ps
 shorter than sign-off's internal port delays for that reason (views check).
 
 The fakeram macros have a single typical timing view, so timing in the

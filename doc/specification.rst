@@ -829,8 +829,8 @@ The limit is 3% static IR drop per rail, with 5 mW per 256x128, 3 mW per
 macros put 60 mW into about 0.022 mm2, 2.7 W/mm2, so the worst drop is
 expected under the array. The design is flat, so the whole 3% belongs to
 this level. Sign-off's IR drop check, with bump sources and the activity
-of the workload run, gives 2.22% on VDD and 2.32% on VSS on run
-``release-1.1``.
+of the workload run, gives 2.34% on VDD and 2.32% on VSS on run
+``release-1.2b``.
 
 Cell list, Vt and clock tree
 ----------------------------
@@ -861,33 +861,43 @@ of 50 ps plus 10 ps of uncertainty stands against about 28 ps of
 clock-to-Q. The ``cfg_clk`` tree is balanced with ``BUFx4`` stages to the
 mean latency of ``clk``.
 
-The table gives the clock and hold figures of run ``release-1.1`` (runs
-``release-1.1.rst``), with the slow-corner latencies of sign-off and the cell
-counts of the flow's logs and of the cell audit.
+Far groups of clock loads get a ``BUFx12`` of their own, at the tree step
+down to 40 ps at SS on placement parasitics and again at global routing above
+51 ps, and detailed routing starts only when every register, clock-gate and
+macro clock pin reads 51 ps or less at TT on global-route parasitics. The
+margins are the factors by which routed leaf nets exceeded each estimate on
+run ``release-1.1`` (``runs/clock-slew.rst``).
 
-.. list-table:: Clock tree and hold cover, run ``release-1.1``
+The table gives the clock and hold figures of run ``release-1.2b`` (runs
+``release-1.2.rst``), with the slow-corner latencies of sign-off and the cell
+counts of the flow's logs, of ``scripts/hold_cells.tcl`` and of the cell audit.
+
+.. list-table:: Clock tree and hold cover, run ``release-1.2b``
    :header-rows: 1
 
    * - Figure
      - Value
+   * - Clock slew at TT, worst register clock pin
+     - 39.8 ps (limit 60 ps)
    * - Mean register latency at SS, ``cfg_clk`` against ``clk``
-     - 393.1 ps against 379.3 ps
+     - 397.3 ps against 385.2 ps
    * - Port registers of ``clk`` against the ``clk`` mean at SS
-     - 38.2 ps at most (limit 62.5 ps)
-   * - Hold buffers inserted at the tree step
-     - 3,922, then 80 more
+     - 30.1 ps at most (limit 62.5 ps)
+   * - Clock-slew buffers at the tree step and at global routing
+     - 156 and 4
+   * - Hold cells put in at the tree step (its log reports 7,845 + 274)
+     - 14,321
    * - Delay cells added after global routing (``flow/hold_fix.tcl``)
-     - 133
-   * - Cells one flavor slower for hold in the ECO
-     - 24
+     - 104
+   * - ECO hold swaps: data cells one flavor slower, clock buffers faster
+     - 20 and 1
    * - Hold delay cells in the final database (cell audit)
-     - 14,484
+     - 14,374
 
-Release 1.0 (run ``release``) inserted 9,670 and then 110 hold buffers at the
-tree step and 100 delay cells after global routing, and its audit counts
-13,939 hold delay cells. The audit knows hold cells by the names that hold
-repair gives them. Its count is larger than the sum of the logs' figures in
-both runs, and where the rest come from was not looked into.
+Of the hold cells, 84% serve the scan inputs of the chains, in shift mode,
+and 617 serve macro inputs. The tree step's log reports fewer inserted
+buffers than the cells it puts in, and on run ``release-1.1`` (3,922 + 80
+logged, 14,402 put in) the same held.
 
 Known limits
 ------------

@@ -28,6 +28,9 @@ release-1.1a   4b6aa11  finish        +9.7      0         -4.8       0         0
 release-1.1b   e943cdb  sign-off      +9.7      0         +0.4       0         0     60,197     63.4%  119,723
 release-1.1c   5f7f2b4  finish        +9.7      0         -5.2       0         0     60,197     63.4%  n/a
 release-1.1    d1aa0d2  sign-off      +9.7      0         +0.4       0         0     60,197     63.4%  119,743
+clock-trial    72ba9e4  global route  +8.7      0         +9.2       0         n/a   60,197     n/a    n/a
+release-1.2    72ba9e4  sign-off      +7.0      0         -0.1       0         0     60,197     63.4%  119,712
+release-1.2b   0489e04  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -68,17 +71,26 @@ again in the same tree after changes of the ECO's hold step, each of which
 redid the finish stage and what follows. The figures of ``release-1.1b`` and
 ``release-1.1`` are sign-off's and the audit's, those of ``release-1.1c``
 the ECO's (``release-1.1.rst``, ``cell-audit-release-1.1.rst``).
+``clock-trial`` is the tree step and global routing of commit 72ba9e4 from
+the placed database of ``release-1.1`` in a build folder of its own; its
+figures are the flow's at the end of global routing (``clock-slew.rst``).
+``release-1.2`` is ``make signoff`` from an empty build folder in a clean
+checkout of commit 72ba9e4; its figures are sign-off's and the audit's
+(``release-1.2.rst``). ``release-1.2b`` is ``make signoff`` again in the same
+tree after the ECO's last hold step, which redid the finish stage and what
+follows; its figures are sign-off's and the audit's (``release-1.2.rst``,
+``cell-audit-release-1.2b.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
 ``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
-``rtl-pairing.rst`` and the sign-off records
+``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
 ``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
-``closure``, ``release`` and ``release-1.1`` in ``closure/``, ``release/`` and
-``release-1.1/``, drawn by
+``closure``, ``release``, ``release-1.1`` and ``release-1.2`` in ``closure/``,
+``release/``, ``release-1.1/`` and ``release-1.2/``, drawn by
 ``scripts/layout_picture.py``.

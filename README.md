@@ -2,45 +2,45 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/release-1.1/layout.png)
+![rpe_top](runs/release-1.2/layout.png)
 
-The picture shows the final database of run `release-1.1`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `release-1.2b`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-Release 1.1 keeps the written encoding of the state registers, so that sign-off's RTL comparison pairs every register, and it now passes on the final netlist. Its release run began as `make signoff` with `--record` from an empty build folder in a clean checkout of commit 4b6aa11, and it ended at commit d1aa0d2 after three changes of the finish stage's ECO, each of which redid the finish stage and what follows in the same tree (`runs/release-1.1.rst`). The last of them, run `release-1.1`, ends SIGNOFF FAIL: 27 checks pass, the RTL comparison among them, and clocks fails. The one miss is the clock slew at TT, 63.4 ps against 60 ps at 6 of 18,543 clock pins, the worst of them on one routed leaf net of a capture stream's context clock. It now stands in `signoff/pending`, where a run would end SIGNOFF OPEN, and the block is not signed off with SIGNOFF PASS. `signoff run --release` on the same database was started beside the own checks and stopped after 18 checks had passed, because the failed clocks check decides it. Setup is met by +9.7 ps at SS and hold by +0.4 ps at FF. Every own check of `make signoff` passed and `make views` built the hand-off views, whose check passed. CI passed on commit 4b6aa11 (34 minutes at 3 threads beside the release run) and on commit 58d0e85, whose later commits change only documents and records (35 minutes at 3 threads beside the run).
+Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). Its release run, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 72ba9e4 (run `release-1.2`), passed the clocks check with 41.1 ps of clock slew at TT (release 1.1: 63.4 ps) and ended SIGNOFF FAIL on one hold path at FF, -0.1 ps (`runs/release-1.2.rst`). `signoff run --release` on the same build was stopped once its slack check had failed on that path. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage and what follows in the same tree, with the stages up to detailed routing kept by content hash. Run `release-1.2b` ends SIGNOFF PASS with all 28 checks passing, so the block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT. `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing. The own checks of `make signoff` that had ended when this was written passed (check-place, audit, audit-selftest, audit-db-selftest, views-check-selftest, reset-sim, reset-sim-selftest, scan-sim, scan-sim-selftest), and `make views` built the hand-off views, whose check passed. No run from an empty build folder was made of commit 0489e04. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run) and on commit 0489e04 (32 minutes at 3 threads beside run `release-1.2b`), whose later commits change only documents and records.
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
-The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check, the cell audit (`runs/cell-audit-release-1.1.rst`) and the integration notes (`doc/integration.rst`) all come from run `release-1.1`.
+The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check, the cell audit (`runs/cell-audit-release-1.2b.rst`) and the integration notes (`doc/integration.rst`) come from run `release-1.2b`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.1` (sign-off bench, `test=workload`) |
-| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.1` |
-| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.1` |
-| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.1`; `make bench-streams12` |
-| Seek in at most 24 cycles | 20 cycles longest | `release-1.1` (`test=workload` and `test=seeks`) |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +9.7 ps | `release-1.1` (sign-off) |
-| Hold at FF, uncertainty 10 ps | +0.4 ps | `release-1.1` |
-| Registers on port paths within 5% of the period of the clock mean | 38.2 ps at most (limit 62.5 ps) | `release-1.1` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 63.4 ps at 6 of 18,543 clock pins, routed (not met) | `release-1.1` |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.2b` (sign-off bench, `test=workload`) |
+| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.2b` |
+| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.2b` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.2b`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `release-1.2b` (`test=workload` and `test=seeks`) |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +7.0 ps | `release-1.2b` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +1.1 ps (-0.1 ps on run `release-1.2`, before the ECO's last hold step) | `release-1.2b` |
+| Registers on port paths within 5% of the period of the clock mean | 30.1 ps at most (limit 62.5 ps) | `release-1.2b` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 39.8 ps, 0 of 18,543 clock pins over (release 1.1: 63.4 ps) | `release-1.2b` |
 | Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.1` |
-| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.1` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.41% of 119,743 instances | `release-1.1` (`runs/cell-audit-release-1.1.rst`) |
-| Static IR drop at most 3% per rail | VDD 2.22%, VSS 2.32% | `release-1.1` |
-| About 50,000 placed cells | 119,743 instances, taps left out; 99,247 cells after synthesis | `release-1.1` |
+| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.2b` |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.2b` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.42% of 119,712 instances | `release-1.2b` (`runs/cell-audit-release-1.2b.rst`) |
+| Static IR drop at most 3% per rail | VDD 2.34%, VSS 2.32% | `release-1.2b` |
+| About 50,000 placed cells | 119,712 instances, taps left out; 99,247 cells after synthesis | `release-1.2b` |
 
-Sign-off gives 161.7 mW at TT for the workload run (run `release-1.1`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+Sign-off gives 161.9 mW at TT for the workload run (run `release-1.2b`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and the hold cover of 2,244 macro inputs, not in per-stream state. On the final database of run `release-1.1` the 119,743 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,826 clock-tree buffers and inverters (957 of them SLVT, the builder's dummy loads among them), 14,484 hold delay cells, 9,793 repair and other buffers, 72,808 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,242 fill and decap cells. By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.1.rst`).
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and in hold cover, not in per-stream state. On the final database of run `release-1.2b` the 119,712 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,904 clock-tree buffers and inverters (958 of them SLVT, the builder's dummy loads among them), 14,374 hold delay cells, 9,793 repair and other buffers, 72,809 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,049 fill and decap cells. Of the hold delay cells, 84% serve the scan inputs of the chains and 617 the macro inputs (`runs/release-1.2.rst`). By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.2b.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
 ### Sustained run
 
-`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.1`, whose power figure (161.7 mW at TT) used the activity of the same test on the final netlist.
+`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.2b`, whose power figure (161.9 mW at TT) used the activity of the same test on the final netlist.
 
 | Figure | Value | Run |
 |---|---|---|
@@ -55,7 +55,7 @@ The design is flat, so there is no timing across levels to add up.
 | Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
 | Window position | cycles 6,980 to 46,980 of a run of 47,413 cycles | `test=workload` |
-| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.1` (sign-off power check) |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.2b` (sign-off power check) |
 
 ## Layout of the repository
 
@@ -81,13 +81,14 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, and on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, and on commits 72ba9e4 and 0489e04 with 3 threads beside the release 1.2 runs 27 and 32 minutes; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
 | Own check | Target | What it does |
 |---|---|---|
-| `clock_slew` in `make cts` | every clock pin at most 60 ps at TT before routing | `scripts/clock_slew.tcl` on `4_cts.odb`, so that routing never starts on a slow tree |
+| `clock_slew` in `make cts` | every clock pin at most 60 ps at TT on placement parasitics | `scripts/clock_slew.tcl` on `4_cts.odb` |
+| `clock_slew` in `make grt` | every register, clock-gate and macro clock pin at most 51 ps at TT on global-route parasitics, before detailed routing | `scripts/clock_slew.tcl` on `5_1_grt.odb` with the parasitics that `flow/grt_repair.tcl` writes; 51 ps is sign-off's 60 ps less the factor of 1.17 by which routed leaf nets exceeded global routing on run `release-1.1` (`runs/clock-slew.rst`) |
 | `check-place` | legal placement, grid reach, constraints | `scripts/check_place.tcl` on `3_place.odb` |
 | `audit`, `audit-selftest` | every routed instance approved, SLVT at most 32% | `scripts/audit_cells.tcl` on `6_final.odb`, with instances by class and unit |
 | `audit-db-selftest` | the audit fails on a database with one removed cell | `tests/cases/audit_bad_db.tcl` swaps one gate of `6_final.odb` to its removed xp33 twin; the audit must pass the original and fail the copy on that instance alone |
@@ -100,26 +101,27 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.1`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT), and `scripts/clock_slew.tcl` holds the tree to the same bar before routing, on placement parasitics, which on run `release-1.1` read 47.0 ps at most where the routed tree reached 63.4 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2b`, `make signoff` ran the own checks on the final database, and every one that had ended when this was written passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its reason.
+Run `release-1.2b` left nothing in `signoff/pending`.
 
-- The clock slew at TT is 63.4 ps against sign-off's 60 ps at 6 of 18,543 clock pins (run `release-1.1`). The worst pin hangs on the leaf net `clknet_4_11__leaf_u_cap_packer/g_stream[2].context_clk`, whose LVT `BUFx12` driver has 14 ps at its input while its 13 sinks read 62 to 68 ps at SS, so the routed wire sets the slew. The tree step's own check (`scripts/clock_slew.tcl`) reads placement parasitics and measured 47.0 ps at most, so it did not see the miss. Nothing after routing repairs clock slew.
-- The release is therefore not signed off with SIGNOFF PASS, and `signoff run --release`, which lets no open item stand, fails on that row.
-- No `make signoff` from an empty build folder was run on the last commit. The stages up to detailed routing come from commit 4b6aa11, whose inputs to those stages are the same.
-- The margins are small. Setup is +9.7 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +0.4 ps at FF, from the configuration word `u_cfg_regs/g_capture[3].u_lba_base_low/value[29]` to `u_ra_engine/lba_base_held[29]`, whose AOI cells are RVT already, so the ECO's flavor swaps have no more to give there. The worst data slew is 306.8 ps against 320 ps.
-- The tree step's hold repair logged 3,922 and then 80 inserted hold buffers (release 1.0: 9,670 and 110), yet the cell audit counts 14,484 hold delay cells (release 1.0: 13,939). Where the rest come from was not looked into.
-- The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.1`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
+- No `make signoff` from an empty build folder was run on commit 0489e04. Run `release-1.2`, from an empty build of commit 72ba9e4, ended SIGNOFF FAIL on hold at FF (-0.1 ps at `u_cap_packer/g_stream[2].expected[47]`), and the sign-off that passes is that of run `release-1.2b`, which redid only the finish stage and what follows in the same tree.
+- The fix for hold there is a flavor swap after routing: the leaf buffer of that register's clock went from LVT to SLVT. Its cause is upstream. Each split of the tree step and of global routing adds a stage to part of a gated tree, which the builder does not balance again, so sign-off's clock skew rose from 117.4 to 168.1 ps and the gated registers' latency spread at the tree step from 100.8 to 148.8 ps at SS.
+- The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
+- The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
+- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`), and 84% of the hold delay cells serve scan inputs (`runs/release-1.2.rst`). That is where area and power can be recovered.
+- The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.2b`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
-- The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`, where the session's own path report read +20.74 ps). On run `release-1.1` it read 9.7 ps, as sign-off does. Why the timer kept the wrong figure on the earlier runs was not looked into.
+- The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`, where the session's own path report read +20.74 ps). On runs `release-1.1` and `release-1.2b` it read 9.7 and 7.0 ps, as sign-off does. Why the timer kept the wrong figure on the earlier runs was not looked into.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently.
 - CI takes 25 to 35 minutes against the aim of 20.
+- The integration figures of run `release-1.2b` were made with its sign-off output before sign-off had ended, and the mean clock arrival and power sections were read again once it had.
 
 ## RTL freeze
 
