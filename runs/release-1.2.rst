@@ -192,9 +192,15 @@ The own checks of run ``release-1.2b``::
     own check reset-sim-selftest: PASS
     own check scan-sim: PASS
     own check scan-sim-selftest: PASS
+    own check lockstep-sim: PASS
+    own check lockstep-sim-selftest: PASS
+    own check clock-report: PASS
+    own check floorplan-final: PASS
+    own check floorplan-final-selftest: PASS
+    lockstep: PASS, 20000 cycles, 16800000 output bits compared   (each of seeds 1 to 4)
 
-The lockstep simulation, the clock report and the floorplan checks had not
-ended when this record was written.
+Every own check passed, and ``make signoff`` exited with status 0 after
+115 minutes.
 
 Run release-1.2b
 ----------------

@@ -8,7 +8,7 @@ The picture shows the final database of run `release-1.2b`, cells only (macros b
 
 ## Status
 
-Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). Its release run, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 72ba9e4 (run `release-1.2`), passed the clocks check with 41.1 ps of clock slew at TT (release 1.1: 63.4 ps) and ended SIGNOFF FAIL on one hold path at FF, -0.1 ps (`runs/release-1.2.rst`). `signoff run --release` on the same build was stopped once its slack check had failed on that path. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage and what follows in the same tree, with the stages up to detailed routing kept by content hash. Run `release-1.2b` ends SIGNOFF PASS with all 28 checks passing, so the block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT. `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing. The own checks of `make signoff` that had ended when this was written passed (check-place, audit, audit-selftest, audit-db-selftest, views-check-selftest, reset-sim, reset-sim-selftest, scan-sim, scan-sim-selftest), and `make views` built the hand-off views, whose check passed. No run from an empty build folder was made of commit 0489e04. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run) and on commit 0489e04 (32 minutes at 3 threads beside run `release-1.2b`), whose later commits change only documents and records.
+Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). Its release run, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 72ba9e4 (run `release-1.2`), passed the clocks check with 41.1 ps of clock slew at TT (release 1.1: 63.4 ps) and ended SIGNOFF FAIL on one hold path at FF, -0.1 ps (`runs/release-1.2.rst`). `signoff run --release` on the same build was stopped once its slack check had failed on that path. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage and what follows in the same tree, with the stages up to detailed routing kept by content hash. Run `release-1.2b` ends SIGNOFF PASS with all 28 checks passing, so the block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT. `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. No run from an empty build folder was made of commit 0489e04. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run) and on commit 0489e04 (32 minutes at 3 threads beside run `release-1.2b`), whose later commits change only documents and records.
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
@@ -101,7 +101,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2b`, `make signoff` ran the own checks on the final database, and every one that had ended when this was written passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2b`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
