@@ -11,7 +11,9 @@ playback streams (``STREAMS`` = 6), and software reads the count from
 The figures come from run ``release-1.2b`` of release 1.2, which is ``make
 signoff`` in the tree of a clean checkout of commit 72ba9e4 whose stages up
 to detailed routing ran from an empty build folder (run ``release-1.2``),
-with the finish stage and what follows redone at commit 0489e04. The figures
+with the finish stage and what follows redone at commit 0489e04. The release
+run ``release-1.2c``, from an empty build folder of commit 808ec61, came to
+a final database byte for byte equal to it. The figures
 are read from the routed database of that run (``6_final.odb``), from
 sign-off's output on it and from ``make integration-figures``, which times
 each corner in an OpenROAD session of its own with sign-off's SDC and SPEF.

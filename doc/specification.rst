@@ -830,7 +830,7 @@ macros put 60 mW into about 0.022 mm2, 2.7 W/mm2, so the worst drop is
 expected under the array. The design is flat, so the whole 3% belongs to
 this level. Sign-off's IR drop check, with bump sources and the activity
 of the workload run, gives 2.34% on VDD and 2.32% on VSS on run
-``release-1.2b``.
+``release-1.2c``.
 
 Cell list, Vt and clock tree
 ----------------------------
@@ -868,11 +868,11 @@ macro clock pin reads 51 ps or less at TT on global-route parasitics. The
 margins are the factors by which routed leaf nets exceeded each estimate on
 run ``release-1.1`` (``runs/clock-slew.rst``).
 
-The table gives the clock and hold figures of run ``release-1.2b`` (runs
+The table gives the clock and hold figures of run ``release-1.2c`` (runs
 ``release-1.2.rst``), with the slow-corner latencies of sign-off and the cell
 counts of the flow's logs, of ``scripts/hold_cells.tcl`` and of the cell audit.
 
-.. list-table:: Clock tree and hold cover, run ``release-1.2b``
+.. list-table:: Clock tree and hold cover, run ``release-1.2c``
    :header-rows: 1
 
    * - Figure

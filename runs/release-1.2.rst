@@ -2,17 +2,19 @@ Run release-1.2: release 1.2 of rpe_top
 =======================================
 
 Release 1.2 closes the clock slew of release 1.1 at its cause
-(``clock-slew.rst``). The release run was ``make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record`` in a clean checkout of commit 72ba9e4 with an empty
-``build/`` folder. Every stage ran from nothing. Its clocks check passed, with
-41.1 ps of clock slew at TT where release 1.1 had 63.4 ps, but one hold path
-missed by 0.1 ps at FF, so the run ends SIGNOFF FAIL. The ECO then gained a
-step for that case (commit 0489e04), and run ``release-1.2b`` redid the finish
+(``clock-slew.rst``). The release run, ``release-1.2c``, was ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record`` in a clean checkout of commit 808ec61
+with an empty ``build/`` folder, followed by ``signoff run --release`` on the
+same build with an output folder of its own. Both end SIGNOFF PASS. Two runs
+came before it. Run ``release-1.2``, from an empty build of commit 72ba9e4,
+passed its clocks check with 41.1 ps of clock slew at TT where release 1.1 had
+63.4 ps, but one hold path missed by 0.1 ps at FF. The ECO then gained a step
+for that case (commit 0489e04), and run ``release-1.2b`` redid the finish
 stage and what follows in the same tree.
 
 .. image:: release-1.2/layout.png
 
-The picture is the final database of run ``release-1.2b``.
+The picture is the final database of run ``release-1.2c``.
 
 Verdict of run ``release-1.2``::
 
@@ -143,7 +145,7 @@ file's ``decode_index[2]`` to ``stream_read[18]``, as in release 1.1.
 Hold delay cells
 ----------------
 
-``scripts/hold_cells.tcl`` reads the stage databases of run ``release-1.2``,
+``scripts/hold_cells.tcl`` reads the stage databases of run ``release-1.2c``,
 takes a hold-named buffer in at the first stage that has it, and follows it
 forward through buffers to the first other pin and back to its driver::
 
@@ -157,7 +159,7 @@ forward through buffers to the first other pin and back to its driver::
     ECO                       14425        0        0        0        0        0         0
 
 A macro cell ends at a macro input, a port cell is on a path from an input
-port or to an output port, and a scan cell ends at a flop's scan input. Of the
+port or to an output port, and a scan cell ends at a flop's scan input. Run ``release-1.2`` gives the same table. Of the
 14,425, 12,113 (84%) serve scan inputs, 617 macro inputs, 560 port paths and
 1,135 other data inputs. The tree step put in 14,321 cells at 14,051
 endpoints, while its log reported 7,845 + 274 inserted hold buffers, so the
@@ -233,14 +235,48 @@ and beside the own checks, passed::
 
     SIGNOFF PASS rpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run release-1.2c
+----------------
+
+Run ``release-1.2c`` is the release run, ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` from an empty ``build/`` folder in a clean checkout of
+commit 808ec61, whose changes since 0489e04 are records only. Every stage ran
+from nothing and came to the same results as the two runs before it. Both
+clock-slew bars read 34.8 and 41.3 ps, detailed routing went through the same
+violation counts to 0, and the ECO made the same swaps::
+
+    ECO: clkbuf_4_7__f_u_cap_packer\/g_stream\[2\].context_clk BUFx12_ASAP7_75t_L to
+      BUFx12_ASAP7_75t_SL for u_cap_packer/g_stream[2].expected[47]$_DFF_P_/D
+    ECO: 1 clock buffers one flavor faster for hold, hold WNS 1.1 ps
+    ECO: 27 cells changed flavor; setup WNS 7.0 ps, hold WNS 1.1 ps
+
+Its ``6_final.odb`` is byte for byte that of run ``release-1.2b``, and so are
+the layout picture, the cell audit (``cell-audit-release-1.2c.rst``) and the
+figures that ``--record`` wrote to ``signoff.csv``. Verdicts::
+
+    SIGNOFF PASS rpe_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    pass slew/func/TT: 39.8 ps (at most 60), u_cap_packer/g_stream[1].expected[50]$_DFF_P_/CLK;
+      0 of 18543 pins over
+    figures: ... setup_slack_ns=0.007037 hold_slack_ns=0.001139 ... power_mw=161.87
+
+and, for ``signoff run --release`` with ``--out build/signoff_release``,
+started once the finish stage had ended::
+
+    SIGNOFF PASS rpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed (views, check-place, audit and its two self-tests,
+views-check-selftest, reset-sim, scan-sim, lockstep-sim over seeds 1 to 4,
+clock-report and floorplan-final, each with its self-test), and ``make
+signoff`` exited with status 0 after 4 h 53 min wall clock, with a peak of
+44.3 GB in detailed routing. The hold-cell table above is that of this run's
+stage databases.
+
 Not checked
 -----------
 
-No ``make signoff`` from an empty build folder was run on commit 0489e04, so
-the signed-off database comes from a tree whose stages up to detailed routing
-are those of commit 72ba9e4. Those stages have the same inputs at both
-commits. The ECO's new step is a flavor swap after routing, so the later clock
-of the split gated trees, which caused the hold miss, is still there and was
-not balanced in the tree step. No non-default rule or clock layer setting was
-tried. The guard bands of the clock-slew bars rest on run ``release-1.1``
-alone.
+The ECO's new step is a flavor swap after routing, so the later clock of the
+split gated trees, which caused the hold miss of run ``release-1.2``, is still
+there and was not balanced in the tree step. No non-default rule or clock
+layer setting was tried. The guard bands of the clock-slew bars rest on run
+``release-1.1`` alone. ``make integration-figures`` was not run again on run
+``release-1.2c``, since its final database is that of run ``release-1.2b``.

@@ -4,43 +4,43 @@ Missouri-RPE is the record and playback engine of a radar and instrument recorde
 
 ![rpe_top](runs/release-1.2/layout.png)
 
-The picture shows the final database of run `release-1.2b`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `release-1.2c`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). Its release run, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 72ba9e4 (run `release-1.2`), passed the clocks check with 41.1 ps of clock slew at TT (release 1.1: 63.4 ps) and ended SIGNOFF FAIL on one hold path at FF, -0.1 ps (`runs/release-1.2.rst`). `signoff run --release` on the same build was stopped once its slack check had failed on that path. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage and what follows in the same tree, with the stages up to detailed routing kept by content hash. Run `release-1.2b` ends SIGNOFF PASS with all 28 checks passing, so the block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT. `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. No run from an empty build folder was made of commit 0489e04. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run) and on commit 0489e04 (32 minutes at 3 threads beside run `release-1.2b`), whose later commits change only documents and records.
+Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). The release run `release-1.2c`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 808ec61, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing (`runs/release-1.2.rst`). The block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT (release 1.1: 63.4 ps). Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. Two runs came first. Run `release-1.2`, from an empty build of commit 72ba9e4, passed the clocks check at 41.1 ps and missed hold at FF by 0.1 ps. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage in the same tree. Run `release-1.2c` came to a final database byte for byte equal to that of run `release-1.2b`. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run), on 0489e04 (32 minutes) and on 808ec61 (30 minutes, beside run `release-1.2c`), whose later commits change only documents and records.
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
-The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check, the cell audit (`runs/cell-audit-release-1.2b.rst`) and the integration notes (`doc/integration.rst`) come from run `release-1.2b`.
+The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check and the cell audit (`runs/cell-audit-release-1.2c.rst`) come from run `release-1.2c`, and the integration notes (`doc/integration.rst`) from run `release-1.2b`, whose final database is the same.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.2b` (sign-off bench, `test=workload`) |
-| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.2b` |
-| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.2b` |
-| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.2b`; `make bench-streams12` |
-| Seek in at most 24 cycles | 20 cycles longest | `release-1.2b` (`test=workload` and `test=seeks`) |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +7.0 ps | `release-1.2b` (sign-off) |
-| Hold at FF, uncertainty 10 ps | +1.1 ps (-0.1 ps on run `release-1.2`, before the ECO's last hold step) | `release-1.2b` |
-| Registers on port paths within 5% of the period of the clock mean | 30.1 ps at most (limit 62.5 ps) | `release-1.2b` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 39.8 ps, 0 of 18,543 clock pins over (release 1.1: 63.4 ps) | `release-1.2b` |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.2c` (sign-off bench, `test=workload`) |
+| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.2c` |
+| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.2c` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.2c`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `release-1.2c` (`test=workload` and `test=seeks`) |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +7.0 ps | `release-1.2c` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +1.1 ps (-0.1 ps on run `release-1.2`, before the ECO's last hold step) | `release-1.2c` |
+| Registers on port paths within 5% of the period of the clock mean | 30.1 ps at most (limit 62.5 ps) | `release-1.2c` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 39.8 ps, 0 of 18,543 clock pins over (release 1.1: 63.4 ps) | `release-1.2c` |
 | Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.2b` |
-| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.2b` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.42% of 119,712 instances | `release-1.2b` (`runs/cell-audit-release-1.2b.rst`) |
-| Static IR drop at most 3% per rail | VDD 2.34%, VSS 2.32% | `release-1.2b` |
-| About 50,000 placed cells | 119,712 instances, taps left out; 99,247 cells after synthesis | `release-1.2b` |
+| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.2c` |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.2c` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.42% of 119,712 instances | `release-1.2c` (`runs/cell-audit-release-1.2c.rst`) |
+| Static IR drop at most 3% per rail | VDD 2.34%, VSS 2.32% | `release-1.2c` |
+| About 50,000 placed cells | 119,712 instances, taps left out; 99,247 cells after synthesis | `release-1.2c` |
 
-Sign-off gives 161.9 mW at TT for the workload run (run `release-1.2b`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+Sign-off gives 161.9 mW at TT for the workload run (run `release-1.2c`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and in hold cover, not in per-stream state. On the final database of run `release-1.2b` the 119,712 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,904 clock-tree buffers and inverters (958 of them SLVT, the builder's dummy loads among them), 14,374 hold delay cells, 9,793 repair and other buffers, 72,809 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,049 fill and decap cells. Of the hold delay cells, 84% serve the scan inputs of the chains and 617 the macro inputs (`runs/release-1.2.rst`). By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.2b.rst`).
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and in hold cover, not in per-stream state. On the final database of run `release-1.2c` the 119,712 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,904 clock-tree buffers and inverters (958 of them SLVT, the builder's dummy loads among them), 14,374 hold delay cells, 9,793 repair and other buffers, 72,809 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,049 fill and decap cells. Of the hold delay cells, 84% serve the scan inputs of the chains and 617 the macro inputs (`runs/release-1.2.rst`). By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.2c.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
 ### Sustained run
 
-`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.2b`, whose power figure (161.9 mW at TT) used the activity of the same test on the final netlist.
+`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.2c`, whose power figure (161.9 mW at TT) used the activity of the same test on the final netlist.
 
 | Figure | Value | Run |
 |---|---|---|
@@ -55,7 +55,7 @@ The design is flat, so there is no timing across levels to add up.
 | Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
 | Window position | cycles 6,980 to 46,980 of a run of 47,413 cycles | `test=workload` |
-| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.2b` (sign-off power check) |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.2c` (sign-off power check) |
 
 ## Layout of the repository
 
@@ -66,7 +66,7 @@ The design is flat, so there is no timing across levels to add up.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and our own hooks for floorplan, power grid, scan, clock tree, repair, ECO and hand-off views |
 | `scripts/` | Cell list, cell audit, floorplan and placement checks, scan shift simulation, lint, clock report, layout picture |
-| `signoff/` | Sign-off configuration, its locked limits and the bump feed points, open items in `signoff/pending` |
+| `signoff/` | Sign-off configuration, its locked limits and the bump feed points, open items in `signoff/pending` when there are any |
 | `doc/` | Specification, interface, integration notes, floorplan, protocol model and design review (reStructuredText) |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | Inputs that the project's own checks must reject |
@@ -81,7 +81,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, and on commits 72ba9e4 and 0489e04 with 3 threads beside the release 1.2 runs 27 and 32 minutes; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, and on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
@@ -101,16 +101,15 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2b`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2c`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
 ## Open items
 
-Run `release-1.2b` left nothing in `signoff/pending`.
+Run `release-1.2c` left nothing in `signoff/pending`.
 
-- No `make signoff` from an empty build folder was run on commit 0489e04. Run `release-1.2`, from an empty build of commit 72ba9e4, ended SIGNOFF FAIL on hold at FF (-0.1 ps at `u_cap_packer/g_stream[2].expected[47]`), and the sign-off that passes is that of run `release-1.2b`, which redid only the finish stage and what follows in the same tree.
-- The fix for hold there is a flavor swap after routing: the leaf buffer of that register's clock went from LVT to SLVT. Its cause is upstream. Each split of the tree step and of global routing adds a stage to part of a gated tree, which the builder does not balance again, so sign-off's clock skew rose from 117.4 to 168.1 ps and the gated registers' latency spread at the tree step from 100.8 to 148.8 ps at SS.
+- The fix for the hold miss of run `release-1.2` (-0.1 ps at FF at `u_cap_packer/g_stream[2].expected[47]`) is a flavor swap after routing: the leaf buffer of that register's clock went from LVT to SLVT. Its cause is upstream. Each split of the tree step and of global routing adds a stage to part of a gated tree, which the builder does not balance again, so sign-off's clock skew rose from 117.4 to 168.1 ps and the gated registers' latency spread at the tree step from 100.8 to 148.8 ps at SS.
 - The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
 - The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
 - The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`), and 84% of the hold delay cells serve scan inputs (`runs/release-1.2.rst`). That is where area and power can be recovered.
