@@ -177,7 +177,7 @@ foreach inst [$block getInsts] {
       set class "clock tree buffers and inverters"
     } elseif {[regexp {^INV} $master_name]} {
       set class "logic, inverters included"
-    } elseif {[regexp {(^|/)hold[_0-9][A-Za-z0-9_]*$} $name]} {
+    } elseif {[regexp {(^|[^\\]/)hold[_0-9][A-Za-z0-9_]*$} $name]} {
       set class "hold delay cells"
     } else {
       set class "repair and other buffers"

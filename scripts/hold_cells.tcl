@@ -23,10 +23,12 @@ set stages {
   6_final.odb ECO
 }
 
-# Hold cells are known by name, as in scripts/audit_cells.tcl.
+# Hold cells are known by name, as in scripts/audit_cells.tcl. A slash after a
+# backslash is part of a flat name, so the builder's clkbuf_leaf_0_u_cap_packer\/
+# u_staging\/hold_clk and its kin (51 clock buffers) are not taken for hold cells.
 proc is_hold {inst} {
   expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-    && [regexp {(^|/)hold[_0-9][A-Za-z0-9_]*$} [$inst getName]]}
+    && [regexp {(^|[^\\]/)hold[_0-9][A-Za-z0-9_]*$} [$inst getName]]}
 }
 
 set first_step [dict create]
