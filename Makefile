@@ -77,12 +77,13 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) place $(STAMPS)/place $(RESULTS)/3_place.odb \
-	  $(STAMPS)/floorplan $(CONFIG) flow/scan_stitch.tcl -- \
+	  $(STAMPS)/floorplan $(CONFIG) flow/scan_stitch.tcl flow/scan_procs.tcl -- \
 	  $(ORFS) do-place
 
 cts: place
 	$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
 	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/keep_lvt.tcl \
+	  flow/scan_order.tcl flow/scan_procs.tcl \
 	  scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts
 	CLOCK_SLEW_DB=$(RESULTS)/4_cts.odb FLOW_HOME=$(FLOW_HOME) \
@@ -348,7 +349,7 @@ reset-sim-selftest: finish
 
 gplace: floorplan
 	$(STAGE) gplace $(STAMPS)/gplace $(GPLACED) \
-	  $(STAMPS)/floorplan $(CONFIG) flow/scan_stitch.tcl -- \
+	  $(STAMPS)/floorplan $(CONFIG) flow/scan_stitch.tcl flow/scan_procs.tcl -- \
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ci: audit-selftest

@@ -217,8 +217,31 @@ the stitch reports 34.8 mm at global placement, at most 119.9 um for one stage
 (run ``clean-band``), and the slew repair after placement added 50 buffers
 where it had added about 2,000.
 
+The chains of global placement are a first cut. Once the tree is built,
+``flow/scan_order.tcl`` (sourced by ``cts_repair.tcl`` ahead of hold repair)
+takes every SI connection off and stitches the chains again in the order in
+which a walk of the tree meets the flops. The walk starts at ``cfg_clk`` and
+then goes down ``clk``. On each net it takes the flops first, nearest first from
+the last flop taken, and then the branches below the net, again nearest first,
+through buffers and through the clock gates. The walk's order is cut into eight
+equal shares, and the rules above for lockup latches, synchronizers and the
+chain ends still hold. The port buffers and end drivers stay, and a lockup latch
+or buffer that fed only SI pins is removed.
+
+Chain neighbours then share their leaf net where they can. On release 1.2 the
+chains of global placement crossed leaves on 12,455 of their 18,529 links, and
+84% of the block's hold delay cells sat on scan inputs. In tree order 16,714
+links share a leaf, 692 share a gated tree, 1,023 share the free tree and 99
+pass between trees (trial ``tree-a``). The flop to flop distance grows from
+39.9 to 51.6 mm, since a leaf's flops are taken nearest first.
+
+The two flops of a link on one leaf net share every stage of the tree, so the
+tree step repairs hold on those SI pins to the 10 ps margin of the global-route
+step rather than its own 15 ps (see Clock tree).
+
 The chain order is written to ``scan_chains.txt`` in the flow's results folder,
-one line per flop, for the shift simulation.
+one line per flop, for the shift simulation. The tree step writes it again, and
+that file is the one that goes with the final netlist.
 
 Clock tree
 ----------
@@ -226,8 +249,10 @@ Clock tree
 ``flow/cts.tcl`` sets up the tree step and ``flow/cts_repair.tcl`` finishes the
 tree before timing repair. The tree is built from LVT BUFx12 only, with clock
 wires estimated as M5 (19 ohm/um) instead of the platform's 51 ohm/um, since
-clock nets are routed on M4 to M7. The tree builder also hangs dummy loads on
-leaf nets to balance them. These are inverters of any flavor and pass no clock on.
+clock nets are routed on M4 to M7. The builder's dummy loads, which only even
+out leaf loads, are left out (``-dont_use_dummy_load``). On release 1.2 they were
+1,403 cells and 0.45 mW, and without them the spread of register latencies at
+the tree step was 147.6 ps against 148.8 ps (trial ``tree-g``).
 
 The tree builder would put the twenty macros on a tree of their own. Their clock
 pins are therefore disconnected before the tree is built, and afterwards each
@@ -280,6 +305,16 @@ The ``cfg_clk`` root took 11 BUFx4 stages, which moved its mean from 151.4 to
 434.7 ps against 423.4 ps for ``clk``. The port registers lie from -56.4 to
 +32.7 ps of the mean of all ``clk`` registers, inside the 62.5 ps that 5% of the
 period allows.
+
+Timing repair at the end of the tree step works to margins of 10 ps for setup
+and 15 ps for hold, which allow for routing. The SI pin of a scan link whose two
+flops sit on one leaf net is repaired to 10 ps instead, the margin of the
+global-route step. Launch and capture of such a link share every stage down to
+the leaf net and the link is a wire of a few microns, so its estimate stands
+close to the routed figure. On trial ``tree-a`` these links had 11.6 ps of hold
+slack at FF at the least, yet 4,288 of the 16,714 were under 15 ps and took a
+delay cell each. During the 15 ps repair their SI hold checks are disabled, and
+a hold pass at 10 ps follows with every check in place.
 
 Note that balancing the gated branches at the registers puts the clock gates
 themselves well ahead of the registers that drive their enables. Those enable

@@ -193,8 +193,9 @@ Modes
 In ``shift`` the clock gates pass the clock because ``scan_en`` drives their
 test enable, and ``scan_mode`` bypasses the reset synchronizers so that
 ``rst_n`` and ``cfg_rst_n`` drive the logic resets directly. Scan flops are
-swapped in and stitched into eight chains after placement, with lengths
-within 5% of one another. Scan ports have 40% of the 5 ns period as input
+swapped in and stitched into eight chains after placement, and stitched
+again in clock-tree order once the tree is built, with lengths within 5% of
+one another. Scan ports have 40% of the 5 ns period as input
 and output delay. Every other port keeps its budget from Ports in the
 Missouri-RPE interface in both modes. During repair the flow leaves ``scan_en``
 free in ``func`` so that hold on the shift paths is repaired, and drops only
@@ -851,10 +852,8 @@ included. SLVT is used for logic only and stays at or below 32% of
 instances, not counting fill, decap and tap cells. An audit script checks
 both rules on the routed database.
 
-The clock tree is built of LVT ``BUFx12``. The dummy inverters that the
-builder hangs on leaf nets to balance them drive nothing and may be of any
-flavor, so they count in the SLVT share like logic (975 of them are SLVT on
-run ``final``). The macro clock pins are hung on
+The clock tree is built of LVT ``BUFx12``, without the builder's dummy
+loads. The macro clock pins are hung on
 the register tree after CTS, so that the 2,244 macro inputs need few hold
 buffers. Each needs at least 30 ps of hold cover at FF, because macro hold
 of 50 ps plus 10 ps of uncertainty stands against about 28 ps of

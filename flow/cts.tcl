@@ -12,6 +12,11 @@ set_cts_config \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L
 
+# Dummy loads
+# The builder's dummy loads only even out leaf loads: 1,403 cells and 0.45 mW on run
+# release-1.2c. They are left out, and the skew they buy is judged on this tree.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load]
+
 # Macro clock pins
 # The builder gives macros a tree of their own, which can clock them well ahead of the
 # registers they talk to. Their pins are taken off the clock here and hung on the

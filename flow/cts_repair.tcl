@@ -134,9 +134,27 @@ while {$added < 40} {
 puts [format "Clock tree: cfg_clk mean latency %.1f ps, %.1f ps after %d x %s, clk %.1f ps" \
   $before $latency $added $delay_cell $target]
 
+# Scan chains in tree order, ahead of hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Port budgets count from the mean clock arrival, which exists only now.
 read_sdc $::env(RPE_SDC_FILE)
 estimate_parasitics -placement
+
+# Scan links on one leaf net
+# The two flops of such a link share all of the tree but the last microns of one
+# leaf net, and the link is a short wire, so its hold slack on placement estimates
+# stands close to the routed one. It is repaired to the global-route step's margin
+# of 10 ps rather than this step's 15 ps. With 15 ps, 4,288 of 16,714 such links
+# (slack 11.6 to 15 ps, never below) took a delay cell each on trial tree-a.
+set same_leaf_flops {}
+foreach name $::scan_same_leaf {
+  lappend same_leaf_flops [get_cells $name]
+}
+if {[llength [lsearch -all -exact $same_leaf_flops ""]] > 0} {
+  utl::error FLW 945 "Not every flop of a one-leaf scan link was found by name"
+}
+set_disable_timing -from CLK -to SI $same_leaf_flops
 
 repair_timing_helper
 
@@ -146,6 +164,9 @@ repair_timing_helper
 if {[worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+
+unset_disable_timing -from CLK -to SI $same_leaf_flops
+repair_timing -hold -hold_margin 10
 source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
 check_placement -verbose
