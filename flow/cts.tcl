@@ -14,7 +14,9 @@ set_cts_config \
 
 # Dummy loads
 # The builder's dummy loads only even out leaf loads: 1,403 cells and 0.45 mW on run
-# release-1.2c. They are left out, and the skew they buy is judged on this tree.
+# release-1.2c. Without them the register latencies at the tree step spread over
+# 147.6 ps against 148.8 ps, and the tree drew 1.3 mW less on placement estimates
+# (trial tree-g).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load]
 
 # Macro clock pins

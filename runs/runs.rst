@@ -32,6 +32,7 @@ clock-trial    72ba9e4  global route  +8.7      0         +9.2       0         n
 release-1.2    72ba9e4  sign-off      +7.0      0         -0.1       0         0     60,197     63.4%  119,712
 release-1.2b   0489e04  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 release-1.2c   808ec61  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
+trial-1.3      2ae33c3  global route  +9.4      0         +5.9       0         n/a   60,197     n/a    108,478
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -84,13 +85,17 @@ follows; its figures are sign-off's and the audit's (``release-1.2.rst``,
 an empty build folder in a clean checkout of commit 808ec61, followed by
 ``signoff run --release``; its final database is byte for byte that of
 ``release-1.2b`` (``release-1.2.rst``, ``cell-audit-release-1.2c.rst``).
+``trial-1.3`` runs the tree step of commit 2ae33c3 and the later stages on the
+placed database of ``release-1.2c``; its figures are the flow's at global
+routing (``release-1.3.rst``, which also holds the tree-step trials ``tree-a``
+to ``tree-g``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
 ``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
-``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst`` and the sign-off records
+``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst``, ``release-1.3.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and

@@ -1,0 +1,202 @@
+Release 1.3 trials: scan chains in tree order and the clock tree
+================================================================
+
+Release 1.2 is signed off (``release-1.2.rst``), but its records show area and
+power spent on hold cover and on the clock tree. This record gives the baseline
+of release 1.2 by instance class, the trials of the tree step that followed from
+it, and the trial run ``trial-1.3`` that carries the chosen tree step from the
+placed database of run ``release-1.2c`` towards sign-off. The release run of
+release 1.3, ``make signoff`` from an empty build folder in a clean checkout,
+has not been run yet.
+
+Baseline of release 1.2
+-----------------------
+
+``scripts/cell_classes.tcl`` puts every instance of a database in a class, and
+``scripts/power_classes.py`` joins the classes with sign-off's per-instance
+power (``power/instances.tsv``, TT, ``test=workload``). On the final database of
+run ``release-1.2c`` (mW):
+
+=============== ========= ========== ======== ========= ======= =======
+Class           Instances Area (um2) Internal Switching Leakage Total
+=============== ========= ========== ======== ========= ======= =======
+clock buffer    2,501     582.1      6.991    5.627     0.012   12.630
+dummy load      1,403     106.7      0.447    0.000     0.006   0.453
+clock gate      99        26.0       0.036    0.002     0.000   0.039
+flop            18,541    6,763.2    13.502   0.748     0.050   14.300
+hold cell       14,374    1,463.8    0.258    0.381     0.000   0.639
+repair buffer   9,800     854.4      1.076    4.283     0.015   5.374
+logic           72,802    5,694.2    1.021    1.394     0.148   2.563
+standard cells  277,810   34,857.7   23.331   12.436    0.232   35.999
+=============== ========= ========== ======== ========= ======= =======
+
+The standard-cell rows leave out the two lockup latches (0.001 mW) and the
+physical cells (taps, fill, decap and ties, no power). The clock tree takes
+13.1 mW, the flops 14.3 mW (almost all of it internal power at their clock
+pins), the repair buffers 5.4 mW and the hold cells only 0.64 mW, although
+they are 12% of the instances. So removing hold cells recovers area and
+instances but little power, and the power is in the tree and at the flops.
+
+``scripts/hold_cells.tcl`` counted 14,425 hold cells on release 1.2. Its name
+rule also took the 51 clock buffers of the ``u_cap_packer/u_staging/hold_clk``
+tree, whose flat names contain ``\/hold_clk``. The rule now skips a slash after
+a backslash, and the release counts 14,374, all from the tree step (14,271) and
+global routing (103).
+
+``scripts/scan_links.tcl`` classes each link of the chains by what the clocks of
+its two flops share, with the hold slack at FF before repair. We rebuilt the
+tree step of the run up to its repair for that (its 2,945 tree lines and 3,900
+tree cells are those of the run).
+
+====================== ======= ======== ======== ======== ===========
+Class                  Links   Min (ps) Median   Negative Hold cells
+                                        (ps)              (final)
+====================== ======= ======== ======== ======== ===========
+same leaf              6,074   11.1     15.9     0        1,501
+same gated tree        1,038   -9.7     13.2     21       727
+other tree             5,586   -84.5    0.8      2,640    5,319
+free tree, other leaf  5,829   -24.4    12.6     260      4,565
+other clock            2       -14.0    -6.5     1        2
+====================== ======= ======== ======== ======== ===========
+
+Two links in three crossed leaves, because the chains were stitched by place
+at global placement, before any tree existed. The 5,586 links between a gated
+and a free flop, or between two gates, held 2,640 of the 2,922 hold misses. The
+links carried 12,114 of the hold cells (84%). Even the same-leaf links took
+1,501, since the tree step repairs to a 15 ps margin and their median slack was
+15.9 ps.
+
+Trials of the tree step
+-----------------------
+
+Each trial loads ``3_place.odb`` of run ``release-1.2c`` and runs the flow's
+tree step with the changed scripts, in a build folder of its own (4 to 6
+threads). Hold cells are counted in ``4_1_cts.odb`` by the rule above. Spread is
+that of the ``clk`` register latencies at SS in ``clock_report.tcl`` at the end
+of the step, and clock power is the clock group of ``report_power`` at TT on
+placement parasitics with default activity, so it only compares trials.
+
+=======  ==========================================  ======  =====  ======  ======  ======
+Trial    Change (cumulative where marked +)          Hold    Slew   Spread  Setup   Clock
+                                                     cells   bufs   (ps)    (ps)    (mW)
+=======  ==========================================  ======  =====  ======  ======  ======
+before   release 1.2 (``4_cts.odb`` of the run)      14,271  156    148.8   n/a     n/a
+tree-a   chains in tree order                        8,273   156    148.8   +11.7   18.4
+tree-b   + clustering from the leaf table, balance   8,146   185    162.1   +12.2   n/a
+tree-c   tree-a + one-leaf SI links at 10 ps         8,206   156    148.8   +11.7   18.4
+tree-d   tree-c + splitter buffers lifted one level  9,042   257    128.5   +1.4    18.9
+tree-e   tree-c + BUFx4 leaf buffers                 8,966   163    175.1   +3.0    17.5
+tree-f   tree-a + one-leaf SI links at 10 ps, fixed  4,554   156    148.8   +11.7   n/a
+tree-g   tree-f + no dummy loads                     4,492   137    147.6   +21.1   17.1
+=======  ==========================================  ======  =====  ======  ======  ======
+
+tree-a
+  Chains stitched again in the order of a walk of the built tree
+  (``flow/scan_order.tcl``). 16,714 of the 18,529 links now share a leaf net,
+  692 a gated tree and 1,023 the free tree, and 99 pass between trees. The flop
+  to flop distance went from 39.9 to 51.6 mm. Hold cells fell from 14,271 to
+  8,273, but 4,543 of them still sat on scan inputs alone. With the hold cells
+  taken out again, the same-leaf links read 11.6 ps at the least and 15.9 ps at
+  the median at FF, and 4,288 of them were under the 15 ps margin. The other
+  1,815 links read -17.2 ps at the least, 19 of them negative.
+tree-b
+  Leaves held to 12 registers within 30 um and clock gates to four within
+  50 um (the builder had put four gates on one leaf over up to 168 um), with
+  ``-balance_levels``. The builder reported the flag as obsolete and balanced
+  with 25 delay buffers, the splitter needed 185 buffers, and the gated latency
+  spread grew to 162.1 ps. Not kept.
+tree-c
+  The SI pins of one-leaf links repaired to 10 ps. The list of their flops
+  reached ``get_cells`` as one Tcl list, whose escaped names (``\\[``) matched
+  nothing, so STA only warned and the hold checks stayed in place. Each name is
+  now looked up alone, and a name that finds nothing stops the step.
+tree-d
+  A splitter buffer behind a tree buffer takes its clock from that buffer's
+  input, so its loads keep the stage count of their neighbours. The latest
+  registers came in from 542.6 to 492.1 ps and the spread fell to 128.5 ps, but
+  the lifted buffers loaded the level above, the splitter took four rounds and
+  257 buffers, the free registers came 44 ps later on average and setup fell to
+  +1.4 ps. Not kept.
+tree-e
+  Leaves of BUFx4 (``-sink_clustering_buffer``), which has a third of the
+  internal energy of a BUFx12 and under half its input capacitance. The builder
+  made more and smaller leaves, clock power fell by 0.9 mW only, and the spread
+  grew to 175.1 ps. Not kept.
+tree-f
+  tree-c with the lookup fixed: 4,554 hold cells, of which 868 on scan inputs
+  alone and 129 shared with other inputs.
+tree-g
+  The builder's dummy loads left out (``-dont_use_dummy_load``). They only even
+  out leaf loads, and without them the spread was 147.6 ps, setup +21.1 ps and
+  the clock group 1.3 mW lower than tree-a, with 1,403 cells fewer.
+
+tree-g is the tree step of commit 2ae33c3.
+
+Trial run trial-1.3
+-------------------
+
+``trial-1.3`` runs the tree step of tree-g and every later stage with ``make
+route NUM_CORES=12`` in a checkout whose build folder holds the stages up to
+placement of run ``release-1.2c``, so that its placed database is that of the
+release. The tree step and later stages use the scripts of commit 2ae33c3. The
+checkout also had a copy of ``flow/clock_split.tcl`` with the unused option of
+tree-d, which changes nothing while it is off.
+
+=================  ========  ===========  ==============================================
+Stage              Time      Peak memory  Result
+=================  ========  ===========  ==============================================
+Clock tree         8 min     2.7 GB       137 slew buffers, own check 34.8 ps at TT
+Global routing     34 min    4.0 GB       1 slew buffer, 72 delay cells, bar 44.7 ps
+=================  ========  ===========  ==============================================
+
+The tree step put in 4,492 hold cells (release 1.2: 14,271), and global routing
+72 more (release 1.2: 103). In ``5_1_grt.odb`` the 4,564 hold cells serve scan
+inputs alone (847), scan and other inputs (128), macro inputs (401) and other
+inputs (3,188). Global routing ended without overflow at +9.4 ps of setup and
++5.9 ps of hold in the flow's timer (release 1.2: +8.7 and +9.2), and the bar
+ahead of detailed routing read::
+
+    clock_slew: PASS, 23710 pins (18542 register, 99 gate, 20 macro, 5049 tree), judged register,
+      gate, macro, worst 44.7 ps at u_cap_packer/g_stream[4].expected[31]$_DFF_P_/CLK, 0 over 51.0 ps
+
+against 41.3 ps on release 1.2. Counted as sign-off counts them (taps, fill
+and decap left out), ``5_1_grt.odb`` holds 108,478 instances, where that of
+release 1.2 holds 119,712, the count of its final database.
+
+Against the targets of release 1.3
+----------------------------------
+
+Figures of ``trial-1.3`` are from the stage named. None is a sign-off figure,
+since neither sign-off nor the release run has run on the new tree step.
+
+===================================  ===========  ==========  ===========================
+Figure                               Release 1.2  Target      trial-1.3
+===================================  ===========  ==========  ===========================
+Hold cells, all                      14,374       5,000       4,564 (global route)
+Hold cells on scan inputs            12,113       1,500       975, 128 of them shared
+                                                              with other inputs
+Instances (sign-off's count)         119,712      110,000     108,478 (global route)
+Standard-cell power, TT, workload    36.0 mW      32.4 mW     not measured
+Clock skew (sign-off)                168.1 ps     120 ps      not measured
+Clock slew at TT                     39.8 ps      60 ps       bar 44.7 ps (global route)
+Setup at SS, hold at FF              +7.0, +1.1   no less     +9.4, +5.9 (flow's timer,
+                                                              global route)
+===================================  ===========  ==========  ===========================
+
+The hold cells on scan inputs of release 1.2 are those of ``hold_cells.tcl``
+(scan endpoints at the tree step and at global routing).
+
+Power and skew will miss their targets on this tree step. The trials put the
+clock group 1.3 mW under tree-a on estimates, and the hold cells that went drew
+0.64 mW in all on release 1.2, so about 2 mW of the 3.6 mW asked for can come
+from them. The rest of the standard-cell power is in the flops' clock pins
+(13.5 mW internal) and in the clock tree itself, which only a gate in front of
+the 11,182 free registers, or fewer of them, would cut. That is an RTL change
+with the power table as its reason, and it was not made. The spread of register
+latencies at the tree step is the same as in release 1.2 (147.6 against 148.8
+ps), so sign-off's skew is expected near 168 ps. Its cause is the wide gated
+trees of the capture packer (each stream's 170 context registers over about 160
+by 50 um, and its 144 ring registers), whose far registers are reached through
+two or three splitter buffers behind the builder's leaves: up to 543 ps against
+a free-tree mean of 421 ps on tree-a. Two attempts at it were made (tree-b,
+tree-d) and neither was kept.

@@ -10,6 +10,8 @@ The picture shows the final database of run `release-1.2c`, cells only (macros b
 
 Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). The release run `release-1.2c`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 808ec61, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing (`runs/release-1.2.rst`). The block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT (release 1.1: 63.4 ps). Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. Two runs came first. Run `release-1.2`, from an empty build of commit 72ba9e4, passed the clocks check at 41.1 ps and missed hold at FF by 0.1 ps. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage in the same tree. Run `release-1.2c` came to a final database byte for byte equal to that of run `release-1.2b`. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run), on 0489e04 (32 minutes) and on 808ec61 (30 minutes, beside run `release-1.2c`), whose later commits change only documents and records.
 
+Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c`, reached global routing with 4,564 hold delay cells (release 1.2: 14,374) and 108,478 instances (119,712), at +9.4 ps of setup and +5.9 ps of hold in the flow's timer and 44.7 ps on the clock-slew bar. These commits are not signed off. Neither sign-off nor the release run from an empty build folder has run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
+
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
 The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check and the cell audit (`runs/cell-audit-release-1.2c.rst`) come from run `release-1.2c`, and the integration notes (`doc/integration.rst`) from run `release-1.2b`, whose final database is the same.
@@ -65,7 +67,7 @@ The design is flat, so there is no timing across levels to add up.
 | `tb/`, `model/` | Self-checking testbench, reference model, plain macro models, Murphi protocol models, four-state reset simulation, scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and our own hooks for floorplan, power grid, scan, clock tree, repair, ECO and hand-off views |
-| `scripts/` | Cell list, cell audit, floorplan and placement checks, scan shift simulation, lint, clock report, layout picture |
+| `scripts/` | Cell list, cell audit, floorplan and placement checks, scan shift simulation, lint, clock report, layout picture, instance classes with power by class, scan links by shared clock path |
 | `signoff/` | Sign-off configuration, its locked limits and the bump feed points, open items in `signoff/pending` when there are any |
 | `doc/` | Specification, interface, integration notes, floorplan, protocol model and design review (reStructuredText) |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
@@ -81,7 +83,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, and on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes, and on commit 2ae33c3 with 3 threads beside a trial run 25 minutes; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
@@ -112,7 +114,8 @@ Run `release-1.2c` left nothing in `signoff/pending`.
 - The fix for the hold miss of run `release-1.2` (-0.1 ps at FF at `u_cap_packer/g_stream[2].expected[47]`) is a flavor swap after routing: the leaf buffer of that register's clock went from LVT to SLVT. Its cause is upstream. Each split of the tree step and of global routing adds a stage to part of a gated tree, which the builder does not balance again, so sign-off's clock skew rose from 117.4 to 168.1 ps and the gated registers' latency spread at the tree step from 100.8 to 148.8 ps at SS.
 - The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
 - The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
-- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`), and 84% of the hold delay cells serve scan inputs (`runs/release-1.2.rst`). That is where area and power can be recovered.
+- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`). On release 1.2, 84% of the hold delay cells served scan inputs (`runs/release-1.2.rst`); the tree-order chains of release 1.3 take them to 975 at global routing on run `trial-1.3`, where the release run has not yet confirmed them.
+- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are expected to be missed (`runs/release-1.3.rst`). The hold cells drew 0.64 mW of the 36.0 mW and the dummy loads' removal takes about 1.3 mW off the tree on estimates, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
 - The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.2b`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
