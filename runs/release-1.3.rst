@@ -200,3 +200,31 @@ by 50 um, and its 144 ring registers), whose far registers are reached through
 two or three splitter buffers behind the builder's leaves: up to 543 ps against
 a free-tree mean of 421 ps on tree-a. Two attempts at it were made (tree-b,
 tree-d) and neither was kept.
+
+Where the rest of the power is
+------------------------------
+
+``scripts/idle_flops.py`` joins sign-off's per-instance power with the activity
+of the workload run and lists the flops whose clock pin draws power (0.5 uW or
+more) while their output toggles in at most one cycle of a thousand. On run
+``release-1.2c`` they are 6,670 of the 18,541 flops and draw 6.571 mW of the
+13.502 mW of flop internal power::
+
+    u_cap_packer/burst[*]                                       448   0.437 mW
+    u_ra_engine/u_burst_queue/store[*]                          382   0.355 mW
+    u_pb_slice/g_skid.skid_data                                 325   0.326 mW
+    u_w_slice/g_skid.skid_data                                  257   0.258 mW
+    u_pb_output/start_mark                                      256   0.257 mW
+    u_cap_packer/descriptor[*]                                  224   0.216 mW
+    u_pb_output/entry_data                                      200   0.200 mW
+    u_idx_search/length_written                                 192   0.193 mW
+    u_idx_search/written                                        192   0.193 mW
+    u_cmd_slice/g_skid.skid_data                                128   0.128 mW
+
+These are load-enable registers that hold their value through the workload:
+skid buffers that see no back-pressure, burst and descriptor queues that are
+written once in many cycles, and the index search, which is idle without seeks.
+Clock gates on the widest of them are the way to the 10% target. Each one is an
+RTL change, with this table as its reason, and the locked bench must pass on it.
+None was made in this release. Given an activity file cut short before its flop
+lines, the script stopped with ``no flop outputs`` (exit 2).
