@@ -115,7 +115,7 @@ Run `release-1.2c` left nothing in `signoff/pending`.
 - The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
 - The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
 - The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`). On release 1.2, 84% of the hold delay cells served scan inputs (`runs/release-1.2.rst`); the tree-order chains of release 1.3 take them to 975 at global routing on run `trial-1.3`, where the release run has not yet confirmed them.
-- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are expected to be missed (`runs/release-1.3.rst`). The hold cells drew 0.64 mW of the 36.0 mW and the dummy loads' removal takes about 1.3 mW off the tree on estimates, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
+- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are expected to be missed (`runs/release-1.3.rst`). The hold cells drew 0.64 mW of the 36.0 mW and the dummy loads' removal takes about 1.3 mW off the tree on estimates, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
 - The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.2b`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
