@@ -510,9 +510,11 @@ integration-figures-selftest:
 	@echo "integration-figures-selftest: PASS"
 
 # Outline, macros, keep-outs, pins, layers and chains of the placed database, which
-# carries the starting utilization, and the bump feed points for IR drop
+# carries the starting utilization, and again of the tree step's database, whose
+# chains are those of the final netlist (flow/scan_order.tcl)
 floorplan-final: finish
 	$(PYTHON) scripts/check_floorplan.py $(PLACED) --config $(CONFIG)
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/4_cts.odb --config $(CONFIG)
 
 # The same damage as in CI, now with the keep-out item judged on the legal placement
 floorplan-final-selftest: finish
