@@ -136,17 +136,24 @@ Trial run trial-1.3
 -------------------
 
 ``trial-1.3`` runs the tree step of tree-g and every later stage with ``make
-route NUM_CORES=12`` in a checkout whose build folder holds the stages up to
+route`` and ``make finish`` (``NUM_CORES=12``) in a checkout whose build folder holds the stages up to
 placement of run ``release-1.2c``, so that its placed database is that of the
 release. The tree step and later stages use the scripts of commit 2ae33c3. The
 checkout also had a copy of ``flow/clock_split.tcl`` with the unused option of
 tree-d, which changes nothing while it is off.
+
+.. image:: release-1.3/trial-layout.png
+
+The picture is the final database of ``trial-1.3``, drawn by
+``scripts/layout_picture.py``.
 
 =================  ========  ===========  ==============================================
 Stage              Time      Peak memory  Result
 =================  ========  ===========  ==============================================
 Clock tree         8 min     2.7 GB       137 slew buffers, own check 34.8 ps at TT
 Global routing     34 min    4.0 GB       1 slew buffer, 72 delay cells, bar 44.7 ps
+Detailed routing   81 min    44.9 GB      0 violations after 6 iterations
+Finish with ECO    13 min    4.4 GB       18 flavor swaps, setup +7.0 ps, hold +2.5 ps
 =================  ========  ===========  ==============================================
 
 The tree step put in 4,492 hold cells (release 1.2: 14,271), and global routing
@@ -159,28 +166,67 @@ ahead of detailed routing read::
     clock_slew: PASS, 23710 pins (18542 register, 99 gate, 20 macro, 5049 tree), judged register,
       gate, macro, worst 44.7 ps at u_cap_packer/g_stream[4].expected[31]$_DFF_P_/CLK, 0 over 51.0 ps
 
-against 41.3 ps on release 1.2. Counted as sign-off counts them (taps, fill
+against 41.3 ps on release 1.2. Detailed routing went through 43,887, 6,224,
+5,046, 191, 6 and 0 violations, and the routed wire came to 870.7 mm (release
+1.2: 868.9 mm). The ECO's summary read::
+
+    ECO: 15 cells one flavor slower for hold, 0 endpoints still short of 2.0 ps
+    ECO: 2 drivers one flavor faster for slew, 0 pins still over the limit
+    ECO: 18 cells changed flavor; setup WNS 7.0 ps, hold WNS 2.5 ps
+
+``scripts/hold_cells.tcl`` on the stage databases of the trial:
+
+=====================  ========  =====  ====  =====  =====
+Step                   In stage  Macro  Port  Scan   Other
+=====================  ========  =====  ====  =====  =====
+tree step              4,492     698    496   971    2,327
+global-route repair    4,564     4      13    4      51
+detailed routing, ECO  4,564     0      0     0      0
+=====================  ========  =====  ====  =====  =====
+
+Against release 1.2 (tree step 615, 530, 12,086 and 1,039), scan inputs went
+from 12,113 to 975 hold cells, while macro inputs rose from 617 to 702 and
+other data inputs from 1,084 to 2,378. Why the other data inputs took 1,294
+more was not traced. Two readings fit and neither was checked: cells that
+served a flop's functional and scan loads at once were counted under scan
+before, and the paths between gated and free registers keep the skew of
+release 1.2.
+
+``scripts/clock_report.tcl`` on the final database with the flow's extracted
+parasitics (``6_final.spef``) gave ``clk`` register latencies of 373.3 to
+539.4 ps at SS (spread 166.1 ps, release 1.2: 179.1 ps by the same script on the slow-corner
+SPEF of its views),
+with the free registers over 87.8 ps and the gated ones over 166.1 ps. The
+latest registers are still the context registers of the capture streams
+(``u_cap_packer/g_stream[1].stop_target``). ``scripts/scan_shift.py`` shifted
+through every chain of the final netlist and passed (eight chains of 2,317 to
+2,318 flops, pattern and order intact), and ``scripts/check_floorplan.py``
+passed on ``4_cts.odb``, whose chains are those of the final netlist.
+
+Counted as sign-off counts them (taps, fill
 and decap left out), ``5_1_grt.odb`` holds 108,478 instances, where that of
-release 1.2 holds 119,712, the count of its final database.
+release 1.2 holds 119,712, the count of its final database. The final
+database of the trial holds the same 108,478.
 
 Against the targets of release 1.3
 ----------------------------------
 
-Figures of ``trial-1.3`` are from the stage named. None is a sign-off figure,
-since neither sign-off nor the release run has run on the new tree step.
+Figures of ``trial-1.3`` are the flow's own on its final database. None is a
+sign-off figure, since neither sign-off nor the release run has run on the new
+tree step.
 
 ===================================  ===========  ==========  ===========================
 Figure                               Release 1.2  Target      trial-1.3
 ===================================  ===========  ==========  ===========================
-Hold cells, all                      14,374       5,000       4,564 (global route)
-Hold cells on scan inputs            12,113       1,500       975, 128 of them shared
-                                                              with other inputs
-Instances (sign-off's count)         119,712      110,000     108,478 (global route)
+Hold cells, all                      14,374       5,000       4,564
+Hold cells on scan inputs            12,113       1,500       975
+Instances (sign-off's count)         119,712      110,000     108,478
 Standard-cell power, TT, workload    36.0 mW      32.4 mW     not measured
-Clock skew (sign-off)                168.1 ps     120 ps      not measured
-Clock slew at TT                     39.8 ps      60 ps       bar 44.7 ps (global route)
-Setup at SS, hold at FF              +7.0, +1.1   no less     +9.4, +5.9 (flow's timer,
-                                                              global route)
+Clock skew (sign-off)                168.1 ps     120 ps      not measured, latency
+                                                              spread 166.1 ps (179.1)
+Clock slew at TT                     39.8 ps      60 ps       not measured, bar
+                                                              44.7 ps (global route)
+Setup at SS, hold at FF              +7.0, +1.1   no less     +7.0, +2.5 (ECO's timer)
 ===================================  ===========  ==========  ===========================
 
 The hold cells on scan inputs of release 1.2 are those of ``hold_cells.tcl``
@@ -194,7 +240,8 @@ from them. The rest of the standard-cell power is in the flops' clock pins
 the 11,182 free registers, or fewer of them, would cut. That is an RTL change
 with the power table as its reason, and it was not made. The spread of register
 latencies at the tree step is the same as in release 1.2 (147.6 against 148.8
-ps), so sign-off's skew is expected near 168 ps. Its cause is the wide gated
+ps), and the routed spread only fell from 179.1 to 166.1 ps, so sign-off's skew is
+expected well over 120 ps. Its cause is the wide gated
 trees of the capture packer (each stream's 170 context registers over about 160
 by 50 um, and its 144 ring registers), whose far registers are reached through
 two or three splitter buffers behind the builder's leaves: up to 543 ps against

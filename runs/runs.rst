@@ -32,7 +32,7 @@ clock-trial    72ba9e4  global route  +8.7      0         +9.2       0         n
 release-1.2    72ba9e4  sign-off      +7.0      0         -0.1       0         0     60,197     63.4%  119,712
 release-1.2b   0489e04  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 release-1.2c   808ec61  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
-trial-1.3      2ae33c3  global route  +9.4      0         +5.9       0         n/a   60,197     n/a    108,478
+trial-1.3      2ae33c3  finish        +7.0      0         +2.5       0         0     60,197     n/a    108,478
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -86,8 +86,8 @@ an empty build folder in a clean checkout of commit 808ec61, followed by
 ``signoff run --release``; its final database is byte for byte that of
 ``release-1.2b`` (``release-1.2.rst``, ``cell-audit-release-1.2c.rst``).
 ``trial-1.3`` runs the tree step of commit 2ae33c3 and the later stages on the
-placed database of ``release-1.2c``; its figures are the flow's at global
-routing (``release-1.3.rst``, which also holds the tree-step trials ``tree-a``
+placed database of ``release-1.2c``; its figures are the flow's after the ECO
+(``release-1.3.rst``, which also holds the tree-step trials ``tree-a``
 to ``tree-g``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
@@ -100,6 +100,6 @@ Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst`
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
 ``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
-``closure``, ``release``, ``release-1.1`` and ``release-1.2`` in ``closure/``,
-``release/``, ``release-1.1/`` and ``release-1.2/``, drawn by
+``closure``, ``release``, ``release-1.1``, ``release-1.2`` and ``trial-1.3`` in ``closure/``,
+``release/``, ``release-1.1/``, ``release-1.2/`` and ``release-1.3/``, drawn by
 ``scripts/layout_picture.py``.

@@ -10,7 +10,7 @@ The picture shows the final database of run `release-1.2c`, cells only (macros b
 
 Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). The release run `release-1.2c`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 808ec61, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing (`runs/release-1.2.rst`). The block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT (release 1.1: 63.4 ps). Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. Two runs came first. Run `release-1.2`, from an empty build of commit 72ba9e4, passed the clocks check at 41.1 ps and missed hold at FF by 0.1 ps. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage in the same tree. Run `release-1.2c` came to a final database byte for byte equal to that of run `release-1.2b`. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run), on 0489e04 (32 minutes) and on 808ec61 (30 minutes, beside run `release-1.2c`), whose later commits change only documents and records.
 
-Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c`, reached global routing with 4,564 hold delay cells (release 1.2: 14,374) and 108,478 instances (119,712), at +9.4 ps of setup and +5.9 ps of hold in the flow's timer and 44.7 ps on the clock-slew bar. These commits are not signed off. Neither sign-off nor the release run from an empty build folder has run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
+Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c` through routing and the ECO, came to 4,564 hold delay cells (release 1.2: 14,374, of which 975 against 12,113 on scan inputs) and 108,478 instances (119,712), with 0 routing violations, +7.0 ps of setup and +2.5 ps of hold in the ECO's timer, 44.7 ps on the clock-slew bar ahead of detailed routing, and a passing scan shift simulation of its final netlist. These commits are not signed off. Neither sign-off nor the release run from an empty build folder has run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
