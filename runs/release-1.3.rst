@@ -203,6 +203,28 @@ through every chain of the final netlist and passed (eight chains of 2,317 to
 2,318 flops, pattern and order intact), and ``scripts/check_floorplan.py``
 passed on ``4_cts.odb``, whose chains are those of the final netlist.
 
+Sign-off was run on the trial for slack, clocks and power alone (``signoff run
+--only slack,clocks,power``, an output folder of its own). Slack passed all 42
+items, with +7.0 ps of setup at SS and +2.5 ps of hold at FF in ``func``
+(``shift``: +2,142 ps and +2.5 ps), and power its 4. By class on sign-off's power (TT, ``test=workload``, mW):
+
+=============== ========= ========== ======== ========= ======= ====== ============
+Class           Instances Area (um2) Internal Switching Leakage Total  Release 1.2
+=============== ========= ========== ======== ========= ======= ====== ============
+clock buffer    2,475     576.1      6.940    5.038     0.012   11.990 12.630
+dummy load      0         0.0        0.000    0.000     0.000   0.000  0.453
+clock gate      99        26.0       0.036    0.002     0.000   0.039  0.039
+flop            18,541    6,763.5    13.502   0.778     0.050   14.330 14.300
+hold cell       4,564     463.6      0.131    0.248     0.000   0.379  0.639
+repair buffer   9,807     858.0      1.082    4.285     0.015   5.382  5.374
+logic           72,801    5,694.7    1.017    1.380     0.149   2.546  2.563
+standard cells  268,406   34,857.7   22.708   11.732    0.226   34.666 35.999
+=============== ========= ========== ======== ========= ======= ====== ============
+
+The standard cells draw 1.33 mW (3.7%) less: 0.64 mW in the clock buffers,
+whose leaf nets no longer carry dummy loads, 0.45 mW of dummy loads and 0.26 mW
+of hold cells. Sign-off's total is 160.5 mW (161.9 mW).
+
 Counted as sign-off counts them (taps, fill
 and decap left out), ``5_1_grt.odb`` holds 108,478 instances, where that of
 release 1.2 holds 119,712, the count of its final database. The final
@@ -211,9 +233,9 @@ database of the trial holds the same 108,478.
 Against the targets of release 1.3
 ----------------------------------
 
-Figures of ``trial-1.3`` are the flow's own on its final database. None is a
-sign-off figure, since neither sign-off nor the release run has run on the new
-tree step.
+Figures of ``trial-1.3`` are the flow's own on its final database, and
+sign-off's for slack, clocks and power. The full sign-off and the release run
+have not run on the new tree step.
 
 ===================================  ===========  ==========  ===========================
 Figure                               Release 1.2  Target      trial-1.3
@@ -221,23 +243,22 @@ Figure                               Release 1.2  Target      trial-1.3
 Hold cells, all                      14,374       5,000       4,564
 Hold cells on scan inputs            12,113       1,500       975
 Instances (sign-off's count)         119,712      110,000     108,478
-Standard-cell power, TT, workload    36.0 mW      32.4 mW     not measured
+Standard-cell power, TT, workload    36.0 mW      32.4 mW     34.7 mW (-3.7%)
 Clock skew (sign-off)                168.1 ps     120 ps      not measured, latency
                                                               spread 166.1 ps (179.1)
 Clock slew at TT                     39.8 ps      60 ps       not measured, bar
                                                               44.7 ps (global route)
-Setup at SS, hold at FF              +7.0, +1.1   no less     +7.0, +2.5 (ECO's timer)
+Setup at SS, hold at FF              +7.0, +1.1   no less     +7.0, +2.5 (sign-off)
 ===================================  ===========  ==========  ===========================
 
 The hold cells on scan inputs of release 1.2 are those of ``hold_cells.tcl``
 (scan endpoints at the tree step and at global routing).
 
-Power and skew will miss their targets on this tree step. The trials put the
-clock group 1.3 mW under tree-a on estimates, and the hold cells that went drew
-0.64 mW in all on release 1.2, so about 2 mW of the 3.6 mW asked for can come
-from them. The rest of the standard-cell power is in the flops' clock pins
-(13.5 mW internal) and in the clock tree itself, which only a gate in front of
-the 11,182 free registers, or fewer of them, would cut. That is an RTL change
+Power misses its target. Sign-off reads 1.33 mW less than on release 1.2,
+where 3.6 mW was asked for, since the hold cells and dummy loads that went drew
+only 1.1 mW between them. The rest of the standard-cell power is in the flops' clock pins
+(13.5 mW internal) and in the clock tree itself, which only clock gates on
+registers that hold their value would cut (next section). That is an RTL change
 with the power table as its reason, and it was not made. The spread of register
 latencies at the tree step is the same as in release 1.2 (147.6 against 148.8
 ps), and the routed spread only fell from 179.1 to 166.1 ps, so sign-off's skew is
