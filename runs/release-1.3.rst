@@ -204,7 +204,9 @@ through every chain of the final netlist and passed (eight chains of 2,317 to
 passed on ``4_cts.odb``, whose chains are those of the final netlist.
 
 Sign-off was run on the trial for slack, clocks and power alone (``signoff run
---only slack,clocks,power``, an output folder of its own). Slack passed all 42
+--only slack,clocks,power``, an output folder of its own). Clocks passed its 16
+items, with 41.6 ps of clock slew at TT (release 1.2: 39.8 ps), 156.6 ps of
+clock skew (168.1 ps) and 39.1 ps of port skew (30.1 ps). Slack passed all 42
 items, with +7.0 ps of setup at SS and +2.5 ps of hold at FF in ``func``
 (``shift``: +2,142 ps and +2.5 ps), and power its 4. By class on sign-off's power (TT, ``test=workload``, mW):
 
@@ -233,8 +235,8 @@ database of the trial holds the same 108,478.
 Against the targets of release 1.3
 ----------------------------------
 
-Figures of ``trial-1.3`` are the flow's own on its final database, and
-sign-off's for slack, clocks and power. The full sign-off and the release run
+Figures of ``trial-1.3`` are sign-off's for slack, clocks and power, and the
+flow's own for the rest. The full sign-off and the release run
 have not run on the new tree step.
 
 ===================================  ===========  ==========  ===========================
@@ -244,10 +246,9 @@ Hold cells, all                      14,374       5,000       4,564
 Hold cells on scan inputs            12,113       1,500       975
 Instances (sign-off's count)         119,712      110,000     108,478
 Standard-cell power, TT, workload    36.0 mW      32.4 mW     34.7 mW (-3.7%)
-Clock skew (sign-off)                168.1 ps     120 ps      not measured, latency
-                                                              spread 166.1 ps (179.1)
-Clock slew at TT                     39.8 ps      60 ps       not measured, bar
-                                                              44.7 ps (global route)
+Clock skew (sign-off)                168.1 ps     120 ps      156.6 ps
+Clock slew at TT                     39.8 ps      60 ps       41.6 ps, bar 44.7 ps
+                                                              at global routing
 Setup at SS, hold at FF              +7.0, +1.1   no less     +7.0, +2.5 (sign-off)
 ===================================  ===========  ==========  ===========================
 
@@ -261,8 +262,7 @@ only 1.1 mW between them. The rest of the standard-cell power is in the flops' c
 registers that hold their value would cut (next section). That is an RTL change
 with the power table as its reason, and it was not made. The spread of register
 latencies at the tree step is the same as in release 1.2 (147.6 against 148.8
-ps), and the routed spread only fell from 179.1 to 166.1 ps, so sign-off's skew is
-expected well over 120 ps. Its cause is the wide gated
+ps), and sign-off's skew only fell from 168.1 to 156.6 ps. Its cause is the wide gated
 trees of the capture packer (each stream's 170 context registers over about 160
 by 50 um, and its 144 ring registers), whose far registers are reached through
 two or three splitter buffers behind the builder's leaves: up to 543 ps against

@@ -10,7 +10,7 @@ The picture shows the final database of run `release-1.2c`, cells only (macros b
 
 Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). The release run `release-1.2c`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 808ec61, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing (`runs/release-1.2.rst`). The block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT (release 1.1: 63.4 ps). Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. Two runs came first. Run `release-1.2`, from an empty build of commit 72ba9e4, passed the clocks check at 41.1 ps and missed hold at FF by 0.1 ps. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage in the same tree. Run `release-1.2c` came to a final database byte for byte equal to that of run `release-1.2b`. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run), on 0489e04 (32 minutes) and on 808ec61 (30 minutes, beside run `release-1.2c`), whose later commits change only documents and records.
 
-Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c` through routing and the ECO, came to 4,564 hold delay cells (release 1.2: 14,374, of which 975 against 12,113 on scan inputs) and 108,478 instances (119,712), with 0 routing violations, +7.0 ps of setup and +2.5 ps of hold in the ECO's timer, 44.7 ps on the clock-slew bar ahead of detailed routing, and a passing scan shift simulation of its final netlist. Sign-off's slack and power checks, run alone on the trial, passed with +7.0 ps of setup at SS and +2.5 ps of hold at FF, and 34.7 mW of standard-cell power at TT on the workload (release 1.2: 36.0 mW). These commits are not signed off. The full sign-off and the release run from an empty build folder have not run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
+Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c` through routing and the ECO, came to 4,564 hold delay cells (release 1.2: 14,374, of which 975 against 12,113 on scan inputs) and 108,478 instances (119,712), with 0 routing violations, +7.0 ps of setup and +2.5 ps of hold in the ECO's timer, 44.7 ps on the clock-slew bar ahead of detailed routing, and a passing scan shift simulation of its final netlist. Sign-off's slack, clocks and power checks, run alone on the trial, passed with +7.0 ps of setup at SS, +2.5 ps of hold at FF, 41.6 ps of clock slew at TT, 156.6 ps of clock skew (release 1.2: 168.1 ps) and 34.7 mW of standard-cell power at TT on the workload (36.0 mW). These commits are not signed off. The full sign-off and the release run from an empty build folder have not run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
@@ -115,7 +115,7 @@ Run `release-1.2c` left nothing in `signoff/pending`.
 - The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
 - The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
 - The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`). On release 1.2, 84% of the hold delay cells served scan inputs (`runs/release-1.2.rst`); the tree-order chains of release 1.3 take them to 975 at global routing on run `trial-1.3`, where the release run has not yet confirmed them.
-- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are missed on run `trial-1.3` (`runs/release-1.3.rst`). Its standard cells draw 34.7 mW against 36.0 mW (-3.7%): the dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
+- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are missed on run `trial-1.3` (`runs/release-1.3.rst`), with 156.6 ps of skew. Its standard cells draw 34.7 mW against 36.0 mW (-3.7%): the dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
 - The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.2b`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
