@@ -254,6 +254,17 @@ out leaf loads, are left out (``-dont_use_dummy_load``). On release 1.2 they wer
 1,403 cells and 0.45 mW, and without them the spread of register latencies at
 the tree step was 147.6 ps against 148.8 ps (trial ``tree-g``).
 
+A register placed far from the rest of its gated branch would be reached through
+splitter buffers in series. Before the tree is built, each group of registers more
+than 80 um from the median of its clock gate's registers (within 30 um of one
+another) is moved to a copy of the gate placed at the group's centre, on the same
+clock, enable and test-enable nets. On the placed database of run
+``release-1.2c`` these are the seven ``stop_target`` registers of each capture
+stream's context gate, the ``stopping`` register of each ring gate and two groups
+of ``region_base`` registers of the read-ahead engine: 14 copies with 61 registers.
+With them the register latencies at the tree step spread over 92.4 ps against
+147.6 ps at SS (trial ``tree-h``).
+
 The tree builder would put the twenty macros on a tree of their own. Their clock
 pins are therefore disconnected before the tree is built, and afterwards each
 macro gets a BUFx12 of its own, driven from the same net as the leaf buffer of
