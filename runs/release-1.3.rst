@@ -70,7 +70,7 @@ Trials of the tree step
 -----------------------
 
 Each trial loads ``3_place.odb`` of run ``release-1.2c`` and runs the flow's
-tree step with the changed scripts, in a build folder of its own (4 to 6
+tree step with the changed scripts, in a build folder of its own (3 to 6
 threads). Hold cells are counted in ``4_1_cts.odb`` by the rule above. Spread is
 that of the ``clk`` register latencies at SS in ``clock_report.tcl`` at the end
 of the step, and clock power is the clock group of ``report_power`` at TT on
@@ -88,6 +88,7 @@ tree-d   tree-c + splitter buffers lifted one level  9,042   257    128.5   +1.4
 tree-e   tree-c + BUFx4 leaf buffers                 8,966   163    175.1   +3.0    17.5
 tree-f   tree-a + one-leaf SI links at 10 ps, fixed  4,554   156    148.8   +11.7   n/a
 tree-g   tree-f + no dummy loads                     4,492   137    147.6   +21.1   17.1
+tree-h   tree-g + clock gate copies for far groups   4,307   87     92.4    +11.3   16.8
 =======  ==========================================  ======  =====  ======  ======  ======
 
 tree-a
@@ -129,8 +130,24 @@ tree-g
   The builder's dummy loads left out (``-dont_use_dummy_load``). They only even
   out leaf loads, and without them the spread was 147.6 ps, setup +21.1 ps and
   the clock group 1.3 mW lower than tree-a, with 1,403 cells fewer.
+tree-h
+  In tree-g the latest registers were the seven ``stop_target`` registers of
+  each capture stream's context gate, placed about 150 um from the median of
+  the gate's other 163 registers and clocked up to 88 ps after the gate's mean
+  through three splitter buffers in series (``u_cap_packer/g_stream[1]``: 542.0
+  ps against a mean of 453.8 ps). Before the tree is built, each group of
+  registers more than 80 um from the median of its gate's registers now moves
+  to a copy of the gate at the group's centre, on the same clock, enable and
+  test-enable nets: 14 copies with 61 registers (six ``stop_target`` groups,
+  six ``stopping`` registers of the ring gates, two ``region_base`` groups of
+  the read-ahead engine). The spread fell to 92.4 ps (gated registers 382.9 to
+  475.3 ps, free registers over 58.8 ps), the splitter put in 87 buffers, and
+  the clock group drew 0.3 mW less. Setup at the end of the step was +11.3 ps,
+  at ``u_pb_output/candidate_timestamp[18]``, a path through a hold cell.
+  Sign-off's equivalence and structure checks, run alone with this step's
+  database as the final one, passed.
 
-tree-g is the tree step of commit 2ae33c3.
+tree-g is the tree step of commit 2ae33c3, and tree-h that of commit e2f610c.
 
 Trial run trial-1.3
 -------------------
