@@ -263,7 +263,8 @@ clock, enable and test-enable nets. On the placed database of run
 stream's context gate, the ``stopping`` register of each ring gate and two groups
 of ``region_base`` registers of the read-ahead engine: 14 copies with 61 registers.
 With them the register latencies at the tree step spread over 92.4 ps against
-147.6 ps at SS (trial ``tree-h``).
+147.6 ps at SS (trial ``tree-h``). Run ``release-1.3`` made the same 14 copies,
+and sign-off's clock skew fell from 168.1 ps on release 1.2 to 94.0 ps.
 
 The tree builder would put the twenty macros on a tree of their own. Their clock
 pins are therefore disconnected before the tree is built, and afterwards each

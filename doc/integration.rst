@@ -8,19 +8,16 @@ on M1 to M7 and power on M8 and M9. The default build has six capture and six
 playback streams (``STREAMS`` = 6), and software reads the count from
 ``PARAMS``. These notes cover what the chip around it has to provide.
 
-The figures come from run ``release-1.2b`` of release 1.2, which is ``make
-signoff`` in the tree of a clean checkout of commit 72ba9e4 whose stages up
-to detailed routing ran from an empty build folder (run ``release-1.2``),
-with the finish stage and what follows redone at commit 0489e04. The release
-run ``release-1.2c``, from an empty build folder of commit 808ec61, came to
-a final database byte for byte equal to it. The figures
-are read from the routed database of that run (``6_final.odb``), from
+The figures come from run ``release-1.3`` of release 1.3, which is ``make
+signoff`` from an empty build folder in a clean checkout of commit e2f610c.
+They are read from the routed database of that run (``6_final.odb``), from
 sign-off's output on it and from ``make integration-figures``, which times
 each corner in an OpenROAD session of its own with sign-off's SDC and SPEF.
-The run ends SIGNOFF PASS, with setup met by +7.0 ps at SS, hold by +1.1 ps
-at FF and 39.8 ps of clock slew at TT (``runs/release-1.2.rst``). Figures
-that the two releases share, such as the pins and the scan chains, are the
-same on both runs.
+The run ends SIGNOFF PASS, with setup met by +10.1 ps at SS, hold by +2.2 ps
+at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew
+(``runs/release-1.3.rst``). The pins are those of release 1.2. The clock
+latencies, the skew window between the clocks and the scan chains changed
+with the clock tree of release 1.3.
 
 Pins
 ----
@@ -30,7 +27,7 @@ West and east pins are on M4 and north pins on M5. The south edge has no pins,
 because the macro row stands along it, and the west and east pins keep above
 that row.
 
-.. list-table:: Pins of run ``release-1.2b``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
+.. list-table:: Pins of run ``release-1.3``, positions in um from the south-west corner (y on the west and east edges, x on the north edge)
    :header-rows: 1
 
    * - Ports
@@ -118,7 +115,7 @@ latency. The table gives the register clock latency from each clock pin as
 arrivals at SS and fast figures the earliest at FF, each with the 5% derate
 of the SDC.
 
-.. list-table:: Register clock latency in ps, run ``release-1.2b`` (routed database, extracted SPEF)
+.. list-table:: Register clock latency in ps, run ``release-1.3`` (routed database, extracted SPEF)
    :header-rows: 1
 
    * - Sinks
@@ -131,43 +128,46 @@ of the SDC.
      - Fast max
    * - ``clk`` registers
      - 18,450
-     - 378.3
-     - 411.2
-     - 557.4
-     - 202.1
-     - 218.7
-     - 296.9
+     - 370.9
+     - 405.2
+     - 465.7
+     - 198.2
+     - 215.6
+     - 252.2
    * - ``clk`` port registers
-     - 2,225
-     - 381.1
-     - 395.3
-     - 442.7
-     - 203.0
-     - 212.0
-     - 240.7
+     - 2,230
+     - 376.5
+     - 394.1
+     - 448.2
+     - 202.4
+     - 211.4
+     - 241.1
    * - ``clk`` macro clock pins
      - 20
-     - 395.9
-     - 426.0
-     - 485.3
-     - 210.1
-     - 228.9
-     - 263.9
+     - 394.7
+     - 427.7
+     - 495.1
+     - 211.0
+     - 229.6
+     - 266.8
    * - ``cfg_clk`` registers
-     - 93
-     - 408.6
-     - 420.1
-     - 449.1
-     - 215.4
-     - 222.1
-     - 238.8
+     - 92
+     - 407.7
+     - 419.2
+     - 449.0
+     - 215.0
+     - 221.6
+     - 239.0
 
-The port registers of ``clk`` lie -30.2 to +31.5 ps from the mean of all
-``clk`` registers at SS, and those of ``cfg_clk`` -11.5 to +28.9 ps from theirs.
-Sign-off's clocks check of the same run passed with 30.1 ps against 62.5 ps
-for ``clk`` and 26.3 ps against 125 ps for ``cfg_clk``. The latest ``clk``
-registers are context registers of the capture streams, whose gated trees
-carry the clock-slew buffers of the tree step.
+The port registers of ``clk`` lie -28.6 to +43.0 ps from the mean of all
+``clk`` registers at SS, and those of ``cfg_clk`` -11.5 to +29.8 ps from theirs.
+Sign-off's clocks check of the same run passed with 40.3 ps against 62.5 ps
+for ``clk`` and 27.9 ps against 125 ps for ``cfg_clk``, and with 94.0 ps of
+clock skew. The far context and ring registers of the capture streams, the
+latest on release 1.2, now hang on copies of their clock gates placed beside
+them. In sign-off's latencies at SS the latest ``clk`` registers are the
+packer's write-queue registers and the scheduler's queue write data
+(438 ps).
 
 Skew between the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ together. When ``cfg_clk`` comes d ps after ``clk``, paths from ``clk`` to
 of setup slack. When it comes d ps before, the other two slacks shrink. The
 worst slacks between the clocks bound the skew the chip may add.
 
-.. list-table:: Worst slack between the clocks in ps, run ``release-1.2b`` (``make integration-figures``)
+.. list-table:: Worst slack between the clocks in ps, run ``release-1.3`` (``make integration-figures``)
    :header-rows: 1
 
    * - From
@@ -189,20 +189,20 @@ worst slacks between the clocks bound the skew the chip may add.
      - Path of the worst hold
    * - ``clk``
      - ``cfg_clk``
-     - +469.0
-     - +22.0
-     - +6.5
-     - ``u_cfg_regs/req_rdata[17]`` to ``u_cfg_axil/s_axil_rdata[17]``
+     - +512.0
+     - +18.6
+     - +4.3
+     - ``u_cfg_regs/req_rdata[18]`` to ``u_cfg_axil/s_axil_rdata[18]``
    * - ``cfg_clk``
      - ``clk``
-     - +17.0
-     - +85.3
-     - +27.0
+     - +27.9
+     - +91.4
+     - +30.1
      - ``u_cfg_axil/req_valid`` to ``u_cfg_regs/orphan``
 
 Hold at FF binds on both sides, and the setup of ``cfg_clk`` to ``clk`` at
-SS (+17.0 ps) comes next on the late side. ``cfg_clk`` may
-therefore arrive at most 6.5 ps after ``clk`` and at most 27.0 ps before it
+SS (+27.9 ps) comes next on the late side. ``cfg_clk`` may
+therefore arrive at most 4.3 ps after ``clk`` and at most 30.1 ps before it
 at the pins. This comes on top of the
 10 ps hold uncertainty that sign-off already holds. The late side is tight,
 so the chip clock controller should take ``cfg_clk`` from the same branch as
@@ -411,7 +411,7 @@ The unregistered readies have the least setup margin of their interfaces.
 The table gives the worst slack of each interface with the budgets above,
 which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
 
-.. list-table:: Worst port slack in ps, run ``release-1.2b`` (``make integration-figures``)
+.. list-table:: Worst port slack in ps, run ``release-1.3`` (``make integration-figures``)
    :header-rows: 1
 
    * - Interface
@@ -420,37 +420,38 @@ which include the 30 ps setup and 10 ps hold uncertainty and the 5% derates.
      - Output setup at SS
      - Output hold at FF
    * - ``cap_*``
-     - +341.6
-     - +6.4
-     - +333.9
-     - +44.4
+     - +337.6
+     - +7.3
+     - +311.6
+     - +42.5
    * - ``pb_*``
-     - +31.7 (``pb_tready``)
-     - +30.8
-     - +295.4
-     - +33.3
+     - +34.9 (``pb_tready``)
+     - +28.1
+     - +271.9
+     - +35.4
    * - ``m_axi_*``
-     - +12.2 (``m_axi_wready``)
-     - +11.6
-     - +114.5
-     - +34.0
+     - +10.1 (``m_axi_arready``)
+     - +8.2
+     - +122.7
+     - +36.8
    * - ``nvme_*``
-     - +43.3 (``nvme_cmd_ready``)
-     - +15.6
-     - +213.2
-     - +40.1
+     - +10.7 (``nvme_cmd_ready``)
+     - +14.9
+     - +217.2
+     - +41.0
    * - ``s_axil_*``
-     - +616.0
-     - +18.1
-     - +914.6
-     - +46.9
+     - +625.2
+     - +18.5
+     - +935.6
+     - +47.3
 
 Sign-off's slack check of the run agrees to 0.1 ps. The worst output setup
 of the ``clk`` ports starts at the synchronizer flop that gates the
 handshakes. On run ``release`` the enables behind ``pb_tready`` and
 ``nvme_cmd_ready`` were reached through chains of seven small buffers that
-repair put in for slew, and with ``m_axi_wready`` these inputs still have the
-least setup margin.
+repair put in for slew. On run ``release-1.3`` ``m_axi_arready`` and
+``nvme_cmd_ready`` have the least setup margin, and ``m_axi_arready`` into the
+read address slice is the worst setup path of the block.
 
 AXI4 master tie-offs
 --------------------
@@ -536,7 +537,7 @@ Sustained run
 Bench run ``test=workload`` records and plays all six streams at full rate at
 the same time for a 40,000-cycle window, with a constant DRAM read latency of
 640 cycles. The figures below are from that run under sign-off
-(``signoff run``) on the RTL of run ``release-1.2b``. The read-ahead
+(``signoff run``) on the RTL of run ``release-1.3``. The read-ahead
 level of a stream is the R beats taken for it less the playback beats sent,
 and its share is 168 beats at P = 6.
 
@@ -580,7 +581,7 @@ and its share is 168 beats at P = 6.
      - ``test=workload`` on the final netlist, the whole run of 47,413
        ``clk`` cycles (59,267 ns) from reset, of which the window is about
        84%
-     - ``release-1.2b`` (sign-off power check)
+     - ``release-1.3`` (sign-off power check)
 
 The specification asks for at least 25% of the share and expects 53 beats
 (31.5%) at P = 6.
@@ -624,45 +625,45 @@ Sign-off computes power at TT in ``func`` from the activity of
 ``test=workload`` on the final netlist (see Sustained run). That simulation
 has no cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT in mW, run ``release-1.2b`` (sign-off power check and its ``instances.tsv``)
+.. list-table:: Power at TT in mW, run ``release-1.3`` (sign-off power check and its ``instances.tsv``)
    :header-rows: 1
 
    * - Part
      - Power
    * - Clock tree
-     - 13.1
+     - 12.1
    * - Registers
      - 14.3
    * - Other logic
-     - 8.6
-   * - Standard cells in all (dynamic 35.8, leakage 0.23)
-     - 36.0
+     - 8.3
+   * - Standard cells in all (dynamic 34.5, leakage 0.23)
+     - 34.7
    * - Macros as the fakeram Liberty views give them (leakage 2.58)
      - 45.9
    * - Macros as specified
      - 80.0
    * - Total
-     - 161.9
+     - 160.6
 
 The specification assumes 5 mW for each of the twelve 256x128 macros, 3 mW
 for each of the four 256x64 and 2 mW for each of the four 128x64, 80 mW in
 all. Sign-off adds this figure to each macro's own Liberty power, so its macro
 power of 125.9 mW is 45.9 + 80 mW, and the macros are partly counted twice.
-With the macros at the specified 80 mW alone the block draws 116.0 mW. The
+With the macros at the specified 80 mW alone the block draws 114.7 mW. The
 fakeram views have a single typical corner, so every macro figure is an
-estimate. Leakage of the whole block is 2.8 mW. The run took 9,593 nJ over
+estimate. Leakage of the whole block is 2.8 mW. The run took 9,519 nJ over
 59,267 ns.
 
 IR drop
 ~~~~~~~
 
-The static analysis loads the grid with the 161.9 mW above at 0.70 V. It
+The static analysis loads the grid with the 160.6 mW above at 0.70 V. It
 feeds each rail from ideal supplies on M9 under the chip's bumps, so it
 assumes no drop at all between the supply and a feed point. The package and
 bump drop of the chip comes on top, and the whole 3% limit belongs to the
 block.
 
-.. list-table:: Bumps and drop, run ``release-1.2b`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
+.. list-table:: Bumps and drop, run ``release-1.3`` (``signoff/rpe_top_sources.toml`` and sign-off's ir check)
    :header-rows: 1
 
    * - Rail
@@ -673,12 +674,12 @@ block.
    * - ``VDD``
      - 24, at x = 14.66 + 50i (i = 0 to 5), y = 14.66 + 50j (j = 0 to 3)
      - 108
-     - 2.34% (16.3 mV)
+     - 2.33% (16.3 mV)
      - a clock buffer beside index macro ``u_idx_search/g_bank[2]`` (225.0, 203.3)
    * - ``VSS``
      - 20, at x = 39.66 + 50i (i = 0 to 4), y = 39.66 + 50j (j = 0 to 3)
      - 84
-     - 2.32% (16.2 mV)
+     - 2.31% (16.2 mV)
      - staging macro ``u_cap_packer/u_staging/g_bank[3]`` (279.2, 44.1)
 
 Each bump is a 16 um pad fed at three points 5.33 um apart along every M9
@@ -689,7 +690,8 @@ on this plan, or the drop must be analysed again with its own feed points
 Scan
 ----
 
-Scan flops are swapped in and stitched into eight chains after placement.
+Scan flops are swapped in and stitched into eight chains after placement, and
+the chains are stitched again in the order of the clock tree once it is built.
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` gives back the bit taken in
 at ``scan_in[i]`` as many cycles earlier as the chain is long, with the same
 polarity. ``scan_mode`` is held at 1 for the whole test and bypasses the
@@ -698,7 +700,7 @@ directly and must be held steady during shift. ``scan_en`` selects shift and
 also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
 must be tied to 0.
 
-.. list-table:: Scan of run ``release-1.2b`` (``scan_chains.txt``, the stitch log and sign-off)
+.. list-table:: Scan of run ``release-1.3`` (``scan_chains.txt``, the stitch log and sign-off)
    :header-rows: 1
 
    * - Item
@@ -706,8 +708,7 @@ must be tied to 0.
    * - Chains
      - 8, lengths 2,317 and 2,318 (chain 7), 18,537 flops in all
    * - Lockup latches
-     - 2 DLLx1, in chain 4 after its 2 ``cfg_clk`` flops and in chain 6
-       after its 87
+     - 1 DLLx2, in chain 0 after its 89 ``cfg_clk`` flops
    * - Not on a chain
      - The four release flops of the two reset synchronizers (asynchronous
        set) and the twenty SRAM macros
@@ -717,7 +718,7 @@ must be tied to 0.
    * - Scan port budget
      - 2 ns (40% of the period) input and output delay
    * - Shift timing
-     - setup +2,128 ps at SS, hold +1.1 ps at FF
+     - setup +2,148 ps at SS, hold +2.2 ps at FF
 
 The SRAM macros have no test logic, so scan does not cover them.
 
@@ -797,7 +798,7 @@ at the level above.
 
 The timing models do not carry the SDC's derates (``write_timing_model``
 leaves them out), so the level above must apply its own 5% OCV and the 10% on
-the fakeram macros. In run ``release-1.2b`` the models' port arcs were 18 to 68 ps
+the fakeram macros. In run ``release-1.3`` the models' port arcs were 18 to 67 ps
 shorter than sign-off's internal port delays for that reason (views check).
 
 The fakeram macros have a single typical timing view, so timing in the

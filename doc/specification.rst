@@ -830,8 +830,8 @@ The limit is 3% static IR drop per rail, with 5 mW per 256x128, 3 mW per
 macros put 60 mW into about 0.022 mm2, 2.7 W/mm2, so the worst drop is
 expected under the array. The design is flat, so the whole 3% belongs to
 this level. Sign-off's IR drop check, with bump sources and the activity
-of the workload run, gives 2.34% on VDD and 2.32% on VSS on run
-``release-1.2c``.
+of the workload run, gives 2.33% on VDD and 2.31% on VSS on run
+``release-1.3``.
 
 Cell list, Vt and clock tree
 ----------------------------
@@ -860,43 +860,53 @@ of 50 ps plus 10 ps of uncertainty stands against about 28 ps of
 clock-to-Q. The ``cfg_clk`` tree is balanced with ``BUFx4`` stages to the
 mean latency of ``clk``.
 
-Far groups of clock loads get a ``BUFx12`` of their own, at the tree step
+Before the tree is built, registers more than 80 um from the median of the
+other registers of their clock gate move to a copy of that gate placed at
+their centre, on the same clock, enable and test-enable nets. On run
+``release-1.3`` these are 14 copies with 61 registers, the far context and
+ring registers of the capture streams and two groups of the read-ahead
+engine. Far groups of clock loads get a ``BUFx12`` of their own, at the tree step
 down to 40 ps at SS on placement parasitics and again at global routing above
 51 ps, and detailed routing starts only when every register, clock-gate and
 macro clock pin reads 51 ps or less at TT on global-route parasitics. The
 margins are the factors by which routed leaf nets exceeded each estimate on
 run ``release-1.1`` (``runs/clock-slew.rst``).
 
-The table gives the clock and hold figures of run ``release-1.2c`` (runs
-``release-1.2.rst``), with the slow-corner latencies of sign-off and the cell
+The table gives the clock and hold figures of run ``release-1.3`` (runs
+``release-1.3.rst``), with the slow-corner latencies of sign-off and the cell
 counts of the flow's logs, of ``scripts/hold_cells.tcl`` and of the cell audit.
 
-.. list-table:: Clock tree and hold cover, run ``release-1.2c``
+.. list-table:: Clock tree and hold cover, run ``release-1.3``
    :header-rows: 1
 
    * - Figure
      - Value
    * - Clock slew at TT, worst register clock pin
-     - 39.8 ps (limit 60 ps)
+     - 36.3 ps (limit 60 ps)
+   * - Clock skew (sign-off)
+     - 94.0 ps
    * - Mean register latency at SS, ``cfg_clk`` against ``clk``
-     - 397.3 ps against 385.2 ps
+     - 395.8 ps against 379.6 ps
    * - Port registers of ``clk`` against the ``clk`` mean at SS
-     - 30.1 ps at most (limit 62.5 ps)
+     - 40.3 ps at most (limit 62.5 ps)
+   * - Clock gate copies at the tree step, and their registers
+     - 14 and 61
    * - Clock-slew buffers at the tree step and at global routing
-     - 156 and 4
-   * - Hold cells put in at the tree step (its log reports 7,845 + 274)
-     - 14,321
+     - 87 and 3
+   * - Hold cells put in at the tree step
+     - 4,306
    * - Delay cells added after global routing (``flow/hold_fix.tcl``)
-     - 104
-   * - ECO hold swaps: data cells one flavor slower, clock buffers faster
-     - 20 and 1
+     - 54
+   * - ECO hold swaps: data cells one flavor slower
+     - 6
    * - Hold delay cells in the final database (cell audit)
-     - 14,374
+     - 4,360
 
-Of the hold cells, 84% serve the scan inputs of the chains, in shift mode,
-and 617 serve macro inputs. The tree step's log reports fewer inserted
-buffers than the cells it puts in, and on run ``release-1.1`` (3,922 + 80
-logged, 14,402 put in) the same held.
+Of the hold cells, 988 serve the scan inputs of the chains, in shift mode,
+763 serve macro inputs and 541 port paths. On release 1.2, whose chains were
+stitched by place only, 12,113 of 14,374 served scan inputs. The tree step's
+log reports fewer inserted buffers than the cells it puts in (run
+``release-1.1``: 3,922 + 80 logged, 14,402 put in).
 
 Known limits
 ------------

@@ -5,9 +5,9 @@ Release 1.2 is signed off (``release-1.2.rst``), but its records show area and
 power spent on hold cover and on the clock tree. This record gives the baseline
 of release 1.2 by instance class, the trials of the tree step that followed from
 it, and the trial run ``trial-1.3`` that carries the chosen tree step from the
-placed database of run ``release-1.2c`` towards sign-off. The release run of
-release 1.3, ``make signoff`` from an empty build folder in a clean checkout,
-has not been run yet.
+placed database of run ``release-1.2c`` towards sign-off, and the release run
+``release-1.3``, ``make signoff`` from an empty build folder in a clean
+checkout of commit e2f610c, on which the release is judged.
 
 Baseline of release 1.2
 -----------------------
@@ -249,42 +249,197 @@ and decap left out), ``5_1_grt.odb`` holds 108,478 instances, where that of
 release 1.2 holds 119,712, the count of its final database. The final
 database of the trial holds the same 108,478.
 
+Release run release-1.3
+-----------------------
+
+``release-1.3`` is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an
+empty build folder in a clean checkout of commit e2f610c, whose tree step is
+that of tree-h, followed by ``signoff run --release`` on the same build with an
+output folder of its own. Sign-off ended::
+
+    SIGNOFF PASS rpe_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``--release`` ended::
+
+    SIGNOFF PASS rpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` was cut off during the lockstep simulation, after sign-off
+had ended and after the views and nine own checks had passed. The other five
+own checks (``lockstep-sim``, ``lockstep-sim-selftest``, ``clock-report``,
+``floorplan-final``, ``floorplan-final-selftest``) were then run with ``make``
+on the same build, and each passed. The first ``--release`` run was cut off at
+the same time after 24 minutes, and ``--release`` was run again from the
+start with the same output folder. It took 41 minutes at 6 jobs, and its
+record check passed on the 18 figures that the release run had written to
+``runs/signoff.csv``.
+
+.. image:: release-1.3/layout.png
+
+The picture is the final database of ``release-1.3``, drawn by
+``scripts/layout_picture.py``.
+
+=================  ========  ===========  ==================================================
+Stage              Time      Peak memory  Result
+=================  ========  ===========  ==================================================
+Synthesis          4 min     0.6 GB       99,227 cells
+Placement          22 min    2.3 GB
+Clock tree         7.5 min   2.7 GB       14 gate copies with 61 registers, 87 slew
+                                          buffers, own check 34.8 ps at TT
+Global routing     34 min    4.0 GB       3 slew buffers, 54 delay cells, no overflow,
+                                          bar 36.0 ps
+Detailed routing   76 min    43.8 GB      0 violations after 6 iterations
+Finish with ECO    12 min    4.4 GB       8 flavor swaps, setup +9.5 ps, hold +2.2 ps
+Sign-off           26 min                 SIGNOFF PASS, 28 checks
+=================  ========  ===========  ==================================================
+
+The tree step's log::
+
+    Clock gate clone u_cap_packer/g_stream\[1\].u_context_gate/u_icg_far0: 7 registers at (256.7, 152.2) um
+    Clock gate clones: 14, with 61 registers
+    Scan order: 8 chains of 2317 2317 2317 2317 2317 2317 2317 2318 flops, 1 lockup latches, ...
+    Scan order: links by shared clock path: same leaf 16709, same gated tree 684, free tree, other leaf 1022, other tree 113, other clock 1
+    Scan order: flop to flop distance 39.9 mm before, 47.9 mm after
+    Clock tree: 87 buffers for clock slew under 40.0 ps in 2 rounds
+
+Global routing ended without overflow at +6.2 ps of setup and +10.0 ps of
+hold in the flow's timer, and the bar ahead of detailed routing read::
+
+    clock_slew: PASS, 23652 pins (18542 register, 113 gate, 20 macro, 4977 tree), judged register,
+      gate, macro, worst 36.0 ps at u_cap_packer/u_staging/g_bank[3].u_sram/u_macro/clk, 0 over 51.0 ps
+
+Detailed routing went through 43,150, 6,284, 4,561, 117, 8 and 0 violations.
+The ECO's summary read::
+
+    ECO: routed setup WNS 9.5 ps, hold WNS -1.7 ps
+    ECO: 6 cells one flavor slower for hold, 0 endpoints still short of 2.0 ps
+    ECO: 2 drivers one flavor faster for slew, 0 pins still over the limit
+    ECO: 8 cells changed flavor; setup WNS 9.5 ps, hold WNS 2.2 ps
+
+``scripts/hold_cells.tcl`` on the stage databases of the run::
+
+    step                   in stage    macro     port     scan    other    added endpoints
+    tree step                  4307      757      520      988     2041     4306      4281
+    global-route repair        4360        6       21        0       27       54        54
+    detailed routing           4360        0        0        0        0        0         0
+    ECO                        4360        0        0        0        0        0         0
+
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are release runs, ``make signoff`` from an empty build folder.
+Figures are sign-off's, the cell audit's (instances by class), ``hold_cells.tcl``
+(hold cells), ``power_classes.py`` on sign-off's ``power/instances.tsv`` (power by
+class, TT, ``test=workload``) and ``clock_report.tcl`` on the routed database with
+the slow-corner SPEF of the views (register latencies).
+
+=============================================  ==============  ==============
+Figure                                         release-1.2c    release-1.3
+=============================================  ==============  ==============
+Placed instances (sign-off's count)            119,692         108,244
+Hold cells, all                                14,374          4,360
+Hold cells from the tree step                  14,271          4,307
+Hold cells from global-route repair            103             53
+Hold cells on scan inputs                      12,113          988
+Hold cells on macro inputs                     617             763
+Hold cells on port paths                       560             541
+Hold cells on other inputs                     1,084           2,068
+Clock tree buffers and inverters (audit)       3,904           2,432
+Dummy loads among them                         1,403           0
+Clock gates                                    99              113
+Clock skew (sign-off)                          168.1 ps        94.0 ps
+Port skew, ``clk`` (sign-off, limit 62.5 ps)   30.1 ps         40.3 ps
+Mean ``clk`` arrival at SS (sign-off)          385.2 ps        379.6 ps
+``clk`` register latency at SS                 378.3 to        370.9 to
+                                               557.4 ps        465.7 ps
+Clock slew at TT (sign-off)                    39.8 ps         36.3 ps
+Clock-slew bar at global routing               41.3 ps         36.0 ps
+Clock buffer power                             12.630 mW       12.056 mW
+Dummy load power                               0.453 mW        0
+Clock gate power                               0.039 mW        0.045 mW
+Flop power                                     14.300 mW       14.336 mW
+Hold cell power                                0.639 mW        0.387 mW
+Repair buffer power                            5.374 mW        5.367 mW
+Other logic power                              2.563 mW        2.545 mW
+Standard-cell power                            35.999 mW       34.736 mW
+Sign-off power, macros included                161.9 mW        160.6 mW
+Setup at SS (sign-off)                         +7.0 ps         +10.1 ps
+Hold at FF (sign-off)                          +1.1 ps         +2.2 ps
+Worst data slew                                314.8 ps        317.7 ps
+Routed wire                                    868.9 mm        863.9 mm
+Scan wire, flop to flop                        39.9 mm         47.9 mm
+Cell area (sign-off)                           15,498 um2      14,364 um2
+SLVT share of instances                        15.42%          16.20%
+IR drop, VDD and VSS                           2.34%, 2.32%    2.33%, 2.31%
+=============================================  ==============  ==============
+
+The instance count fell by 11,448: 10,014 hold cells, 1,403 dummy loads and 69
+other tree cells went, and 14 clock gates and 25 repair buffers came. The
+logic is the same 72,809 cells.
+
+Hold cells on scan inputs fell from 12,113 to 988 because the chains now
+follow the built tree. 16,709 of the 18,529 links join flops on one leaf net
+(release 1.2: 6,074), and those links are repaired to the 10 ps margin of
+global routing, where release 1.2 repaired every link to 15 ps. The chains
+cost 8.0 mm more scan wire, which the fewer cells more than made up for.
+Hold cells on macro inputs rose by 146 and on other data inputs by 984, as on
+``trial-1.3`` (2,378 there). The cause was not traced.
+
+Clock skew fell from 168.1 to 94.0 ps because the far registers of the
+capture streams' context and ring gates now hang on copies of their gates
+beside them (tree-h), so the latest ``clk`` register comes at 465.7 ps
+instead of 557.4 ps. The tree step needed 87 slew buffers (release 1.2: 156)
+and global routing 3. The builder's own clustering options were not kept
+(tree-b), so the splitter stays in use as well as a guard. The global-route
+bar read 36.0 ps against 36.3 ps routed at TT, so the 51 ps bar was not
+calibrated again. Port skew rose from 30.1 to 40.3 ps, at the second stage of
+the reset synchronizer, within its 62.5 ps limit. Why that register came
+later against the mean was not looked into.
+
+The standard cells draw 1.263 mW (3.5%) less: 0.57 mW in the clock buffers,
+whose leaf nets no longer carry dummy loads, 0.45 mW of dummy loads and
+0.25 mW of hold cells. The flops draw the same 14.3 mW. Setup gained 3.1 ps,
+and its worst path is now the ``m_axi_arready`` input into the read address
+slice (release 1.2: ``u_cfg_regs/decode_index[2]`` to ``stream_read[18]``).
+Hold at FF is +2.2 ps from ``u_cap_packer/expected_low[19]`` to
+``g_stream[2].expected[23]``.
+
+Leakage is 0.23 mW of the standard cells' 36.0 mW on release 1.2, so cells
+one flavor slower would save at most that. No flavor recovery was made.
+
 Against the targets of release 1.3
 ----------------------------------
 
-Figures of ``trial-1.3`` are sign-off's for slack, clocks and power, and the
-flow's own for the rest. The full sign-off and the release run
-have not run on the new tree step.
+All figures are those of the release run.
 
 ===================================  ===========  ==========  ===========================
-Figure                               Release 1.2  Target      trial-1.3
+Figure                               Release 1.2  Target      release-1.3
 ===================================  ===========  ==========  ===========================
-Hold cells, all                      14,374       5,000       4,564
-Hold cells on scan inputs            12,113       1,500       975
-Instances (sign-off's count)         119,712      110,000     108,478
-Standard-cell power, TT, workload    36.0 mW      32.4 mW     34.7 mW (-3.7%)
-Clock skew (sign-off)                168.1 ps     120 ps      156.6 ps
-Clock slew at TT                     39.8 ps      60 ps       41.6 ps, bar 44.7 ps
+Hold cells, all                      14,374       5,000       4,360
+Hold cells on scan inputs            12,113       1,500       988
+Instances (sign-off's count)         119,692      110,000     108,244
+Standard-cell power, TT, workload    36.0 mW      32.4 mW     34.7 mW (-3.5%), missed
+Clock skew (sign-off)                168.1 ps     120 ps      94.0 ps
+Clock slew at TT                     39.8 ps      60 ps       36.3 ps, bar 36.0 ps
                                                               at global routing
-Setup at SS, hold at FF              +7.0, +1.1   no less     +7.0, +2.5 (sign-off)
+Setup at SS, hold at FF              +7.0, +1.1   no less     +10.1, +2.2
 ===================================  ===========  ==========  ===========================
 
 The hold cells on scan inputs of release 1.2 are those of ``hold_cells.tcl``
-(scan endpoints at the tree step and at global routing).
+(scan endpoints at the tree step and at global routing), and release 1.2's 14,425
+hold cells are 14,374 by the corrected name rule. The other figures of the
+release stay as signed off: eight chains within 0.04% of one another, SLVT at
+16.20%, IR drop at 2.33% and 2.31%, the fixed outline, every own check,
+SIGNOFF PASS and ``--release``.
 
-Power misses its target. Sign-off reads 1.33 mW less than on release 1.2,
-where 3.6 mW was asked for, since the hold cells and dummy loads that went drew
-only 1.1 mW between them. The rest of the standard-cell power is in the flops' clock pins
-(13.5 mW internal) and in the clock tree itself, which only clock gates on
-registers that hold their value would cut (next section). That is an RTL change
-with the power table as its reason, and it was not made. The spread of register
-latencies at the tree step is the same as in release 1.2 (147.6 against 148.8
-ps), and sign-off's skew only fell from 168.1 to 156.6 ps. Its cause is the wide gated
-trees of the capture packer (each stream's 170 context registers over about 160
-by 50 um, and its 144 ring registers), whose far registers are reached through
-two or three splitter buffers behind the builder's leaves: up to 543 ps against
-a free-tree mean of 421 ps on tree-a. Two attempts at it were made (tree-b,
-tree-d) and neither was kept.
+Power misses its target by 2.3 mW. The hold cells and dummy loads that went
+drew only 1.1 mW between them on release 1.2. The rest of the standard-cell
+power is in the flops' clock pins (13.5 mW internal) and in the clock tree
+itself (12.1 mW), which only clock gates on registers that hold their value
+would cut (next section). Three changes took power out of the tree and its
+loads, each from a row of the baseline: the chains in tree order (hold cells),
+leaves of BUFx4 (tree-e, clock buffers, not kept) and the builder without
+dummy loads (tree-g). Clock gates on idle registers are an RTL change with the
+power table as its reason, and they were not made in this release.
 
 Where the rest of the power is
 ------------------------------
@@ -311,5 +466,6 @@ skid buffers that see no back-pressure, burst and descriptor queues that are
 written once in many cycles, and the index search, which is idle without seeks.
 Clock gates on the widest of them are the way to the 10% target. Each one is an
 RTL change, with this table as its reason, and the locked bench must pass on it.
-None was made in this release. Given an activity file cut short before its flop
+None was made in this release. On run ``release-1.3`` the same 6,670 flops draw
+6.572 mW of 13.501 mW. Given an activity file cut short before its flop
 lines, the script stopped with ``no flop outputs`` (exit 2).

@@ -33,6 +33,7 @@ release-1.2    72ba9e4  sign-off      +7.0      0         -0.1       0         0
 release-1.2b   0489e04  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 release-1.2c   808ec61  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 trial-1.3      2ae33c3  finish        +7.0      0         +2.5       0         0     60,197     n/a    108,478
+release-1.3    e2f610c  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -88,18 +89,22 @@ an empty build folder in a clean checkout of commit 808ec61, followed by
 ``trial-1.3`` runs the tree step of commit 2ae33c3 and the later stages on the
 placed database of ``release-1.2c``; its figures are the flow's after the ECO
 (``release-1.3.rst``, which also holds the tree-step trials ``tree-a``
-to ``tree-g``).
+to ``tree-h``). ``release-1.3`` is ``make signoff`` from an empty build folder
+in a clean checkout of commit e2f610c, followed by ``signoff run --release``;
+its figures are sign-off's and the audit's (``release-1.3.rst``,
+``cell-audit-release-1.3.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
 ``clean-gap.rst``, ``eco-row.rst``, ``clean-band.rst``, ``eco-band.rst``, ``final.rst``, ``ci-gplace.rst``,
 ``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
-``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst``, ``release-1.3.rst`` and the sign-off records
+``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst``, ``release-1.3.rst``,
+``cell-audit-release-1.3.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
 ``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
-``closure``, ``release``, ``release-1.1``, ``release-1.2`` and ``trial-1.3`` in ``closure/``,
+``closure``, ``release``, ``release-1.1``, ``release-1.2``, ``trial-1.3`` and ``release-1.3`` in ``closure/``,
 ``release/``, ``release-1.1/``, ``release-1.2/`` and ``release-1.3/``, drawn by
 ``scripts/layout_picture.py``.

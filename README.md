@@ -2,47 +2,59 @@
 
 Missouri-RPE is the record and playback engine of a radar and instrument recorder chip. It records capture streams from a 256-bit AXI4-Stream port into per-stream DRAM ring buffers over a 256-bit AXI4 master, moves them to the SSDs with NVMe write commands, and replays recorded streams through NVMe reads, a read-ahead buffer and a second 256-bit AXI4-Stream port. Both directions run at one beat per cycle at the same time, 25.6 GB/s each at 800 MHz. The block is `rpe_top`, implemented flat on ASAP7 with the approved cell list and twenty SRAM macros, with six streams per direction (`STREAMS` = 6).
 
-![rpe_top](runs/release-1.2/layout.png)
+![rpe_top](runs/release-1.3/layout.png)
 
-The picture shows the final database of run `release-1.2c`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
+The picture shows the final database of run `release-1.3`, cells only (macros blue with their pin edge red, flops green, buffers orange, other logic grey). The twelve 256x128 read-ahead and staging macros stand in one row along the south edge, the index and descriptor-queue macros on the north edge.
 
 ## Status
 
-Release 1.2 closes the clock slew of release 1.1 at its cause: the tree step moves far groups of clock loads behind buffers of their own down to 40 ps at SS on placement parasitics, global routing does the same above 51 ps, and detailed routing starts only when every register clock pin reads 51 ps or less at TT on global-route parasitics (`runs/clock-slew.rst`). The release run `release-1.2c`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit 808ec61, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing (`runs/release-1.2.rst`). The block is signed off on that run, with setup met by +7.0 ps at SS, hold by +1.1 ps at FF and 39.8 ps of clock slew at TT (release 1.1: 63.4 ps). Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. Two runs came first. Run `release-1.2`, from an empty build of commit 72ba9e4, passed the clocks check at 41.1 ps and missed hold at FF by 0.1 ps. The ECO then gained a last hold step (commit 0489e04), and run `release-1.2b` redid the finish stage in the same tree. Run `release-1.2c` came to a final database byte for byte equal to that of run `release-1.2b`. CI passed on commit 72ba9e4 (27 minutes at 3 threads beside the release run), on 0489e04 (32 minutes) and on 808ec61 (30 minutes, beside run `release-1.2c`), whose later commits change only documents and records.
+Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). The tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,709 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, leaves out the tree builder's dummy loads, and moves registers more than 80 um from the others of their clock gate to a copy of the gate beside them. The release run `release-1.3`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit e2f610c, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing, the record check among them. The block is signed off on that run, with setup met by +10.1 ps at SS, hold by +2.2 ps at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew (release 1.2: +7.0 ps, +1.1 ps, 39.8 ps and 168.1 ps). It holds 4,360 hold delay cells (14,374), 988 of them on scan inputs (12,113), and 108,244 placed instances (119,692). Its standard cells draw 34.7 mW at TT on the workload (36.0 mW), 3.5% less, where the release aimed at 10%. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. The make run was cut off during the lockstep simulation after sign-off had ended, and the last five own checks were then run with `make` on the same build. CI passed on commit e2f610c (29 minutes at 3 threads beside the release run).
 
-Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). From commit 2ae33c3 the tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,714 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, and leaves out the tree builder's dummy loads. Trial run `trial-1.3`, from the placed database of run `release-1.2c` through routing and the ECO, came to 4,564 hold delay cells (release 1.2: 14,374, of which 975 against 12,113 on scan inputs) and 108,478 instances (119,712), with 0 routing violations, +7.0 ps of setup and +2.5 ps of hold in the ECO's timer, 44.7 ps on the clock-slew bar ahead of detailed routing, and a passing scan shift simulation of its final netlist. Sign-off's slack, clocks and power checks, run alone on the trial, passed with +7.0 ps of setup at SS, +2.5 ps of hold at FF, 41.6 ps of clock slew at TT, 156.6 ps of clock skew (release 1.2: 168.1 ps) and 34.7 mW of standard-cell power at TT on the workload (36.0 mW). These commits are not signed off. The full sign-off and the release run from an empty build folder have not run on them, so every sign-off figure below is release 1.2's, at commit 808ec61. CI passed on commit 2ae33c3 (25 minutes at 3 threads beside the trial).
+Release 1.2 was signed off on run `release-1.2c`, `make signoff` from an empty build folder of commit 808ec61 (`runs/release-1.2.rst`).
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
 
-The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check and the cell audit (`runs/cell-audit-release-1.2c.rst`) come from run `release-1.2c`, and the integration notes (`doc/integration.rst`) from run `release-1.2b`, whose final database is the same.
+The RTL is the frozen RTL with two changes, the exact replay of a short extent (review case SR-4) and the pinned state encodings (RTL freeze, below). The hand-off views, their check, the cell audit (`runs/cell-audit-release-1.3.rst`) and the integration notes (`doc/integration.rst`) come from run `release-1.3`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.2c` (sign-off bench, `test=workload`) |
-| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.2c` |
-| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.2c` |
-| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.2c`; `make bench-streams12` |
-| Seek in at most 24 cycles | 20 cycles longest | `release-1.2c` (`test=workload` and `test=seeks`) |
-| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +7.0 ps | `release-1.2c` (sign-off) |
-| Hold at FF, uncertainty 10 ps | +1.1 ps (-0.1 ps on run `release-1.2`, before the ECO's last hold step) | `release-1.2c` |
-| Registers on port paths within 5% of the period of the clock mean | 30.1 ps at most (limit 62.5 ps) | `release-1.2c` |
-| Clock slew at most 60 ps at TT (sign-off's bar) | 39.8 ps, 0 of 18,543 clock pins over (release 1.1: 63.4 ps) | `release-1.2c` |
+| Capture throughput 25.6 GB/s | 25.6 GB/s | `release-1.3` (sign-off bench, `test=workload`) |
+| Playback throughput 25.6 GB/s | 25.6 GB/s | `release-1.3` |
+| No underrun in a 40,000-cycle concurrent run (640-cycle DRAM read latency) | 0 underruns | `release-1.3` |
+| Read-ahead level at least 25% of the share | 32.1% lowest at P = 6; 28.6% at P = 12 | `release-1.3`; `make bench-streams12` |
+| Seek in at most 24 cycles | 20 cycles longest | `release-1.3` (`test=workload` and `test=seeks`) |
+| Core clock 800 MHz at SS with 5% OCV, setup uncertainty 30 ps | +10.1 ps | `release-1.3` (sign-off) |
+| Hold at FF, uncertainty 10 ps | +2.2 ps | `release-1.3` |
+| Registers on port paths within 5% of the period of the clock mean | 40.3 ps at most (limit 62.5 ps) | `release-1.3` |
+| Clock slew at most 60 ps at TT (sign-off's bar) | 36.3 ps, 0 of 18,542 clock pins over | `release-1.3` |
 | Outline 1.4:1, 56% starting utilization | 290.304 x 207.360 um (1.4:1), 56.04% at RTL freeze, 58.63% with the length table | `scripts/check_floorplan.py` |
-| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.2c` |
-| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.2c` |
-| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 15.42% of 119,712 instances | `release-1.2c` (`runs/cell-audit-release-1.2c.rst`) |
-| Static IR drop at most 3% per rail | VDD 2.34%, VSS 2.32% | `release-1.2c` |
-| About 50,000 placed cells | 119,712 instances, taps left out; 99,247 cells after synthesis | `release-1.2c` |
+| Eight scan chains within 5% | 2,317 to 2,318 flops | `release-1.3` |
+| Signals on M1 to M7, power on M8 and M9 | 0 nets above M7, 0 routing violations | `release-1.3` |
+| Every instance on the approved cell list, SLVT at most 32% | all approved, SLVT 16.20% of 108,264 instances | `release-1.3` (`runs/cell-audit-release-1.3.rst`) |
+| Static IR drop at most 3% per rail | VDD 2.33%, VSS 2.31% | `release-1.3` |
+| About 50,000 placed cells | 108,264 instances, taps left out; 99,227 cells after synthesis | `release-1.3` |
 
-Sign-off gives 161.9 mW at TT for the workload run (run `release-1.2c`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+The release 1.3 targets are judged on run `release-1.3` against run `release-1.2c`.
 
-The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths and in hold cover, not in per-stream state. On the final database of run `release-1.2c` the 119,712 counted instances are 18,541 flops, 2 lockup latches, 99 clock gates, 3,904 clock-tree buffers and inverters (958 of them SLVT, the builder's dummy loads among them), 14,374 hold delay cells, 9,793 repair and other buffers, 72,809 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 150,049 fill and decap cells. Of the hold delay cells, 84% serve the scan inputs of the chains and 617 the macro inputs (`runs/release-1.2.rst`). By unit, the packer holds 20,797 of the cells of synthesis, the read-ahead engine 20,300, the playback output 14,748, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.2c.rst`).
+| Release 1.3 target | Release 1.2 | Target | Measured |
+|---|---|---|---|
+| Hold delay cells, all (`scripts/hold_cells.tcl`) | 14,374 | at most 5,000 | 4,360 |
+| Hold delay cells at scan inputs | 12,113 | at most 1,500 | 988 |
+| Placed instances (sign-off's count) | 119,692 | at most 110,000 | 108,244 |
+| Standard-cell power at TT, `test=workload` | 36.0 mW | at most 32.4 mW | 34.7 mW (-3.5%), missed |
+| Clock skew (sign-off) | 168.1 ps | at most 120 ps | 94.0 ps |
+| Clock slew at TT, routed, with the global-route bar | 39.8 ps | at most 60 ps | 36.3 ps, bar 36.0 ps |
+| Setup at SS, hold at FF | +7.0, +1.1 ps | no less | +10.1, +2.2 ps |
+
+Sign-off gives 160.6 mW at TT for the workload run (run `release-1.3`), of which 125.9 mW are the macros (the fakeram views' own 45.9 mW and the specified 80 mW, `runs/signoff-clean-band.rst`).
+
+The cell count is about twice the customer's estimate of 50,000, and the specification's planned size is 100,000. The size is in the fixed 256-bit datapaths, not in per-stream state. On the final database of run `release-1.3` the 108,264 counted instances are 18,541 flops, 1 lockup latch, 113 clock gates (14 of them copies of a gate for far registers), 2,432 clock-tree buffers and inverters, 4,360 hold delay cells, 9,818 repair and other buffers, 72,809 logic cells, 170 ties and 20 macros, beside 8,069 taps and row ends and 152,013 fill and decap cells. Of the hold delay cells, 988 serve the scan inputs of the chains and 763 the macro inputs (`runs/release-1.3.rst`). By unit, the packer holds 20,809 of the cells of synthesis, the read-ahead engine 20,302, the playback output 14,749, the scheduler 7,599, the index search 7,371, the read-ahead buffer 6,259, the register file 5,664 and the port slices about 8,400 (`runs/cell-audit-release-1.3.rst`).
 
 The design is flat, so there is no timing across levels to add up.
 
 ### Sustained run
 
-`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.2c`, whose power figure (161.9 mW at TT) used the activity of the same test on the final netlist.
+`test=workload` records and plays all six streams at full rate at the same time. These are its figures under sign-off in run `release-1.3`, whose power figure (160.6 mW at TT) used the activity of the same test on the final netlist.
 
 | Figure | Value | Run |
 |---|---|---|
@@ -57,7 +69,7 @@ The design is flat, so there is no timing across levels to add up.
 | Lowest read-ahead level, stream 4 | 58 beats, 34.5% | `test=workload` |
 | Lowest read-ahead level, stream 5 | 56 beats, 33.3% | `test=workload` |
 | Window position | cycles 6,980 to 46,980 of a run of 47,413 cycles | `test=workload` |
-| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.2c` (sign-off power check) |
+| Activity of the power figure | `test=workload` on the final netlist, the whole run of 47,413 `clk` cycles from reset, of which the window is about 84% | `release-1.3` (sign-off power check) |
 
 ## Layout of the repository
 
@@ -83,7 +95,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
     make ci
 
-It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes, and on commit 2ae33c3 with 3 threads beside a trial run 25 minutes; the target is 20 and the limit 180.
+It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the ten bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes, on commit 2ae33c3 with 3 threads beside a trial run 25 minutes, and on commit e2f610c with 3 threads beside the release 1.3 run 29 minutes; the target is 20 and the limit 180.
 
 `make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
 
@@ -103,27 +115,27 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.2c`, `make signoff` ran every own check on the final database and each passed. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.3`, every own check ran on the final database and each passed, the last five with `make` after the make run was cut off. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps, and on run `release-1.3` 36.0 and 36.3 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
 ## Open items
 
-Run `release-1.2c` left nothing in `signoff/pending`.
+Run `release-1.3` left nothing in `signoff/pending`.
 
-- The fix for the hold miss of run `release-1.2` (-0.1 ps at FF at `u_cap_packer/g_stream[2].expected[47]`) is a flavor swap after routing: the leaf buffer of that register's clock went from LVT to SLVT. Its cause is upstream. Each split of the tree step and of global routing adds a stage to part of a gated tree, which the builder does not balance again, so sign-off's clock skew rose from 117.4 to 168.1 ps and the gated registers' latency spread at the tree step from 100.8 to 148.8 ps at SS.
-- The margins are small. Setup is +7.0 ps at SS, from `u_cfg_regs/decode_index[2]` to `u_cfg_regs/stream_read[18]`. Hold is +1.1 ps at FF. The worst data slew is 314.8 ps against 320 ps. `cfg_clk` may arrive at most 6.5 ps after `clk` at the pins (`doc/integration.rst`).
-- The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net.
-- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`). On release 1.2, 84% of the hold delay cells served scan inputs (`runs/release-1.2.rst`); the tree-order chains of release 1.3 take them to 975 at global routing on run `trial-1.3`, where the release run has not yet confirmed them.
-- Release 1.3's targets of at least 10% less standard-cell power and at most 120 ps of clock skew are missed on run `trial-1.3` (`runs/release-1.3.rst`), with 156.6 ps of skew. Its standard cells draw 34.7 mW against 36.0 mW (-3.7%): the dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.6 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. The register latency spread at the tree step stays at 147.6 ps (148.8 ps on release 1.2), set by the far registers of the capture packer's context and ring trees. Two attempts at the skew (clustering and level balance in the builder, splitter buffers lifted one level) spread latencies further or cost setup and were not kept.
-- The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 68 ps on run `release-1.2b`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
+- Release 1.3's target of at least 10% less standard-cell power is missed on run `release-1.3` (`runs/release-1.3.rst`). Its standard cells draw 34.7 mW against 36.0 mW (-3.5%), where the target is 32.4 mW. The dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.1 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. Three changes at the tree and its loads (chains in tree order, leaves of BUFx4, no dummy loads) took out 1.3 mW.
+- The tree builder does not balance the splits of the tree step and of global routing again. On release 1.2 these splits took sign-off's clock skew from 117.4 to 168.1 ps, and a hold miss of run `release-1.2` (-0.1 ps at FF) was closed by a flavor swap on a leaf buffer after routing. Release 1.3 moves the far registers of a clock gate to a copy of the gate, which brings the skew to 94.0 ps and the splitter's buffers from 156 to 87, but the builder's own clustering and level balance spread the latencies further on trial `tree-b` and are not used.
+- The margins are small. Setup is +10.1 ps at SS, from the input `m_axi_arready` into `u_ar_slice`. Hold is +2.2 ps at FF. The worst data slew is 317.7 ps against 320 ps. `cfg_clk` may arrive at most 4.3 ps after `clk` at the pins (`doc/integration.rst`). Port skew of `clk` rose from 30.1 to 40.3 ps (limit 62.5 ps) at the reset synchronizer's second stage, and why was not looked into.
+- Hold cells on macro inputs rose from 617 to 763 and on other data inputs from 1,084 to 2,068 between runs `release-1.2c` and `release-1.3`, while those on scan inputs fell from 12,113 to 988. The cause of the rise was not traced.
+- The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net, and on run `release-1.3` the bar read 36.0 ps against 36.3 ps routed.
+- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`; on run `release-1.3` its final line reads 16 buffers, where 4,306 hold cells were put in).
+- The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 67 ps on run `release-1.3`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
 - The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`, where the session's own path report read +20.74 ps). On runs `release-1.1` and `release-1.2b` it read 9.7 and 7.0 ps, as sign-off does. Why the timer kept the wrong figure on the earlier runs was not looked into.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently.
 - CI takes 25 to 35 minutes against the aim of 20.
-- The integration figures of run `release-1.2b` were made with its sign-off output before sign-off had ended, and the mean clock arrival and power sections were read again once it had.
 
 ## RTL freeze
 
