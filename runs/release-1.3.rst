@@ -382,7 +382,12 @@ follow the built tree. 16,709 of the 18,529 links join flops on one leaf net
 global routing, where release 1.2 repaired every link to 15 ps. The chains
 cost 8.0 mm more scan wire, which the fewer cells more than made up for.
 Hold cells on macro inputs rose by 146 and on other data inputs by 984, as on
-``trial-1.3`` (2,378 there). The cause was not traced.
+``trial-1.3`` (2,378 there). ``hold_cells.tcl`` also counts the cells of the
+scan class whose loads include a data input as well: 1,595 on release 1.2 and
+119 on release 1.3. So about 1,476 cells of release 1.2 that also fed data
+inputs were counted under scan, more than the rise on other inputs. This fits
+the count having moved between classes, but it was not checked that those data
+inputs needed the cover, and it does not explain the macro inputs.
 
 Clock skew fell from 168.1 to 94.0 ps because the far registers of the
 capture streams' context and ring gates now hang on copies of their gates

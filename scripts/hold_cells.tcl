@@ -73,6 +73,7 @@ proc is_buffer {inst} {
 proc endpoint_class {inst} {
   set class other
   set endpoint ""
+  set data_load 0
   set pending [list [[$inst findITerm Y] getNet]]
   set seen {}
   while {[llength $pending] > 0} {
@@ -94,7 +95,7 @@ proc endpoint_class {inst} {
       set load [$iterm getInst]
       set pin "[$load getName]/[[$iterm getMTerm] getName]"
       if {[[$load getMaster] isBlock]} {
-        return [list macro $pin]
+        return [list macro $pin 1]
       }
       if {[is_buffer $load]} {
         lappend pending [[$load findITerm Y] getNet]
@@ -103,8 +104,12 @@ proc endpoint_class {inst} {
       if {$endpoint eq ""} {
         set endpoint $pin
       }
-      if {$class eq "other" && [[$iterm getMTerm] getName] eq "SI"} {
-        set class scan
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {$class eq "other"} {
+          set class scan
+        }
+      } else {
+        set data_load 1
       }
     }
   }
@@ -112,7 +117,7 @@ proc endpoint_class {inst} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port $endpoint]
+        return [list port $endpoint $data_load]
       }
     }
     set driver [$net getFirstOutput]
@@ -121,12 +126,13 @@ proc endpoint_class {inst} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [list $class $endpoint]
+  return [list $class $endpoint $data_load]
 }
 
 set table [dict create]
 set endpoints [dict create]
 set total 0
+set scan_and_data 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
@@ -135,7 +141,10 @@ foreach inst [$block getInsts] {
   if {![dict exists $first_step $name]} {
     hold_error "hold cell $name of the final database is in no stage database"
   }
-  lassign [endpoint_class $inst] class endpoint
+  lassign [endpoint_class $inst] class endpoint data_load
+  if {$class eq "scan" && $data_load} {
+    incr scan_and_data
+  }
   set step [dict get $first_step $name]
   dict incr table "$step,$class"
   dict set endpoints $step $endpoint 1
@@ -156,3 +165,4 @@ foreach {file step} $stages {
   puts [format "%-22s %8d %8d %8d %8d %8d %8d %9d" $step [dict get $step_counts $step] {*}$row $added $served]
 }
 puts "hold_cells: $total hold delay cells in 6_final.odb"
+puts "hold_cells: $scan_and_data of the scan cells also reach a data input"
