@@ -263,11 +263,12 @@ and ``--release`` ended::
 
     SIGNOFF PASS rpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make signoff`` was cut off during the lockstep simulation, after sign-off
-had ended and after the views and nine own checks had passed. The other five
+``make signoff`` was stopped, with every other process on the machine, during
+the lockstep simulation, after sign-off had ended and after the views and nine
+own checks had passed. The other five
 own checks (``lockstep-sim``, ``lockstep-sim-selftest``, ``clock-report``,
 ``floorplan-final``, ``floorplan-final-selftest``) were then run with ``make``
-on the same build, and each passed. The first ``--release`` run was cut off at
+on the same build, and each passed. The first ``--release`` run was stopped at
 the same time after 24 minutes, and ``--release`` was run again from the
 start with the same output folder. It took 41 minutes at 6 jobs, and its
 record check passed on the 18 figures that the release run had written to

@@ -8,7 +8,7 @@ The picture shows the final database of run `release-1.3`, cells only (macros bl
 
 ## Status
 
-Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). The tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,709 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, leaves out the tree builder's dummy loads, and moves registers more than 80 um from the others of their clock gate to a copy of the gate beside them. The release run `release-1.3`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit e2f610c, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing, the record check among them. The block is signed off on that run, with setup met by +10.1 ps at SS, hold by +2.2 ps at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew (release 1.2: +7.0 ps, +1.1 ps, 39.8 ps and 168.1 ps). It holds 4,360 hold delay cells (14,374), 988 of them on scan inputs (12,113), and 108,244 placed instances (119,692). Its standard cells draw 34.7 mW at TT on the workload (36.0 mW), 3.5% less, where the release aimed at 10%. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. The make run was cut off during the lockstep simulation after sign-off had ended, and the last five own checks were then run with `make` on the same build. CI passed on commit e2f610c (29 minutes at 3 threads beside the release run).
+Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). The tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,709 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, leaves out the tree builder's dummy loads, and moves registers more than 80 um from the others of their clock gate to a copy of the gate beside them. The release run `release-1.3`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit e2f610c, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing, the record check among them. The block is signed off on that run, with setup met by +10.1 ps at SS, hold by +2.2 ps at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew (release 1.2: +7.0 ps, +1.1 ps, 39.8 ps and 168.1 ps). It holds 4,360 hold delay cells (14,374), 988 of them on scan inputs (12,113), and 108,244 placed instances (119,692). Its standard cells draw 34.7 mW at TT on the workload (36.0 mW), 3.5% less, where the release aimed at 10%. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. The make run was stopped, with every other process on the machine, during the lockstep simulation after sign-off had ended, and the last five own checks were then run with `make` on the same build. CI passed on commit e2f610c (29 minutes at 3 threads beside the release run).
 
 Release 1.2 was signed off on run `release-1.2c`, `make signoff` from an empty build folder of commit 808ec61 (`runs/release-1.2.rst`).
 
@@ -115,7 +115,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
 
-Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.3`, every own check ran on the final database and each passed, the last five with `make` after the make run was cut off. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps, and on run `release-1.3` 36.0 and 36.3 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
+Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.3`, every own check ran on the final database and each passed, the last five with `make` after the make run was stopped. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps, and on run `release-1.3` 36.0 and 36.3 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
 Other targets: `make integration-figures` (the figures of the integration notes from one run, each corner timed in a session of its own with sign-off's SDC and SPEF; `integration-figures-selftest` must fail on a power table without leakage), `make sources` (bump feed points for IR drop), `make model` (Murphi models, outside CI), `make rtl-lint`. `build/` holds every result and can be a link to a cache folder.
 
