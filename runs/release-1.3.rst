@@ -387,8 +387,8 @@ Hold cells on macro inputs rose by 146 and on other data inputs by 984, as on
 scan class whose loads include a data input as well: 1,595 on release 1.2 and
 119 on release 1.3. So about 1,476 cells of release 1.2 that also fed data
 inputs were counted under scan, more than the rise on other inputs. This fits
-the count having moved between classes, but it was not checked that those data
-inputs needed the cover, and it does not explain the macro inputs.
+the count having moved between classes, which run ``cause-1.3`` confirms
+below. The macro inputs are also taken up there.
 
 Clock skew fell from 168.1 to 94.0 ps because the far registers of the
 capture streams' context and ring gates now hang on copies of their gates
@@ -398,8 +398,8 @@ and global routing 3. The builder's own clustering options were not kept
 (tree-b), so the splitter stays in use as well as a guard. The global-route
 bar read 36.0 ps against 36.3 ps routed at TT, so the 51 ps bar was not
 calibrated again. Port skew rose from 30.1 to 40.3 ps, at the second stage of
-the reset synchronizer, within its 62.5 ps limit. Why that register came
-later against the mean was not looked into.
+the reset synchronizer, within its 62.5 ps limit. About half of the rise is
+the mean moving earlier (see the causes below).
 
 The standard cells draw 1.263 mW (3.5%) less: 0.57 mW in the clock buffers,
 whose leaf nets no longer carry dummy loads, 0.45 mW of dummy loads and
@@ -475,3 +475,72 @@ RTL change, with this table as its reason, and the locked bench must pass on it.
 None was made in this release. On run ``release-1.3`` the same 6,670 flops draw
 6.572 mW of 13.501 mW. Given an activity file cut short before its flop
 lines, the script stopped with ``no flop outputs`` (exit 2).
+
+Causes looked into after the release
+------------------------------------
+
+Run ``cause-1.3`` runs the tree step of release 1.2 (commit 808ec61, ``make
+cts`` with 3 threads) on the placed database of run ``repro-1.3`` (next
+section), which is that of ``release-1.3``. The two tree steps can so be
+compared on one placement. The step of 808ec61 put in 14,271 hold cells there,
+as on ``release-1.2c``, and that of ``repro-1.3`` 4,307, as on
+``release-1.3``. ``hold_cells.tcl`` on the two tree-step databases, each taken
+as the last stage::
+
+    tree step of   in stage    macro     port     scan    other   scan cells that also reach a data input
+    808ec61           14271      615      530    12086     1040   1595
+    e2f610c            4307      757      520      988     2042    119
+
+Hold cells on other data inputs
+  A cell counts as scan when any of its loads is a scan input, even where it
+  also feeds a data input. Cells that reach a data input, in the other class or
+  in the scan class, number 2,635 after the tree step of release 1.2 and 2,161
+  after that of release 1.3. So the rise of the other class is a move between
+  classes, and the data inputs have less hold cover, not more. Flops whose D
+  pin has a hold cell in the buffers directly ahead of it number 601 and 458.
+
+Hold cells on macro inputs
+  ``scripts/macro_hold_skew.tcl`` finds the register that launches the
+  shortest path into each macro input at FF and compares its early clock
+  arrival with the macro's, on placement parasitics with the tree step's clock
+  wires. The macros' own arrivals moved by 1.4 ps at most, since each macro's
+  clock buffer is a copy of a leaf buffer of the free tree that drives the
+  macro alone. Its hold count takes every hold cell in the buffers ahead of a
+  macro input, so it is larger than ``hold_cells.tcl``'s, which classes each
+  cell once::
+
+      macros                  hold cells          mean skew, launch to macro (ps)
+                              808ec61  e2f610c    808ec61  e2f610c
+      capture staging, 4        393      488        -0.6     +4.0
+      read-ahead buffer, 8      253      321        +4.5     +5.2
+      descriptor queues, 4       93      110       +15.6    +15.4
+      index pages, 4             57       60       +27.9    +27.7
+      all 20                    796      979        +7.5     +9.0
+
+  On 377 of its 512 write-data inputs, the staging is launched from registers
+  behind clock gates (the pairing register ``pair_low`` and the spill
+  register), and the gated registers' mean early arrival fell from 229.4 to
+  224.2 ps at the tree step, because the far registers of the context gates
+  went to gate copies and the dummy loads went. The staging inputs so lost
+  4.6 ps of hold margin on average and took 95 more cells. The read-ahead
+  columns are launched from free registers (``pair_low`` and ``pair_high`` of
+  the read-ahead buffer) and took 68 more cells with only 0.7 ps more mean
+  skew. That part was not traced further.
+
+Port skew
+  In the tree step's clock report the latest port register stands at 452.8 ps
+  at SS against 449.1 ps, while the mean of all registers fell from 427.5 to
+  421.6 ps, because the latest gated registers (up to 542.6 ps before, 475.3 ps
+  now) hang on gate copies. Of the 9.7 ps by which the port registers' late
+  edge rose against the mean, 5.9 ps is the mean moving. At sign-off the mean
+  fell by 5.6 ps (385.2 to 379.6 ps) of the rise from 30.1 to 40.3 ps.
+
+Hold repair log
+  The hold table of ``repair_timing`` in the tree step's log starts its
+  buffer count again, three times on ``repro-1.3`` (at iterations 2,470, 4,090
+  and 4,690), and its closing line RSZ-0032 gives the last count alone (16
+  buffers). The counts before each restart add up to 4,305 of the 4,307 cells
+  that the step put in, and on ``cause-1.3`` to 14,264 of 14,271. The table
+  prints every tenth iteration, so each count is a lower bound. The step puts
+  in the cells that its table shows, and only the tool's closing line is short.
+  ``hold_cells.tcl``, which counts in the database, gives the figures of record.

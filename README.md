@@ -125,10 +125,9 @@ Run `release-1.3` left nothing in `signoff/pending`.
 
 - Release 1.3's target of at least 10% less standard-cell power is missed on run `release-1.3` (`runs/release-1.3.rst`). Its standard cells draw 34.7 mW against 36.0 mW (-3.5%), where the target is 32.4 mW. The dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.1 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. Three changes at the tree and its loads (chains in tree order, leaves of BUFx4, no dummy loads) took out 1.3 mW.
 - The tree builder does not balance the splits of the tree step and of global routing again. On release 1.2 these splits took sign-off's clock skew from 117.4 to 168.1 ps, and a hold miss of run `release-1.2` (-0.1 ps at FF) was closed by a flavor swap on a leaf buffer after routing. Release 1.3 moves the far registers of a clock gate to a copy of the gate, which brings the skew to 94.0 ps and the splitter's buffers from 156 to 87, but the builder's own clustering and level balance spread the latencies further on trial `tree-b` and are not used.
-- The margins are small. Setup is +10.1 ps at SS, from the input `m_axi_arready` into `u_ar_slice`. Hold is +2.2 ps at FF. The worst data slew is 317.7 ps against 320 ps. `cfg_clk` may arrive at most 4.3 ps after `clk` at the pins (`doc/integration.rst`). Port skew of `clk` rose from 30.1 to 40.3 ps (limit 62.5 ps) at the reset synchronizer's second stage, and why was not looked into.
-- Hold cells on macro inputs rose from 617 to 763 and on other data inputs from 1,084 to 2,068 between runs `release-1.2c` and `release-1.3`, while those on scan inputs fell from 12,113 to 988. On release 1.2, 1,595 of the scan cells also fed data inputs (119 on release 1.3), which fits a move between classes for the other inputs but was not checked further. The rise on macro inputs is not explained.
+- The margins are small. Setup is +10.1 ps at SS, from the input `m_axi_arready` into `u_ar_slice`. Hold is +2.2 ps at FF. The worst data slew is 317.7 ps against 320 ps. `cfg_clk` may arrive at most 4.3 ps after `clk` at the pins (`doc/integration.rst`). Port skew of `clk` rose from 30.1 to 40.3 ps (limit 62.5 ps) at the reset synchronizer's second stage. The mean of all registers, from which it is measured, moved 5.6 ps earlier, because the latest gated registers now hang on gate copies. That is about half of the rise, and the rest was not traced (`runs/release-1.3.rst`, run `cause-1.3`).
+- Hold cells on macro inputs rose from 617 to 763 between runs `release-1.2c` and `release-1.3`. On one placement (run `cause-1.3`), the tree step of release 1.3 clocks the registers that launch the staging write data 4.6 ps earlier against the macros than that of release 1.2, because the gated registers came earlier, and the staging inputs took 95 more cells. The read-ahead columns took 68 more with 0.7 ps more launch skew, which is not explained. The rise on other data inputs (1,084 to 2,068) is a move between classes: hold cells that reach a data input, counted under scan or under other, fell from 2,635 to 2,161 on that placement.
 - The guard bands of the two clock-slew bars rest on one run's measurement, with seven leaf nets above 40 ps. A leaf net below 40 ps read up to 1.87 times its global-route figure on run `release-1.1` (+16.2 ps at most), which the 51 ps bar would not cover between 44 and 51 ps. On run `release-1.2` the global-route figure was within 20% of the routed one on every leaf net, and on run `release-1.3` the bar read 36.0 ps against 36.3 ps routed.
-- The tree step's hold repair logs far fewer inserted buffers than it puts in (7,845 + 274 logged against 14,321 cells on run `release-1.2`; on run `release-1.3` its final line reads 16 buffers, where 4,306 hold cells were put in).
 - The views' Liberty models leave out the SDC's derates, so their port arcs are shorter than sign-off's internal port delays (18 to 67 ps on run `release-1.3`). The chip level must apply the 5% on-chip variation and the 10% on the macros itself.
 - The bench does not reach a turn that passes because a timestamp was not read from the index in time, nor a start, stop or seek in the same cycle as a length lookup. Builds of seven to eleven streams are not run.
 - A playing stream close behind a live recording asks the index for the next extent's timestamp about every 5 cycles until it is written. A lookup of an entry that a newer lap has overwritten returns the newer value, like the region limit in the specification.
