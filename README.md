@@ -79,7 +79,7 @@ The design is flat, so there is no timing across levels to add up.
 | `tb/`, `model/` | Self-checking testbench, reference model, plain macro models, Murphi protocol models, four-state reset simulation, scan shift simulation |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and our own hooks for floorplan, power grid, scan, clock tree, repair, ECO and hand-off views |
-| `scripts/` | Cell list, cell audit, floorplan and placement checks, scan shift simulation, lint, clock report, layout picture, instance classes with power by class, scan links by shared clock path |
+| `scripts/` | Cell list, cell audit, floorplan and placement checks, scan shift simulation, lint, clock report, layout picture, instance classes with power by class, scan links by shared clock path, launch skew at macro inputs |
 | `signoff/` | Sign-off configuration, its locked limits and the bump feed points, open items in `signoff/pending` when there are any |
 | `doc/` | Specification, interface, integration notes, floorplan, protocol model and design review (reStructuredText) |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
