@@ -525,7 +525,10 @@ Hold cells on macro inputs
   4.6 ps of hold margin on average and took 95 more cells. The read-ahead
   columns are launched from free registers (``pair_low`` and ``pair_high`` of
   the read-ahead buffer) and took 68 more cells with only 0.7 ps more mean
-  skew. That part was not traced further.
+  skew. Pin by pin (``SKEW_PINS=1``), the 97 staging inputs that took more
+  cells are launched 10.0 ps earlier on average than before, and the 80
+  read-ahead inputs that took more cells 0.2 ps. So skew explains the staging
+  but not the read-ahead columns, whose rise was not traced further.
 
 Port skew
   In the tree step's clock report the latest port register stands at 452.8 ps

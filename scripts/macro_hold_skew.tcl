@@ -1,6 +1,7 @@
 # Clock skew from each macro input's launching register to the macro, with its hold cells
 # make run RUN_SCRIPT=scripts/macro_hold_skew.tcl SKEW_DB=4_cts.odb SKEW_SDC=4_cts.sdc
-# in the flow's environment, on placement parasitics with the clock wires of flow/cts.tcl
+# in the flow's environment, on placement parasitics with the clock wires of flow/cts.tcl;
+# SKEW_PINS=1 adds a line for each input with its skew and hold cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
       continue
     }
     incr pins
+    set pin_hold 0
     # Hold cells on the way back to the first other driver
     while {1} {
       set driver [$net getFirstOutput]
@@ -62,11 +64,12 @@ foreach inst [$block getInsts] {
         break
       }
       if {[is_hold $source]} {
-        incr hold
+        incr pin_hold
       }
       set net [[$source findITerm A] getNet]
     }
     # Launching register of the shortest path, at the fast corner
+    incr hold $pin_hold
     set sta_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     set paths [find_timing_paths -to $sta_pin -path_delay min -group_path_count 1]
     if {[llength $paths] == 0} {
@@ -85,6 +88,9 @@ foreach inst [$block getInsts] {
     set skew [expr {$macro_arrival - [get_property $clock_pin arrival_min_rise]}]
     lappend macro_skews $skew
     lappend skews $skew
+    if {[info exists ::env(SKEW_PINS)]} {
+      puts [format "pin %s %s %.1f %d" [$inst getName] [[$iterm getMTerm] getName] $skew $pin_hold]
+    }
   }
   incr total_pins $pins
   incr total_hold $hold
