@@ -476,12 +476,41 @@ None was made in this release. On run ``release-1.3`` the same 6,670 flops draw
 6.572 mW of 13.501 mW. Given an activity file cut short before its flop
 lines, the script stopped with ``no flop outputs`` (exit 2).
 
+Run repro-1.3 on a replaced machine
+-----------------------------------
+
+``repro-1.3`` is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an
+empty build folder in a clean checkout of commit b8c1724, on a machine that
+replaced the one of the release run. The flow of b8c1724 is that of e2f610c,
+since the later commits change records and ``hold_cells.tcl`` alone. It ends
+SIGNOFF PASS with 28 checks passing, the views and every own check pass, and
+make exits 0 after 3 h 59 min. ``signoff run --release`` was not run on it.
+
+=================  ========
+Stage              Time
+=================  ========
+Synthesis          220 s
+Floorplan          226 s
+Placement          1,548 s
+Tree step          616 s
+Global routing     2,594 s
+Detailed routing   4,816 s
+Finish with ECO    604 s
+=================  ========
+
+The figures that ``--record`` writes (``signoff.csv``: slack, power, wire,
+areas, cell counts, endpoints and the bench figures) equal those of
+``release-1.3`` to the last digit, so the file is unchanged. The ECO made the
+same 8 flavor swaps (setup +9.5 ps, hold +2.2 ps in its session), the
+``hold_cells.tcl`` table is the one above, and the audit counts 17,537 SLVT
+instances of 108,264 (16.20%), as before.
+
 Causes looked into after the release
 ------------------------------------
 
 Run ``cause-1.3`` runs the tree step of release 1.2 (commit 808ec61, ``make
-cts`` with 3 threads) on the placed database of run ``repro-1.3`` (next
-section), which is that of ``release-1.3``. The two tree steps can so be
+cts`` with 3 threads) on the placed database of run ``repro-1.3`` (above),
+which is that of ``release-1.3``. The two tree steps can so be
 compared on one placement. The step of 808ec61 put in 14,271 hold cells there,
 as on ``release-1.2c``, and that of ``repro-1.3`` 4,307, as on
 ``release-1.3``. ``hold_cells.tcl`` on the two tree-step databases, each taken

@@ -34,6 +34,7 @@ release-1.2b   0489e04  sign-off      +7.0      0         +1.1       0         0
 release-1.2c   808ec61  sign-off      +7.0      0         +1.1       0         0     60,197     63.4%  119,712
 trial-1.3      2ae33c3  finish        +7.0      0         +2.5       0         0     60,197     n/a    108,478
 release-1.3    e2f610c  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
+repro-1.3      b8c1724  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
 cause-1.3      808ec61  tree step     +15.5     0         +15.0      n/a       n/a   60,197     n/a    n/a
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
@@ -93,7 +94,9 @@ placed database of ``release-1.2c``; its figures are the flow's after the ECO
 to ``tree-h``). ``release-1.3`` is ``make signoff`` from an empty build folder
 in a clean checkout of commit e2f610c, followed by ``signoff run --release``;
 its figures are sign-off's and the audit's (``release-1.3.rst``,
-``cell-audit-release-1.3.rst``). ``cause-1.3`` runs the tree step of commit 808ec61
+``cell-audit-release-1.3.rst``). ``repro-1.3`` is ``make signoff`` from an empty build
+folder of commit b8c1724 on a replaced machine; its recorded figures equal
+those of ``release-1.3`` (``release-1.3.rst``). ``cause-1.3`` runs the tree step of commit 808ec61
 (release 1.2) on the placed database of ``repro-1.3``, to compare the two tree
 steps on one placement; its figures are the flow's at the end of the step
 (``release-1.3.rst``).

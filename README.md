@@ -10,6 +10,8 @@ The picture shows the final database of run `release-1.3`, cells only (macros bl
 
 Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). The tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,709 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, leaves out the tree builder's dummy loads, and moves registers more than 80 um from the others of their clock gate to a copy of the gate beside them. The release run `release-1.3`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit e2f610c, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing, the record check among them. The block is signed off on that run, with setup met by +10.1 ps at SS, hold by +2.2 ps at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew (release 1.2: +7.0 ps, +1.1 ps, 39.8 ps and 168.1 ps). It holds 4,360 hold delay cells (14,374), 988 of them on scan inputs (12,113), and 108,244 placed instances (119,692). Its standard cells draw 34.7 mW at TT on the workload (36.0 mW), 3.5% less, where the release aimed at 10%. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. The make run was stopped, with every other process on the machine, during the lockstep simulation after sign-off had ended, and the last five own checks were then run with `make` on the same build. CI passed on commit e2f610c (29 minutes at 3 threads beside the release run).
 
+Run `repro-1.3`, the same `make signoff` of commit b8c1724 (the flow of e2f610c) from an empty build folder on a replaced machine, also ends SIGNOFF PASS with every own check passing, and every figure that it records equals that of run `release-1.3` (`runs/release-1.3.rst`).
+
 Release 1.2 was signed off on run `release-1.2c`, `make signoff` from an empty build folder of commit 808ec61 (`runs/release-1.2.rst`).
 
 The checks that pass cover the locked limits, the RTL and its bench (design, bench, coverage, mutants), gate-level simulation of both netlists, size, equivalence of the final netlist with the synthesized one, the RTL comparison, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack at every corner in both modes, electrical rules, constraints, exceptions and goals. Antenna, frozen, rebuilt, levels and faults have nothing to judge.
