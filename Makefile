@@ -50,7 +50,8 @@ STAGE = STAGE_SETTINGS="$(SETTINGS)" scripts/run_stage.sh
 
 .PHONY: rtl-lint celllist synth floorplan gplace place cts grt route finish views signoff \
   audit audit-selftest check-place place-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest sources ci clean
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest sources ci clean \
+  scan-en-timing scan-en-timing-selftest
 
 rtl-lint:
 	scripts/lint.sh
@@ -393,7 +394,7 @@ sources: place
 # SIGNOFF PASS or OPEN.
 OWN := $(WORK)/own
 OWN_CHECKS := check-place audit audit-selftest audit-db-selftest views-check-selftest reset-sim reset-sim-selftest scan-sim scan-sim-selftest \
-  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest
+  lockstep-sim lockstep-sim-selftest clock-report floorplan-final floorplan-final-selftest scan-en-timing scan-en-timing-selftest
 SIGNOFF_JOBS ?= $(NUM_CORES)
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -448,6 +449,27 @@ lockstep-sim-selftest: finish
 	if [ $$status -ne 1 ]; then echo "lockstep-sim-selftest: bad case gave status $$status, not 1"; exit 1; fi
 	grep -q "^lockstep: FAIL, first difference .*, s_axil_rdata RTL" $(BUILD)/lockstep/selftest/run.log || \
 	  { echo "lockstep-sim-selftest: no read-back difference"; exit 1; }
+
+# Every SE pin of the scan flops and clock gates timed from scan_en in shift, setup and hold
+SCAN_EN = $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/scan_en_timing.tcl SCAN_EN_DB=6_final.odb
+
+scan-en-timing: finish
+	mkdir -p $(OWN)
+	SCAN_EN_SDC=$(CURDIR)/$(SHIFT_SDC) $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing > $(OWN)/scan_en_timing.txt 2>&1 || \
+	  { grep -E "^(FAIL|scan)" $(OWN)/scan_en_timing.txt; exit 1; }
+	grep -E "^scan" $(OWN)/scan_en_timing.txt
+
+# Shift constraints that hold scan_en at 1 must leave every SE pin untimed
+scan-en-timing-selftest: finish
+	mkdir -p $(OWN)
+	cat $(SHIFT_SDC) tests/cases/scan_en_case_bad.sdc > $(OWN)/scan_en_case_bad.sdc
+	status=0; SCAN_EN_SDC=$(abspath $(OWN))/scan_en_case_bad.sdc $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing_bad \
+	  > $(OWN)/scan_en_timing_bad.txt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "scan-en-timing-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	grep -q "^FAIL scan_en setup: .* SE pins untimed" $(OWN)/scan_en_timing_bad.txt || \
+	  { echo "scan-en-timing-selftest: no untimed SE pins reported"; exit 1; }
+	grep -q "^FAIL scan_en hold: .* SE pins untimed" $(OWN)/scan_en_timing_bad.txt || \
+	  { echo "scan-en-timing-selftest: no untimed hold checks reported"; exit 1; }
 
 # Clock insertion delay, skew and slew on the routed layout with extracted parasitics
 clock-report: views

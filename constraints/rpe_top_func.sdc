@@ -27,7 +27,7 @@ if {![info exists ::env(RPE_SCAN_EN_FREE)]} {
   # Shift is off in functional use.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en only toggles in shift mode, where sign-off times its setup at 5 ns, so the
+  # scan_en only toggles in shift mode, where sign-off times it at 5 ns, so the
   # flow drops its setup check at 1.25 ns and keeps hold for repair. Without this,
   # setup repair builds the 18,000-pin enable tree for 1.25 ns. Sign-off never takes
   # this branch.

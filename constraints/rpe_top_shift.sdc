@@ -17,8 +17,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Test inputs
 # scan_mode bypasses the reset synchronizers for the whole test.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en selects the scan input of every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its setup and hold are timed at 5 ns from the port
+# to the scan enable of every scan flop and the test enable of every clock gate,
+# between the last shift edge and the capture edge and back.
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -86,13 +87,13 @@ set_output_delay {*}$cfg_outside -min 0 $axil_out
 # With scan_mode at 1, rst_n drives the clk domain reset directly. It is held steady
 # during shift, and its assertion is bounded to one shift period from the port.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# With scan_en at 1 every scan flop loads its scan input, so a change of rst_n is
-# never captured during shift.
+# rst_n is held steady through shift and capture, so a change of it is never
+# captured in test.
 set_false_path -hold -from [get_ports rst_n]
 
 # With scan_mode at 1, cfg_rst_n drives the cfg_clk domain reset directly. It is held
 # steady during shift, and its assertion is bounded to one shift period from the port.
 set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_ports cfg_rst_n]
-# With scan_en at 1 every scan flop loads its scan input, so a change of cfg_rst_n is
-# never captured during shift.
+# cfg_rst_n is held steady through shift and capture, so a change of it is never
+# captured in test.
 set_false_path -hold -from [get_ports cfg_rst_n]

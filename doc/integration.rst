@@ -296,7 +296,10 @@ access that has already reached the engine still completes there (a write
 is applied, a ``SEEK`` starts) but gets no response, and the master, which
 is reset with the port, must not wait for one. An access that has not
 reached the engine is lost whole. The readies and response valids fall at
-once.
+once. An access reaches the engine two ``cfg_clk`` edges after its accept,
+once the front end has checked that its own reset was not seen, so a
+``cfg_rst_n`` that falls near the accepting edge can never apply a half-taken
+access.
 
 Both together
 ~~~~~~~~~~~~~
@@ -696,9 +699,12 @@ the chains are stitched again in the order of the clock tree once it is built.
 at ``scan_in[i]`` as many cycles earlier as the chain is long, with the same
 polarity. ``scan_mode`` is held at 1 for the whole test and bypasses the
 reset synchronizers, so ``rst_n`` and ``cfg_rst_n`` drive the logic resets
-directly and must be held steady during shift. ``scan_en`` selects shift and
-also opens every clock gate. In functional use ``scan_mode`` and ``scan_en``
-must be tied to 0.
+directly and must be held steady through shift and capture. ``scan_en``
+selects shift and also opens every clock gate. Sign-off times it in
+``shift`` at 5 ns, setup and hold, from the port to the scan enable of every
+scan flop and the test enable of every clock gate, with the budget in the
+port table above. In functional use ``scan_mode`` and ``scan_en`` must be
+tied to 0.
 
 .. list-table:: Scan of run ``release-1.3`` (``scan_chains.txt``, the stitch log and sign-off)
    :header-rows: 1

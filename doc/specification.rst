@@ -174,6 +174,17 @@ request that has reached ``clk``, and the register file still finishes it
 it gets no response. A request that has not reached ``clk`` is lost whole.
 The AXI4-Lite readies and response valids fall at once with ``cfg_rst_n``.
 
+Because the readies fall at once, and the master may drop its valids at the
+same instant, a ``cfg_rst_n`` that falls near an accepting ``cfg_clk`` edge
+can leave the front end's state and request registers with any mix of old
+and new values. An accepted access therefore waits two more ``cfg_clk``
+edges before its request goes to ``clk``, and goes only if the front end's
+synchronized reset has not been seen by then. A reset that fell before the
+accepting edge is seen at the edge after it, so ``clk`` acts only on a
+request that the ``cfg_clk`` reset can no longer withdraw. The request
+registers that ``clk`` reads load only at an accept, which cannot come again
+before the reset has ended.
+
 Modes
 -----
 
@@ -188,18 +199,21 @@ Modes
      - ``scan_mode`` and ``scan_en`` at 0
    * - ``shift``
      - ``clk`` and ``cfg_clk`` both 5 ns (200 MHz)
-     - ``scan_mode`` and ``scan_en`` at 1
+     - ``scan_mode`` at 1, ``scan_en`` timed
 
-In ``shift`` the clock gates pass the clock because ``scan_en`` drives their
-test enable, and ``scan_mode`` bypasses the reset synchronizers so that
+In ``shift`` the clock gates pass the clock while ``scan_en`` is high,
+because it drives their test enable, and ``scan_mode`` bypasses the reset synchronizers so that
 ``rst_n`` and ``cfg_rst_n`` drive the logic resets directly. Scan flops are
 swapped in and stitched into eight chains after placement, and stitched
 again in clock-tree order once the tree is built, with lengths within 5% of
 one another. Scan ports have 40% of the 5 ns period as input
 and output delay. Every other port keeps its budget from Ports in the
-Missouri-RPE interface in both modes. During repair the flow leaves ``scan_en``
-free in ``func`` so that hold on the shift paths is repaired, and drops only
-its 1.25 ns setup check, which sign-off times at 5 ns in ``shift``.
+Missouri-RPE interface in both modes. Sign-off times ``scan_en`` in
+``shift``, setup and hold at 5 ns, from the port to the scan enable of every
+scan flop and the test enable of every clock gate, so it must settle between
+the last shift edge and the capture edge and back. During repair the flow
+leaves ``scan_en`` free in ``func`` so that hold on the shift paths is
+repaired, and drops only its 1.25 ns setup check.
 
 Units and pipeline
 ------------------
@@ -422,8 +436,15 @@ stream's region of the buffer. Read-ahead is paced by time slots. A rank
 counter advances every 4 cycles through 0 to P - 1, and the stream of rank
 r may request only while the counter equals r, so each stream gets one
 request opportunity every 4P cycles, which is its drain rate. It requests
-when the ring slot at its read pointer is filled and landed plus outstanding
-beats are at most its share less 4. The engine offers one AR at a time.
+when the ring slot at its read pointer is filled and not yet wholly
+requested, and landed plus outstanding beats are at most its share less 4.
+The engine offers one AR at a time. Once the last burst of a slot is
+requested, the slot is out of the read pointer's reach until that burst
+lands and another NVMe read fills it, so each slot is copied once for each
+NVMe read into it. This matters when the 16 slots hold fewer beats than the
+share (one-packet extents, short last blocks, or P of 1 to 4), because the
+read pointer then comes round to a slot while its bursts are still in
+flight.
 
 All reads use one ID, so data returns in order. The 192-entry
 outstanding-burst queue therefore holds only the stream of each burst. Each

@@ -4,10 +4,16 @@
 // arrives with it. The access then crosses to clk on a four-phase request and done
 // handshake. This is safe without synchronizers because cfg_clk is clk divided by
 // two with aligned rising edges, so every path between the two sides is timed.
+// cfg_rst_n closes the port at once, so a cfg_rst_n that falls near an accepting
+// edge can leave the state and the request registers with any mix of old and new
+// values. An accepted access therefore waits two more edges before its request
+// goes to clk, and goes only if the synchronized reset has not been seen by then,
+// so clk acts only on a request that the cfg_clk reset can no longer withdraw.
 module cfg_axil (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
   input  logic        cfg_reset_now,
+  input  logic        cfg_reset_seen,
   input  logic        clk_reset,
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -39,9 +45,11 @@ module cfg_axil (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ACCEPT,
+    SETTLE,
+    CHECK,
     WAIT,
     RESPOND
   } state_t;
@@ -115,11 +123,17 @@ module cfg_axil (
           end
         end
         ACCEPT: begin
-          if (write_accept || read_accept) begin
+          state <= (write_accept || read_accept) ? SETTLE : IDLE;
+        end
+        // A cfg_rst_n that fell before the accepting edge is seen at the edge after it
+        SETTLE: begin
+          state <= CHECK;
+        end
+        // Otherwise the synchronous reset clears the state at the next edge
+        CHECK: begin
+          if (!cfg_reset_seen) begin
             state <= WAIT;
             req_valid <= 1'b1;
-          end else begin
-            state <= IDLE;
           end
         end
         WAIT: begin
@@ -136,6 +150,9 @@ module cfg_axil (
             b_valid_reg <= 1'b0;
             r_valid_reg <= 1'b0;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

@@ -1,6 +1,7 @@
 // Read-ahead engine. Each playing stream reads its recorded blocks from the SSDs into a 16-slot DRAM ring with NVMe
 // reads and copies the ring into its share of the read-ahead buffer with 4-beat AXI reads, one per 4P cycles in its
-// own time slot, while landed plus outstanding beats leave room for one more burst. Read data returns in order on one
+// own time slot, while landed plus outstanding beats leave room for one more burst and the slot at its read pointer is
+// filled and not yet wholly requested. Read data returns in order on one
 // ID, so the outstanding queue only holds the stream of each burst, and a stream lands its bursts at a running offset
 // in its region. A seek or stop turns the stream's outstanding bursts and busy ring slots stale, which takes the place
 // of an epoch number and never wraps. Once the source's written end has passed an extent, the stream looks up the
@@ -96,6 +97,7 @@ module ra_engine #(
     logic [3:0]  nvme_slot;
     logic [15:0] busy;
     logic [15:0] filled;
+    logic [15:0] requested;
     logic [15:0] stale;
     logic [15:0][2:0] slot_last_packet;
     logic [15:0] slot_start;
@@ -158,6 +160,7 @@ module ra_engine #(
     result = value;
     result.stale = value.stale | value.busy;
     result.filled = '0;
+    result.requested = '0;
     if (value.stale_bursts == '0) begin
       result.guard_slot = value.land_slot;
     end
@@ -310,11 +313,16 @@ module ra_engine #(
   assign ar_opportunity = (pace_step == 2'd0) && (layout_step == 2'd0) && !ar_picked && !ar_selected && !ar_valid_held
                           && (queue_count < 8'(READ_BURSTS_MAX));
 
+  // A slot is copied once for each NVMe read into it: once its last burst is
+  // requested it leaves the read pointer's reach until that burst lands, and it
+  // stays filled, so closed to NVMe reads, until then. The read pointer can come
+  // back to it within the share when the ring holds fewer beats than the share.
   always_comb begin
     ar_pick_stream = '0;
     for (int s = 0; s < STREAMS; s++) begin
       ar_candidate[s] = ranked[s] && (state[s].rank == pace_rank) && state[s].playing
-                        && state[s].filled[state[s].read_slot] && (state[s].reserved <= fill_limit)
+                        && state[s].filled[state[s].read_slot] && !state[s].requested[state[s].read_slot]
+                        && (state[s].reserved <= fill_limit)
                         && !event_now[s];
       if (ar_candidate[s]) begin
         ar_pick_stream = INDEX_BITS'(s);
@@ -879,6 +887,7 @@ module ra_engine #(
         work.outstanding = work.outstanding + 8'd1;
         work.read_burst = state[s].read_burst + 5'd1;
         if (state[s].read_burst == {state[s].slot_last_packet[state[s].read_slot], 2'b11}) begin
+          work.requested[state[s].read_slot] = 1'b1;
           work.read_slot = state[s].read_slot + 4'd1;
           work.read_burst = 5'd0;
         end
@@ -891,6 +900,7 @@ module ra_engine #(
         work.land_burst = state[s].land_burst + 5'd1;
         if (state[s].land_burst == {state[s].slot_last_packet[state[s].land_slot], 2'b11}) begin
           work.filled[state[s].land_slot] = 1'b0;
+          work.requested[state[s].land_slot] = 1'b0;
           work.land_slot = state[s].land_slot + 4'd1;
           work.land_burst = 5'd0;
         end

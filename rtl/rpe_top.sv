@@ -80,6 +80,7 @@ module rpe_top #(
   logic reset_now;
   logic reset;
   logic cfg_reset_now;
+  logic cfg_reset_seen;
   logic cfg_reset;
 
   rst_sync u_rst_sync (
@@ -87,6 +88,7 @@ module rpe_top #(
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
     .reset_now (reset_now),
+    .reset_seen (),
     .reset     (reset)
   );
 
@@ -95,6 +97,7 @@ module rpe_top #(
     .arst_n    (cfg_rst_n),
     .scan_mode (scan_mode),
     .reset_now (cfg_reset_now),
+    .reset_seen (cfg_reset_seen),
     .reset     (cfg_reset)
   );
 
@@ -154,6 +157,7 @@ module rpe_top #(
     .cfg_clk         (cfg_clk),
     .cfg_reset       (cfg_reset),
     .cfg_reset_now   (cfg_reset_now),
+    .cfg_reset_seen  (cfg_reset_seen),
     .clk_reset       (reset),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

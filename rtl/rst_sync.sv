@@ -4,6 +4,7 @@ module rst_sync (
   input  logic arst_n,
   input  logic scan_mode,
   output logic reset_now,
+  output logic reset_seen,
   output logic reset
 );
 
@@ -30,6 +31,9 @@ module rst_sync (
     assert_stage <= {assert_stage[0], reset_now};
   end
 
+  // reset_seen is the assertion one edge before reset: a flop that takes it at an edge has
+  // surely seen an assertion that came before the edge before, however near that edge it fell.
+  assign reset_seen = scan_mode ? !arst_n : assert_stage[0];
   assign reset = scan_mode ? !arst_n : assert_stage[1];
 
 endmodule
