@@ -526,7 +526,15 @@ directions. It must:
 * complete each write within about 15 x 128C cycles of the command for C
   capture streams at full rate (11,520 at six), or capture stalls behind
   the ring slot;
-* complete each read within about 14 x 128P cycles (10,752 at P = 6);
+* complete each read within about 14 x 128P cycles (10,752 at P = 6) once
+  the stream's ring has filled;
+* after a start or seek, complete read k of a stream within about
+  128P x (k - 1) + 660 cycles of the completion of its first read, for
+  every read whose block starts at or past the end of the stream's share
+  (2,196 cycles for read 3 at P = 6, 1,684 for read 2 at P = 8 and 2,196
+  for read 2 at P = 12). Each cycle later costs the stream 1/P beat of
+  level for the rest of the session. The specification's section SSD
+  service times gives the figure for every P;
 * make the data of a read visible in DRAM to the engine's AXI reads before
   it returns the completion;
 * echo the CID unchanged. Completions may come in any order.

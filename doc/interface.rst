@@ -499,6 +499,9 @@ nonzero reserved bits or a stream at or above ``STREAMS`` is dropped and
 counted in ``UNEXPECTED_COMPLETIONS``. A completion for a slot with no
 command outstanding is dropped and counted once, in ``CAP_WRITE_ERRORS`` for
 a write and in ``UNEXPECTED_COMPLETIONS`` for a read, whatever its status.
+A command counts as outstanding from its push into its scheduler queue, so
+a completion that names a command not yet sent completes it. The SSD must
+complete only commands that it has taken.
 
 AXI4-Lite access
 ----------------
@@ -806,6 +809,11 @@ playback section).
    * - A ``PB_STOP`` of a playing stream, then ``PB_START`` without a seek
      - The stop cleared the position, so the stream is ranked but does not
        play.
+   * - A ``PB_STOP`` or an in-range seek result of a playing stream while
+       beats of that stream are in the output path
+     - Beats already taken into the output path, at most 7 of the stream,
+       still leave on the playback port after the stop or seek, once
+       ``pb_tready`` takes them.
    * - An NVMe read completion for a slot made stale by a drop event
      - It clears the slot's busy flag. The slot is not filled and its data
        is never read.

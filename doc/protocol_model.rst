@@ -17,7 +17,7 @@ Message model
    * - Event
      - Effect
    * - capture W
-     - The packer sends one W burst of a block. The first burst of a block takes the slot of the next LBA (slot = LBA modulo the ring size). The bursts of one block go out in order, and a block starts only after the previous block's last W.
+     - The packer sends one W burst of a block. The first burst of a block takes the slot of the next LBA by the model's own rule, slot = LBA modulo the ring size. The design instead takes a stream's ring slots in turn (see Capture in the Missouri-RPE specification). The bursts of one block go out in order, and a block starts only after the previous block's last W.
    * - capture B
      - A write response returns, in any order. The DRAM makes that burst's data visible. After the last B of a block the NVMe write is queued.
    * - NVMe write issue

@@ -250,11 +250,15 @@ to its ``cap_tlast`` and counted once in ``CAP_OVERFLOW``. A packet that
 breaks the rules in Stream packets of the Missouri-RPE interface is dropped and
 counted in ``CAP_PROTOCOL_ERRORS``.
 
-The packer sends each committed packet as one 16-beat AW/W burst, with the
-W beats after their AW and at most 64 bursts waiting for B. A B with no
+The packer sends each committed packet as one 16-beat AW/W burst, with at
+most 64 bursts waiting for B. At the ports the AW and W channels are
+independent, so W beats can be taken before their AW. A B with no
 burst outstanding is ignored. Stream ``s`` has a ring of 16 slots of 4 KiB
 at ``CAP_RING_BASE(s) + slot * 4096``, and packet ``p`` of a block goes to
-``slot address + p * 512``. Eight packets make a block, 256 blocks make a
+``slot address + p * 512``. A stream's blocks take its ring slots in turn,
+from slot 0 after ``rst_n``, across extents and enable changes, and its
+extents are numbered from 0 after ``rst_n``.
+Eight packets make a block, 256 blocks make a
 1 MiB extent, so an extent holds 2,048 packets. The first packet of an
 extent writes an index entry holding the timestamp of its first beat.
 Block ``b`` of extent ``n`` is stored at
@@ -267,7 +271,8 @@ only while ``CAP_REGION(s)`` is unchanged since reset.
 
 Only the first beat's ``tuser`` of a packet is read, and beat ``i`` of the
 packet has timestamp ``tuser + i``. Timestamps of one stream are assumed not
-to decrease. The expected first timestamp of the next packet is this one
+to decrease from one packet's first beat to
+the next. The expected first timestamp of the next packet is this one
 plus 16. A packet that differs is counted in ``CAP_TS_MISMATCH(s)`` (except
 the first after an enable) and closes the current extent short before
 itself. The partial last block is written out as a block,
@@ -359,7 +364,8 @@ the write queues (index 0 to ``STREAMS`` - 1) ahead of the read queues.
 After an issue, both tree stages are held invalid until the popped queue's
 new head has loaded, so a head held back by ``nvme_cmd_ready`` is never
 issued twice and a stale head never goes ahead of an earlier deadline. This
-costs 7 cycles per issue, against one issue needed every 64 cycles. A push
+costs 7 cycles per issue, or 8 when a push into the same direction comes in
+the cycle of the issue, against one issue needed every 64 cycles. A push
 into an empty queue first competes 3 cycles later. A push into a direction
 is refused in the first and fourth cycle after an issue on that direction.
 
@@ -447,7 +453,9 @@ Stopping, seeking and starting
   about 640 cycles to a seek's preroll when the DRAM ring was full.
 
 Stop
-  ``PB_STOP`` stops the streams of its mask at once. Stopping a playing
+  ``PB_STOP`` stops the streams of its mask at once. Beats already taken
+  into the output path, at most 7 of the stream, still leave after a stop
+  or a seek. Stopping a playing
   stream also clears its position, so it must be sought again before the
   next start.
 
@@ -551,7 +559,7 @@ One 256-bit beat per cycle is 32 bytes at 800 MHz, 25.6 GB/s, in each
 direction. Every NVMe command moves one 4 KiB block, which is 128 beats, so
 each direction needs one command every 128 cycles and the port carries one
 every 64 cycles at full rate in both directions. The scheduler can issue
-one every 7 cycles.
+one every 7 or 8 cycles.
 
 Playback shares
 ~~~~~~~~~~~~~~~
@@ -702,12 +710,107 @@ streams sharing the link at full rate a slot fills in 128C cycles, so each
 NVMe write must complete within about 15 x 128C cycles of its slot closing
 (11,520 cycles at C = 6, 1,920 at C = 1). A later completion holds the AW
 stage at the head of staging and spends the write stall budget. On the
-playback side, 16 slots of 128 beats drained at 1/P per cycle give the SSD
-about 14 x 128P cycles (10,752 at P = 6) to complete a read before the
-stream runs out of filled slots. The reset value of ``RD_DEADLINE`` (4,096
-cycles) sits inside the read figure for P of 3 and above, and that of
+playback side, once a stream's ring has filled, 16 slots of 128 beats
+drained at 1/P per cycle give the SSD about 14 x 128P cycles (10,752 at
+P = 6) to complete a read before the stream runs out of filled slots. The
+reset value of ``RD_DEADLINE`` (4,096 cycles) sits inside that read figure
+for P of 3 and above, and that of
 ``WR_DEADLINE`` (8,192 cycles) inside the write figure for C of 5 and above.
 Software should lower them when fewer streams share the link.
+
+Right after a start or seek the ring holds only what has been read since,
+and the early reads are needed much sooner. Counting the first read after
+the event as read 1, the preroll requests the share at one burst every 4P
+cycles from the completion of read 1. The next request has to wait until
+the share has landed and two pairs have left, so from then on the stream
+requests one DRAM read latency (about 660 cycles) behind that pace. Read
+``k`` must therefore complete within about
+
+``128P x (k - 1) + 660``
+
+cycles of read 1. This binds every read whose block starts at
+or past the end of the share, and the table gives the first of them. A
+read inside the share that is late only lengthens the preroll. A read that
+completes D cycles after its figure costs the stream D/P beats of level
+for the rest of the session, and counts against the totals in Read stalls
+in the same way as a read stall. From read 17 on, each read goes into a
+slot that the stream has released, and the full-ring figure holds.
+
+.. list-table:: SSD reads after a start or seek
+   :header-rows: 1
+
+   * - P
+     - Share (beats)
+     - First read past the share
+     - Latest completion after read 1 (cycles)
+     - Added for each later read (cycles)
+   * - 1
+     - 1,024
+     - 9
+     - 1,684
+     - 128
+   * - 2
+     - 512
+     - 5
+     - 1,684
+     - 256
+   * - 3
+     - 340
+     - 4
+     - 1,812
+     - 384
+   * - 4
+     - 256
+     - 3
+     - 1,684
+     - 512
+   * - 5
+     - 204
+     - 3
+     - 1,940
+     - 640
+   * - 6
+     - 168
+     - 3
+     - 2,196
+     - 768
+   * - 7
+     - 144
+     - 3
+     - 2,452
+     - 896
+   * - 8
+     - 128
+     - 2
+     - 1,684
+     - 1,024
+   * - 9
+     - 112
+     - 2
+     - 1,812
+     - 1,152
+   * - 10
+     - 100
+     - 2
+     - 1,940
+     - 1,280
+   * - 11
+     - 92
+     - 2
+     - 2,068
+     - 1,408
+   * - 12
+     - 84
+     - 2
+     - 2,196
+     - 1,536
+
+For example, at P = 8 the share is one block, so read 2 must complete
+within 1,684 cycles of read 1. If every read takes 200 cycles except read 2
+of one stream, which takes 3,500, that stream plays its first block in
+1,024 cycles and then underruns. If read 2 takes 2,000 cycles instead, it
+completes about 116 cycles late and the stream's lowest level drops by
+14.5 beats to about 26 beats (20% of its share) for the whole session.
 
 Ownership and ordering rules
 ----------------------------
@@ -721,7 +824,9 @@ counterpart here.
 
 Capture ring
   A capture slot is owned by the packer from its first burst until its NVMe
-  write is queued, and by the SSD until that write completes. When the next
+  write is pushed into the scheduler queue, and by the SSD from that push
+  until the write completes. A completion that names the write therefore
+  frees the slot even while the write still waits to be sent. When the next
   slot is still owned by the SSD, the AW stage waits and staging fills
   behind it.
 
@@ -750,8 +855,9 @@ Written end
   and shows ``at recorded end`` in its status.
 
 Busy and filled playback slots
-  A playback ring slot is busy from the issue of an NVMe read into it until
-  that read's completion, whatever has happened to the stream since. New
+  A playback ring slot is busy from the push of an NVMe read into the
+  scheduler queue until that read's completion, whatever has happened to
+  the stream since. New
   NVMe reads fill the ring in order and wait at a busy slot rather than
   skip it, because an old read can still be writing DRAM after a seek. A
   completion fills a slot only if the slot is still waiting for it, meaning
