@@ -134,8 +134,8 @@ run has no result, and a case marked not covered has no test yet.
        ahead of an earlier deadline.
      - serious
      - After an issue both tree stages are held invalid until the popped
-       queue's new head has loaded (7 cycles, against one issue needed every
-       64).
+       queue's new head has loaded (7 cycles, or 8 when a push into the
+       same direction meets the issue, against one issue needed every 64).
      - ``test=backpressure``, 2,000-cycle hold-off on ``nvme_cmd_ready``,
        with the SSD model failing a CID issued twice. Issue order across
        streams and the equal-deadline tie are not checked at the ports.

@@ -536,11 +536,80 @@ directions. It must:
   every read whose block starts at or past the end of the stream's share
   (2,196 cycles for read 3 at P = 6, 1,684 for read 2 at P = 8 and 2,196
   for read 2 at P = 12). Each cycle later costs the stream 1/P beat of
-  level for the rest of the session. The specification's section SSD
-  service times gives the figure for every P;
+  level for the rest of the session. The table gives the figure for
+  every P;
 * make the data of a read visible in DRAM to the engine's AXI reads before
   it returns the completion;
 * echo the CID unchanged. Completions may come in any order.
+
+.. list-table:: SSD reads after a start or seek
+   :header-rows: 1
+
+   * - P
+     - Share (beats)
+     - First read past the share
+     - Latest completion after read 1 (cycles)
+     - Added for each later read (cycles)
+   * - 1
+     - 1,024
+     - 9
+     - 1,684
+     - 128
+   * - 2
+     - 512
+     - 5
+     - 1,684
+     - 256
+   * - 3
+     - 340
+     - 4
+     - 1,812
+     - 384
+   * - 4
+     - 256
+     - 3
+     - 1,684
+     - 512
+   * - 5
+     - 204
+     - 3
+     - 1,940
+     - 640
+   * - 6
+     - 168
+     - 3
+     - 2,196
+     - 768
+   * - 7
+     - 144
+     - 3
+     - 2,452
+     - 896
+   * - 8
+     - 128
+     - 2
+     - 1,684
+     - 1,024
+   * - 9
+     - 112
+     - 2
+     - 1,812
+     - 1,152
+   * - 10
+     - 100
+     - 2
+     - 1,940
+     - 1,280
+   * - 11
+     - 92
+     - 2
+     - 2,068
+     - 1,408
+   * - 12
+     - 84
+     - 2
+     - 2,196
+     - 1,536
 
 Sustained run
 -------------
