@@ -75,7 +75,8 @@
       "+test=gaps",
       "+test=queues",
       "+test=replay",
-      "+test=follow"
+      "+test=follow",
+      "+test=laps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1060,7 +1060,7 @@ Known limits
 Verification
 ------------
 
-The self-checking testbench has ten runs, selected by ``test=NAME``.
+The self-checking testbench has eleven runs, selected by ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1125,6 +1125,16 @@ The self-checking testbench has ten runs, selected by ``test=NAME``.
        recorded end`` set. With ``pb_tready`` held low until its ring is
        full the bit must read clear, and once the port drains again the
        stream must come back to the written end with no underrun
+   * - ``test=laps``
+     - Four capture streams record extents of one to nine packets, closed by
+       timestamp jumps. Playback runs at P = 1 with 300 cycles of DRAM read
+       latency and at P = 2, 3 and 4 with 1,000 to 1,100, so the 16 ring
+       slots hold fewer beats than the share and a whole lap of the ring is
+       in flight. One stream at P = 3 and one at P = 4 are started without a
+       position. Every stream must send exactly the recorded packets with
+       their recorded timestamps and then wait silent at the recorded end,
+       and the DRAM model fails any read-ahead burst copied twice from one
+       NVMe read of its ring slot
 
 Two more checks run outside sign-off, which builds the bench at the default
 size only and forbids parameter overrides in it. ``make bench-streams12``

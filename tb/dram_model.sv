@@ -27,8 +27,6 @@ module dram_model (
   random_stream rng;
   initial rng = new("dram");
 
-  localparam int READ_LATENCY = 640;
-
   class write_burst;
     logic [39:0] address;
     logic [255:0] data[PACKET_BEATS];
@@ -68,6 +66,7 @@ module dram_model (
       r_beat = 0;
       dram_mem.delete();
       dram_pending_slot.delete();
+      dram_copied.delete();
     end else begin
 
       // Write address
@@ -136,7 +135,7 @@ module dram_model (
         longint unsigned key;
         burst = new;
         burst.address = araddr;
-        burst.due = cycle + READ_LATENCY - 1;
+        burst.due = cycle + longint'(dram_read_latency) - 1;
         burst.stream = scoreboard.playback_stream_of(araddr);
         burst.error_beat = -1;
         if (dram_rresp_errors > 0) begin
@@ -151,7 +150,11 @@ module dram_model (
           fail($sformatf("read-ahead from 0x%010h while an NVMe read into that ring slot is outstanding", araddr));
         end else if (!ssd_slot_filled.exists(key)) begin
           fail($sformatf("read-ahead from 0x%010h, a ring slot no NVMe read has completed into", araddr));
+        end else if (dram_copied.exists(64'(araddr >> 7))) begin
+          fail($sformatf("read-ahead from 0x%010h a second time since the last NVMe read into that ring slot", araddr),
+               "read-ahead copy");
         end else begin
+          dram_copied[64'(araddr >> 7)] = 1;
           scoreboard.readahead_burst(araddr);
         end
         r_queue.push_back(burst);

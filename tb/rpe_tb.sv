@@ -371,6 +371,40 @@ module rpe_tb;
     end
   end
 
+  // Ring slots with read-ahead bursts in flight
+  // A stream whose 16 ring slots all have bursts in flight has brought its read
+  // pointer round the ring to a slot that is still being copied.
+  int slot_bursts[longint unsigned];
+  longint unsigned burst_slots[$];
+  int ring_laps[STREAM_IDS];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_bursts.delete();
+      burst_slots.delete();
+    end else begin
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast && burst_slots.size() > 0) begin
+        slot_bursts[burst_slots.pop_front()]--;
+      end
+      if (m_axi_arvalid && m_axi_arready) begin
+        int p;
+        int busy;
+        longint unsigned key;
+        key = slot_key(m_axi_araddr);
+        burst_slots.push_back(key);
+        if (slot_bursts.exists(key)) slot_bursts[key]++;
+        else slot_bursts[key] = 1;
+        p = scoreboard.playback_stream_of(m_axi_araddr);
+        busy = 0;
+        for (int slot = 0; p >= 0 && slot < RING_SLOTS; slot++) begin
+          key = slot_key(scoreboard.pb_ring_base[p] + 40'(slot * 4096));
+          if (slot_bursts.exists(key) && slot_bursts[key] > 0) busy++;
+        end
+        if (busy == RING_SLOTS) ring_laps[p]++;
+      end
+    end
+  end
+
   // Watchdog
   longint unsigned watchdog_cycles = 200000;
 
@@ -2092,6 +2126,117 @@ module rpe_tb;
     scoreboard.final_check(1);
   endtask
 
+  // Run: read-ahead laps of a small ring
+  // Extents of one to nine packets leave the 16 ring slots holding fewer beats
+  // than the share, and a long DRAM read latency keeps a whole lap of the ring in
+  // flight, so the read pointer comes back to slots whose bursts have not landed.
+  task automatic record_extents(int source, int lengths[$], int packets);
+    logic [63:0] user;
+    int count;
+    set_capture(enable_mask | (MAX_STREAMS'(1) << source));
+    cap_auto_mask = '0;
+    user = cap_next_user[source];
+    count = 0;
+    for (int n = 0; packets > 0 && n < index_entries; n++) begin
+      for (int i = 0; i < lengths[n % lengths.size()] && packets > 0; i++) begin
+        cap_queue.push_back(new_packet(PACKET_GOOD, source, user));
+        user += 64'd16;
+        packets--;
+      end
+      user += 64'(rng.range(1, 50));
+      count++;
+    end
+    while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
+    cap_next_user[source] = user;
+    set_capture(enable_mask & ~(MAX_STREAMS'(1) << source));
+    $display("source %0d recorded %0d extents", source, count);
+  endtask
+
+  // Streams with a source below 0 are started without a position, so they count
+  // in P and take no part.
+  task automatic lap_session(logic [MAX_STREAMS-1:0] mask, int sources[$], int firsts[$], int latency);
+    logic [MAX_STREAMS-1:0] playing;
+    longint unsigned wanted[STREAM_IDS];
+    logic [31:0] underruns;
+    logic [31:0] value;
+    int unsigned failures;
+    string what;
+    int laps;
+    int stream;
+    int latency_before;
+    what = $sformatf("laps at P = %0d, DRAM read latency %0d", $countones(mask), latency);
+    failures = fail_count;
+    playing = '0;
+    stream = 0;
+    for (int i = 0; i < sources.size(); i++) begin
+      while (!mask[stream]) stream++;
+      if (sources[i] >= 0) begin
+        seek(stream, sources[i], scoreboard.extent_ts[{32'(sources[i]), 32'(firsts[i])}]);
+        wanted[stream] = scoreboard.recorded_beats_from(sources[i], longint'(firsts[i]) * EXTENT_BLOCKS);
+        playing[stream] = 1'b1;
+      end
+      ring_laps[stream] = 0;
+      stream++;
+    end
+    reg_read(REG_PB_UNDERRUNS, underruns);
+    latency_before = dram_read_latency;
+    dram_read_latency = latency;
+    playback_start(mask);
+    wait_each(playing, wanted, 40000, what);
+    wait_cycles(800);
+
+    // Played out, silent at the recorded end
+    laps = 0;
+    for (int p = 0; p < streams; p++) begin
+      if (playing[p]) begin
+        if (scoreboard.playback[p].current.beats != wanted[p]) begin
+          fail($sformatf("%s: stream %0d played %0d beats, expected %0d", what, p,
+                         scoreboard.playback[p].current.beats, wanted[p]));
+        end
+        reg_expect_masked(pb_reg(p, PB_STREAM_STATUS), 32'h7, 32'h7, $sformatf("PB_STREAM_STATUS(%0d), %s", p, what));
+        $display("%s: stream %0d played %0d beats, %0d read-ahead bursts issued with its whole ring in flight",
+                 what, p, scoreboard.playback[p].current.beats, ring_laps[p]);
+        laps += ring_laps[p];
+      end
+    end
+    reg_read(REG_PB_UNDERRUNS, value);
+    $display("%s: %0d underruns, %0d failures", what, value - underruns, fail_count - failures);
+    if (laps == 0) fail($sformatf("%s: no stream had its whole ring in flight", what));
+    playback_stop(mask);
+    wait_cycles(20);
+    dram_read_latency = latency_before;
+  endtask
+
+  task automatic run_laps();
+    int quarter;
+    int mixed_quarter;
+    watchdog_cycles = 150000;
+    power_up();
+    configure(64);
+    ssd_exec_min = 5;
+    ssd_exec_max = 20;
+    ssd_cpl_min = 0;
+    ssd_cpl_max = 10;
+
+    // Short extents of four sources
+    record_extents(0, '{1}, 120);
+    record_extents(1, '{9, 1, 1, 1, 1, 1, 1}, 120);
+    record_extents(2, '{2, 1, 1}, 120);
+    record_extents(3, '{1, 1, 1, 2}, 120);
+    wait_all_written();
+    check_counters(0, 0, 0);
+    quarter = int'(scoreboard.capture[0].extent_count / 4);
+    mixed_quarter = int'(scoreboard.capture[2].extent_count / 4);
+
+    // One-packet extents at P = 1, then short blocks at P = 2, 3 and 4
+    lap_session(MAX_STREAMS'('b1), '{0}, '{0}, 300);
+    lap_session(MAX_STREAMS'('b11), '{1, 2}, '{0, 0}, 1000);
+    lap_session(MAX_STREAMS'('b111), '{3, 2, -1}, '{0, mixed_quarter, 0}, 1000);
+    lap_session(MAX_STREAMS'('b1111), '{0, 0, 0, -1}, '{0, quarter, 2 * quarter, 0}, 1100);
+    check_counters(0, 0, 0);
+    scoreboard.final_check(1);
+  endtask
+
   // Test selection
   string test_name;
 
@@ -2121,6 +2266,7 @@ module rpe_tb;
       "queues": run_queues();
       "replay": run_replay();
       "follow": run_follow();
+      "laps": run_laps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -49,10 +49,12 @@ package rpe_tb_pkg;
   longint unsigned dram_write_stall_until = 0;
   int dram_b_latency_min = 3;
   int dram_b_latency_max = 24;
+  int dram_read_latency = 640;
   int dram_bresp_errors = 0;
   int dram_rresp_errors = 0;
   logic [255:0] dram_mem[longint unsigned];
   int dram_pending_slot[longint unsigned];
+  bit dram_copied[longint unsigned];
 
   // SSD model
   int ssd_cmd_ready_pct = 100;

@@ -106,6 +106,7 @@ module ssd_model (
           if (ssd_read_outstanding.exists(key)) ssd_read_outstanding[key]++;
           else ssd_read_outstanding[key] = 1;
           if (ssd_slot_filled.exists(key)) ssd_slot_filled.delete(key);
+          for (int i = 0; i < BLOCK_BEATS / 4; i++) dram_copied.delete(64'(command.address >> 7) + i);
           if (ssd_read_status_errors > 0) begin
             job.status = 15'h0004;
             ssd_read_status_errors--;
