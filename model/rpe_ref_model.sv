@@ -393,11 +393,13 @@ package rpe_ref_pkg;
       end
     endfunction
 
-    function bit unresolved(int s);
+    function int unsigned unresolved(int s);
+      int unsigned count;
+      count = 0;
       foreach (capture[s].events[i]) begin
-        if (capture[s].events[i].kind == EVENT_PACKET && capture[s].events[i].packet.resolution == 0) return 1;
+        if (capture[s].events[i].kind == EVENT_PACKET && capture[s].events[i].packet.resolution == 0) count++;
       end
-      return 0;
+      return count;
     endfunction
 
     function void open_extent(int s, logic [63:0] user);
@@ -639,11 +641,14 @@ package rpe_ref_pkg;
       return longint'(c.extent_count) * EXTENT_BLOCKS;
     endfunction
 
-    // Every closed block has its NVMe write completed and nothing is open
+    // Every packet resolved, every closed block written to the SSD and nothing open
     function bit all_written(int s);
+      return blocks_written(s) && !capture[s].open && unresolved(s) == 0;
+    endfunction
+
+    function bit blocks_written(int s);
       void'(written_end(s));
-      return !capture[s].open && capture[s].waiting_command.size() == 0 && capture[s].written_order.size() == 0
-             && capture[s].bursts.size() == 0;
+      return capture[s].waiting_command.size() == 0 && capture[s].written_order.size() == 0 && capture[s].bursts.size() == 0;
     endfunction
 
     // Recorded extents as playback walks them

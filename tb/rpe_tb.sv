@@ -1504,15 +1504,43 @@ module rpe_tb;
   endtask
 
   // End of recording
+  // A packet that may have overflowed is resolved by a later burst of its stream,
+  // and no burst follows the last packets of a recording. Once capture is idle,
+  // everything else is on the SSD and no burst has come for DRAIN_CYCLES, we take
+  // the rest as dropped, and CAP_OVERFLOW must agree. A packet taken wrongly still
+  // fails when its burst arrives, because the model then expects none.
+  localparam int DRAIN_CYCLES = 1000;
+
   task automatic wait_all_written(int limit = 8000);
     longint unsigned start;
+    int unsigned bursts;
+    int unsigned taken;
+    int quiet;
     bit all;
+    bit drained;
     start = cycle;
+    bursts = scoreboard.bursts_checked;
+    quiet = 0;
     do begin
       @(posedge clk);
       all = 1;
+      drained = cap_auto_mask == 0 && cap_queue.size() == 0 && cap_busy_stream < 0 && cycle >= dram_write_stall_until;
+      taken = 0;
       for (int s = 0; s < streams; s++) begin
         if (!scoreboard.all_written(s)) all = 0;
+        if (!scoreboard.blocks_written(s)) drained = 0;
+        taken += scoreboard.unresolved(s);
+      end
+      quiet = (drained && scoreboard.bursts_checked == bursts) ? quiet + 1 : 0;
+      bursts = scoreboard.bursts_checked;
+
+      // Packets at the end taken as dropped
+      if (taken > 0 && quiet >= DRAIN_CYCLES) begin
+        scoreboard.resolve_all_dropped();
+        $display("%0d packets at the end of the recording taken as dropped at cycle %0d", taken, cycle);
+        reg_expect(REG_CAP_OVERFLOW, scoreboard.overflow_drops,
+                   $sformatf("CAP_OVERFLOW after %0d packets at the end of the recording were taken as dropped", taken));
+        quiet = 0;
       end
     end while (!all && cycle < start + limit);
     if (!all) fail($sformatf("the stopped recording was not all written to the SSD within %0d cycles", limit));
@@ -1971,7 +1999,7 @@ module rpe_tb;
     // Every one-packet extent takes a ring slot of its own, so the 16 slots fill
     // and staging can overflow at a moment that depends on the SSD model's
     // completions. Those packets may be dropped, and the model learns from the
-    // later bursts which ones were.
+    // later bursts which ones were, or from CAP_OVERFLOW for the last ones.
     cap_may_drop = 1;
     for (int i = 0; i < 64; i++) begin
       cap_next_user[3] += 64'd48 + 64'(i % 3) * 16;
@@ -1982,7 +2010,6 @@ module rpe_tb;
     while (cap_queue.size() > 0 || cap_busy_stream >= 0) @(posedge clk);
     set_capture(enable_mask & ~MAX_STREAMS'('b1000));
     wait_all_written();
-    scoreboard.resolve_all_dropped();
     cap_may_drop = 0;
     reg_read(REG_PB_UNDERRUNS, underruns);
     for (int p = 0; p < streams; p++) replay_seek(p, 3, short_ts[4 * p] + 64'(p));
@@ -2029,7 +2056,6 @@ module rpe_tb;
     wait_cycles(1500);
     set_capture('0);
     wait_all_written();
-    scoreboard.resolve_all_dropped();
     $display("replay: %0d packets lost to overflow", scoreboard.overflow_drops);
     check_counters(0, 0, 0);
 
