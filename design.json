@@ -60,6 +60,7 @@
       "tb/dram_model.sv",
       "tb/ssd_model.sv",
       "tb/axil_driver.sv",
+      "tb/config_copy.sv",
       "tb/rpe_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,8 @@
       "+test=queues",
       "+test=replay",
       "+test=follow",
-      "+test=laps"
+      "+test=laps",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/specification.rst",

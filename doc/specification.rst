@@ -1060,7 +1060,7 @@ Known limits
 Verification
 ------------
 
-The self-checking testbench has eleven runs, selected by ``test=NAME``.
+The self-checking testbench has twelve runs, selected by ``test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1135,6 +1135,16 @@ The self-checking testbench has eleven runs, selected by ``test=NAME``.
        their recorded timestamps and then wait silent at the recorded end,
        and the DRAM model fails any read-ahead burst copied twice from one
        NVMe read of its ring slot
+   * - ``test=reset_race``
+     - A read accepted at the ``cfg_clk`` edge where ``cfg_rst_n`` falls,
+       after an answered full-strobe write. A copy of the configuration path
+       (reset synchronizer, AXI4-Lite front end and register file) on the
+       bench's clocks models the race: in 64 trials each front-end flop and
+       the synchronizer's first assertion flop keep their old value or take
+       the new one, bit by bit. Every configuration word must read back as
+       written, and no playback or seek command may be raised. The design
+       itself gets ``cfg_rst_n`` 5 ps before and 1 ps after the accepting
+       edge while it records, and every word is read back
 
 Two more checks run outside sign-off, which builds the bench at the default
 size only and forbids parameter overrides in it. ``make bench-streams12``

@@ -290,6 +290,12 @@ module rpe_tb;
     .rresp     (s_axil_rresp)
   );
 
+  config_copy u_config_copy (
+    .clk     (clk),
+    .cfg_clk (cfg_clk),
+    .rst_n   (rst_n)
+  );
+
   // Channel rules
   handshake_check #(.WIDTH(325), .NAME("cap")) u_check_cap (
     .clk (clk), .in_reset (!rst_n), .valid (cap_tvalid), .ready (cap_tready),
@@ -1330,6 +1336,240 @@ module rpe_tb;
     scoreboard.final_check(0);
   endtask
 
+  // Run: reset race
+  // A read is accepted at the cfg_clk edge where cfg_rst_n falls. The design gets
+  // cfg_rst_n just before and just after that edge. The configuration copy gets it
+  // just after, and then every flop of its front end resolves bit by bit to its
+  // value from before or after the edge. Either way the read must have no effect.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] mask;
+    string name;
+  } config_word;
+
+  config_word race_words[$];
+  logic [31:0] race_expected[logic [11:0]];
+
+  function automatic void add_word(logic [11:0] address, logic [31:0] mask, string name);
+    config_word word;
+    word.address = address;
+    word.mask = mask;
+    word.name = name;
+    race_words.push_back(word);
+  endfunction
+
+  function automatic void list_words();
+    race_words.delete();
+    for (int s = 0; s < streams; s++) begin
+      add_word(cap_reg(s, CAP_RING_LO), 32'hFFFF_F000, $sformatf("CAP_RING_BASE_LO(%0d)", s));
+      add_word(cap_reg(s, CAP_RING_HI), 32'h0000_00FF, $sformatf("CAP_RING_BASE_HI(%0d)", s));
+      add_word(cap_reg(s, CAP_LBA_LO), 32'hFFFF_FFFF, $sformatf("CAP_LBA_BASE_LO(%0d)", s));
+      add_word(cap_reg(s, CAP_LBA_HI), 32'h0000_FFFF, $sformatf("CAP_LBA_BASE_HI(%0d)", s));
+      add_word(cap_reg(s, CAP_REGION), 32'h0000_FFFF, $sformatf("CAP_REGION(%0d)", s));
+      add_word(pb_reg(s, PB_RING_LO), 32'hFFFF_F000, $sformatf("PB_RING_BASE_LO(%0d)", s));
+      add_word(pb_reg(s, PB_RING_HI), 32'h0000_00FF, $sformatf("PB_RING_BASE_HI(%0d)", s));
+    end
+    add_word(REG_CAP_ENABLE, 32'(every_stream), "CAP_ENABLE");
+    add_word(REG_SEEK_TIME_LO, 32'hFFFF_FFFF, "SEEK_TIME_LO");
+    add_word(REG_SEEK_TIME_HI, 32'hFFFF_FFFF, "SEEK_TIME_HI");
+    add_word(REG_RD_DEADLINE, 32'hFFFF_FFFF, "RD_DEADLINE");
+    add_word(REG_WR_DEADLINE, 32'hFFFF_FFFF, "WR_DEADLINE");
+  endfunction
+
+  // Design values from the configure task
+  function automatic logic [31:0] design_value(int index);
+    int s;
+    s = index / 7;
+    if (index < 7 * streams) begin
+      case (index % 7)
+        0: return scoreboard.cap_ring_base[s][31:0];
+        1: return 32'(scoreboard.cap_ring_base[s][39:32]);
+        2: return scoreboard.cap_lba_base[s][31:0];
+        3: return 32'(scoreboard.cap_lba_base[s][47:32]);
+        4: return 32'(scoreboard.cap_region[s]);
+        5: return scoreboard.pb_ring_base[s][31:0];
+        default: return 32'(scoreboard.pb_ring_base[s][39:32]);
+      endcase
+    end
+    case (index - 7 * streams)
+      0: return 32'(enable_mask);
+      1, 2: return 0;
+      3: return 4096;
+      default: return 8192;
+    endcase
+  endfunction
+
+  task automatic design_race(bit late);
+    axil_request request;
+    reg_write(REG_CAP_ENABLE, 32'(enable_mask));
+    request = post_read(cap_reg(2, CAP_LBA_LO));
+    do begin
+      @(posedge cfg_clk);
+      #0.001;
+    end while (!s_axil_arready);
+    if (late) begin
+      @(posedge cfg_clk);
+      #0.001;
+    end else begin
+      #(2.0 * period_ns - 0.006);
+    end
+    cfg_rst_n = 1'b0;
+    repeat (16) @(posedge cfg_clk);
+    #(period_ns / 3.0);
+    cfg_rst_n = 1'b1;
+    wait_cycles(8);
+    if (!request.aborted) fail($sformatf("read across cfg_rst_n answered %0d", request.resp));
+    foreach (race_words[i]) begin
+      reg_expect_masked(race_words[i].address, design_value(i) & race_words[i].mask, race_words[i].mask,
+                        $sformatf("%s after cfg_rst_n %s the accepting edge", race_words[i].name, late ? "at" : "before"));
+    end
+  endtask
+
+  // Copy access with its answer checked
+  task automatic copy_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] value);
+    logic [1:0] resp;
+    u_config_copy.access(write, address, data, resp, value);
+    if (resp != OKAY) fail($sformatf("copy: %s of 0x%03h answered %0d", write ? "write" : "read", address, resp));
+  endtask
+
+  task automatic copy_configure();
+    logic [31:0] value;
+    logic [31:0] answer;
+    foreach (race_words[i]) begin
+      value = rng.next() & race_words[i].mask;
+      if (race_words[i].address == REG_CAP_ENABLE) value = 32'(every_stream);
+      race_expected[race_words[i].address] = value;
+      copy_access(1, race_words[i].address, value, answer);
+    end
+  endtask
+
+  // Outputs first, then every word through the port. A word found changed is
+  // written back so that the next trial starts from the written configuration.
+  task automatic copy_check(int trial, string mix, output bit disturbed);
+    logic [31:0] value;
+    logic [31:0] held[logic [11:0]];
+    int s;
+    disturbed = 0;
+    for (int index = 0; index < race_words.size(); index++) begin
+      s = index / 7;
+      if (index < 7 * streams) begin
+        case (index % 7)
+          0: value = {u_config_copy.cap_ring_base[s][19:0], 12'h000};
+          1: value = 32'(u_config_copy.cap_ring_base[s][27:20]);
+          2: value = u_config_copy.cap_lba_base[s][31:0];
+          3: value = 32'(u_config_copy.cap_lba_base[s][47:32]);
+          4: value = 32'(u_config_copy.cap_region_extents[s]);
+          5: value = {u_config_copy.pb_ring_base[s][19:0], 12'h000};
+          default: value = 32'(u_config_copy.pb_ring_base[s][27:20]);
+        endcase
+      end else begin
+        case (index - 7 * streams)
+          0: value = 32'(u_config_copy.cap_enable);
+          1: value = u_config_copy.seek_time[31:0];
+          2: value = u_config_copy.seek_time[63:32];
+          3: value = u_config_copy.rd_deadline;
+          default: value = u_config_copy.wr_deadline;
+        endcase
+      end
+      held[race_words[index].address] = value;
+    end
+    foreach (race_words[i]) begin
+      logic [11:0] address;
+      address = race_words[i].address;
+      copy_access(0, address, 0, value);
+      if (held[address] !== race_expected[address] || (value & race_words[i].mask) !== race_expected[address]) begin
+        fail($sformatf("copy trial %0d: %s (0x%03h) holds 0x%08h and reads 0x%08h, written 0x%08h; the racing edge left %s",
+                       trial, race_words[i].name, address, held[address], value, race_expected[address], mix));
+        disturbed = 1;
+        copy_access(1, address, race_expected[address], value);
+      end
+    end
+  endtask
+
+  localparam int RACE_TRIALS = 64;
+
+  task automatic run_reset_race();
+    int disturbed_trials;
+    int raised_trials;
+    int commands_before;
+    int requests_before;
+    watchdog_cycles = 150000;
+    first_user = 64'h5555_5555_5555_5000;
+    list_words();
+    power_up();
+    configure(64);
+    start_capture(every_stream, first_user);
+    wait_cycles(1500);
+
+    // The design, while it records
+    design_race(0);
+    design_race(1);
+    wait_cycles(500);
+    check_counters(0, 0, 0);
+
+    // The copy, trial by trial
+    u_config_copy.cfg_rst_n = 1'b1;
+    wait_cycles(8);
+    copy_configure();
+    disturbed_trials = 0;
+    raised_trials = 0;
+    for (int trial = 0; trial < RACE_TRIALS; trial++) begin
+      config_word previous;
+      config_word target;
+      front_bits pick;
+      bit seen;
+      bit disturbed;
+      string mix;
+      logic [31:0] value;
+      logic [63:0] bits;
+
+      // The first two trials are the mix that the old front end fails on: the
+      // state, req_valid, req_addr and the readies take the accept while
+      // req_write and req_wdata keep the answered write to CAP_ENABLE.
+      if (trial < 2) begin
+        previous = race_words[7 * streams];
+        target = race_words[2 * 7 + 2];
+        pick = '1;
+        pick.req_write = 1'b0;
+        pick.req_wdata = '0;
+        seen = trial[0];
+      end else begin
+        previous = race_words[rng.range(0, race_words.size() - 1)];
+        target = race_words[rng.range(0, race_words.size() - 1)];
+        bits = {rng.next(), rng.next()};
+        pick = bits[$bits(front_bits)-1:0];
+        seen = rng.next() % 2;
+      end
+
+      copy_access(1, previous.address, race_expected[previous.address], value);
+      commands_before = u_config_copy.commands;
+      requests_before = u_config_copy.requests;
+      u_config_copy.race(target.address, pick, seen, mix);
+      repeat (15) @(posedge cfg_clk);
+      #(period_ns / 3.0);
+      u_config_copy.cfg_rst_n = 1'b1;
+      wait_cycles(8);
+      if (u_config_copy.requests != requests_before) raised_trials++;
+
+      if (u_config_copy.commands != commands_before) begin
+        fail($sformatf("copy trial %0d: a playback or seek command was raised; the racing edge left %s", trial, mix));
+      end
+      copy_check(trial, mix, disturbed);
+      if (disturbed) disturbed_trials++;
+      if (trace) $display("copy trial %0d, read of %s: %s", trial, target.name, mix);
+    end
+    $display("reset race: %0d trials on the copy, %0d with a request sent to clk after the racing edge, %0d left the configuration changed",
+             RACE_TRIALS, raised_trials, disturbed_trials);
+
+    // The design kept recording throughout
+    wait_cycles(1500);
+    check_counters(0, 0, 0);
+    foreach (race_words[i]) begin
+      reg_expect_masked(race_words[i].address, design_value(i) & race_words[i].mask, race_words[i].mask, race_words[i].name);
+    end
+    scoreboard.final_check(0);
+  endtask
+
   // Run: fewer playing streams than STREAMS
   task automatic fewer_session(logic [MAX_STREAMS-1:0] mask, int block, int source_offset, int share, int cycles_count,
                                logic [MAX_STREAMS-1:0] stop_mask);
@@ -2293,6 +2533,7 @@ module rpe_tb;
       "replay": run_replay();
       "follow": run_follow();
       "laps": run_laps();
+      "reset_race": run_reset_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -22,6 +22,17 @@ package rpe_tb_pkg;
     bit accepted_in_reset;
   endclass
 
+  // Front-end flops of the reset race, as one vector to mix bit by bit
+  typedef struct packed {
+    logic [7:0]  state;
+    logic        req_valid;
+    logic        req_write;
+    logic [11:0] req_addr;
+    logic [31:0] req_wdata;
+    logic        req_full_strobe;
+    logic [2:0]  ready;
+  } front_bits;
+
   axil_request axil_write_queue[$];
   axil_request axil_read_queue[$];
   int axil_bready_pct = 100;
