@@ -265,9 +265,15 @@ run has no result, and a case marked not covered has no test yet.
        half-reset address or value.
      - serious
      - The logic resets are synchronized on assertion as well as release.
-       The immediate reset only gates ports.
+       The immediate reset closes the AXI4-Lite readies, so a ``cfg_rst_n``
+       near an accepting edge can still leave the front end's state and
+       request registers mixed. An accepted access therefore waits two
+       more ``cfg_clk`` edges, through Gray-coded states, and goes to
+       ``clk`` only if the synchronized reset has not been seen by then.
      - ``test=resets``, ``cfg_rst_n`` alone swept over 14 offsets of a
-       write and a read with the register read back. The reset paths are
-       ordinary synchronous paths from the ``rst_sync`` outputs, timed in
-       sign-off's setup and hold items in both modes at every corner, which
-       passed on run ``eco-band``.
+       write and a read with the register read back. ``test=reset_race``
+       mixes old and new values of every front-end flop at the accepting
+       edge in 64 trials and reads every configuration word back. The reset
+       paths are ordinary synchronous paths from the ``rst_sync`` outputs,
+       timed in sign-off's setup and hold items in both modes at every
+       corner.

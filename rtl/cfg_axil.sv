@@ -45,13 +45,15 @@ module cfg_axil (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // Each step changes one state bit, so a state flop that resolves alone at the
+  // edge where cfg_rst_n falls leaves ACCEPT, SETTLE or IDLE, never CHECK.
   typedef enum logic [2:0] {
-    IDLE,
-    ACCEPT,
-    SETTLE,
-    CHECK,
-    WAIT,
-    RESPOND
+    IDLE    = 3'b000,
+    ACCEPT  = 3'b001,
+    SETTLE  = 3'b011,
+    CHECK   = 3'b111,
+    WAIT    = 3'b110,
+    RESPOND = 3'b100
   } state_t;
 
   // Encoding as written, so that the state flops keep their RTL names
