@@ -116,6 +116,7 @@ It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,muta
 | `floorplan-final`, `floorplan-final-selftest` | fixed outline, keep-outs, pin edges, layers, chains | `scripts/check_floorplan.py` on the placed database, which reports the utilization, and on the tree step's database, whose chains are those of the final netlist |
 | `sram-test`, `sram-test-selftest` | a write replaces the word in every SRAM wrapper | `tb/sram/sram_wrapper_tb.sv`, which must fail on the kit's own 256-word models |
 | `bench-streams12` | the workload and fewer streams at `STREAMS` = 12 | `tb/streams/run.py` builds the bench at twelve streams (P = 9 to 12) |
+| `scan-en-timing`, `scan-en-timing-selftest` | `scan_en` timed in `shift` | `scripts/scan_en_timing.tcl` on `6_final.odb` with the `shift` SDC: every SE pin of the scan flops and clock gates must have a setup and a hold check from `scan_en`; the self-test appends `set_case_analysis 1` on `scan_en` (`tests/cases/scan_en_case_bad.sdc`) and must see every pin untimed |
 
 Each self-test runs its check on a damaged copy from `tests/cases/` or a known bad model and must see it fail. In run `release-1.3`, every own check ran on the final database and each passed, the last five with `make` after the make run was stopped. The lockstep simulation starts both designs with every register at 0 and compares every output bit, so it does not judge unknowns, which the reset simulation does. The SDC sets no clock-path slew limit, so the clock report does not judge clock slew; sign-off's clocks check does (60 ps at TT). `scripts/clock_slew.tcl` holds the tree to that bar on placement parasitics after the tree step, and to 51 ps on global-route parasitics before detailed routing, because placement parasitics read routed leaf nets up to 1.52 times low on run `release-1.1` (`runs/clock-slew.rst`). On run `release-1.2` the second bar read 41.3 ps and the routed tree 41.1 ps, and on run `release-1.3` 36.0 and 36.3 ps. `make signoff` fails if any own check fails or the sign-off command does not end in SIGNOFF PASS or OPEN.
 
@@ -140,4 +141,4 @@ Run `release-1.3` left nothing in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL was frozen at commit ec75b20. Two changes followed. The first is the replay of short extents, whose reason is review case SR-4 and the failing runs `test=replay`, `test=gaps` and `test=errors` on the frozen RTL (each stopped at the first NVMe read past the end of a short extent). The second pins the written encoding of the eleven registers that Yosys takes for state machines (`fsm_encoding = "none"`). Its reason is sign-off's `rtl` report on release 1.0, where the state flops that synthesis had recoded were left without a partner and everything they fed was reported different (`runs/rtl-pairing.rst`). It changes neither function nor encoding. The earlier changes before the freeze were called for by runs: a plain register stage for the port channels whose receiver is always ready, registered drop events ahead of two 32-bit counters, and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ec75b20. Four changes followed. The first is the replay of short extents, whose reason is review case SR-4 and the failing runs `test=replay`, `test=gaps` and `test=errors` on the frozen RTL (each stopped at the first NVMe read past the end of a short extent). The second pins the written encoding of the eleven registers that Yosys takes for state machines (`fsm_encoding = "none"`). Its reason is sign-off's `rtl` report on release 1.0, where the state flops that synthesis had recoded were left without a partner and everything they fed was reported different (`runs/rtl-pairing.rst`). It changes neither function nor encoding. The third keeps a ring slot whose last burst has been requested out of the read-ahead engine's read pointer until that burst lands, so that each slot is copied once for each NVMe read into it; its reason is `test=laps`, which fails on the RTL before it with a burst copied twice and packets one ring lap old. The fourth makes the AXI4-Lite front end wait two more `cfg_clk` edges, through Gray-coded states, before a request goes to `clk`, and only if its synchronized reset has not been seen; its reason is `test=reset_race`, which fails on the RTL before it with configuration registers that nobody addressed written (`runs/release-1.4.rst`). The earlier changes before the freeze were called for by runs: a plain register stage for the port channels whose receiver is always ready, registered drop events ahead of two 32-bit counters, and resets for the control outputs that the four-state reset simulation found unknown. Later RTL changes need a reason from a report, a review or a failing test.
