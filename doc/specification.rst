@@ -1194,7 +1194,7 @@ index in time. Builds of seven to eleven streams are not run.
    * - ``FIGURE seek_cycles_max``
      - at most 24
      - 20
-     - 20
+     - 24
 
 The figures at eight streams come from a run of the bench under sign-off
 at commit 6e93664, before the default moved to six, and those at six from
@@ -1202,3 +1202,7 @@ at commit 6e93664, before the default moved to six, and those at six from
 the commit that added the end-of-recording checks, which also gave 99.5% of
 lines and 98.5% of branches covered and 28 of 30 mutants caught (20 of 20 in
 control logic).
+The seek figure at six streams comes from the bench item of
+``signoff run`` at commit 761a720, where an access takes two more ``cfg_clk``
+cycles to reach ``clk``, so the ``SEEK_STATUS`` read that ends the count comes
+later. The other figures at six streams are unchanged in that run.

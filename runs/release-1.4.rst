@@ -1,0 +1,138 @@
+Release 1.4: read-ahead laps, the cfg_rst_n accept race and scan_en timing
+==========================================================================
+
+Release 1.4 mends three faults of release 1.3. Two are in the RTL and have a
+bench run each that fails before the mend and passes after it. The third is in
+the ``shift`` constraints and has an own check of the final database. The
+layout run of this record, ``layout-1.4``, was made before the second RTL mend
+was complete, so the release RTL has not been laid out (see Layout run).
+
+Read-ahead laps
+---------------
+
+The read-ahead engine let a stream request a burst whenever the slot at its
+read pointer was filled, and a slot's filled flag cleared only when its last
+burst landed. When the 16 ring slots hold fewer beats than the share
+(one-packet extents, short last blocks, P of 1 to 4), the read pointer comes
+round the ring inside the share and reaches a slot that is still being
+copied. It copied the slot a second time, and the NVMe read of a later extent
+then went into that slot while the second copy was in flight, so playback sent
+a packet one ring lap old with the timestamp of the packet that belonged there.
+With one-packet extents at P = 1 this needs DRAM reads above about 256 cycles.
+
+The engine now keeps a ``requested`` bit per slot. It is set when the slot's
+last burst is accepted and cleared when that burst lands or the stream drops
+what it has in flight, and a stream requests only at a slot that is filled and
+not requested. The slot stays filled, so closed to NVMe reads, until its last
+burst lands. After a drop the read pointer restarts at the NVMe request slot
+with nothing filled, so it reaches a slot again only after a new NVMe read,
+which waits for the old bursts at the oldest landing slot.
+
+``test=laps`` records extents of one to nine packets on four streams and plays
+them at P = 1 with 300 cycles of DRAM read latency and at P = 2 to 4 with 1,000
+to 1,100, with data and timestamps compared beat by beat. The DRAM model fails
+any burst copied twice from one NVMe read of its slot, and each session must
+reach a whole ring in flight.
+
+=================================  ==========================================
+Bench (sign-off's bench item)      ``test=laps``
+=================================  ==========================================
+RTL of 0f6306d (release 1.3)       FAIL, 1,957 failures
+RTL of 5d81d5c and later           PASS
+=================================  ==========================================
+
+On the RTL of release 1.3 the first lines are::
+
+  BENCH FAIL at cycle 9198: read-ahead from 0x3400800000 a second time since the last NVMe read into that ring slot
+  BENCH FAIL at cycle 13009: PB_STREAM_STATUS(0), laps at P = 1, DRAM read latency 300 (0x40c) reads 0x00000005, expected 0x00000007 under mask 0x00000007
+  BENCH FAIL at cycle 16314: stream 1 playback beat 368 tuser 01234567fffff530 tag 1200000000001310, expected tuser 01234567fffff530 tag 12000000000015c0 (source 2 extent 17 packet 0)
+
+At P = 1 the fast SSD refilled the slot before the second copy returned, so no
+beat differed there and the copy check and the end status caught it. Packets
+one lap old appear at P = 2.
+
+The cfg_rst_n accept race
+-------------------------
+
+The AXI4-Lite front end ANDed its readies with the immediate ``cfg_clk`` reset
+and built its accepts from the gated readies. The accepts load ``req_valid``,
+the state and the request registers, which ``clk`` reads. A ``cfg_rst_n`` that
+falls just before an accepting edge changes the accept inside the setup window
+of those flops, so each can resolve alone: ``req_valid`` and ``req_addr`` can
+take a read of ``CAP_LBA_BASE_LO(2)`` while ``req_write`` and ``req_wdata``
+keep an answered write of 0x3F, and the register file writes 0x3F there. The
+master is reset with ``cfg_rst_n`` and may drop its valids at the same instant,
+so removing the gate alone does not close the hazard.
+
+An accepted access now waits two more ``cfg_clk`` edges (states ``SETTLE`` and
+``CHECK``) and raises ``req_valid`` only if the synchronizer's first assertion
+flop (``reset_seen``) has not seen the reset. A reset that fell before the
+accepting edge is surely seen at the edge after it, so ``CHECK`` reads it and
+the synchronous reset clears the state at the next edge. The states are Gray
+coded, one bit changing at each step, so a state that resolves alone at the
+racing edge is ``ACCEPT``, ``SETTLE`` or ``IDLE`` and never ``CHECK``. The
+request registers load only at an accept, which cannot come again before the
+reset has ended. An access takes two ``cfg_clk`` cycles longer.
+
+Zero-delay simulation cannot show the race, so ``test=reset_race`` models it
+on a copy of the configuration path (reset synchronizer, front end and
+register file) on the bench's clocks. In 64 trials ``cfg_rst_n`` falls 1 ps
+after the accepting edge of a read that follows an answered full-strobe write,
+and each front-end flop and ``assert_stage[0]`` of the synchronizer then keeps
+its old value or takes the new one, bit by bit. Every configuration word must
+read back as written, and no playback or seek command may be raised. The
+bench may not reach into the design and is also built around the netlists,
+which is why the copy is used.
+
+=================================  ==========================================
+Bench (sign-off's bench item)      ``test=reset_race``
+=================================  ==========================================
+RTL of 0f6306d (release 1.3)       FAIL, 19 failures, 38 of 64 trials sent a
+                                   request to ``clk`` after the racing edge
+RTL of 5d81d5c (two-edge wait,     FAIL, 2 failures, 4 trials sent a request
+binary states)                     and 1 changed the configuration
+RTL of 761a720 (Gray states)       PASS, no trial sent a request
+=================================  ==========================================
+
+On the RTL of release 1.3::
+
+  BENCH FAIL at cycle 5305: copy trial 0: CAP_LBA_BASE_LO(2) (0x148) holds 0x0000003f and reads 0x0000003f, written 0x8ae80961; the racing edge left state 1->2, req_valid 1, req_write 1, req_addr 0x148, req_wdata 0x0000003f, full strobe 1, readies 000, reset seen 0
+
+With the two-edge wait and binary states, ``ACCEPT`` (1) and ``SETTLE`` (2)
+mixed into ``CHECK`` (3) at the racing edge, and ``CHECK`` read a
+``reset_seen`` that was in the same race::
+
+  BENCH FAIL at cycle 12280: copy trial 7: a playback or seek command was raised; the racing edge left state 1->3, req_valid 0, req_write 1, req_addr 0x014, req_wdata 0x0000003f, full strobe 1, readies 000, reset seen 0
+  BENCH FAIL at cycle 56375: copy trial 55: CAP_RING_BASE_HI(3) (0x164) holds 0x000000c7 and reads 0x000000c7, written 0x000000e8; the racing edge left state 1->3, ...
+
+The two extra edges moved one overflow of ``test=replay`` onto the last of 64
+one-packet extents, and the bench could not settle a dropped packet with no
+burst after it, so it waited for it to be written. The bench now settles such
+packets once capture has drained, against ``CAP_OVERFLOW``, and passes on the
+RTL of release 1.3 and of this release. The longest seek of the bench rose
+from 20 to 24 cycles, because the ``SEEK`` write takes two ``cfg_clk`` cycles
+longer to reach ``clk``. The limit is 24.
+
+``clk`` has the same pattern at ``rst_n``: its immediate reset closes the port
+slices, and a counter behind them can take a half-made count at the racing
+edge. Only ``clk`` reads those registers, and the front end answers SLVERR
+for an access whose done it sees together with the ``clk`` reset. By the
+synchronizer's two assertion flops the ``clk`` reset is seen no later than
+the done of an access that read such a count, so the count never reaches the
+master. This is reasoned from the RTL and was not simulated.
+
+scan_en in shift
+----------------
+
+The ``shift`` SDC held ``scan_en`` at 1 with case analysis, and ``func`` holds
+it at 0. A constant starts no path, so sign-off timed nothing from
+``scan_en``: neither the enable tree to the SE pins of the scan flops nor the
+test enables of the clock gates. The ``shift`` SDC now leaves it free, with
+40% of the 5 ns period as input delay, so sign-off times its setup and hold in
+``shift`` at every corner. The flow still repairs its hold in its ``func``
+view at 1.25 ns and drops only its setup there.
+
+``scripts/scan_en_timing.tcl`` (own checks ``scan-en-timing`` and
+``scan-en-timing-selftest``) loads the final database with a ``shift`` SDC and
+fails if any SE pin of a scan flop or clock gate lacks a setup or a hold check
+from ``scan_en``.
