@@ -451,19 +451,21 @@ lockstep-sim-selftest: finish
 	  { echo "lockstep-sim-selftest: no read-back difference"; exit 1; }
 
 # Every SE pin of the scan flops and clock gates timed from scan_en in shift, setup and hold
+# The flow's loader reads an SDC from the results folder, so the SDC is copied there.
 SCAN_EN = $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/scan_en_timing.tcl SCAN_EN_DB=6_final.odb
 
 scan-en-timing: finish
 	mkdir -p $(OWN)
-	SCAN_EN_SDC=$(CURDIR)/$(SHIFT_SDC) $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing > $(OWN)/scan_en_timing.txt 2>&1 || \
+	cp $(SHIFT_SDC) $(RESULTS)/scan_en_shift.sdc
+	SCAN_EN_SDC=scan_en_shift.sdc $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing > $(OWN)/scan_en_timing.txt 2>&1 || \
 	  { grep -E "^(FAIL|scan)" $(OWN)/scan_en_timing.txt; exit 1; }
 	grep -E "^scan" $(OWN)/scan_en_timing.txt
 
 # Shift constraints that hold scan_en at 1 must leave every SE pin untimed
 scan-en-timing-selftest: finish
 	mkdir -p $(OWN)
-	cat $(SHIFT_SDC) tests/cases/scan_en_case_bad.sdc > $(OWN)/scan_en_case_bad.sdc
-	status=0; SCAN_EN_SDC=$(abspath $(OWN))/scan_en_case_bad.sdc $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing_bad \
+	cat $(SHIFT_SDC) tests/cases/scan_en_case_bad.sdc > $(RESULTS)/scan_en_case_bad.sdc
+	status=0; SCAN_EN_SDC=scan_en_case_bad.sdc $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing_bad \
 	  > $(OWN)/scan_en_timing_bad.txt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "scan-en-timing-selftest: bad case gave status $$status, not 1"; exit 1; fi
 	grep -q "^FAIL scan_en setup: .* SE pins untimed" $(OWN)/scan_en_timing_bad.txt || \

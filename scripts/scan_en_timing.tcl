@@ -1,7 +1,7 @@
 # Scan enable timing in shift: every SE pin has a setup and a hold check from scan_en
 
 # Run on a database in the flow's environment with
-# make run RUN_SCRIPT=scripts/scan_en_timing.tcl SCAN_EN_DB=6_final.odb SCAN_EN_SDC=constraints/rpe_top_shift.sdc
+# make run RUN_SCRIPT=scripts/scan_en_timing.tcl SCAN_EN_DB=6_final.odb SCAN_EN_SDC=NAME.sdc (both in the results folder)
 # A case-analysis constant on scan_en starts no path, so such an SDC fails here.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
