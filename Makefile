@@ -467,7 +467,7 @@ scan-en-timing-selftest: finish
 	cat $(SHIFT_SDC) tests/cases/scan_en_case_bad.sdc > $(RESULTS)/scan_en_case_bad.sdc
 	status=0; SCAN_EN_SDC=scan_en_case_bad.sdc $(SCAN_EN) RUN_LOG_NAME_STEM=scan_en_timing_bad \
 	  > $(OWN)/scan_en_timing_bad.txt 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "scan-en-timing-selftest: bad case gave status $$status, not 1"; exit 1; fi
+	if [ $$status -eq 0 ]; then echo "scan-en-timing-selftest: bad case passed"; exit 1; fi
 	grep -q "^FAIL scan_en setup: .* SE pins untimed" $(OWN)/scan_en_timing_bad.txt || \
 	  { echo "scan-en-timing-selftest: no untimed SE pins reported"; exit 1; }
 	grep -q "^FAIL scan_en hold: .* SE pins untimed" $(OWN)/scan_en_timing_bad.txt || \

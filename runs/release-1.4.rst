@@ -136,3 +136,73 @@ view at 1.25 ns and drops only its setup there.
 ``scan-en-timing-selftest``) loads the final database with a ``shift`` SDC and
 fails if any SE pin of a scan flop or clock gate lacks a setup or a hold check
 from ``scan_en``.
+
+On the final database of run ``layout-1.4`` the check finds every one of the
+18,746 SE pins (18,634 scan flops and 112 clock gates) timed for setup and
+hold with the ``shift`` SDC of this release. With the ``shift`` SDC of
+release 1.3, which holds ``scan_en`` at 1, it finds none of them timed, and
+the self-test, which appends that constant, fails as it must. The check
+estimates parasitics from placement and judges no slack, but it reports the
+worst ones, and ``scan_en`` misses setup in ``shift`` by far::
+
+  scan_en setup: 18746 endpoints timed, worst slack -1110.2 ps
+  scan_en hold: 18746 endpoints timed, worst slack 54.4 ps
+
+The worst path runs from the port through about 30 buffers in series
+(``place19373`` to ``place19434``, most of them BUFx5 with 50 loads each) to
+``u_pb_output/entry_data[519]``, 3.9 ns from the port against 2.9 ns of
+budget. The flow drops the setup of ``scan_en`` in its ``func`` view, so
+placement repair strung the enable net as a chain that only the slew and
+fanout limits shaped. The flow must time ``scan_en`` at the 5 ns of ``shift``
+(four ``func`` cycles) for repair to build a shallow tree. That change has not
+been run, so the miss stands for the layout of this release.
+
+Layout run
+----------
+
+``layout-1.4`` is ``make finish NUM_CORES=12`` from an empty build folder of
+commit 5d81d5c, whose RTL, constraints and flow are those of commit 1ee1f08.
+It has the read-ahead mend, ``scan_en`` free in ``shift`` and the first
+front-end mend, whose binary states ``test=reset_race`` later showed open. The
+release RTL (761a720) differs from it in ``cfg_axil`` alone.
+
+=================  ========
+Stage              Time
+=================  ========
+Synthesis          336 s
+Floorplan          434 s
+Placement          2,017 s
+Tree step          782 s
+Global routing     3,027 s
+Detailed routing   11,055 s
+Finish with ECO    1,062 s
+=================  ========
+
+Bench builds at -O1 shared the machine during placement and routing, so the
+stage times are longer than those of release 1.3. The ECO session reads setup
++12.9 ps at SS and hold +1.7 ps at FF in ``func`` before its two flavor swaps
+(its summary after them, -899.7 ps, is the misread listed in the README; its
+path report reads +12.9 ps). Detailed routing ended its 64 iterations with one
+violation, an M1 metal spacing between ``u_ra_engine/_08731_`` and
+``u_ra_engine/_08853_`` at (166.52, 107.33) um, which no stage after it
+repairs. The flow's cell report counts 108,637 instances without fill and taps
+(18,639 sequential cells, 96 more than release 1.3 for the ``requested``
+bits), at 62% utilization.
+
+``signoff run`` on this database from a checkout of commit 1ee1f08 was
+started after the finish stage. Its design, structure and equivalence checks
+passed. The rest had not ended when this record was written, so its verdict
+is not known here. It cannot pass, because ``test=reset_race`` fails on that
+RTL, and its DRC check will see the spacing violation.
+
+What is open
+------------
+
+* The release RTL (761a720, Gray-coded front end) needs one run from
+  synthesis to sign-off and ``--release``.
+* ``scan_en`` misses setup in ``shift`` by about 1.1 ns on ``layout-1.4``.
+  The flow must time it at 5 ns.
+* One M1 spacing violation is left by detailed routing on ``layout-1.4``.
+* The miss is not in ``signoff/pending``, because the lock fails any pending
+  row that is not on its locked list.
+

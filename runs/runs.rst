@@ -36,6 +36,7 @@ trial-1.3      2ae33c3  finish        +7.0      0         +2.5       0         0
 release-1.3    e2f610c  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
 repro-1.3      b8c1724  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
 cause-1.3      808ec61  tree step     +15.5     0         +15.0      n/a       n/a   60,197     n/a    n/a
+layout-1.4     5d81d5c  finish        +12.9     0         +1.7       0         1     60,197     62%    108,637
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -99,7 +100,13 @@ folder of commit b8c1724 on a replaced machine; its recorded figures equal
 those of ``release-1.3`` (``release-1.3.rst``). ``cause-1.3`` runs the tree step of commit 808ec61
 (release 1.2) on the placed database of ``repro-1.3``, to compare the two tree
 steps on one placement; its figures are the flow's at the end of the step
-(``release-1.3.rst``).
+(``release-1.3.rst``). ``layout-1.4`` is ``make finish`` with 12 threads from an
+empty build folder of commit 5d81d5c (the read-ahead mend, ``scan_en`` free in
+``shift`` and the first front-end mend, before its states were Gray coded),
+whose RTL, constraints and flow are those of commit 1ee1f08. Its timing is the ECO
+session's with extracted parasitics, its DRC figure the router's count after
+its last iteration, and its instance count the flow's cell report without
+fill and taps (``release-1.4.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
@@ -107,11 +114,11 @@ Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst`
 ``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
 ``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst``, ``release-1.3.rst``,
-``cell-audit-release-1.3.rst`` and the sign-off records
+``cell-audit-release-1.3.rst``, ``release-1.4.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
 ``clean-band`` in ``eco-row/`` and ``clean-band/``, and those of runs
-``closure``, ``release``, ``release-1.1``, ``release-1.2``, ``trial-1.3`` and ``release-1.3`` in ``closure/``,
-``release/``, ``release-1.1/``, ``release-1.2/`` and ``release-1.3/``, drawn by
+``closure``, ``release``, ``release-1.1``, ``release-1.2``, ``trial-1.3``, ``release-1.3`` and ``layout-1.4`` in ``closure/``,
+``release/``, ``release-1.1/``, ``release-1.2/``, ``release-1.3/`` and ``layout-1.4/``, drawn by
 ``scripts/layout_picture.py``.

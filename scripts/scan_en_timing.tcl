@@ -49,7 +49,10 @@ foreach {delay check} {max setup min hold} {
   set timed [dict create]
   set worst ""
   foreach path_end $ends {
-    dict set timed [get_full_name [$path_end pin]] 1
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    if {$iterm ne "NULL"} {
+      dict set timed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
     set slack [$path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
