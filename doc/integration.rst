@@ -780,10 +780,9 @@ directly and must be held steady through shift and capture. ``scan_en``
 selects shift and also opens every clock gate. Sign-off times it in
 ``shift`` at 5 ns, setup and hold, from the port to the scan enable of every
 scan flop and the test enable of every clock gate, with the budget in the
-port table above. Its setup is not met yet: on run ``layout-1.4`` the
-enable reached the last SE pins 3.9 ns after the port, about 1.1 ns beyond
-that budget, so the budget cannot be used until the flow builds a shallower
-enable tree. In functional use ``scan_mode`` and ``scan_en`` must be
+port table above. Its setup is not met yet: on run ``layout-1.4`` sign-off
+reads -1,282.9 ps at SS from ``scan_en`` to the last SE pins, so the budget
+cannot be used until the flow builds a shallower enable tree. In functional use ``scan_mode`` and ``scan_en`` must be
 tied to 0.
 
 .. list-table:: Scan of run ``release-1.3`` (``scan_chains.txt``, the stitch log and sign-off)

@@ -189,20 +189,51 @@ repairs. The flow's cell report counts 108,637 instances without fill and taps
 (18,639 sequential cells, 96 more than release 1.3 for the ``requested``
 bits), at 62% utilization.
 
-``signoff run`` on this database from a checkout of commit 1ee1f08 was
-started after the finish stage. Its design, structure and equivalence checks
-passed. The rest had not ended when this record was written, so its verdict
-is not known here. It cannot pass, because ``test=reset_race`` fails on that
-RTL, and its DRC check will see the spacing violation.
+``signoff run -j 10`` on this database from a checkout of commit 1ee1f08 was
+started after the finish stage. These checks had ended when this record was
+written, and the rest had not, so the run has no verdict here:
+
+===========  ======  ==========================================================
+Check        Result  Finding
+===========  ======  ==========================================================
+placement    PASS
+size         PASS
+structure    PASS
+design       PASS
+bench        FAIL    ``test=reset_race`` trial 7, as on 5d81d5c (binary states)
+coverage     ERROR   needs every bench run to pass
+grid         PASS
+equiv        PASS
+parasitics   PASS
+electrical   PASS
+slack        FAIL    setup/shift/SS -1,282.9 ps and setup/shift/TT -128.5 ps,
+                     ``scan_en`` to ``u_pb_output/entry_data[519]`` SE, 2,444
+                     of 58,344 endpoints at SS; the other 40 items pass, hold
+                     in ``shift`` and every ``func`` item among them
+corners      PASS
+lvs          PASS
+crossings    FAIL    9,994 unlisted crossings in ``shift`` from ``rst_n`` and
+                     ``cfg_rst_n``
+power        PASS
+===========  ======  ==========================================================
+
+The crossings finding comes from the ``scan_en`` change too. With ``scan_en``
+held at 1 the logic resets that ``scan_mode`` connects to the ports in
+``shift`` reached only D pins that the scan mux did not select. With
+``scan_en`` free they reach them, and the sign-off configuration lists the
+reset crossings for ``func`` alone. The ports are held steady through shift
+and capture, which is the reason that a ``shift`` entry would need.
 
 What is open
 ------------
 
 * The release RTL (761a720, Gray-coded front end) needs one run from
   synthesis to sign-off and ``--release``.
-* ``scan_en`` misses setup in ``shift`` by about 1.1 ns on ``layout-1.4``.
-  The flow must time it at 5 ns.
+* ``scan_en`` misses setup in ``shift`` on ``layout-1.4``, -1,282.9 ps at SS
+  in sign-off. The flow must time it at 5 ns.
 * One M1 spacing violation is left by detailed routing on ``layout-1.4``.
+* The reset crossings that ``scan_en`` now exposes in ``shift`` need
+  ``[[crossing]]`` entries for that mode.
 * The miss is not in ``signoff/pending``, because the lock fails any pending
   row that is not on its locked list.
 
