@@ -83,7 +83,7 @@ place: floorplan
 
 cts: place
 	$(STAGE) cts $(STAMPS)/cts $(RESULTS)/4_cts.odb \
-	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/keep_lvt.tcl \
+	  $(STAMPS)/place $(CONFIG) $(FUNC_SDC) flow/cts.tcl flow/scan_enable_tree.tcl flow/cts_repair.tcl flow/clock_split.tcl flow/keep_lvt.tcl \
 	  flow/scan_order.tcl flow/scan_procs.tcl \
 	  scripts/clock_report.tcl -- \
 	  $(ORFS) do-cts

@@ -27,11 +27,12 @@ if {![info exists ::env(RPE_SCAN_EN_FREE)]} {
   # Shift is off in functional use.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en only toggles in shift mode, where sign-off times it at 5 ns, so the
-  # flow drops its setup check at 1.25 ns and keeps hold for repair. Without this,
-  # setup repair builds the 18,000-pin enable tree for 1.25 ns. Sign-off never takes
-  # this branch.
-  set_false_path -setup -from [get_ports scan_en]
+  # scan_en only toggles in shift mode, where sign-off gives it 3 ns from the port
+  # to every SE pin (5 ns less its 2 ns input delay). The flow has no shift view, so
+  # its setup is held to 2.5 ns here instead of 0.75 ns, which keeps the enable tree
+  # shallow without building it for 1.25 ns. Hold stays as in shift, for repair.
+  # Sign-off never takes this branch.
+  set_max_delay 3000 -from [get_ports scan_en]
 }
 
 # Drive and load

@@ -243,6 +243,27 @@ The chain order is written to ``scan_chains.txt`` in the flow's results folder,
 one line per flop, for the shift simulation. The tree step writes it again, and
 that file is the one that goes with the final netlist.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` drives about 18,700 pins: the SE pin of every scan flop and the test
+enable of every clock gate. In shift it has 3 ns from the port to those pins
+(5 ns less its 2 ns input delay). Placement repair buffers the net for slew and
+fanout alone. On run ``layout-1.4`` that put 412 buffers in 25 levels below the
+port buffer after placement and more than 40 levels in the final netlist, and
+sign-off read -1,282.9 ps for shift setup at SS.
+
+``flow/scan_enable_tree.tcl`` (sourced at the end of ``cts.tcl``) takes the
+placement buffers out and builds the tree again. The pins are split by median
+cuts across the longer side of their bounding box into groups of at most 48,
+each group gets a BUFx4 at its centre, and each two to four nodes get a BUFx12
+at theirs, up to the port buffer. A buffer that would land on a macro is moved
+to the nearest edge of the macro's 2 um halo. On the placed database of
+``layout-1.4`` this gives 853 buffers in six levels below the port buffer
+instead of 412 in 25, and about 0.5 ns from the port buffer to the last pin on
+placement estimates. Hold repair later pads the tree, because the enable
+starts at the port with no delay and must reach each pin after the clock.
+
 Clock tree
 ----------
 

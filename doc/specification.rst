@@ -211,9 +211,10 @@ and output delay. Every other port keeps its budget from Ports in the
 Missouri-RPE interface in both modes. Sign-off times ``scan_en`` in
 ``shift``, setup and hold at 5 ns, from the port to the scan enable of every
 scan flop and the test enable of every clock gate, so it must settle between
-the last shift edge and the capture edge and back. During repair the flow
-leaves ``scan_en`` free in ``func`` so that hold on the shift paths is
-repaired, and drops only its 1.25 ns setup check.
+the last shift edge and the capture edge and back. The flow has a ``func``
+view only, so there it leaves ``scan_en`` free, repairs its hold as in
+``shift`` and holds its setup to 2.5 ns from the port, inside the 3 ns that
+``shift`` allows.
 
 Units and pipeline
 ------------------

@@ -136,3 +136,6 @@ proc clone_far_gates {distance group_span} {
   puts "Clock gate clones: $clones, with $moved registers"
 }
 clone_far_gates 80 30
+
+# Scan enable tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
