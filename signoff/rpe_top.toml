@@ -73,3 +73,9 @@ from = ["cfg_rst_n"]
 to = ["u_cfg_rst_sync.release_stage"]
 modes = ["func"]
 reason = "cfg_rst_n is asynchronous. rst_sync releases it through two flops on cfg_clk and asserts the logic reset through two more."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "In shift, scan_mode bypasses the reset synchronizers, so rst_n and cfg_rst_n drive the logic resets directly. The tester holds both steady through shift and capture, so neither is ever captured."
