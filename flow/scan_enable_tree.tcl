@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Port buffer and tree
 set scan_enable_port [$block findBTerm scan_en]
 if {$scan_enable_port eq "NULL"} {
-  utl::error FLW 940 "Port scan_en not found"
+  utl::error FLW 960 "Port scan_en not found"
 }
 set port_net [$scan_enable_port getNet]
 set port_loads {}
@@ -28,7 +28,7 @@ foreach iterm [$port_net getITerms] {
 }
 set port_buffer [[lindex $port_loads 0] getInst]
 if {[llength $port_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
-  utl::error FLW 941 "scan_en drives [llength $port_loads] loads, expected its port buffer alone"
+  utl::error FLW 961 "scan_en drives [llength $port_loads] loads, expected its port buffer alone"
 }
 set root_net [[$port_buffer findITerm Y] getNet]
 
