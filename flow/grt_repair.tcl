@@ -36,9 +36,23 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Setup repair
+# On run release-1.4 the router's update of changed nets stopped setup repair with
+# GRT-0228, an edge usage of 65500 against a capacity of 3300, which is a usage count
+# that went below zero. The netlist is whole at that point, so the nets are routed
+# again from scratch and repair goes on from where it stopped. A second stop ends the
+# stage.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose} message]} {
+  puts "Setup repair stopped: $message"
+  puts "Setup repair: global routing again from scratch"
+  detailed_placement
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
 fix_hold 5 10.0 60.0
 source [file join [file dirname [info script]] keep_lvt.tcl]
 detailed_placement
