@@ -15,8 +15,8 @@ VIEWS = ["rpe_top.odb", "rpe_top.gds", "rpe_top_layers.txt", "rpe_top.lef", "rpe
          "rpe_top_slow.lib", "rpe_top_fast.lib", "rpe_top_slow.spef", "rpe_top_fast.spef",
          "rpe_top_func.sdc", "rpe_top_shift.sdc", "rpe_top_clocks.sdc"]
 CORNERS = {"slow": ("SS", 0.63), "fast": ("FF", 0.77)}
-# Each mode's SDC is read back at one corner, over that corner's SPEF, with scan_en held
-MODES = {"func": ("slow", "0"), "shift": ("fast", "1")}
+# Each mode's SDC is read back at one corner, over that corner's SPEF, with scan_en held at 0 in func and free in shift
+MODES = {"func": ("slow", "0"), "shift": ("fast", None)}
 METALS = [f"M{level}" for level in range(1, 10)]
 SUPPLIES = ["VDD", "VSS"]
 ARCS = [("m_axi_wready", "input"), ("pb_tvalid", "output"), ("s_axil_wvalid", "input")]
@@ -266,7 +266,10 @@ def check_sdc(views, problems):
                 problems.fail(f"{name}: does not create {clock}")
         if "set_driving_cell" not in text:
             problems.fail(f"{name}: has no driving cell, unlike the sign-off SDC")
-        if not re.search(rf"^set_case_analysis {scan_en} \[get_ports \{{scan_en\}}\]", text, re.M):
+        held = re.search(r"^set_case_analysis \S+ \[get_ports \{scan_en\}\]", text, re.M)
+        if scan_en is None and held:
+            problems.fail(f"{name}: holds scan_en constant, so nothing from it is timed")
+        elif scan_en is not None and not re.search(rf"^set_case_analysis {scan_en} \[get_ports \{{scan_en\}}\]", text, re.M):
             problems.fail(f"{name}: does not hold scan_en at {scan_en}")
         references[mode] = {clock: sdc_reference(text, clock) for clock in ["clk", "cfg_clk"]}
     period = re.search(r"^create_clock -name clk -period ([\d.]+) ", (views / "rpe_top_func.sdc").read_text(), re.M)
