@@ -780,9 +780,11 @@ directly and must be held steady through shift and capture. ``scan_en``
 selects shift and also opens every clock gate. Sign-off times it in
 ``shift`` at 5 ns, setup and hold, from the port to the scan enable of every
 scan flop and the test enable of every clock gate, with the budget in the
-port table above. Its setup is not met yet: on run ``layout-1.4`` sign-off
-reads -1,282.9 ps at SS from ``scan_en`` to the last SE pins, so the budget
-cannot be used until the flow builds a shallower enable tree. In functional use ``scan_mode`` and ``scan_en`` must be
+port table above. The flow builds the enable tree itself (853 buffers on
+run ``release-1.4``), and on that run sign-off's ``shift`` setup report reads
++2,299.6 ps at SS as the worst slack from ``scan_en``, at the test enable of
+``u_cap_packer/u_staging/u_spill_gate/u_icg``, with ``shift`` hold met. In
+functional use ``scan_mode`` and ``scan_en`` must be
 tied to 0.
 
 .. list-table:: Scan of run ``release-1.3`` (``scan_chains.txt``, the stitch log and sign-off)

@@ -4,8 +4,10 @@ Release 1.4: read-ahead laps, the cfg_rst_n accept race and scan_en timing
 Release 1.4 mends three faults of release 1.3. Two are in the RTL and have a
 bench run each that fails before the mend and passes after it. The third is in
 the ``shift`` constraints and has an own check of the final database. The
-layout run of this record, ``layout-1.4``, was made before the second RTL mend
-was complete, so the release RTL has not been laid out (see Layout run).
+first layout run, ``layout-1.4``, was made before the second RTL mend was
+complete and left ``scan_en`` short of setup in ``shift``. The release run,
+``release-1.4``, lays out the release RTL with the flow's own scan enable tree
+(see Release run).
 
 Read-ahead laps
 ---------------
@@ -151,11 +153,29 @@ worst ones, and ``scan_en`` misses setup in ``shift`` by far::
 The worst path runs from the port through about 30 buffers in series
 (``place19373`` to ``place19434``, most of them BUFx5 with 50 loads each) to
 ``u_pb_output/entry_data[519]``, 3.9 ns from the port against 2.9 ns of
-budget. The flow drops the setup of ``scan_en`` in its ``func`` view, so
+budget. The flow dropped the setup of ``scan_en`` in its ``func`` view, so
 placement repair strung the enable net as a chain that only the slew and
-fanout limits shaped. The flow must time ``scan_en`` at the 5 ns of ``shift``
-(four ``func`` cycles) for repair to build a shallow tree. That change has not
-been run, so the miss stands for the layout of this release.
+fanout limits shaped.
+
+The flow now builds the enable tree itself and times it. Its ``func`` view
+holds ``scan_en`` to a maximum delay of 3 ns from the port, 2.5 ns after the
+0.5 ns input delay, inside the 3 ns that ``shift`` leaves after its 2 ns input
+delay, where it held a false path before. The tree step
+(``flow/scan_enable_tree.tcl``, sourced at the end of ``flow/cts.tcl``, before
+the clock tree is built) takes out the buffers that placement repair put on
+the enable net below the port buffer and splits the SE pins by median cuts
+into groups of at most 48. Each group gets a ``BUFx4_ASAP7_75t_L`` at its
+centre, and each two to four nodes a ``BUFx12_ASAP7_75t_L`` above them, up to
+the port buffer, with every buffer kept 2 um clear of the macros. On the
+placed database of ``layout-1.4`` it replaced 412 buffers in 25 levels with
+853 in 6 levels, about 0.5 ns from the port buffer to the farthest pin. In run
+``release-1.4`` it took out 539 placement buffers and built 853 buffers for
+the 18,748 SE pins (18,634 scan flops and 114 clock gates), and the own check
+``scan_en_timing.tcl`` with the ``shift`` SDC and parameters estimated from
+placement read::
+
+  after the tree step (4_cts.odb):      setup +2,243.4 ps, hold +133.5 ps, 18,748 pins timed
+  after global routing (5_1_grt.odb):   setup +2,243.4 ps, hold +133.5 ps, 18,748 pins timed
 
 Layout run
 ----------
@@ -222,18 +242,151 @@ held at 1 the logic resets that ``scan_mode`` connects to the ports in
 ``shift`` reached only D pins that the scan mux did not select. With
 ``scan_en`` free they reach them, and the sign-off configuration lists the
 reset crossings for ``func`` alone. The ports are held steady through shift
-and capture, which is the reason that a ``shift`` entry would need.
+and capture, which is the reason of the ``shift`` entry that
+``signoff/rpe_top.toml`` now holds (scheme ``other``, from ``rst_n`` and
+``cfg_rst_n``). ``signoff run --only crossings`` on the netlist of
+``layout-1.4`` with that entry passed 7 of 7 items.
+
+Release run
+-----------
+
+``release-1.4`` lays out the release RTL (761a720) with the flow of commit
+a002f08: the ``func`` view's 3 ns maximum delay from ``scan_en``, the scan
+enable tree and the crossings entry above. Its stages ran in one build folder
+with ``NUM_CORES=12``, each redone only where its inputs' content changed:
+synthesis to placement and the tree step at commits f2c08b8 and 691ee7c,
+global routing at a002f08, and detailed routing and the finish stage again at
+a002f08 after the first detailed routing was stopped with the machine. Each
+stage's inputs are those of commit a002f08, so ``make signoff`` there kept
+every stage and ran sign-off on them.
+
+=================  ========  ===========  ==================================================
+Stage              Time      Peak memory  Result
+=================  ========  ===========  ==================================================
+Synthesis          302 s     0.6 GB
+Floorplan          458 s     1.3 GB
+Placement          2,405 s   2.3 GB
+Tree step          795 s     2.7 GB       15 gate copies with 64 registers, 853 enable
+                                          tree buffers, clock slew 34.8 ps at TT
+Global routing     3,241 s   4.0 GB       1,754 slew and fanout buffers, 94 delay cells,
+                                          no overflow, setup +10.07 ps, hold +10.01 ps
+Detailed routing   13,165 s  44.6 GB      0 violations after 5 iterations
+Finish with ECO    1,248 s                8 drivers one flavor faster for slew, setup
+                                          +10.0 ps, hold +0.2 ps
+=================  ========  ===========  ==================================================
+
+Global routing first stopped inside setup repair. Repair of slew and fanout
+had put 1,754 buffers on 173 nets, and setup repair had taken the worst slack
+from -685.5 to -50.3 ps when the router's incremental update ended the session
+with ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+(471, 259) usage=65500 limit=3300``. ``flow/grt_repair.tcl`` now catches an
+error of setup repair, legalizes, routes the whole design again from scratch
+with the flow's arguments, and repairs setup again. In the release run the
+second global route had no overflow on any layer (23.1% of the resources used,
+1,060,887 um of wire), and setup repair went on from -51.3 ps at 228 endpoints
+to +10.07 ps.
+
+The tree step's log::
+
+  Clock gate clones: 15, with 64 registers
+  Scan enable tree: 539 placement buffers, 18748 pins
+  Scan enable tree: 853 buffers built for 18748 pins
+  Scan order: 8 chains of 2329 2329 2329 2330 2329 2329 2329 2330 flops, 1 lockup latches, ...
+  Scan order: links by shared clock path: same leaf 16805, same gated tree 681, free tree, other leaf 1025, other tree 114, other clock 1
+
+The ECO session read setup +10.0 ps at SS (``u_edf_sched/issue_base[5]``) and
+hold +0.2 ps at FF (``u_idx_search/g_bank[0].u_sram/u_macro/wd_in[27]``) on
+extracted parasitics, with 20 pins over its slew limit at SS, of which 8
+drivers one flavor faster left 4. Its summary after the swaps, -515.0 ps, is
+the misread listed in the README; its path report after them reads +10.03 ps.
+The flow's cell report counts 108,283 instances without fill and taps (18,639
+sequential cells, 114 clock gates), at 62% utilization.
+
+.. image:: release-1.4/layout.png
+
+The picture is the final database of ``release-1.4``, drawn by
+``scripts/layout_picture.py``.
+
+Sign-off of release-1.4
+-----------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` at commit a002f08 kept
+every stage (inputs unchanged) and ran ``signoff run -j 12`` on the final
+database beside the views and the own checks:
+
+===========  ======  ==========================================================
+Check        Result  Finding
+===========  ======  ==========================================================
+lock         PASS
+placement    PASS
+size         PASS
+structure    PASS
+design       PASS
+bench        PASS    16 of 16 items
+equiv        PASS
+coverage     PASS
+grid         PASS
+crossings    PASS    7 of 7, with the ``shift`` reset entry
+lvs          PASS
+electrical   FAIL    data slew: 4 pins over 320 ps at SS in ``func`` and in
+                     ``shift`` (worst 373.8 ps at ``u_idx_search/place15875/A``,
+                     driven by ``u_idx_search/_13641_``, an
+                     ``OAI211xp5_ASAP7_75t_SL``), 14 pins at FF (worst
+                     323.8 ps at ``u_ra_engine/_30364_/C``)
+parasitics   PASS
+slack        PASS    42 of 42 items, both modes, every corner
+corners      PASS
+power        PASS
+ir           PASS
+gatesim      PASS    24 of 24 items
+macros       PASS
+routing      PASS
+drc          PASS
+mutants      PASS
+rtl          PASS
+exceptions   PASS
+clocks       PASS    16 of 16
+constrained  PASS
+sdc          PASS
+goals        PASS    6 of 6
+===========  ======  ==========================================================
+
+Frozen, antenna, rebuilt, levels, faults and record had nothing to judge, and
+the run wrote its 18 figures to ``runs/signoff.csv`` (setup +10.0 ps at SS,
+hold +0.2 ps at FF, 160.7 mW, 871,012 um of wire). It ended::
+
+  SIGNOFF FAIL rpe_top (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's ``shift`` setup report reads +2,299.6 ps at SS as the worst slack
+from ``scan_en``, at the test enable of
+``u_cap_packer/u_staging/u_spill_gate/u_icg``, +2,471.0 ps at TT and
++2,559.2 ps at FF, so the locked ``shift`` setup row is not used and
+``signoff/pending`` stays empty.
+
+The slew misses are the 4 pins that the ECO session left over its limit at SS
+after 8 drivers went one flavor faster: the driver of the worst is already
+SLVT, so a larger cell or a buffer is needed, and either needs new routing. An
+ECO stage of that kind was not written or run. ``signoff run --release`` was
+not run, since sign-off does not pass.
+
+Own checks of ``make signoff``: ``views`` failed its check with
+``rpe_top_shift.sdc: does not hold scan_en at 1``, a test that still wanted
+the case analysis that the ``shift`` SDC dropped. The check now wants
+``scan_en`` free in the ``shift`` view (commit b0ef483), fails on a copy of
+that view with ``set_case_analysis 1`` on ``scan_en`` appended, and
+``make views-check`` on the views of this run then passed. When this record was
+written, ``check-place``, ``audit``, ``audit-selftest``, ``audit-db-selftest``,
+``views-check-selftest``, ``reset-sim``, ``reset-sim-selftest``, ``scan-sim``
+and ``scan-sim-selftest`` had passed, and ``lockstep-sim``,
+``lockstep-sim-selftest``, ``clock-report``, ``floorplan-final``,
+``floorplan-final-selftest``, ``scan-en-timing`` and
+``scan-en-timing-selftest`` had not run yet in the make run.
 
 What is open
 ------------
 
-* The release RTL (761a720, Gray-coded front end) needs one run from
-  synthesis to sign-off and ``--release``.
-* ``scan_en`` misses setup in ``shift`` on ``layout-1.4``, -1,282.9 ps at SS
-  in sign-off. The flow must time it at 5 ns.
-* One M1 spacing violation is left by detailed routing on ``layout-1.4``.
-* The reset crossings that ``scan_en`` now exposes in ``shift`` need
-  ``[[crossing]]`` entries for that mode.
-* The miss is not in ``signoff/pending``, because the lock fails any pending
-  row that is not on its locked list.
-
+* Data slew on run ``release-1.4``: 4 pins over 320 ps at SS and 14 at FF,
+  which an ECO stage with a larger driver or a buffer and new routing must
+  mend. Sign-off fails on it, so release 1.4 is not signed off and
+  ``--release`` was not run.
+* Hold is met by +0.2 ps at FF, at a macro data input.

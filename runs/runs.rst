@@ -37,6 +37,7 @@ release-1.3    e2f610c  sign-off      +10.1     0         +2.2       0         0
 repro-1.3      b8c1724  sign-off      +10.1     0         +2.2       0         0     60,197     61.5%  108,264
 cause-1.3      808ec61  tree step     +15.5     0         +15.0      n/a       n/a   60,197     n/a    n/a
 layout-1.4     5d81d5c  finish        +12.9     0         +1.7       0         1     60,197     62%    108,637
+release-1.4    a002f08  sign-off      +10.0     0         +0.2       0         0     60,197     62%    108,283
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -106,7 +107,12 @@ empty build folder of commit 5d81d5c (the read-ahead mend, ``scan_en`` free in
 whose RTL, constraints and flow are those of commit 1ee1f08. Its timing is the ECO
 session's with extracted parasitics, its DRC figure the router's count after
 its last iteration, and its instance count the flow's cell report without
-fill and taps (``release-1.4.rst``).
+fill and taps (``release-1.4.rst``). ``release-1.4`` is the release RTL (761a720) with
+the flow of commit a002f08, run with 12 threads in one build folder whose stages
+were each redone only where their inputs' content changed, and then ``make signoff``
+at a002f08, which kept every stage. Its timing is sign-off's, its instance
+count the flow's cell report without fill and taps, and sign-off failed on
+electrical data slew alone (``release-1.4.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,

@@ -10,7 +10,7 @@ The picture shows the final database of run `release-1.3`, cells only (macros bl
 
 Release 1.4 is not signed off. It mends three faults of release 1.3 (`runs/release-1.4.rst`). The read-ahead engine copied a ring slot a second time when the read pointer came round the ring inside the share (one-packet extents, short last blocks, P of 1 to 4), so playback could send a packet one ring lap old. A `cfg_rst_n` that fell near an accepting `cfg_clk` edge could leave the AXI4-Lite front end with a mixed request that the register file then applied to a register nobody addressed. And the `shift` constraints held `scan_en` constant, so sign-off timed nothing from it. The bench runs `test=laps` and `test=reset_race` fail on the RTL of release 1.3 and pass on the release RTL (commit 761a720 and later), where the whole bench of 16 items passes together with the design, coverage and mutant checks. `scan_en` is now free in `shift`, and the own check `scan-en-timing` tests that every SE pin has a setup and a hold check from it.
 
-The release RTL has not been laid out. Run `layout-1.4`, `make finish` from an empty build folder of commit 5d81d5c, laid out the RTL of commit 1ee1f08, which has the read-ahead mend, the `scan_en` constraints and a first front-end mend whose binary state encoding `test=reset_race` later showed open (trials 7 and 55). The flow's ECO session reads setup +12.9 ps at SS and hold +1.7 ps at FF in `func`, detailed routing left one M1 spacing violation, and `scan_en` misses setup in `shift`, because the flow drops its setup and placement repair chained the enable through about 30 buffers. Sign-off of that database (`signoff run` from commit 1ee1f08) had no verdict when this was written. Of its checks that had ended, placement, size, structure, design, grid, equivalence, parasitics, electrical, corners, LVS and power passed. The bench failed on `test=reset_race`, as it must on that RTL, and coverage with it. Slack failed in `shift` alone, with setup -1,282.9 ps at SS and -128.5 ps at TT from `scan_en` to the SE pins, while every `func` item and `shift` hold passed. Crossings failed on 9,994 reset crossings in `shift` that the free `scan_en` exposes and that the sign-off configuration lists for `func` only. The Gray-coded front end of 761a720 changes three state flops and their next-state logic, and needs one more run from synthesis to sign-off, with the flow timing `scan_en` at 5 ns. On the bench of 761a720 the longest seek is 24 cycles, the limit, because the `SEEK` write reaches `clk` two `cfg_clk` cycles later; the throughput, underrun and read-ahead level figures are those of release 1.3.
+The release RTL is laid out in run `release-1.4` (`runs/release-1.4.rst`), `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit a002f08, whose stages ran in one build folder and were each redone only where their inputs' content changed. The flow now builds its own `scan_en` tree before the clock tree (`flow/scan_enable_tree.tcl`: 853 buffers for 18,748 SE pins) and holds `scan_en` to 3 ns from the port in its `func` view. Detailed routing ended with 0 violations, and the ECO session read setup +10.0 ps at SS and hold +0.2 ps at FF. Sign-off of that run does not pass. Slack passes all 42 items, `shift` setup from `scan_en` among them, so the locked `shift` setup row is not used and `signoff/pending` stays empty. Crossings pass with the `shift` entry for the reset crossings that the free `scan_en` exposes. Electrical fails on data slew: 4 pins over the 320 ps limit at SS (worst 373.8 ps, `u_idx_search/place15875/A`, driven by the SLVT `OAI211xp5` `u_idx_search/_13641_`) and 14 at FF (worst 323.8 ps, in `u_ra_engine`). The ECO's flavor swaps left these 4 of 20 pins over its own limit at SS, and a larger driver or a buffer needs an ECO with routing that was not run. Every other check that had something to judge passed, 27 in all, and the run ended `SIGNOFF FAIL rpe_top (not signed off): 27 passed; failed: electrical`; its figures are in `runs/signoff.csv` (setup +10.0 ps at SS, hold +0.2 ps at FF). `signoff run --release` was not run. Release 1.4 is therefore not signed off. On the bench of 761a720 the longest seek is 24 cycles, the limit, because the `SEEK` write reaches `clk` two `cfg_clk` cycles later; the throughput, underrun and read-ahead level figures are those of release 1.3.
 
 Release 1.3 stays the signed-off layout, on the RTL of release 1.3:
 
@@ -132,10 +132,9 @@ Other targets: `make integration-figures` (the figures of the integration notes 
 
 Run `release-1.3` left nothing in `signoff/pending`.
 
-- Release 1.4 is not signed off. Its RTL (761a720) has not been laid out, and the layout run `layout-1.4` of the RTL before the Gray-coded front end has no sign-off verdict (`runs/release-1.4.rst`).
-- `scan_en` misses setup in `shift` on run `layout-1.4`: sign-off reads -1,282.9 ps at SS and -128.5 ps at TT at `u_pb_output/entry_data[519]`, with 2,444 of 58,344 endpoints missing at SS, and `shift` hold passes. The flow drops the setup of `scan_en` in its `func` view, so nothing shapes its buffer tree but slew and fanout. The miss is not in `signoff/pending`, because the sign-off lock fails any pending row that is not on its locked list.
-- Detailed routing on run `layout-1.4` ended with one M1 metal spacing violation in the read-ahead engine.
-- With `scan_en` free, the logic resets that `scan_mode` connects to `rst_n` and `cfg_rst_n` in `shift` reach D pins, and sign-off's crossings check lists 9,994 unlisted reset crossings there. `signoff/rpe_top.toml` lists the reset crossings for `func` only. A `shift` entry needs the reason that both resets are held steady through shift and capture.
+- Release 1.4 is not signed off. Sign-off of run `release-1.4` fails electrical on data slew (4 pins over 320 ps at SS, worst 373.8 ps; 14 at FF, worst 323.8 ps), which an ECO with a larger driver or a buffer and routing must mend, and `--release` was not run (`runs/release-1.4.rst`).
+- Global routing's incremental update can stop setup repair with GRT-0228 on this design. `flow/grt_repair.tcl` then routes the whole design again and repairs once more, which served in run `release-1.4`; the cause in the router was not traced.
+- The hold margin of run `release-1.4` in the ECO session is +0.2 ps at FF, on a macro data input.
 
 - Release 1.3's target of at least 10% less standard-cell power is missed on run `release-1.3` (`runs/release-1.3.rst`). Its standard cells draw 34.7 mW against 36.0 mW (-3.5%), where the target is 32.4 mW. The dummy loads, their load on the leaf nets and most hold cells are gone, while 13.5 mW is internal power at the flops' clock pins and 12.1 mW is in the tree. Of the flops, 6,670 draw 6.57 mW while their outputs toggle in at most one cycle of a thousand of the workload (`scripts/idle_flops.py`: skid buffers, burst and descriptor queues, the idle index search). Clock gates on them would reach the target, but each is an RTL change that this release did not make. Three changes at the tree and its loads (chains in tree order, leaves of BUFx4, no dummy loads) took out 1.3 mW.
 - The tree builder does not balance the splits of the tree step and of global routing again. On release 1.2 these splits took sign-off's clock skew from 117.4 to 168.1 ps, and a hold miss of run `release-1.2` (-0.1 ps at FF) was closed by a flavor swap on a leaf buffer after routing. Release 1.3 moves the far registers of a clock gate to a copy of the gate, which brings the skew to 94.0 ps and the splitter's buffers from 156 to 87, but the builder's own clustering and level balance spread the latencies further on trial `tree-b` and are not used.
@@ -148,7 +147,7 @@ Run `release-1.3` left nothing in `signoff/pending`.
 - The ECO session's summary of the worst setup slack after its flavor swaps was wrong on runs `closure` and `release` (-554.9 ps from `worst_slack` and `report_tns`, where the session's own path report read +20.74 ps). On runs `release-1.1` and `release-1.2b` it read 9.7 and 7.0 ps, as sign-off does. Why the timer kept the wrong figure on the earlier runs was not looked into.
 - The outline is fixed at RTL freeze, so the utilization with the length table is 58.63% against the specification's 56%.
 - `make integration-figures` is not one of the own checks of `make signoff`, and its self-test covers only the power table. Its timing sessions read the flow's libraries, while sign-off reads copies whose clock gates lose their `when` conditions, so a path ending at a clock gate's enable could read differently.
-- CI takes 25 to 35 minutes against the aim of 20.
+- CI takes 25 to 66 minutes against the aim of 20: 51 minutes on commit 691ee7c at 3 threads beside a layout run.
 
 ## RTL freeze
 
