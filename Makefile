@@ -115,22 +115,30 @@ route: grt
 	  $(STAMPS)/grt $(CONFIG) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO = 0 runs flow/eco.tcl for its report only, with no edit of the routed database.
+# ECO = 0 runs the ECO sessions for their reports only, with no edit of the routed database.
 ECO ?= 1
 
 finish: route
 	STAGE_SETTINGS="$(SETTINGS) ECO=$(ECO)" scripts/run_stage.sh finish $(STAMPS)/finish $(RESULTS)/6_final.gds \
-	  $(STAMPS)/route $(STAMPS)/celllist $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_apply.tcl -- \
+	  $(STAMPS)/route $(STAMPS)/celllist $(CONFIG) flow/layer_rc.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl flow/eco_apply.tcl \
+	  flow/eco_slew.tcl flow/eco_slew_route.tcl -- \
 	  $(MAKE) --no-print-directory finish-steps
 
-# The ECO runs in a session of its own between the fill step and the final report
-# (see flow/eco.tcl). The final report's hook only gives M8 and M9 their resistance
-# (flow/layer_rc.tcl), so the report writes the database before it extracts. The
-# session's last line is checked, since the flow's run target reports the status of
-# its log copy, not of OpenROAD.
+# The slew ECO (flow/eco_slew.tcl) and then the timing ECO (flow/eco.tcl) run in
+# sessions of their own between the fill step and the final report. The timing ECO
+# comes second because the buffers sharpen slews and take hold slack (run
+# eco-slew: hold -1.2 ps after them). The final report's hook only gives M8 and M9
+# their resistance (flow/layer_rc.tcl), so the report writes the database before it
+# extracts. Each session's last line is checked, since the flow's run target reports
+# the status of its log copy, not of OpenROAD.
 .PHONY: finish-steps
 finish-steps:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	rm -f $(RESULTS)/6_eco_slew.odb
+	RPE_ECO=$(ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew
+	grep -Eq "^ECO slew: (nothing to repair|report only|wrote )" $(WORK)/logs/asap7/rpe_top/base/6_eco_slew.log || \
+	  { echo "finish: the slew ECO session did not end (see 6_eco_slew.log)" >&2; exit 1; }
+	if [ -f $(RESULTS)/6_eco_slew.odb ]; then mv $(RESULTS)/6_eco_slew.odb $(RESULTS)/6_1_fill.odb; fi
 	rm -f $(RESULTS)/6_eco_edit.odb
 	RPE_ECO=$(ECO) RPE_APPROVED=$(CURDIR)/$(CELLLIST)/approved.txt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco

@@ -372,8 +372,9 @@ stages of the misordered chains (see Scan). With the chains in bands, run
 ``clean-band`` needed 120 delay cells instead of 1,740, and 3 pins were left
 over the limit after routing.
 
-The routed database is measured and repaired once more ahead of the final report,
-in a session of its own (``flow/eco.tcl``, run by ``make finish``). Extraction
+The routed database is measured and repaired twice more ahead of the final
+report, by the slew ECO and then the timing ECO, each in sessions of its own
+(``flow/eco_slew.tcl`` and ``flow/eco.tcl``, run by ``make finish``). Extraction
 drops the detailed router's patches from the database it runs on, so the session
 writes a copy and extracts it in another session (``flow/eco_extract.tcl``). On
 run ``route-row`` the earlier hook extracted the database that the final report
@@ -394,10 +395,29 @@ session fails if any cell was added, removed or resized. A swap marks the cell's
 nets for the global router, which then takes their wires off, so the timing
 session writes no database: it lists the swaps, and ``flow/eco_apply.tcl``
 applies them to the routed database in a session with no timer and no router
-state, and fails if a net of a swapped cell lost its wire. An ECO that adds cells
-needs the detailed router again, and its first pass over the routed block grew
-past 40 GB at a fifth of the die, with and without the timer in the same session
-(run ``eco-row``), which this machine cannot hold.
+state, and fails if a net of a swapped cell lost its wire.
+
+A few nets stay over the slew limit after routing because of their wire, and no
+flavor mends them. On run ``release-1.4`` the worst was an SLVT ``OAI211xp5``
+driving 23 um of wire at 373.8 ps, and the far loads of a 55-load BUFx8 net read
+323.8 ps at FF. The slew ECO runs first. It reads both corners on extracted
+parasitics with a target of 300 ps and plans one buffer for each net over it
+(output ports are left, since their slew comes from the SDC's load). Where the
+driver's own output is over, the buffer stands beside the driver and takes every
+load. Otherwise it stands at the center of the far loads and takes every load at
+least as far from the driver as the nearest pin over the target. A session with
+no timer (``flow/eco_slew_route.tcl``) then places the buffers with every other
+cell locked and routes the changed nets. The detailed router's first pass over a
+routed block reroutes every net and grew past 40 GB at a fifth of the die on run
+``eco-row``, which this machine cannot hold. So every other signal net is held:
+its wire and guides come off and its shapes stand in special wires, which the
+router keeps. Nets with a wire on M1 to M3 over a buffer's cell are routed again
+too, and the database's stored access points are cleared, which avoided a short
+and a crash of the router's writer (run ``eco-slew``). Afterwards each held net
+takes its wire back. On run ``eco-slew`` 11 buffers and 261 nets routed clean in
+31 minutes at 18.2 GB, and the pins over 300 ps went from 40 to 1 at SS and from
+19 to 0 at FF. The sharper slews took 1.4 ps of hold slack there, so the timing
+ECO follows the slew ECO.
 
 Checks
 ------

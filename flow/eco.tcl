@@ -5,8 +5,10 @@
 # same footprint and pins, so no wire changes and no routing follows. Routing an
 # ECO here was tried on run route-row: the router's first pass over the routed block
 # grew past 40 GB at a fifth of the die, with the timer loaded or without it, which
-# the machine cannot hold. Repairs that add or move cells (delay cells for hold,
-# buffers for slew) are therefore made before detailed routing (flow/grt_repair.tcl).
+# the machine cannot hold. Delay cells for hold are therefore added before detailed
+# routing (flow/grt_repair.tcl), and the few nets whose wire keeps them over the slew
+# limit get buffers in the session before this one, which routes only the changed
+# nets (flow/eco_slew.tcl).
 # With nothing to repair, or with ECO = 0, no edited database is written and the
 # final report takes the routed database as it is (Makefile, finish-steps).
 
@@ -24,33 +26,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set eco_edit [file join $::env(RESULTS_DIR) 6_eco_edit.odb]
 file delete -force $eco_edit
 
-# Routed parasitics
-# extract_parasitics drops the detailed router's patches from the database it runs on.
-# Run route-row extracted the database that the final report then wrote, and lost
-# every patch (minimum-area and corner-spacing markers, M2 wires missing from the GDS).
-# So the database is written to a copy, a session of its own extracts the copy
-# (flow/eco_extract.tcl), and this session reads only the SPEF. The kit has one set
-# of extraction rules, so every corner reads the same SPEF.
-set ::eco_dir [file dirname [file normalize [info script]]]
-proc eco_extract {name} {
-  set copy [file join $::env(RESULTS_DIR) $name.odb]
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  set log [file join $::env(LOG_DIR) $name.log]
-  file delete -force $spef
-  write_db $copy
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set ::env(ECO_EXTRACT_DB) $copy
-  set ::env(ECO_EXTRACT_SPEF) $spef
-  if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
-      [file join $::eco_dir eco_extract.tcl] >& $log} message]} {
-    utl::error FLW 940 "Extraction of $copy failed (see $log): $message"
-  }
-  file delete -force $copy
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
+# Routed parasitics (flow/eco_common.tcl)
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 eco_extract 6_eco_before
 
 # The port budgets count from the mean clock arrival of the built tree, so the

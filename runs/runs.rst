@@ -38,6 +38,7 @@ repro-1.3      b8c1724  sign-off      +10.1     0         +2.2       0         0
 cause-1.3      808ec61  tree step     +15.5     0         +15.0      n/a       n/a   60,197     n/a    n/a
 layout-1.4     5d81d5c  finish        +12.9     0         +1.7       0         1     60,197     62%    108,637
 release-1.4    a002f08  sign-off      +10.0     0         +0.2       0         0     60,197     62%    108,283
+eco-slew       a002f08  finish        +11.4     0         -1.2       0         0     60,197     62%    108,294
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -112,7 +113,11 @@ the flow of commit a002f08, run with 12 threads in one build folder whose stages
 were each redone only where their inputs' content changed, and then ``make signoff``
 at a002f08, which kept every stage. Its timing is sign-off's, its instance
 count the flow's cell report without fill and taps, and sign-off failed on
-electrical data slew alone (``release-1.4.rst``).
+electrical data slew alone (``release-1.4.rst``). ``eco-slew`` is the first
+version of the slew ECO (``flow/eco_slew.tcl``, ``flow/eco_slew_route.tcl``) run
+on a copy of the final ``6_1_fill.odb`` of ``release-1.4`` in a work folder of its
+own, and its figures are those of a report-only session on its result
+(``eco-slew.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,
@@ -120,7 +125,7 @@ Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst`
 ``closure.rst``, ``release.rst``, ``release-1.1.rst``, ``cell-audit-final.rst``, ``cell-audit-closure.rst``,
 ``cell-audit-release.rst``, ``cell-audit-release-1.1.rst``,
 ``rtl-pairing.rst``, ``clock-slew.rst``, ``release-1.2.rst``, ``cell-audit-release-1.2b.rst``, ``cell-audit-release-1.2c.rst``, ``release-1.3.rst``,
-``cell-audit-release-1.3.rst``, ``release-1.4.rst`` and the sign-off records
+``cell-audit-release-1.3.rst``, ``release-1.4.rst``, ``eco-slew.rst`` and the sign-off records
 ``signoff-route-row.rst``, ``signoff-eco-row.rst`` and ``signoff-clean-band.rst``.
 The layout pictures of the column and row placements are in ``place-main/`` and
 ``place-row/``, and those of the final databases of ``eco-row`` and
