@@ -45,19 +45,9 @@ report_tns
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Pins over the slew limit at the slow corner, as report_check_types lists them
+# Pins over the slew limit at the slow corner (flow/eco_common.tcl)
 proc eco_slew_violators {} {
-  set report [file join $::env(RESULTS_DIR) 6_eco_slew.txt]
-  report_check_types -max_slew -violators -corner slow > $report
-  set handle [open $report]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  close $handle
-  return $pins
+  return [eco_slew_violators_at slow 6_eco_slew.txt]
 }
 set eco_slew [llength [eco_slew_violators]]
 puts "ECO: $eco_slew pins over the slew limit at the slow corner"

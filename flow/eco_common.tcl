@@ -1,4 +1,5 @@
-# Extraction of the routed database for the ECO sessions (flow/eco.tcl, flow/eco_slew.tcl)
+# Extraction of the routed database and the slew report for the ECO sessions
+# (flow/eco.tcl, flow/eco_slew.tcl)
 
 # Routed parasitics
 # extract_parasitics drops the detailed router's patches from the database it runs on.
@@ -27,3 +28,19 @@ proc eco_extract {name} {
   }
 }
 
+
+# Pins over the slew limit at one corner, as report_check_types lists them; the
+# report is kept in the results folder under the name given
+proc eco_slew_violators_at {corner report_name} {
+  set report [file join $::env(RESULTS_DIR) $report_name]
+  report_check_types -max_slew -violators -corner $corner > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $handle
+  return $pins
+}

@@ -25,20 +25,6 @@ puts [format "ECO slew: routed setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack
 set target 300.0
 set_max_transition $target [current_design]
 
-proc slew_violators {corner} {
-  set report [file join $::env(RESULTS_DIR) 6_eco_slew_$corner.txt]
-  report_check_types -max_slew -violators -corner $corner > $report
-  set handle [open $report]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  close $handle
-  return $pins
-}
-
 proc pin_xy {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -66,7 +52,7 @@ proc net_capacitance {net_name} {
 # Nets over the target
 set nets {}
 foreach corner $::env(CORNERS) {
-  set pins [slew_violators $corner]
+  set pins [eco_slew_violators_at $corner 6_eco_slew_$corner.txt]
   puts "ECO slew: [llength $pins] pins over $target ps at the $corner corner"
   foreach name $pins {
     # An output port's slew comes from the load that the SDC puts on it, and
