@@ -382,11 +382,77 @@ and ``scan-sim-selftest`` had passed, and ``lockstep-sim``,
 ``floorplan-final-selftest``, ``scan-en-timing`` and
 ``scan-en-timing-selftest`` had not run yet in the make run.
 
+Slew ECO and run release-1.4b
+-----------------------------
+
+Commit ae37d83 adds the slew ECO to the finish stage, ahead of the timing ECO.
+Its first versions were tried on a copy of the final database of
+``release-1.4`` (run ``eco-slew``, ``eco-slew.rst``). ``release-1.4b`` is
+``make finish NUM_CORES=12`` of commit ae37d83 on the build folder of
+``release-1.4``, which redid the finish stage alone. Its log read:
+
+* slew ECO: 53 pins over the 300 ps target at SS, 3 of them output ports,
+  and 19 at FF, on 15 nets, which got one buffer each;
+* its routing session: 289 nets rerouted and 110,624 held as special wires
+  (2,112,369 shapes); detailed routing went from 1,513 violations through
+  270 and 146 to 9, 9 and 0, and the session ended with 15 buffers placed and
+  routed;
+* timing ECO: routed setup +10.0 ps at SS and hold -1.2 ps at FF before its
+  edits, 4 cells one flavor slower, then setup +10.0 ps, hold +2.0 ps and 0
+  pins over the slew limit at SS.
+
+Its log was last read while the finish stage wrote its final report. Sign-off
+was not run on it, and its build folder was lost when the machine was
+replaced, so the run has no sign-off verdict and these figures are the flow's
+own.
+
+Run release-1.4c
+----------------
+
+``release-1.4c`` is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an
+empty build folder of commit 63ff123 on the replaced machine. Commit 63ff123 is
+the flow of ae37d83 with the two ECO sessions' slew report parser in one
+procedure (``flow/eco_common.tcl``); the RTL is that of 761a720. CI
+(``.ci/run`` with 3 threads) passed on 63ff123 beside the run's placement in
+49 minutes.
+
+=================  ========  ===========  ==================================================
+Stage              Time      Peak memory  Result
+=================  ========  ===========  ==================================================
+Synthesis          302 s     0.9 GB
+Floorplan          463 s     1.3 GB
+Placement          2,324 s   2.3 GB
+Tree step          807 s     2.7 GB       15 gate copies with 64 registers, 853 enable
+                                          tree buffers
+Global routing     3,386 s   4.0 GB       GRT-0228 in setup repair, routed again from
+                                          scratch; 1,754 slew and fanout buffers,
+                                          94 delay cells, setup +10.07 ps, hold +10.01 ps
+Detailed routing   running   44.4 GB      42,421 violations after iteration 0, 6,110
+                                          after 1, 4,744 after 2
+=================  ========  ===========  ==================================================
+
+Through global routing every figure of the logs equals that of
+``release-1.4``: the tree step's gate copies, enable tree and chain links
+(same leaf 16,805), global routing's 1,754 buffers on 173 nets, the stop with
+GRT-0228, the second route's 1,060,887 um of wire, 94 delay cells and the
+slacks.
+
+Detailed routing started 2 h 16 min into the run. Its iterations 0, 1 and 2
+took about 60, 52 and 52 minutes with 12 threads and the machine to itself
+after CI, with up to 44.4 GB of the machine's 47 GB in use. At the commit of this
+record it was in iteration 3, so the run has no routed database, finish stage
+or sign-off verdict yet.
+
 What is open
 ------------
 
-* Data slew on run ``release-1.4``: 4 pins over 320 ps at SS and 14 at FF,
-  which an ECO stage with a larger driver or a buffer and new routing must
-  mend. Sign-off fails on it, so release 1.4 is not signed off and
-  ``--release`` was not run.
+* No layout of release 1.4 is signed off. Sign-off of ``release-1.4`` fails on
+  data slew (4 pins over 320 ps at SS and 14 at FF). The slew ECO that mends
+  them ran in ``release-1.4b``, which was lost before sign-off, and
+  ``release-1.4c`` had not ended at the commit of this record. ``signoff run
+  --release`` has not been run on a layout of release 1.4.
+* The slew ECO leaves the port ``scan_out[4]`` at 403.5 ps under the SDC's
+  load, since sign-off judges instance pins only, and a buffer that it places
+  at the far loads of a weak driver can leave that buffer's input near the
+  limit (314.8 ps at SS on run ``eco-slew``).
 * Hold is met by +0.2 ps at FF, at a macro data input.

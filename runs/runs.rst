@@ -38,7 +38,9 @@ repro-1.3      b8c1724  sign-off      +10.1     0         +2.2       0         0
 cause-1.3      808ec61  tree step     +15.5     0         +15.0      n/a       n/a   60,197     n/a    n/a
 layout-1.4     5d81d5c  finish        +12.9     0         +1.7       0         1     60,197     62%    108,637
 release-1.4    a002f08  sign-off      +10.0     0         +0.2       0         0     60,197     62%    108,283
-eco-slew       a002f08  finish        +11.4     0         -1.2       0         0     60,197     62%    108,294
+eco-slew       ae37d83  finish        +11.4     0         -1.2       0         0     60,197     62%    108,294
+release-1.4b   ae37d83  finish        +10.0     0         +2.0       0         0     60,197     n/a    n/a
+release-1.4c   63ff123  global route  +10.07    0         +10.01     0         n/a   60,197     n/a    n/a
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -117,7 +119,12 @@ electrical data slew alone (``release-1.4.rst``). ``eco-slew`` is the first
 version of the slew ECO (``flow/eco_slew.tcl``, ``flow/eco_slew_route.tcl``) run
 on a copy of the final ``6_1_fill.odb`` of ``release-1.4`` in a work folder of its
 own, and its figures are those of a report-only session on its result
-(``eco-slew.rst``).
+(``eco-slew.rst``). ``release-1.4b`` is ``make finish`` of commit ae37d83, with
+the slew ECO and then the timing ECO, on the build folder of ``release-1.4``; its
+figures are the timing ECO's, its DRC figure the slew ECO's router count, and its
+build folder was lost with the machine before sign-off ran. ``release-1.4c`` is
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty build folder of
+commit 63ff123 on the replaced machine; its figures are those of global routing, since detailed routing had not ended at the commit of its record (``release-1.4.rst``).
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,

@@ -10,9 +10,11 @@ The picture shows the final database of run `release-1.3`, cells only (macros bl
 
 Release 1.4 is not signed off. It mends three faults of release 1.3 (`runs/release-1.4.rst`). The read-ahead engine copied a ring slot a second time when the read pointer came round the ring inside the share (one-packet extents, short last blocks, P of 1 to 4), so playback could send a packet one ring lap old. A `cfg_rst_n` that fell near an accepting `cfg_clk` edge could leave the AXI4-Lite front end with a mixed request that the register file then applied to a register nobody addressed. And the `shift` constraints held `scan_en` constant, so sign-off timed nothing from it. The bench runs `test=laps` and `test=reset_race` fail on the RTL of release 1.3 and pass on the release RTL (commit 761a720 and later), where the whole bench of 16 items passes together with the design, coverage and mutant checks. `scan_en` is now free in `shift`, and the own check `scan-en-timing` tests that every SE pin has a setup and a hold check from it.
 
-The release RTL is laid out in run `release-1.4` (`runs/release-1.4.rst`), `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit a002f08, whose stages ran in one build folder and were each redone only where their inputs' content changed. The flow now builds its own `scan_en` tree before the clock tree (`flow/scan_enable_tree.tcl`: 853 buffers for 18,748 SE pins) and holds `scan_en` to 3 ns from the port in its `func` view. Detailed routing ended with 0 violations, and the ECO session read setup +10.0 ps at SS and hold +0.2 ps at FF. Sign-off of that run does not pass. Slack passes all 42 items, `shift` setup from `scan_en` among them, so the locked `shift` setup row is not used and `signoff/pending` stays empty. Crossings pass with the `shift` entry for the reset crossings that the free `scan_en` exposes. Electrical fails on data slew: 4 pins over the 320 ps limit at SS (worst 373.8 ps, `u_idx_search/place15875/A`, driven by the SLVT `OAI211xp5` `u_idx_search/_13641_`) and 14 at FF (worst 323.8 ps, in `u_ra_engine`). The ECO's flavor swaps left these 4 of 20 pins over its own limit at SS, and a larger driver or a buffer needs an ECO with routing that was not run. Every other check that had something to judge passed, 27 in all, and the run ended `SIGNOFF FAIL rpe_top (not signed off): 27 passed; failed: electrical`; its figures are in `runs/signoff.csv` (setup +10.0 ps at SS, hold +0.2 ps at FF). `signoff run --release` was not run. Release 1.4 is therefore not signed off. On the bench of 761a720 the longest seek is 24 cycles, the limit, because the `SEEK` write reaches `clk` two `cfg_clk` cycles later; the throughput, underrun and read-ahead level figures are those of release 1.3.
+The release RTL is laid out in run `release-1.4` (`runs/release-1.4.rst`), `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit a002f08, whose stages ran in one build folder and were each redone only where their inputs' content changed. The flow now builds its own `scan_en` tree before the clock tree (`flow/scan_enable_tree.tcl`: 853 buffers for 18,748 SE pins) and holds `scan_en` to 3 ns from the port in its `func` view. Detailed routing ended with 0 violations, and the ECO session read setup +10.0 ps at SS and hold +0.2 ps at FF. Sign-off of that run does not pass. Slack passes all 42 items, `shift` setup from `scan_en` among them, so the locked `shift` setup row is not used and `signoff/pending` stays empty. Crossings pass with the `shift` entry for the reset crossings that the free `scan_en` exposes. Electrical fails on data slew: 4 pins over the 320 ps limit at SS (worst 373.8 ps, `u_idx_search/place15875/A`, driven by the SLVT `OAI211xp5` `u_idx_search/_13641_`) and 14 at FF (worst 323.8 ps, in `u_ra_engine`). The ECO's flavor swaps left these 4 of 20 pins over its own limit at SS, since a faster flavor of the same cell does not drive that wire. Every other check that had something to judge passed, 27 in all, and the run ended `SIGNOFF FAIL rpe_top (not signed off): 27 passed; failed: electrical`; its figures are in `runs/signoff.csv` (setup +10.0 ps at SS, hold +0.2 ps at FF). `signoff run --release` was not run. Release 1.4 is therefore not signed off. On the bench of 761a720 the longest seek is 24 cycles, the limit, because the `SEEK` write reaches `clk` two `cfg_clk` cycles later; the throughput, underrun and read-ahead level figures are those of release 1.3.
 
-Release 1.3 stays the signed-off layout, on the RTL of release 1.3:
+The finish stage now runs a slew ECO ahead of the timing ECO (commit ae37d83, `flow/eco_slew.tcl` and `flow/eco_slew_route.tcl`). On nets whose wire keeps a pin over 300 ps at SS or FF it places one buffer, beside the driver or at the far loads, and routes the new and changed nets with every other signal net held as it is. On a copy of the final database of `release-1.4` (run `eco-slew`, `runs/eco-slew.rst`) it placed and routed 11 buffers with 0 violations, and the pins over 300 ps went from 40 to 1 at SS (314.8 ps, inside the 320 ps limit) and from 19 to 0 at FF; hold then read -1.2 ps at FF, which is why the timing ECO runs after it. Run `release-1.4b`, `make finish` of commit ae37d83 on the build of `release-1.4`, placed and routed 15 slew buffers with 0 violations, and its timing ECO read setup +10.0 ps at SS, hold +2.0 ps at FF and no pin over the slew limit at SS. That machine was replaced before sign-off ran, and its databases were lost with it. Run `release-1.4c`, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder of commit 63ff123 on the new machine, had not ended at this commit: it had reached detailed routing (`runs/release-1.4.rst`). No layout of release 1.4 is signed off, and `signoff run --release` has not been run on one.
+
+Release 1.3 stays the signed-off layout: run `release-1.3`, commit e2f610c, on the RTL of release 1.3. That layout keeps the faults that release 1.4 mends. Its read-ahead engine can copy a ring slot twice and play a packet one ring lap old, its AXI4-Lite front end can apply a request mixed by a `cfg_rst_n` at an accepting edge to a register that nobody addressed, and its `shift` constraints hold `scan_en` constant, so sign-off timed nothing from `scan_en` on it. What follows describes that layout:
 
 Release 1.3 recovers area and power with the function unchanged (`runs/release-1.3.rst`). The tree step stitches the scan chains again in the order of the built clock tree, so that chain neighbours share a leaf net on 16,709 of 18,529 links (6,074 before), repairs hold on those links to the 10 ps margin of global routing, leaves out the tree builder's dummy loads, and moves registers more than 80 um from the others of their clock gate to a copy of the gate beside them. The release run `release-1.3`, `make signoff` with `--record` from an empty build folder in a clean checkout of commit e2f610c, ends SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build, with an output folder of its own, ends SIGNOFF PASS with 29 checks passing, the record check among them. The block is signed off on that run, with setup met by +10.1 ps at SS, hold by +2.2 ps at FF, 36.3 ps of clock slew at TT and 94.0 ps of clock skew (release 1.2: +7.0 ps, +1.1 ps, 39.8 ps and 168.1 ps). It holds 4,360 hold delay cells (14,374), 988 of them on scan inputs (12,113), and 108,244 placed instances (119,692). Its standard cells draw 34.7 mW at TT on the workload (36.0 mW), 3.5% less, where the release aimed at 10%. Every own check of `make signoff` passed, and `make views` built the hand-off views, whose check passed. The make run was stopped, with every other process on the machine, during the lockstep simulation after sign-off had ended, and the last five own checks were then run with `make` on the same build. CI passed on commit e2f610c (29 minutes at 3 threads beside the release run).
 
@@ -105,7 +107,7 @@ The test command, which CI runs (`.ci/run` installs what it needs and calls it):
 
 It runs `signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants` (the twelve bench runs, FIGURE lines included) beside the flow, the cell-audit self-test, the flow through global placement, where the chains are stitched, the placement checks (`scripts/check_place.tcl`: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) with their self-test, the cell audit of the placed database, `signoff run --early` on it, and the floorplan and scan check (`scripts/check_floorplan.py --global-placement`) with its self-test. Placement legality, the reach of the supply grid and cells inside macro keep-outs need the detailed placement, so `make signoff` judges them on `3_place.odb` (`check-place`, `floorplan-final`, `floorplan-final-selftest`). On a clean checkout with an empty HOME and 6 threads (commit bebb188) CI took 28 minutes, of which global placement took 16 (`runs/ci-gplace.rst`), on commit f82c5a4 with 4 threads beside a sign-off run it took 30 minutes, on the release commit f0f6f15 with 3 threads beside the release run it took 26 minutes, on commit cb9fd0f with 8 threads and the machine to itself 25 minutes, of which global placement took 14, on commits 4b6aa11 and 58d0e85 with 3 threads beside the release 1.1 run 34 and 35 minutes, on commits 72ba9e4, 0489e04 and 808ec61 with 3 threads beside the release 1.2 runs 27, 32 and 30 minutes, on commit 2ae33c3 with 3 threads beside a trial run 25 minutes, on commit e2f610c with 3 threads beside the release 1.3 run 29 minutes, and on commit e9d271d with 4 threads beside the flow and sign-off of run `layout-1.4` 45 minutes; the target is 20 and the limit 180.
 
-`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` reports only) and then the flow's final report and GDS.
+`make signoff` builds every stage to GDS (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, each rerun only when the content of its inputs changes). It then starts the sign-off run in the background, builds the hand-off views beside it (`make views`: database, GDS with its layer map, LEF with the M8 and M9 supply pins, Liberty for the slow and fast corners each from a session of its own, netlists with and without supply pins, SPEF for both corners, flat SDC for `func` and `shift` and the chip-level clock definitions; `scripts/check_views.py` reads every view back and compares port arcs with sign-off's port timing), and runs the project's own checks. `SIGNOFF_ARGS=--record` records the run's figures. The finish stage runs the slew ECO (`flow/eco_slew.tcl`, `flow/eco_slew_route.tcl`), then the timing ECO (`flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/eco_apply.tcl`; `ECO=0` makes both report only) and then the flow's final report and GDS.
 
 | Own check | Target | What it does |
 |---|---|---|
@@ -132,7 +134,8 @@ Other targets: `make integration-figures` (the figures of the integration notes 
 
 Run `release-1.3` left nothing in `signoff/pending`.
 
-- Release 1.4 is not signed off. Sign-off of run `release-1.4` fails electrical on data slew (4 pins over 320 ps at SS, worst 373.8 ps; 14 at FF, worst 323.8 ps), which an ECO with a larger driver or a buffer and routing must mend, and `--release` was not run (`runs/release-1.4.rst`).
+- Release 1.4 is not signed off. Sign-off of run `release-1.4` fails electrical on data slew (4 pins over 320 ps at SS, worst 373.8 ps; 14 at FF, worst 323.8 ps), and `--release` was not run on it. The slew ECO mends those pins on a copy of that database (run `eco-slew`), but no layout of the flow with the slew ECO has been signed off: run `release-1.4b` was lost with its machine before sign-off, and run `release-1.4c` had not ended at this commit (`runs/release-1.4.rst`).
+- The slew ECO leaves the output port `scan_out[4]` at 403.5 ps under the SDC's load (run `eco-slew`), since sign-off judges instance pins only, and one of its buffers sits at the far loads of a weak driver, whose input read 314.8 ps at SS on that run.
 - Global routing's incremental update can stop setup repair with GRT-0228 on this design. `flow/grt_repair.tcl` then routes the whole design again and repairs once more, which served in run `release-1.4`; the cause in the router was not traced.
 - The hold margin of run `release-1.4` in the ECO session is +0.2 ps at FF, on a macro data input.
 
