@@ -427,8 +427,8 @@ Tree step          807 s     2.7 GB       15 gate copies with 64 registers, 853 
 Global routing     3,386 s   4.0 GB       GRT-0228 in setup repair, routed again from
                                           scratch; 1,754 slew and fanout buffers,
                                           94 delay cells, setup +10.07 ps, hold +10.01 ps
-Detailed routing   running   44.4 GB      42,421 violations after iteration 0, 6,110
-                                          after 1, 4,744 after 2
+Detailed routing   13,433 s  45.5 GB      0 violations after 5 iterations (42,421,
+                                          6,110, 4,744, 187, 20, 0), 871,012 um
 =================  ========  ===========  ==================================================
 
 Through global routing every figure of the logs equals that of
@@ -437,11 +437,12 @@ Through global routing every figure of the logs equals that of
 GRT-0228, the second route's 1,060,887 um of wire, 94 delay cells and the
 slacks.
 
-Detailed routing started 2 h 16 min into the run. Its iterations 0, 1 and 2
-took about 60, 52 and 52 minutes with 12 threads and the machine to itself
-after CI, with up to 44.4 GB of the machine's 47 GB in use. At the commit of this
-record it was in iteration 3, so the run has no routed database, finish stage
-or sign-off verdict yet.
+Detailed routing too ends as that of ``release-1.4`` did, with 0 violations and
+871,012 um of wire. Its iterations 0, 1 and 2 took about 60, 52 and 52 minutes
+with 12 threads and the machine to itself after CI, with up to 45.5 GB of the
+machine's 47 GB in use. At the commit of this record the finish stage had
+started with the slew ECO, so the run has no final database or sign-off
+verdict yet.
 
 What is open
 ------------
@@ -449,7 +450,7 @@ What is open
 * No layout of release 1.4 is signed off. Sign-off of ``release-1.4`` fails on
   data slew (4 pins over 320 ps at SS and 14 at FF). The slew ECO that mends
   them ran in ``release-1.4b``, which was lost before sign-off, and
-  ``release-1.4c`` had not ended at the commit of this record. ``signoff run
+  ``release-1.4c`` was in its finish stage at the commit of this record. ``signoff run
   --release`` has not been run on a layout of release 1.4.
 * The slew ECO leaves the port ``scan_out[4]`` at 403.5 ps under the SDC's
   load, since sign-off judges instance pins only, and a buffer that it places
