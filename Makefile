@@ -124,20 +124,31 @@ finish: route
 	  flow/eco_slew.tcl flow/eco_slew_route.tcl -- \
 	  $(MAKE) --no-print-directory finish-steps
 
-# The slew ECO (flow/eco_slew.tcl) and then the timing ECO (flow/eco.tcl) run in
-# sessions of their own between the fill step and the final report. The timing ECO
+# The slew ECO, a planning session with the timer (flow/eco_slew.tcl) and a routing
+# session without it (flow/eco_slew_route.tcl), and then the timing ECO
+# (flow/eco.tcl) run in sessions of their own between the fill step and the final
+# report. The routing session starts only once the planning session has ended,
+# since its detailed routing of the whole block takes the memory of the route
+# stage (43.6 GB on run release-1.4d). The timing ECO
 # comes second because the buffers sharpen slews and take hold slack (run
 # eco-slew: hold -1.2 ps after them). The final report's hook only gives M8 and M9
 # their resistance (flow/layer_rc.tcl), so the report writes the database before it
 # extracts. Each session's last line is checked, since the flow's run target reports
 # the status of its log copy, not of OpenROAD.
 .PHONY: finish-steps
+ECO_LOGS := $(WORK)/logs/asap7/rpe_top/base
 finish-steps:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	rm -f $(RESULTS)/6_eco_slew.odb
+	rm -f $(RESULTS)/6_eco_slew.odb $(RESULTS)/6_eco_slew_plan.txt
 	RPE_ECO=$(ECO) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew
-	grep -Eq "^ECO slew: (nothing to repair|report only|wrote )" $(WORK)/logs/asap7/rpe_top/base/6_eco_slew.log || \
+	grep -Eq "^ECO slew: (nothing to repair|report only|plan of [0-9]+ buffers written)" $(ECO_LOGS)/6_eco_slew.log || \
 	  { echo "finish: the slew ECO session did not end (see 6_eco_slew.log)" >&2; exit 1; }
+	if grep -q "^ECO slew: plan of" $(ECO_LOGS)/6_eco_slew.log; then \
+	  ECO_SLEW_DB=$(RESULTS)/6_1_fill.odb ECO_SLEW_PLAN=$(RESULTS)/6_eco_slew_plan.txt ECO_SLEW_OUT=$(RESULTS)/6_eco_slew.odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew_route.tcl RUN_LOG_NAME_STEM=6_eco_slew_route; \
+	  grep -Eq "^eco_slew_route: [0-9]+ buffers placed and routed" $(ECO_LOGS)/6_eco_slew_route.log || \
+	    { echo "finish: the slew buffers were not placed and routed (see 6_eco_slew_route.log)" >&2; exit 1; }; \
+	fi
 	if [ -f $(RESULTS)/6_eco_slew.odb ]; then mv $(RESULTS)/6_eco_slew.odb $(RESULTS)/6_1_fill.odb; fi
 	rm -f $(RESULTS)/6_eco_edit.odb
 	RPE_ECO=$(ECO) RPE_APPROVED=$(CURDIR)/$(CELLLIST)/approved.txt \

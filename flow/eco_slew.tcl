@@ -5,7 +5,7 @@
 # OAI211xp5 (SLVT already) with 23 um of wire, and fourteen at FF, at the far end of
 # a 55-load net whose driver was a BUFx8. This session finds such nets on extracted
 # parasitics at both corners and plans one buffer for each. flow/eco_slew_route.tcl
-# then places the buffers and routes the changed nets in a session with no timer.
+# then places the buffers and routes the block again in a session with no timer.
 # The timing ECO (flow/eco.tcl) follows and repairs the hold slack that the sharper
 # slews take.
 
@@ -154,18 +154,8 @@ if {[info exists ::env(RPE_ECO)] && $::env(RPE_ECO) == 0} {
   exit 0
 }
 
-# Placement and routing of the buffers, in a session with no timer
-set ::env(ECO_SLEW_DB) [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-set ::env(ECO_SLEW_PLAN) $plan_file
-set ::env(ECO_SLEW_OUT) [file join $::env(RESULTS_DIR) 6_eco_slew.odb]
-file delete -force $::env(ECO_SLEW_OUT)
-set log [file join $::env(LOG_DIR) 6_eco_slew_route.log]
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) \
-    [file join $::eco_dir eco_slew_route.tcl] >& $log} message]} {
-  utl::error FLW 953 "Routing the slew buffers failed (see $log): $message"
-}
-if {![file exists $::env(ECO_SLEW_OUT)]} {
-  utl::error FLW 954 "Routing the slew buffers wrote no database (see $log)"
-}
-puts "ECO slew: wrote $::env(ECO_SLEW_OUT)"
+# The buffers are placed and routed by flow/eco_slew_route.tcl in a session of its
+# own, which the Makefile starts once this one has ended (finish-steps): its
+# detailed routing takes the memory of the route stage, and this session's timer
+# would stay beside it.
+puts "ECO slew: plan of [llength $plan] buffers written to $plan_file"

@@ -95,103 +95,34 @@ foreach net $changed_nets {
 }
 global_route -end_incremental
 
-# The detailed router's first pass over a routed block reroutes every net. On the
-# database of run release-1.4 it held 18 GB at a tenth of the die and 24 GB a
-# minute later (run eco-slew), so every other signal net is held. Its wire and
-# guides are taken off, and its shapes stand in special wires, which the router
-# keeps and routes around. Afterwards the special wires go and each net takes its
-# own wire back.
-set held {}
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set iterator [odb::new_dbWirePathItr]
-set shapes 0
-
-# A held wire on M1 to M3 over a buffer's cell would block its pins (a short on
-# M2 at eco_slew_0 on run eco-slew), so such a net is routed again instead.
-set low_layers {}
-foreach name {M1 M2 M3} {
-  lappend low_layers [[ord::get_db_tech] findLayer $name]
-}
-set halo 200
-set buffer_boxes {}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  lappend buffer_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-proc over_buffer {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-      set via [$shape getVia]
-    }
-    if {[lsearch -exact $::low_layers [$via getBottomLayer]] < 0} {
-      return 0
-    }
-  } elseif {[lsearch -exact $::low_layers [$shape getTechLayer]] < 0} {
-    return 0
-  }
-  set x1 [$shape xMin]
-  set y1 [$shape yMin]
-  set x2 [$shape xMax]
-  set y2 [$shape yMax]
-  foreach box $::buffer_boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set rerouted {}
+# Every other signal net is routed again too, from the guides of the route stage, by
+# the same detailed routing as that stage. A routing of the changed nets alone, with
+# the other nets held as special wires, ended with 0 violations in the router's
+# count on run release-1.4d, but the router checks no end-of-line or corner rule
+# against special wires, nor saw the held nets' patches: sign-off's routing check
+# found 201 corner-spacing, 33 end-of-line keep-out and 6 end-of-line spacing
+# violations, a metal spacing and a short (net14225 into a patch of
+# u_edf_sched/due[29] on M4) beside the changed nets, and its drc check 74 M2 and
+# M3 corner-to-corner misses. Routed whole, the block takes the memory and time of
+# the route stage (43.6 GB and 73 minutes with 12 threads on that run), so this
+# session runs alone after the planning session has ended (Makefile, finish-steps).
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -exact $changed_nets $net] >= 0} {
+  if {[$net isSpecial]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set special_wire [odb::dbSWire_create $net ROUTED]
-  set blocking 0
-  $iterator begin $wire
-  while {!$blocking && [$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[over_buffer $shape]} {
-        set blocking 1
-        break
-      }
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special_wire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
-    }
+  if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+    puts stderr "eco_slew_route: net [$net getName] has no guides"
+    incr unrouted
   }
-  if {$blocking} {
-    odb::dbSWire_destroy $special_wire
-    odb::dbWire_destroy $wire
-    lappend changed_nets $net
-    lappend rerouted [$net getName]
-    continue
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  lappend held $net $wire
 }
-puts "eco_slew_route: [llength $rerouted] nets over the buffers routed again: $rerouted"
-puts "eco_slew_route: [expr {[llength $held] / 2}] nets held, $shapes shapes"
+if {$unrouted > 0} {
+  puts stderr "eco_slew_route: $unrouted nets without guides"
+  exit 1
+}
 
 # The access points that the database keeps from the first routing are cleared.
 # With them, the router stopped on signal 11 in dbITerm::setAccessPoint after
@@ -213,26 +144,25 @@ foreach lib [$db getLibs] {
   }
 }
 
+# As in the route stage (ORFS detail_route.tcl with DETAILED_ROUTE_END_ITERATION 64)
 set drc_report [file join $::env(REPORTS_DIR) 6_eco_slew_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-
-foreach {net wire} $held {
-  foreach special_wire [$net getSWires] {
-    odb::dbSWire_destroy $special_wire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Every changed net is wired, and the router left no violation.
-foreach net $changed_nets {
-  if {[$net getWire] eq "NULL"} {
+# Every signal net with two pins or more is wired, and the router left no violation.
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
     puts stderr "eco_slew_route: net [$net getName] has no wire"
-    exit 1
+    incr open_nets
   }
+}
+if {$open_nets > 0} {
+  puts stderr "eco_slew_route: $open_nets nets without wire"
+  exit 1
 }
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
   puts stderr "eco_slew_route: the router left violations (see $drc_report)"

@@ -440,18 +440,105 @@ slacks.
 Detailed routing too ends as that of ``release-1.4`` did, with 0 violations and
 871,012 um of wire. Its iterations 0, 1 and 2 took about 60, 52 and 52 minutes
 with 12 threads and the machine to itself after CI, with up to 45.5 GB of the
-machine's 47 GB in use. At the commit of this record the finish stage had
-started with the slew ECO, so the run has no final database or sign-off
-verdict yet.
+machine's 47 GB in use. The finish stage had started with the slew ECO when
+the machine was replaced, and the build folder was lost with it, so the run
+has no final database and no sign-off verdict.
+
+Run release-1.4d
+----------------
+
+``release-1.4d`` is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an
+empty build folder of commit d0b6ff5 (the flow of 63ff123) on a replaced
+machine, started at 06:22. CI (``.ci/run`` with 3 threads, empty HOME) passed
+on d0b6ff5 beside its first stages in 24 minutes.
+
+=================  ========  ===========  ==================================================
+Stage              Time      Peak memory  Result
+=================  ========  ===========  ==================================================
+Synthesis          149 s     0.9 GB
+Floorplan          233 s     1.3 GB
+Placement          1,210 s   2.3 GB
+Tree step          409 s     2.7 GB       15 gate copies with 64 registers, 853 enable
+                                          tree buffers, clock slew 34.8 ps at TT
+Global routing     1,537 s   4.0 GB       GRT-0228 in setup repair, routed again from
+                                          scratch; 1,754 slew and fanout buffers,
+                                          setup +10.07 ps, hold +10.01 ps, bar 49.3 ps
+Detailed routing   4,476 s   43.6 GB      0 violations after 5 iterations (42,421,
+                                          6,110, 4,744, 187, 20, 0), 871,012 um
+Finish with ECOs   1,601 s   4.5 GB       15 slew buffers, 4 flavor swaps, setup
+                                          +10.0 ps, hold +2.0 ps
+=================  ========  ===========  ==================================================
+
+The stages took about half the time of ``release-1.4c`` (detailed routing a
+third), and every figure of the logs through detailed routing equals that of
+``release-1.4`` and ``release-1.4c``. The slew ECO planned the same 15 buffers
+as ``release-1.4b`` (53 pins over 300 ps at SS, 3 of them output ports, and 19
+at FF), and its routing session rerouted 289 nets with 110,624 held as special
+wires; detailed routing went from 1,513 violations through 270, 146, 17, 9 and 9
+to 0. The timing ECO then read setup +10.0 ps at SS and hold -1.2 ps at FF,
+swapped 4 cells one flavor slower and ended at setup +10.0 ps, hold +2.0 ps
+and 0 pins over the slew limit at SS.
+
+``signoff run -j 12`` on that database ended::
+
+  SIGNOFF FAIL rpe_top (not signed off): 25 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========  ======  ==========================================================
+Check        Result  Finding
+===========  ======  ==========================================================
+lvs          FAIL    1 short, ``net14225`` to ``u_edf_sched/due[29]`` on M4 at
+                     (187.577, 135.948) um
+drc          FAIL    M2.S.6 (24) and M3.S.6 (50), corner-to-corner spacing,
+                     between x = 61 and 237 um
+routing      FAIL    corner spacing on M2 to M5 (70, 124, 6, 1), end-of-line
+                     keep-out on M2 to M4 (6, 6, 21), end-of-line spacing on M3
+                     and M4 (2, 4), one M4 metal spacing and the short
+electrical   PASS    13 of 13 items, data slew among them
+slack        PASS    42 of 42 items (setup +10.0 ps at SS, hold +2.0 ps at FF)
+===========  ======  ==========================================================
+
+Every other check that had something to judge passed: lock, placement, size,
+design, structure, equiv, grid, crossings, parasitics, corners, bench,
+coverage, power, macros, ir, gatesim, mutants, rtl, exceptions, constrained,
+clocks, sdc and goals. The data slew misses of ``release-1.4`` are mended on
+this layout, and its routing is not clean.
+
+Every marker lies on a net that the slew ECO routed again, beside a held net.
+The held nets stood in special wires during that routing, and the router
+checks no end-of-line or corner rule against special wires, so its count of 0
+did not cover them. The short is a second gap: a wire's patches (the router's
+boxes for minimum area, opcode RECT in the wire's encoding) are not path
+shapes, so the held copy lacked them, 183,320 patches on 110,943 nets of
+``6_1_fill.odb``, and ``net14225`` ran into the 81 by 24 nm M4 patch of
+``u_edf_sched/due[29]`` at (187.500, 135.936) to (187.581, 135.960) um.
+Two ways of keeping the held nets as ordinary nets were tried on copies of
+``6_1_fill.odb``, ``setDoNotTouch`` and the wire type ``FIXED``; the router
+routed every net again under each, at the pace and memory of the route stage
+(20 GB at a tenth of its first pass). A repair pass of the router in single
+steps (``drt::step_dr`` with rip-up on violations) on the final database
+changed nothing, since it starts from the router's own list of violations,
+which a new session holds empty.
+
+The slew ECO therefore routes the whole block again: ``flow/eco_slew.tcl`` writes the plan and ends, and the Makefile starts
+``flow/eco_slew_route.tcl``, which places the buffers, destroys every signal
+wire and runs the route stage's detailed routing from the guides. The make
+run's own checks were stopped after ``reset-sim-selftest``. ``make views`` had
+passed, and the own checks that had run (``check-place``, ``audit``, ``audit-selftest``, ``audit-db-selftest``,
+``views-check-selftest``, ``reset-sim``, ``reset-sim-selftest``) passed.
+
+.. image:: release-1.4d/layout.png
+
+The picture is the final database of ``release-1.4d``, drawn by
+``scripts/layout_picture.py``.
 
 What is open
 ------------
 
 * No layout of release 1.4 is signed off. Sign-off of ``release-1.4`` fails on
-  data slew (4 pins over 320 ps at SS and 14 at FF). The slew ECO that mends
-  them ran in ``release-1.4b``, which was lost before sign-off, and
-  ``release-1.4c`` was in its finish stage at the commit of this record. ``signoff run
-  --release`` has not been run on a layout of release 1.4.
+  data slew (4 pins over 320 ps at SS and 14 at FF). The slew ECO mends them on
+  ``release-1.4d``, whose sign-off fails routing, drc and lvs on the ECO's
+  routing of the changed nets beside held nets. ``signoff run --release`` has
+  not been run on a layout of release 1.4.
 * The slew ECO leaves the port ``scan_out[4]`` at 403.5 ps under the SDC's
   load, since sign-off judges instance pins only, and a buffer that it places
   at the far loads of a weak driver can leave that buffer's input near the
