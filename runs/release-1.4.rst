@@ -531,14 +531,39 @@ passed, and the own checks that had run (``check-place``, ``audit``, ``audit-sel
 The picture is the final database of ``release-1.4d``, drawn by
 ``scripts/layout_picture.py``.
 
+Run release-1.4e
+----------------
+
+``release-1.4e`` is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of
+commit b608a74 in the build folder of ``release-1.4d``. Its stages through
+detailed routing kept their stamps (inputs unchanged), and the finish stage ran
+again with the slew ECO that routes the whole block. The planning session
+planned the same 15 buffers. The routing session's detailed routing went
+through 42,417, 6,073, 4,840, 159 and 12 to 0 violations in 5 iterations (the
+route stage: 42,421, 6,110, 4,744, 187, 20 and 0), in 82 minutes with
+12 threads and 42.8 GB at its peak, and left 870,688 um of wire (the route
+stage: 871,012 um). The timing ECO then read setup +10.7 ps at SS, hold
++1.5 ps at FF and no pin over the slew limit at SS, and had nothing to repair.
+``signoff run -j 12`` on that database ended::
+
+  SIGNOFF PASS rpe_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +10.7 ps at SS and hold +1.5 ps at FF (routing 6 of 6, drc 3 of 3,
+lvs 7 of 7, electrical 13 of 13, slack 42 of 42), and wrote its 18 figures to
+``runs/signoff.csv``. At the commit of this record ``make views`` and the own
+checks ``check-place``, ``audit``, ``audit-selftest``, ``audit-db-selftest``,
+``views-check-selftest`` and ``reset-sim`` had passed, the others had not run
+yet, and ``signoff run --release`` had not been run.
+
+.. image:: release-1.4e/layout.png
+
+
 What is open
 ------------
 
-* No layout of release 1.4 is signed off. Sign-off of ``release-1.4`` fails on
-  data slew (4 pins over 320 ps at SS and 14 at FF). The slew ECO mends them on
-  ``release-1.4d``, whose sign-off fails routing, drc and lvs on the ECO's
-  routing of the changed nets beside held nets. ``signoff run --release`` has
-  not been run on a layout of release 1.4.
+* Run ``release-1.4e`` ends SIGNOFF PASS, but ``signoff run --release`` has not
+  been run on it and not every own check of its make run had ended at the
+  commit of this record, so release 1.4 is not released.
 * The slew ECO leaves the port ``scan_out[4]`` at 403.5 ps under the SDC's
   load, since sign-off judges instance pins only, and a buffer that it places
   at the far loads of a weak driver can leave that buffer's input near the

@@ -42,6 +42,7 @@ eco-slew       ae37d83  finish        +11.4     0         -1.2       0         0
 release-1.4b   ae37d83  finish        +10.0     0         +2.0       0         0     60,197     n/a    n/a
 release-1.4c   63ff123  detail route  +10.07    0         +10.01     0         0     60,197     n/a    n/a
 release-1.4d   d0b6ff5  sign-off      +10.0     0         +2.0       0         242   60,197     62%    108,298
+release-1.4e   b608a74  sign-off      +10.7     0         +1.5       0         0     60,197     62%    n/a
 =============  =======  ============  ========  ========  =========  ========  ====  =========  =====  =========
 
 The route trial and ``grt-columns`` were stopped in global routing. Their overflow
@@ -125,7 +126,7 @@ the slew ECO and then the timing ECO, on the build folder of ``release-1.4``; it
 figures are the timing ECO's, its DRC figure the slew ECO's router count, and its
 build folder was lost with the machine before sign-off ran. ``release-1.4c`` is
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from an empty build folder of
-commit 63ff123 on the replaced machine; its timing figures are those of global routing and its DRC figure the router's count, since its build folder was lost with the machine in the finish stage (``release-1.4.rst``). ``release-1.4d`` is the same ``make signoff`` of commit d0b6ff5 on the next machine; its figures are sign-off's, and its DRC figure is the count of sign-off's routing check, which found 242 markers beside the nets that the slew ECO routed again while the router's own count read 0 (``release-1.4.rst``).
+commit 63ff123 on the replaced machine; its timing figures are those of global routing and its DRC figure the router's count, since its build folder was lost with the machine in the finish stage (``release-1.4.rst``). ``release-1.4d`` is the same ``make signoff`` of commit d0b6ff5 on the next machine; its figures are sign-off's, and its DRC figure is the count of sign-off's routing check, which found 242 markers beside the nets that the slew ECO routed again while the router's own count read 0 (``release-1.4.rst``). ``release-1.4e`` is ``make signoff`` of b608a74 in the same build folder, with the finish stage whose slew ECO routes the whole block; its figures are sign-off's.
 
 Records: ``trial-s8.rst``, ``place-s6.rst``, ``place-main.rst``, ``ci-place.rst``,
 ``route-trial.rst``, ``grt-columns.rst``, ``place-row.rst``, ``route-row.rst``,

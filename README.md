@@ -12,7 +12,7 @@ Release 1.4 is not signed off. It mends three faults of release 1.3 (`runs/relea
 
 The release RTL is laid out in run `release-1.4` (`runs/release-1.4.rst`), `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit a002f08, whose stages ran in one build folder and were each redone only where their inputs' content changed. The flow now builds its own `scan_en` tree before the clock tree (`flow/scan_enable_tree.tcl`: 853 buffers for 18,748 SE pins) and holds `scan_en` to 3 ns from the port in its `func` view. Detailed routing ended with 0 violations, and the ECO session read setup +10.0 ps at SS and hold +0.2 ps at FF. Sign-off of that run does not pass. Slack passes all 42 items, `shift` setup from `scan_en` among them, so the locked `shift` setup row is not used and `signoff/pending` stays empty. Crossings pass with the `shift` entry for the reset crossings that the free `scan_en` exposes. Electrical fails on data slew: 4 pins over the 320 ps limit at SS (worst 373.8 ps, `u_idx_search/place15875/A`, driven by the SLVT `OAI211xp5` `u_idx_search/_13641_`) and 14 at FF (worst 323.8 ps, in `u_ra_engine`). The ECO's flavor swaps left these 4 of 20 pins over its own limit at SS, since a faster flavor of the same cell does not drive that wire. Every other check that had something to judge passed, 27 in all, and the run ended `SIGNOFF FAIL rpe_top (not signed off): 27 passed; failed: electrical`; its figures are in `runs/signoff.csv` (setup +10.0 ps at SS, hold +0.2 ps at FF). `signoff run --release` was not run. Release 1.4 is therefore not signed off. On the bench of 761a720 the longest seek is 24 cycles, the limit, because the `SEEK` write reaches `clk` two `cfg_clk` cycles later; the throughput, underrun and read-ahead level figures are those of release 1.3.
 
-The finish stage runs a slew ECO ahead of the timing ECO (`flow/eco_slew.tcl` and `flow/eco_slew_route.tcl`, first at commit ae37d83). On nets whose wire keeps a pin over 300 ps at SS or FF it places one buffer, beside the driver or at the far loads. On a copy of the final database of `release-1.4` (run `eco-slew`, `runs/eco-slew.rst`) it placed and routed 11 buffers, and the pins over 300 ps went from 40 to 1 at SS (314.8 ps, inside the 320 ps limit) and from 19 to 0 at FF; hold then read -1.2 ps at FF, which is why the timing ECO runs after it. Its first routing session routed the changed nets alone, with every other signal net held as special wires. Run `release-1.4d`, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder of commit d0b6ff5, showed what that misses: the data slew misses of `release-1.4` were mended (electrical and slack pass, setup +10.0 ps at SS, hold +2.0 ps at FF), but sign-off ended `SIGNOFF FAIL rpe_top (not signed off): 25 passed; failed: routing, drc, lvs`, with 242 routing markers (corner spacing, end-of-line rules, a metal spacing and a short, `net14225` into a patch of `u_edf_sched/due[29]`) and 74 corner-to-corner DRC misses, all on nets that the ECO had routed again beside held nets. The router checks no end-of-line or corner rule against special wires, and the held copy lacked the wires' patches. The slew ECO now routes the whole block again from the route stage's guides, in a session of its own after the planning session, with the route stage's detailed routing (`runs/release-1.4.rst`). Runs `release-1.4b` and `release-1.4c` were lost with their machines before sign-off. No layout of release 1.4 is signed off, and `signoff run --release` has not been run on one.
+The finish stage runs a slew ECO ahead of the timing ECO (`flow/eco_slew.tcl` and `flow/eco_slew_route.tcl`, first at commit ae37d83). On nets whose wire keeps a pin over 300 ps at SS or FF it places one buffer, beside the driver or at the far loads. On a copy of the final database of `release-1.4` (run `eco-slew`, `runs/eco-slew.rst`) it placed and routed 11 buffers, and the pins over 300 ps went from 40 to 1 at SS (314.8 ps, inside the 320 ps limit) and from 19 to 0 at FF; hold then read -1.2 ps at FF, which is why the timing ECO runs after it. Its first routing session routed the changed nets alone, with every other signal net held as special wires. Run `release-1.4d`, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder of commit d0b6ff5, showed what that misses: the data slew misses of `release-1.4` were mended (electrical and slack pass, setup +10.0 ps at SS, hold +2.0 ps at FF), but sign-off ended `SIGNOFF FAIL rpe_top (not signed off): 25 passed; failed: routing, drc, lvs`, with 242 routing markers (corner spacing, end-of-line rules, a metal spacing and a short, `net14225` into a patch of `u_edf_sched/due[29]`) and 74 corner-to-corner DRC misses, all on nets that the ECO had routed again beside held nets. The router checks no end-of-line or corner rule against special wires, and the held copy lacked the wires' patches. The slew ECO now routes the whole block again from the route stage's guides, in a session of its own after the planning session, with the route stage's detailed routing (`runs/release-1.4.rst`). Run `release-1.4e`, `make signoff` of that flow (commit b608a74) in the build folder of `release-1.4d`, kept the stages through detailed routing and ran the finish stage again: the slew ECO's detailed routing of the whole block ended with 0 violations in 82 minutes, and the timing ECO read setup +10.7 ps at SS, hold +1.5 ps at FF and no pin over the slew limit at SS. Its sign-off ended `SIGNOFF PASS rpe_top: 28 passed` (setup +10.7 ps at SS, hold +1.5 ps at FF, figures in `runs/signoff.csv`); at this commit `signoff run --release` had not been run on it and not every own check of the make run had ended, so release 1.4 is not released and release 1.3 stays the released layout. Runs `release-1.4b` and `release-1.4c` were lost with their machines before sign-off.
 
 Release 1.3 stays the signed-off layout: run `release-1.3`, commit e2f610c, on the RTL of release 1.3. That layout keeps the faults that release 1.4 mends. Its read-ahead engine can copy a ring slot twice and play a packet one ring lap old, its AXI4-Lite front end can apply a request mixed by a `cfg_rst_n` at an accepting edge to a register that nobody addressed, and its `shift` constraints hold `scan_en` constant, so sign-off timed nothing from `scan_en` on it. What follows describes that layout:
 
@@ -134,7 +134,7 @@ Other targets: `make integration-figures` (the figures of the integration notes 
 
 Run `release-1.3` left nothing in `signoff/pending`.
 
-- Release 1.4 is not signed off. Sign-off of run `release-1.4` fails electrical on data slew (4 pins over 320 ps at SS, worst 373.8 ps; 14 at FF, worst 323.8 ps). Run `release-1.4d` mends those pins with the slew ECO, and its sign-off fails routing, drc and lvs on the ECO's routing of the changed nets beside held nets (`runs/release-1.4.rst`). The slew ECO that routes the whole block again has not yet been signed off on a layout.
+- Release 1.4 is not released. Run `release-1.4e` ends SIGNOFF PASS, but `signoff run --release` has not been run on it and its own checks had not all ended at this commit (`runs/release-1.4.rst`).
 - The slew ECO leaves the output port `scan_out[4]` at 403.5 ps under the SDC's load (run `eco-slew`), since sign-off judges instance pins only, and one of its buffers sits at the far loads of a weak driver, whose input read 314.8 ps at SS on that run.
 - Global routing's incremental update can stop setup repair with GRT-0228 on this design. `flow/grt_repair.tcl` then routes the whole design again and repairs once more, which served in run `release-1.4`; the cause in the router was not traced.
 - The hold margin of run `release-1.4` in the ECO session is +0.2 ps at FF, on a macro data input.
